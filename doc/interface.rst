@@ -1,0 +1,232 @@
+Interface
+=========
+
+This page gives what you see at the ports and registers of ``trigger_summary``,
+fully enough to verify the block from. Behaviour is described in
+:doc:`specification`; the numbers and orders that a testbench needs are here.
+
+Ports
+-----
+
+All ports are on ``clk`` unless stated. In ``func``, inputs are sampled and
+outputs launched by flops at the port, with the budgets below. Every output is
+0 in a cycle in which its valid is low.
+
+============================= ===== === ====== ============================================
+Port                          Width Dir Edge   Meaning
+============================= ===== === ====== ============================================
+``ptx_data``                  32    out north  partner frame word
+``ptx_valid``                 1     out north  ptx_data holds a word
+``ptx_sof``                   1     out north  the word is a header
+``prx_data``                  32    in  north  partner frame word from the other chip
+``prx_valid``                 1     in  north
+``prx_sof``                   1     in  north
+``tow_data``                  192   in  north  tower word
+``tow_valid``                 1     in  north
+``tow_sof``                   1     in  north  word 0 of a frame
+``ro_data``                   64    out north  readout word
+``ro_valid``                  1     out north
+``ro_last``                   1     out north  last word of an event
+``ro_ready``                  1     in  north  the receiver takes the word
+``trg_valid``                 1     out west   pulse, one for each event
+``trg_event``                 4     out west   low bits of the local count
+``trg_jet_low``               1     out west   trigger bits
+``trg_jet_high``              1     out west
+``trg_gamma_low``             1     out west
+``trg_gamma_high``            1     out west
+``trg_error``                 1     out west   see Errors
+``trg_busy``                  1     out west   level, free slots at or below the busy level
+``l1_valid``                  1     in  west   pulse, one for each decision
+``l1_accept``                 1     in  west   1 accept, 0 reject
+``l1_event``                  4     in  west   tag of the decided event
+``ring_clk``                  1     in  west   20 MHz, asynchronous to clk
+``ring_rst_n``                1     in  west   ring reset, active low
+``ring_din``                  1     in  west   on ring_clk
+``ring_update``               1     in  west   on ring_clk
+``ring_dout``                 1     out west   on ring_clk
+``scan_en``                   1     in  west   shift enable, 0 in func
+``scan_mode``                 1     in  west   test mode, 0 in func
+``scan_in``                   9     in  west   chain inputs
+``scan_out``                  9     out west   chain outputs
+``clk``                       1     in  west   120.24 MHz
+``rst_n``                     1     in  west   core reset, active low
+============================= ===== === ====== ============================================
+
+The north edge holds 330 ports in the link block's order from west to east:
+partner out, partner in, tower stream, readout. ``pinorder/north.txt`` gives
+the exact order.
+
+Port timing in func
+~~~~~~~~~~~~~~~~~~~
+
+================================== =========== ============ =================
+Ports                              Clock       Input (max)  Output (max)
+================================== =========== ============ =================
+``tow_*``, ``prx_*``               clk         3.3 ns
+``ptx_*``, ``ro_data``,            clk                      3.7 ns
+``ro_valid``, ``ro_last``
+``ro_ready``                       clk         3.7 ns
+``trg_*``                          clk                      4.2 ns
+``l1_*``                           clk         4.2 ns
+``ring_din``, ``ring_update``,     ring_clk    20 ns        20 ns
+``ring_dout``
+================================== =========== ============ =================
+
+Minimum input and output delays are 0 ns. Every input is driven by
+``sg13g2_buf_4`` and every output loaded with 10 fF. In ``shift``, every port
+but the clocks gets 10 ns each way on its clock.
+
+Links
+-----
+
+Tower stream
+~~~~~~~~~~~~
+
+A word is taken at each edge with ``tow_valid`` high. ``tow_sof`` with
+``tow_valid`` starts a frame. Word k of a frame holds phi row k / 3 and eta
+columns 16 (k mod 3) to 16 (k mod 3) + 15, tower c of the word in bits
+12c + 11 to 12c. ``tow_sof`` without ``tow_valid`` is ignored.
+
+Partner link
+~~~~~~~~~~~~
+
+A partner frame is one header word and 96 sum words, each with ``valid`` high.
+The header has ``sof`` high and carries the sender's pairing count in bits 15:0
+and the constant 0xA55A in bits 31:16. Sum word w carries subregion 2w in bits
+15:0 and subregion 2w + 1 in bits 31:16. The block sends the header within
+eight cycles after the frame's ``tow_sof`` and the six words of each subregion
+row within 12 cycles after the row's last tower word, so a partner frame ends
+about 10 cycles after the own frame. A received header with another constant is
+ignored with its frame. A received frame that has fewer than 96 sum words when
+the next header arrives is cut short; sum words beyond 96, and words before the
+first header after a reset, are dropped.
+
+Readout link
+~~~~~~~~~~~~
+
+A word moves at each edge with ``ro_valid`` and ``ro_ready`` high.
+``ro_data`` and ``ro_last`` hold while ``ro_valid`` is high and ``ro_ready``
+low. Accepted events leave in the order of their decisions. A stored event is
+649 words: two header words, 576 frame words, 55 jet words and 16 candidate
+words. An event that is not stored is the two header words alone. ``ro_last``
+marks the last word of each event.
+
+Header word 0:
+
+======= ===================================================================
+Bits    Field
+======= ===================================================================
+63:48   local count
+47:32   pairing count after alignment
+31:24   flags, bit 24 upward: stored, short, long, partner missing, partner
+        late, count mismatch, trigger enable, queue overflow
+23:20   0
+19:16   trigger bits {gamma_high, gamma_low, jet_high, jet_low}
+15:8    decisions for older events retired as missing since the last header,
+        saturating at 255
+7:0     decisions that matched no event since the last header, saturating
+======= ===================================================================
+
+Header word 1:
+
+======= ===================================================================
+Bits    Field
+======= ===================================================================
+63:50   0
+49:42   accepted events lost for want of readout queue space since the last
+        header, saturating at 255
+41:26   0
+25:18   N, the enabled partner patches (0 when the partner frame was
+        missing, late or mismatched)
+17:0    median used for the event
+======= ===================================================================
+
+Frame words follow in the order of the tower words, three for each: word
+3k + i is bits 64i + 63 to 64i of tower word k.
+
+Jet word j (j = 0 to 54) carries jet patches 3j, 3j + 1 and 3j + 2 in bits
+19:0, 39:20 and 59:40, and 0 in bits 63:60. Each field holds the raw sum in
+bits 17:0, the low pass flag in bit 18 and the high pass flag in bit 19.
+
+Candidate word g (g = 0 to 15) carries the candidates of regions 2g (bits
+31:0) and 2g + 1 (bits 63:32). Each field holds the raw energy in bits 13:0,
+the anchor's eta in bits 19:14 and phi in bits 25:20, the low pass flag in bit
+26 and the high pass flag in bit 27, and 0 in bits 31:28.
+
+Trigger and level-1
+~~~~~~~~~~~~~~~~~~~
+
+``trg_valid`` is a one-cycle pulse for each event, in the order of the events'
+``tow_sof``; ``trg_event``, the four trigger bits and ``trg_error`` are valid
+with it and 0 otherwise. A decision is a one-cycle ``l1_valid`` pulse with
+``l1_accept`` and ``l1_event``. It applies to the oldest waiting event whose
+tag is ``l1_event``. Waiting events older than that one are retired as missing
+decisions, and their slots freed. An accept puts the event into the readout
+queue; a reject frees its slot.
+
+Register ring map
+-----------------
+
+Bit 0 is shifted in first and leaves first on ``ring_dout``.
+
+======== ================ ========= ====================================
+Bits     Field            Reset     Meaning
+======== ================ ========= ====================================
+0        trigger_enable   0         1 lets the trigger bits out
+1        count_leader     0         1 makes this chip the count leader
+4:2      busy_level       2         ``trg_busy`` when free slots <= this
+11:5     partner_wait     70        W in cycles, values above 70 act as 70
+25:12    gamma_high       16383     high gamma threshold
+39:26    gamma_low        16383     low gamma threshold
+57:40    jet_high         262143    high jet threshold
+75:58    jet_low          262143    low jet threshold
+240:76   mask             all ones  bit 76 + p enables partner jet patch p
+======== ================ ========= ====================================
+
+The reset values are those that a ring reset loads into the capture and
+holding registers, and those that an event takes while the core has no valid
+pending copy.
+
+Errors
+------
+
+``trg_error`` is set for an event that is short, follows stray words, has a
+missing, late or mismatched partner frame, or follows a short event that got no
+``trg_valid`` because the short queue was full.
+
+Where requests meet
+-------------------
+
+=============================================== =========================================================
+Case                                            Outcome
+=============================================== =========================================================
+a tower write and a readout read on one bank    the write wins; the read is issued from the window of
+                                                three in a later cycle, and the order is restored
+a jet or candidate write and a readout read on  the write wins; the read waits a cycle
+one result SRAM
+a frame starts with all eight slots taken       the frame is triggered but not stored; its readout, if
+                                                accepted, is the two header words with stored = 0
+a decision whose tag matches no waiting event   counted in header word 0 bits 7:0 and dropped
+a decision while the tag matches two waiting    the older takes it
+events
+a ninth event while eight await decisions       the oldest waiting event is retired as a missing decision
+an accept while the readout queue (16) is full  the event is dropped, its slot freed, and the loss counted
+                                                in the next header
+``ring_update`` while a request is open         the image waits in the capture register and is
+                                                transferred after the open request; a second update in
+                                                that time replaces it
+``ring_rst_n`` during an open transfer          the core drops the transfer; its configuration is
+                                                unchanged
+``rst_n`` in mid-frame                          the frame and every event in flight are dropped; see
+                                                :doc:`specification`
+``ring_rst_n`` in mid-shift                     the shift register clears; the core keeps its copy
+first edge after a core reset ends (edge 2)     a ``tow_sof`` word there starts a frame; a partner
+                                                header there is taken; a decision there finds no event
+first edge after a ring reset ends (edge 2)     ``ring_din`` is shifted in and ``ring_update`` is taken
+a partner frame that is missing, late or        median 0, N 0, ``trg_error``, the matching header flag
+mismatched
+a partner header 96 cycles or less from two     it pairs with the earlier frame if that one has no
+own frame starts                                partner yet
+an early ``tow_sof`` while a complete event     the cut frame waits as a short event in a queue of
+waits for its partner                           eight and triggers after it
+=============================================== =========================================================

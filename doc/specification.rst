@@ -1,0 +1,432 @@
+Trigger summary processor
+=========================
+
+``trigger_summary`` is the core of the barrel calorimeter trigger summary ASIC.
+It is one flat IHP SG13G2 block clocked at 120.24 MHz, with about 31,000
+standard cells and 12 SRAM macros. Two chips run side by side, one for each
+calorimeter, and exchange subregion sums so that each can subtract the pileup
+density of the opposite side. This document is the specification that the RTL,
+the reference model and the testbench are written from. The ports, the ring
+register map and every outcome where requests meet are tabulated in
+:doc:`interface`.
+
+Event flow
+----------
+
+A frame is one event's grid of 48 x 64 tower sums of 12 bits (eta 0 to 47, phi
+0 to 63). It arrives on ``tow_data`` as 192 words of 16 towers. Word k
+(k = 0 to 191) holds phi row k / 3 and eta columns 16 (k mod 3) to
+16 (k mod 3) + 15, with tower c of the word in bits 12c + 11 to 12c.
+``tow_sof`` marks word 0, and ``tow_valid`` qualifies every word. Gaps are
+allowed anywhere, so one frame takes at least 192 cycles.
+
+The block computes the following quantities from each frame.
+
+================ ================================================== ===== ======
+Quantity         Definition                                         Count Width
+================ ================================================== ===== ======
+gamma patch      2 x 2 towers, anchor (eta, phi), eta 0 to 46,       2,961 14 bits
+                 phi 0 to 62
+gamma region     24 eta x 4 phi of anchors, r = 2 (phi / 4) +         32
+                 eta / 24
+gamma candidate  largest gamma patch of a region; a tie goes to the     32 14 + 6 + 6
+                 anchor that comes first in stream order (lower phi,
+                 then lower eta)
+subregion        4 x 4 towers, s = 12 sp + se (se = eta / 4,           192 16 bits
+                 sp = phi / 4)
+jet patch        2 x 2 subregions sliding by one, p = 11 jp + je,      165 18 bits
+                 je 0 to 10, jp 0 to 14
+================ ================================================== ===== ======
+
+No sum can overflow: a jet patch of 64 towers at 4095 is 262,080, below 2^18.
+
+Pileup subtraction
+~~~~~~~~~~~~~~~~~~
+
+The pileup density of an event is the lower median of the partner chip's jet
+patches that the event's mask enables: with N enabled patches it is the value
+of rank floor((N - 1) / 2) counted from the smallest, and 0 when N is 0. Bit p
+of the mask enables partner jet patch p.
+
+Each own jet patch is reduced by the median, and each gamma candidate by
+floor(median / 16), since a gamma patch covers 4 of a jet patch's 64 towers.
+Both subtractions saturate at 0. A patch passes a threshold when its reduced
+energy is at or above it.
+
+The four trigger bits are the OR over all own jet patches (``trg_jet_low``,
+``trg_jet_high``) and over all 32 candidates (``trg_gamma_low``,
+``trg_gamma_high``) of the pass flag for each threshold, ANDed with the event's
+trigger enable. Because the subtraction is monotonic, the compare unit
+evaluates the bits on the largest own jet patch and the largest candidate. The
+readout carries the pass flags of every jet patch and every candidate, which
+are not ANDed with the trigger enable.
+
+An event whose partner frame is missing, late or mismatched uses a median of 0
+and sets ``trg_error``. A short frame gives all four trigger bits 0 and sets
+``trg_error``.
+
+Event counts and pairing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every frame that starts with ``tow_sof`` is an event and has two counts of 16
+bits.
+
+* The local count starts at 0 after a core reset and increases by one at each
+  accepted ``tow_sof``. It is never changed otherwise. ``trg_event`` carries its
+  low four bits, and ``l1_event`` names an event by them.
+* The pairing count is sent to the partner chip in the header of the event's
+  partner frame, and is compared with the header that arrives from it. It
+  starts at 0 after a core reset and increases by one at each accepted
+  ``tow_sof``.
+
+One chip of the pair is the count leader (ring field ``count_leader``). When the
+header of the partner frame that is paired with an own frame carries a count
+other than the own pairing count, the event is mismatched. The leader keeps its
+counts. The follower takes the partner's count as the pairing count of this
+event, and counts on from it, so a reset or a lost frame on one chip costs one
+event and not every later one. Both counts appear in the readout header.
+
+A partner header is paired with an own frame by time, measured at the ports.
+It pairs with the latest own ``tow_sof`` at most 96 cycles before it, if that
+own frame has no partner yet. Otherwise it pairs with the first own ``tow_sof``
+at most 96 cycles after it, and is held until then. A header that pairs with no
+own frame is dropped with its frame. A follower whose stream runs up to 96
+cycles behind or ahead of the leader therefore pairs the right frames.
+
+A complete own frame whose last word arrives at port cycle L waits for its
+paired partner frame until cycle L + W, where W is the event's partner wait
+clamped to 70. The partner frame is on time if its last sum word arrives at a
+cycle P with P - L at most W. A partner frame that has not ended by then is
+late, and one that never paired is missing; a partner frame cut short by the
+next partner header counts as missing. Either way the event uses a median of 0
+and sets ``trg_error``. W must exceed the partner's normal lag of about 18
+cycles plus both link blocks' delay and the skew between the chips; its reset
+value is 70.
+
+Frame length errors
+~~~~~~~~~~~~~~~~~~~
+
+A frame is complete when its 192nd word arrives. A frame closes short when a
+``tow_sof`` arrives before its 192nd word, or when no word arrives for 56
+cycles. A short frame still gives exactly one ``trg_valid``, with
+``trg_error`` and all trigger bits 0. It is not stored, and its partner frame
+is dropped.
+
+A word with ``tow_valid`` and without ``tow_sof`` while no frame is open is a
+stray word, the tail of a long frame. It is dropped. The long frame's own
+trigger has normally left by then, so the error is reported with the next
+event: its ``trg_error`` is set and its readout header carries the long flag.
+After a core reset, words before the first ``tow_sof`` are ignored without an
+error.
+
+Trigger output order
+~~~~~~~~~~~~~~~~~~~~
+
+``trg_valid`` pulses once for every event, in the order of the events'
+``tow_sof``. At most two complete events are in flight between ``tow_sof`` and
+``trg_valid``, because a complete frame takes 192 cycles and its trigger leaves
+at most 80 cycles after its last word. Short events carry no configuration and
+no partner state, and wait in a queue of eight behind the complete event ahead
+of them. When that queue is full, a further short event still takes a local
+count, gives no ``trg_valid``, and sets ``trg_error`` on the next ``trg_valid``;
+the level-1 system sees the gap in ``trg_event``.
+
+Configuration
+-------------
+
+The configuration is written over the register ring (:doc:`interface` gives
+the map). Each event carries its own copy. The core keeps the latest ring
+transfer as the pending copy, which becomes the event's active copy at the
+event's ``tow_sof``. The active copy travels with its event: the median unit
+takes the mask and N from it when it starts that event's search, and the event
+descriptor keeps the median and thresholds for the trigger bits and the
+readout's pass flags. A configuration change therefore never mixes fields of
+two transfers within one event, and never changes an event that has already
+started.
+
+After a core reset the core holds no valid pending copy. It asks the ring side
+to transfer its holding register again, and events that start before the
+transfer arrives take the reset values with the trigger enable at 0.
+
+Latency budget
+--------------
+
+Latency is counted in cycles from the later of the last own tower word and the
+last partner sum word at the ports to ``trg_valid`` at its port. The limit is
+80 cycles (665 ns), the level-1 budget.
+
+============================================ ============== ==============
+Step                                         Own side last  Partner last
+============================================ ============== ==============
+input register                               1              1
+tower stage and gearbox                      1
+last regional maximum, largest jet patch     10
+last partner jet patch row into the array                   5
+median search, two cycles a bit, and result  overlaps       37
+subtraction, compare, OR                     4              4
+output register                              1              1
+total, against 80                            17             48
+============================================ ============== ==============
+
+Two error paths have their own bounds. A partner frame given up at the wait
+gives 1 + 70 + 4 + 1 = 76 cycles from the own last word. A frame closed short
+after 56 idle cycles gives 56 + 16 = 72 cycles from its last word.
+
+Throughput
+----------
+
+A frame arrives every 192 cycles at full rate, and every stage of the trigger
+path keeps up with one word a cycle, so back-to-back frames give one
+``trg_valid`` every 192 cycles. An accepted stored event reads out as 649 words
+(:doc:`interface`), at one word a cycle while ``ro_ready`` is high.
+
+Units
+-----
+
+Every unit is one module in one file.
+
+=================== ======================================================
+Module              Function
+=================== ======================================================
+tower_input         input register, frame word count, sof, length and
+                    timeout checks, local count
+patch_engine        gearbox to ``ENGINE_COLUMNS`` columns a step, gamma
+                    patches, regional maxima, subregion sums, own jet
+                    patches, largest own jet patch
+partner_tx          header word, then each subregion row as six words
+partner_rx          header check, pairing, count alignment, partner jet
+                    patches, wait timer
+median_unit         165-entry array and the radix select
+compare_unit        event configuration table, subtraction, thresholds,
+                    trigger bits, trigger order, event descriptor
+frame_store         ten bank interfaces, write mapping, read arbitration
+result_store        jet sum and gamma candidate SRAM interfaces
+event_manager       eight slots, level-1 matching, readout queue, busy
+readout_sequencer   header, frame reads with a look-ahead of three, jet sums
+                    and candidates with pass flags, ``ro_`` link
+config_ring         ring shift register, capture and holding registers,
+                    handshake into the core, pending copy
+clock_gate          ``sg13g2_slgcp_1`` wrapper
+synchronizer        two-flop synchronizer wrapper
+reset_synchronizer  asynchronous assert, synchronous release, scan bypass
+sram_512x64         ``RM_IHPSG13_1P_512x64_c2_bm_bist`` wrapper
+sram_256x32         ``RM_IHPSG13_1P_256x32_c2_bm_bist`` wrapper
+=================== ======================================================
+
+Patch engine
+~~~~~~~~~~~~
+
+The engine takes ``ENGINE_COLUMNS`` towers a step. With 24 columns, a gearbox
+turns three tower words into two steps of one half row each; with 16 columns a
+step is one tower word. The frame rate stays at 192 cycles either way. The
+parameter is set after the first synthesis to whichever width brings the block
+nearer 31,000 cells (:doc:`design_review` records both counts).
+
+A row buffer keeps the previous phi row. Vertical pair sums of 13 bits form
+the gamma patches, whose maxima are kept per region row with their anchor. A
+column accumulator sums four rows, and its groups of four columns give the
+subregion sums, which go to ``partner_tx`` and into a subregion row buffer.
+Pairs of subregion rows give the 11 jet patches of each jet row. The largest
+own jet patch and the largest candidate are kept for the compare unit.
+
+Median unit
+~~~~~~~~~~~
+
+The median unit must not search the array that the next partner frame is
+filling. Partner words of the next frame are queued (32 words) while a search
+runs; the next partner frame starts about 20 cycles after the last sum of the
+previous one, and the queue drains faster than a partner frame arrives.
+
+The search is a bit-serial radix select over 18 bits at two cycles a bit, with
+a register inside the 165-input population count, so it takes 36 cycles and
+one more for the result. One cycle a bit cannot close (about 9.3 ns before
+OCV, against 8.07 ns). Each entry shifts its value left by one bit a step, so
+the bit under test is always the top one and no 18:1 multiplexer is needed.
+
+At step b (17 down to 0) the unit counts the entries that are still
+candidates and have bit b at 0. If that count exceeds the remaining rank, bit b
+of the median is 0 and entries with bit b at 1 drop out. Otherwise bit b is 1,
+the count is taken from the rank, and entries with bit b at 0 drop out.
+
+Memories
+--------
+
+=========================== ================================== ================ ==============================
+Instance                    Macro                              Use              Organisation
+=========================== ================================== ================ ==============================
+``u_frame_store.bank[0..9]`` RM_IHPSG13_1P_512x64_c2_bm_bist   raw frames       slot e at 64e to 64e + 63
+``u_result_store.jet``      RM_IHPSG13_1P_512x64_c2_bm_bist    jet patch sums   3 a word, 55 words at 64e
+``u_result_store.gamma``    RM_IHPSG13_1P_256x32_c2_bm_bist    candidates       one a word, 32 words at 32e
+=========================== ================================== ================ ==============================
+
+Each frame-store bank takes its write data from one fixed 64-bit slice of the
+tower word, so the write bus has no per-bank multiplexer. Slice 0
+(``tow_data[63:0]``) of word k goes to bank k mod 4 at address 64e + k / 4.
+Slice 1 goes to bank 4 + k mod 3, and slice 2 to bank 7 + k mod 3, both at
+address 64e + k / 3. A write always wins a bank. The readout issues each read
+from a window of the next three words whose bank is free in that cycle, and
+restores the order in a three-word queue, so a frame reads in about 577 cycles
+while frames arrive.
+
+The macros are reached only through ``sram_512x64`` and ``sram_256x32``, which
+tie the BIST pins inactive, the bit mask to all ones and ``A_DLY`` to 1. Read
+data leaves the macro 6.4 to 6.6 ns after the clock at the slow corner, so
+every ``A_DOUT`` bit is captured by a flop next to the macro, with no logic
+between.
+
+A slot is taken by each new frame at its ``tow_sof``, held until a reject, a
+missing decision or the end of its readout, and freed then. A short frame frees
+its slot when it closes. When no slot is free the frame is still triggered but
+not stored. ``trg_busy`` is high while the free slots are at or below the
+ring's busy level.
+
+Clocks, resets and modes
+------------------------
+
+========== ========== ================================= ======= =============================
+Clock      Port       func                              shift   Domain
+========== ========== ================================= ======= =============================
+clk        ``clk``    8.316 ns (120.25 MHz)             40 ns   everything but the ring side
+ring_clk   ``ring_clk`` 50 ns                           40 ns   ``config_ring`` ring side
+========== ========== ================================= ======= =============================
+
+8.316 ns is the next period of a whole picosecond below 1 / 120.24 MHz. The two
+clocks are asynchronous. Uncertainty is 0.25 ns for setup and 0.05 ns for hold
+in both modes, with 5% OCV. Setup is signed off at slow_1p08V_125C and hold at
+every corner. The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and
+``shift`` (both 1).
+
+Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``), asserted
+asynchronously and released through a ``reset_synchronizer``, which is bypassed
+when ``scan_mode`` is 1. Let edge 0 be the first rising edge of a domain's clock
+at which its reset input is high. The domain ignores its inputs at edges 0 and
+1 and accepts them from edge 2 on.
+
+* A core reset drops every event in flight, frees every slot, ends any readout
+  (``ro_valid`` falls), and returns the counts to 0. After it the tower port
+  ignores words until the next ``tow_sof``, and the partner port until the next
+  partner header. The core asks the ring side for its holding register again,
+  and triggers stay disabled until that transfer arrives.
+* A ring reset clears the shift register and the handshake, and loads the
+  capture and holding registers with the reset values (trigger enable 0). It
+  leaves the core's configuration unchanged: the core takes a transfer only if
+  the ring reset, brought into the core through a ``synchronizer``, stays
+  inactive until three cycles after the copy.
+
+Scan is full: every flop is a scan flop, the SRAM interface flops included.
+Nine chains, eight on ``clk`` and one on ``ring_clk``, of about equal length,
+never mix clocks, and none ends on a synchronizer's first stage. Clock gates are
+``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable driven by
+``scan_en``. The RTL has the scan ports, with ``scan_out`` driven low until the
+chains are stitched after placement.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring is a shift register of 241 bits clocked by ``ring_clk`` from
+``ring_din`` to ``ring_dout``. At each rising edge of ``ring_clk`` with
+``ring_update`` low it shifts one place toward bit 0, taking ``ring_din`` into
+bit 240; ``ring_dout`` is bit 0. At an edge with ``ring_update`` high it holds,
+and the capture register takes its value. You shift the LSB of the map first,
+241 bits, then pulse ``ring_update`` for one ``ring_clk`` cycle.
+
+A captured image moves into the holding register when the handshake is idle,
+and a request that a two-flop ``synchronizer`` brings into the core is raised.
+The core copies the holding register into its pending copy at once and
+acknowledges, so a request is open for well under a microsecond, against about
+12 us for one ring shift. The holding register is the only data that crosses,
+and it is stable while a request is open. An update that comes while a request
+is open waits in the capture register and is transferred after it. Two updates
+within one open request keep the newer.
+
+Unit boundaries
+---------------
+
+The units meet at the signals below; every signal is on ``clk`` unless stated.
+A pulse lasts one cycle.
+
+Tower word stream (``tower_input`` to ``patch_engine``, ``frame_store``,
+``partner_tx``, ``compare_unit``, ``event_manager``):
+
+=================== ===== ====================================================
+Signal              Width Meaning
+=================== ===== ====================================================
+word_valid          1     a frame word is on word_data
+word_data           192   the tower word as received
+word_index          8     k, 0 to 191
+word_tag            4     {stored, slot} of the open frame
+frame_start         1     pulse with word 0 of a new frame
+frame_end           1     pulse: the open frame closes; with word 191 for a
+                          complete frame, with the next frame's word 0 for an
+                          early ``tow_sof``, alone for a timeout
+frame_short         1     with frame_end: the frame closed before word 191
+stray               1     pulse: a stray word was dropped
+local_count         16    local count of the open frame, from frame_start on
+=================== ===== ====================================================
+
+``event_manager`` gives the slot for the frame that starts:
+``alloc_slot[2:0]`` and ``alloc_stored`` (combinational, sampled by
+``tower_input`` with frame_start).
+
+Engine outputs (``patch_engine`` to ``partner_tx``, ``result_store``,
+``compare_unit``). Each carries the word_tag of its frame:
+
+=========================== ===== ===========================================
+Signal                      Width Meaning
+=========================== ===== ===========================================
+pair_valid, pair_data       32    subregions 2w (bits 15:0) and 2w + 1
+                                  (bits 31:16), w = 0 to 95 in order
+jet_valid, jet_index,       8, 18 jet patch p and its sum, in increasing p
+jet_sum, jet_tag            4
+cand_valid, cand_region,    5     candidate of region r, in increasing r
+cand_energy, cand_eta,      14, 6
+cand_phi, cand_tag          6, 4
+result_valid,               18    pulse once a complete frame's last jet patch
+result_max_jet,             14    and candidate are out, with its largest jet
+result_max_gamma,           4     patch and largest candidate
+result_tag
+=========================== ===== ===========================================
+
+The engine restarts at every frame_start and gives no result for a frame that
+closes short.
+
+Partner path (``partner_rx`` with ``median_unit``, to ``compare_unit`` and
+``partner_tx``):
+
+=================== ===== ====================================================
+Signal              Width Meaning
+=================== ===== ====================================================
+tx_count            16    pairing count of the frame that starts; partner_tx
+                          sends it, compare_unit keeps it
+presult_valid       1     pulse: the partner outcome of a complete event
+presult_entry       1     configuration entry of that event
+presult_median      18    median, 0 unless status is 0
+presult_npatches    8     N, the enabled partner patches
+presult_status      2     0 on time, 1 missing, 2 late, 3 count mismatch
+presult_count       16    the event's pairing count after alignment
+=================== ===== ====================================================
+
+``compare_unit`` keeps the two-entry configuration table and exports both
+entries whole (``cfg_entry0``, ``cfg_entry1``, 241 bits each) with
+``frame_entry``, the entry of the open frame. The entry of a frame is taken at
+its frame_start: a complete frame keeps its entry until its trigger leaves, and
+the next frame takes the other one; a short frame hands its entry back.
+
+Event descriptor (``compare_unit`` to ``event_manager``), one pulse for every
+event in trigger order, in the cycle before ``trg_valid`` leaves its output
+register:
+
+=================== ===== ====================================================
+Signal              Width Meaning
+=================== ===== ====================================================
+desc_valid          1     pulse
+desc_tag            4     {stored, slot}
+desc_local_count    16
+desc_pair_count     16
+desc_flags          8     header flags (:doc:`interface`)
+desc_bits           4     trigger bits {gamma_high, gamma_low, jet_high,
+                          jet_low}
+desc_median         18
+desc_npatches       8
+desc_thresholds     64    {jet_low, jet_high, gamma_low, gamma_high}
+=================== ===== ====================================================
