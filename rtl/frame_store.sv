@@ -1,0 +1,381 @@
+// Frame store
+
+module frame_store (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    // tower word stream
+    input  logic         word_valid,
+    input  logic [191:0] word_data,
+    input  logic [7:0]   word_index,
+    input  logic [3:0]   word_tag,
+
+    // frame reads for the readout
+    input  logic         read_start,
+    input  logic [2:0]   read_slot,
+    input  logic         read_take,
+    output logic         read_valid,
+    output logic [63:0]  read_data
+);
+
+    localparam int BANKS = 10;
+    localparam logic [7:0] TOWER_WORDS = 8'd192;
+
+    // A read position is {tower word, slice, tower word mod 3, tower word / 3}
+    typedef struct packed {
+        logic [7:0] word;
+        logic [1:0] slice;
+        logic [1:0] modulo;
+        logic [5:0] third;
+    } position_t;
+
+    // Step to the next readout word
+    function automatic position_t next_position(input position_t position);
+        position_t result;
+        result = position;
+        if (position.slice != 2'd2) begin
+            result.slice = position.slice + 2'd1;
+        end
+        else begin
+            result.slice = 2'd0;
+            result.word = position.word + 8'd1;
+            if (position.modulo == 2'd2) begin
+                result.modulo = 2'd0;
+                result.third = position.third + 6'd1;
+            end
+            else begin
+                result.modulo = position.modulo + 2'd1;
+            end
+        end
+        return result;
+    endfunction
+
+    // Map a readout word to its bank
+    function automatic logic [3:0] bank_of(input logic [1:0] word_low, input logic [1:0] slice, input logic [1:0] modulo);
+        logic [3:0] bank;
+        case (slice)
+            2'd0:    bank = {2'b00, word_low};
+            2'd1:    bank = 4'd4 + {2'b00, modulo};
+            default: bank = 4'd7 + {2'b00, modulo};
+        endcase
+        return bank;
+    endfunction
+
+    // Map a readout word to its row within the slot
+    function automatic logic [5:0] row_of(input logic [5:0] quarter, input logic [1:0] slice, input logic [5:0] third);
+        logic [5:0] row;
+        if (slice == 2'd0) begin
+            row = quarter;
+        end
+        else begin
+            row = third;
+        end
+        return row;
+    endfunction
+
+    // Write side
+    logic [1:0] expected_modulo;
+    logic [5:0] expected_third;
+    logic       first_word;
+    logic [1:0] write_modulo;
+    logic [5:0] write_third;
+    logic       write_enable;
+    logic [8:0] write_address_low;
+    logic [8:0] write_address_high;
+
+    assign first_word = (word_index == 8'd0);
+    assign write_modulo = first_word ? 2'd0 : expected_modulo;
+    assign write_third = first_word ? 6'd0 : expected_third;
+    assign write_enable = word_valid & word_tag[3];
+    assign write_address_low = {word_tag[2:0], word_index[7:2]};
+    assign write_address_high = {word_tag[2:0], write_third};
+
+    // Track k mod 3 and k / 3 of the next tower word
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            expected_modulo <= 2'd0;
+            expected_third <= 6'd0;
+        end
+        else if (word_valid) begin
+            if (write_modulo == 2'd2) begin
+                expected_modulo <= 2'd0;
+                expected_third <= write_third + 6'd1;
+            end
+            else begin
+                expected_modulo <= write_modulo + 2'd1;
+                expected_third <= write_third;
+            end
+        end
+    end
+
+    // Banks written in this cycle
+    logic [BANKS-1:0] write_banks;
+
+    always_comb begin
+        for (int number = 0; number < 4; number = number + 1) begin
+            write_banks[number] = write_enable & (word_index[1:0] == 2'(number));
+        end
+        for (int number = 0; number < 3; number = number + 1) begin
+            write_banks[4 + number] = write_enable & (write_modulo == 2'(number));
+            write_banks[7 + number] = write_enable & (write_modulo == 2'(number));
+        end
+    end
+
+    // Read state
+    logic             active;
+    logic [2:0]       slot;
+    position_t        base;
+    logic             issued_next;
+    logic             issued_after;
+    position_t        take_position;
+    logic [BANKS-1:0] bank_hold;
+    logic [BANKS-1:0] bank_ready;
+    logic             stage1_valid;
+    logic [3:0]       stage1_bank;
+    logic             stage2_valid;
+    logic [3:0]       stage2_bank;
+
+    // Window of three readout words
+    position_t  window0;
+    position_t  window1;
+    position_t  window2;
+    position_t  window3;
+    logic [3:0] bank0;
+    logic [3:0] bank1;
+    logic [3:0] bank2;
+    logic       eligible0;
+    logic       eligible1;
+    logic       eligible2;
+    logic       pick0;
+    logic       pick1;
+    logic       pick2;
+    logic       issue;
+    logic [3:0] issue_bank;
+    logic [5:0] issue_row;
+
+    assign window0 = base;
+    assign window1 = next_position(window0);
+    assign window2 = next_position(window1);
+    assign window3 = next_position(window2);
+    assign bank0 = bank_of(window0.word[1:0], window0.slice, window0.modulo);
+    assign bank1 = bank_of(window1.word[1:0], window1.slice, window1.modulo);
+    assign bank2 = bank_of(window2.word[1:0], window2.slice, window2.modulo);
+
+    // Pick the first word in the window whose bank is free
+    logic [15:0] blocked;
+
+    assign blocked = {6'd0, write_banks | bank_hold};
+    assign eligible0 = active & (window0.word < TOWER_WORDS) & ~blocked[bank0];
+    assign eligible1 = active & ~issued_next & (window1.word < TOWER_WORDS) & ~blocked[bank1];
+    assign eligible2 = active & ~issued_after & (window2.word < TOWER_WORDS) & ~blocked[bank2];
+    assign pick0 = eligible0;
+    assign pick1 = ~eligible0 & eligible1;
+    assign pick2 = ~eligible0 & ~eligible1 & eligible2;
+    assign issue = pick0 | pick1 | pick2;
+
+    always_comb begin
+        issue_bank = bank0;
+        issue_row = row_of(window0.word[7:2], window0.slice, window0.third);
+        if (pick1) begin
+            issue_bank = bank1;
+            issue_row = row_of(window1.word[7:2], window1.slice, window1.third);
+        end
+        if (pick2) begin
+            issue_bank = bank2;
+            issue_row = row_of(window2.word[7:2], window2.slice, window2.third);
+        end
+    end
+
+    // Consumer side
+    logic [3:0]       take_bank;
+    logic [BANKS-1:0] take_mask;
+    logic [BANKS-1:0] issue_mask;
+    logic [BANKS-1:0] arrive_mask;
+    logic             take;
+    logic             take_last;
+
+    logic [15:0] ready;
+
+    assign take_bank = bank_of(take_position.word[1:0], take_position.slice, take_position.modulo);
+    assign ready = {6'd0, bank_ready};
+    assign read_valid = active & ready[take_bank];
+    assign take = read_take & read_valid;
+    assign take_last = (take_position.word == TOWER_WORDS - 8'd1) & (take_position.slice == 2'd2);
+
+    always_comb begin
+        take_mask = '0;
+        issue_mask = '0;
+        arrive_mask = '0;
+        if (take) begin
+            take_mask[take_bank] = 1'b1;
+        end
+        if (issue) begin
+            issue_mask[issue_bank] = 1'b1;
+        end
+        if (stage2_valid) begin
+            arrive_mask[stage2_bank] = 1'b1;
+        end
+    end
+
+    // Advance the window, the consumer and the bank flags
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active <= 1'b0;
+            slot <= 3'd0;
+            base <= '0;
+            issued_next <= 1'b0;
+            issued_after <= 1'b0;
+            take_position <= '0;
+            bank_hold <= '0;
+            bank_ready <= '0;
+            stage1_valid <= 1'b0;
+            stage1_bank <= 4'd0;
+            stage2_valid <= 1'b0;
+            stage2_bank <= 4'd0;
+        end
+        else begin
+            stage1_valid <= issue;
+            stage1_bank <= issue_bank;
+            stage2_valid <= stage1_valid;
+            stage2_bank <= stage1_bank;
+            bank_hold <= (bank_hold & ~take_mask) | issue_mask;
+            bank_ready <= (bank_ready & ~take_mask) | arrive_mask;
+
+            if (read_start) begin
+                active <= 1'b1;
+                slot <= read_slot;
+                base <= '0;
+                issued_next <= 1'b0;
+                issued_after <= 1'b0;
+                take_position <= '0;
+            end
+            else begin
+                if (pick0) begin
+                    if (!issued_next) begin
+                        base <= window1;
+                        issued_next <= issued_after;
+                        issued_after <= 1'b0;
+                    end
+                    else if (!issued_after) begin
+                        base <= window2;
+                        issued_next <= 1'b0;
+                        issued_after <= 1'b0;
+                    end
+                    else begin
+                        base <= window3;
+                        issued_next <= 1'b0;
+                        issued_after <= 1'b0;
+                    end
+                end
+                if (pick1) begin
+                    issued_next <= 1'b1;
+                end
+                if (pick2) begin
+                    issued_after <= 1'b1;
+                end
+                if (take) begin
+                    take_position <= next_position(take_position);
+                end
+                if (take && take_last) begin
+                    active <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Bank registers
+    logic [191:0]     bank_write_data;
+    logic [BANKS-1:0] bank_enable;
+    logic [BANKS-1:0] bank_write;
+    logic [8:0]       bank_address [BANKS];
+    logic [63:0]      bank_read_data [BANKS];
+    logic [63:0]      bank_capture [BANKS];
+    logic [8:0]       read_address;
+
+    assign read_address = {slot, issue_row};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_write_data <= '0;
+        end
+        else if (word_valid) begin
+            bank_write_data <= word_data;
+        end
+    end
+
+    genvar index;
+    generate
+        for (index = 0; index < BANKS; index = index + 1) begin : bank
+            logic       write_here;
+            logic       read_here;
+            logic [8:0] write_address;
+            logic [63:0] write_slice;
+
+            // Select the slice and address of this bank's rotation
+            if (index < 4) begin : rotation_low
+                assign write_address = write_address_low;
+                assign write_slice = bank_write_data[63:0];
+            end
+            else if (index < 7) begin : rotation_middle
+                assign write_address = write_address_high;
+                assign write_slice = bank_write_data[127:64];
+            end
+            else begin : rotation_high
+                assign write_address = write_address_high;
+                assign write_slice = bank_write_data[191:128];
+            end
+
+            assign write_here = write_banks[index];
+            assign read_here = issue_mask[index];
+
+            // Register the bank controls, a write ahead of a read
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    bank_enable[index] <= 1'b0;
+                    bank_write[index] <= 1'b0;
+                    bank_address[index] <= 9'd0;
+                end
+                else begin
+                    bank_enable[index] <= write_here | read_here;
+                    bank_write[index] <= write_here;
+                    if (write_here) begin
+                        bank_address[index] <= write_address;
+                    end
+                    else if (read_here) begin
+                        bank_address[index] <= read_address;
+                    end
+                end
+            end
+
+            sram_512x64 u_sram (
+                .clk        (clk),
+                .enable     (bank_enable[index]),
+                .write      (bank_write[index]),
+                .address    (bank_address[index]),
+                .write_data (write_slice),
+                .read_data  (bank_read_data[index])
+            );
+
+            // Capture the read data beside the macro
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    bank_capture[index] <= 64'd0;
+                end
+                else begin
+                    bank_capture[index] <= bank_read_data[index];
+                end
+            end
+        end
+    endgenerate
+
+    // Select the captured word of the bank in order
+    always_comb begin
+        read_data = 64'd0;
+        for (int number = 0; number < BANKS; number = number + 1) begin
+            if (take_bank == 4'(number)) begin
+                read_data = bank_capture[number];
+            end
+        end
+    end
+
+endmodule

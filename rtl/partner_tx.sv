@@ -1,0 +1,140 @@
+// Partner link sender
+
+module partner_tx (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        frame_start,
+  input  logic [15:0] tx_count,
+  input  logic        pair_start,
+  input  logic        pair_valid,
+  input  logic [31:0] pair_data,
+  output logic [31:0] ptx_data,
+  output logic        ptx_valid,
+  output logic        ptx_sof
+);
+
+  localparam logic [15:0] HEADER_MARK = 16'hA55A;
+  localparam int COUNT_DEPTH = 2;
+  localparam int WORD_DEPTH = 2;
+
+  // Count queue
+  // A frame's count waits here from its frame_start until its pair_start
+  // comes out of the engine, behind the previous frame's pairs.
+  logic [15:0] count_word [COUNT_DEPTH];
+  logic        count_write;
+  logic        count_read;
+  logic [1:0]  count_fill;
+  logic        count_push;
+  logic        count_pop;
+  logic        count_empty;
+  logic [15:0] header_count;
+
+  assign count_empty  = (count_fill == 2'd0);
+  assign count_push   = frame_start & (count_fill != 2'd2);
+  assign count_pop    = pair_start & ~count_empty;
+  assign header_count = count_empty ? tx_count : count_word[count_read];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < COUNT_DEPTH; i++) begin
+        count_word[i] <= '0;
+      end
+      count_write <= '0;
+      count_read  <= '0;
+      count_fill  <= '0;
+    end else begin
+      if (count_push) begin
+        count_word[count_write] <= tx_count;
+        count_write             <= ~count_write;
+      end
+      if (count_pop) begin
+        count_read <= ~count_read;
+      end
+      count_fill <= count_fill + {1'b0, count_push} - {1'b0, count_pop};
+    end
+  end
+
+  // Words offered in this cycle, header first
+  logic        offer_first_valid;
+  logic [32:0] offer_first;
+  logic        offer_second_valid;
+  logic [32:0] offer_second;
+
+  always_comb begin
+    offer_first_valid  = pair_start | pair_valid;
+    offer_first        = pair_start ? {1'b1, HEADER_MARK, header_count} : {1'b0, pair_data};
+    offer_second_valid = pair_start & pair_valid;
+    offer_second       = {1'b0, pair_data};
+  end
+
+  // Word queue
+  // A header and a pair can arrive together, so words wait here in order.
+  logic [32:0] queue_word [WORD_DEPTH];
+  logic        queue_write;
+  logic        queue_read;
+  logic [1:0]  queue_fill;
+  logic        queue_empty;
+  logic        send_valid;
+  logic [32:0] send_word;
+  logic [1:0]  push_count;
+  logic        push_first;
+  logic        push_second;
+  logic [32:0] push_first_word;
+
+  assign queue_empty = (queue_fill == 2'd0);
+
+  // Send the oldest word and queue the rest
+  always_comb begin
+    if (!queue_empty) begin
+      send_valid      = 1'b1;
+      send_word       = queue_word[queue_read];
+      push_first      = offer_first_valid;
+      push_first_word = offer_first;
+      push_second     = offer_second_valid & (queue_fill != 2'd2);
+    end else begin
+      send_valid      = offer_first_valid;
+      send_word       = offer_first;
+      push_first      = offer_second_valid;
+      push_first_word = offer_second;
+      push_second     = 1'b0;
+    end
+    push_count = {1'b0, push_first} + {1'b0, push_second};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < WORD_DEPTH; i++) begin
+        queue_word[i] <= '0;
+      end
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_fill  <= '0;
+    end else begin
+      if (push_first) begin
+        queue_word[queue_write] <= push_first_word;
+      end
+      if (push_second) begin
+        queue_word[~queue_write] <= offer_second;
+      end
+      queue_write <= queue_write ^ push_count[0];
+      if (!queue_empty) begin
+        queue_read <= ~queue_read;
+      end
+      queue_fill <= queue_fill + push_count - {1'b0, ~queue_empty};
+    end
+  end
+
+  // Output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ptx_data  <= '0;
+      ptx_valid <= 1'b0;
+      ptx_sof   <= 1'b0;
+    end else begin
+      ptx_valid <= send_valid;
+      ptx_sof   <= send_valid & send_word[32];
+      ptx_data  <= send_valid ? send_word[31:0] : 32'd0;
+    end
+  end
+
+endmodule

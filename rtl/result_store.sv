@@ -1,0 +1,208 @@
+// Jet sum and gamma candidate store
+
+module result_store (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // engine results
+    input  logic        jet_valid,
+    input  logic [7:0]  jet_index,
+    input  logic [17:0] jet_sum,
+    input  logic [3:0]  jet_tag,
+    input  logic        cand_valid,
+    input  logic [4:0]  cand_region,
+    input  logic [13:0] cand_energy,
+    input  logic [5:0]  cand_eta,
+    input  logic [5:0]  cand_phi,
+    input  logic [3:0]  cand_tag,
+
+    // thresholds of a stored event
+    input  logic        threshold_valid,
+    input  logic [2:0]  threshold_slot,
+    input  logic [63:0] threshold_data,
+
+    // reads for the readout
+    input  logic        jet_read_request,
+    input  logic [8:0]  jet_read_address,
+    output logic        jet_read_grant,
+    output logic [63:0] jet_read_data,
+    input  logic        gamma_read_request,
+    input  logic [7:0]  gamma_read_address,
+    output logic        gamma_read_grant,
+    output logic [31:0] gamma_read_data
+);
+
+    // Word 55 of each jet slot keeps the event's thresholds
+    localparam logic [5:0] THRESHOLD_ROW = 6'd55;
+
+    // Jet packing
+    logic        first_jet;
+    logic [1:0]  expected_part;
+    logic [5:0]  expected_row;
+    logic [1:0]  jet_part;
+    logic [5:0]  jet_row;
+    logic [17:0] held_sum0;
+    logic [17:0] held_sum1;
+    logic        jet_write_now;
+
+    assign first_jet = (jet_index == 8'd0);
+    assign jet_part = first_jet ? 2'd0 : expected_part;
+    assign jet_row = first_jet ? 6'd0 : expected_row;
+    assign jet_write_now = jet_valid & jet_tag[3] & (jet_part == 2'd2);
+
+    // Collect three patches a word
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            expected_part <= 2'd0;
+            expected_row <= 6'd0;
+            held_sum0 <= 18'd0;
+            held_sum1 <= 18'd0;
+        end
+        else if (jet_valid) begin
+            if (jet_part == 2'd2) begin
+                expected_part <= 2'd0;
+                expected_row <= jet_row + 6'd1;
+            end
+            else begin
+                expected_part <= jet_part + 2'd1;
+                expected_row <= jet_row;
+            end
+            if (jet_part == 2'd0) begin
+                held_sum0 <= jet_sum;
+            end
+            if (jet_part == 2'd1) begin
+                held_sum1 <= jet_sum;
+            end
+        end
+    end
+
+    // Hold the thresholds of a stored event until the jet port is free
+    logic        threshold_pending;
+    logic [2:0]  pending_slot;
+    logic [63:0] pending_data;
+    logic        threshold_write_now;
+
+    assign threshold_write_now = threshold_pending & ~jet_write_now;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            threshold_pending <= 1'b0;
+            pending_slot <= 3'd0;
+            pending_data <= 64'd0;
+        end
+        else if (threshold_valid) begin
+            threshold_pending <= 1'b1;
+            pending_slot <= threshold_slot;
+            pending_data <= threshold_data;
+        end
+        else if (threshold_write_now) begin
+            threshold_pending <= 1'b0;
+        end
+    end
+
+    // Grant a read only when no write wants the port
+    assign jet_read_grant = jet_read_request & ~jet_write_now & ~threshold_pending;
+
+    // Register the jet port
+    logic        jet_enable;
+    logic        jet_write;
+    logic [8:0]  jet_address;
+    logic [63:0] jet_write_data;
+    logic [63:0] jet_macro_data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            jet_enable <= 1'b0;
+            jet_write <= 1'b0;
+            jet_address <= 9'd0;
+            jet_write_data <= 64'd0;
+        end
+        else begin
+            jet_enable <= jet_write_now | threshold_write_now | jet_read_grant;
+            jet_write <= jet_write_now | threshold_write_now;
+            if (jet_write_now) begin
+                jet_address <= {jet_tag[2:0], jet_row};
+                jet_write_data <= {10'd0, jet_sum, held_sum1, held_sum0};
+            end
+            else if (threshold_write_now) begin
+                jet_address <= {pending_slot, THRESHOLD_ROW};
+                jet_write_data <= pending_data;
+            end
+            else if (jet_read_grant) begin
+                jet_address <= jet_read_address;
+            end
+        end
+    end
+
+    sram_512x64 jet (
+        .clk        (clk),
+        .enable     (jet_enable),
+        .write      (jet_write),
+        .address    (jet_address),
+        .write_data (jet_write_data),
+        .read_data  (jet_macro_data)
+    );
+
+    // Capture the jet read data beside the macro
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            jet_read_data <= 64'd0;
+        end
+        else begin
+            jet_read_data <= jet_macro_data;
+        end
+    end
+
+    // Candidate writes
+    logic gamma_write_now;
+
+    assign gamma_write_now = cand_valid & cand_tag[3];
+    assign gamma_read_grant = gamma_read_request & ~gamma_write_now;
+
+    // Register the gamma port
+    logic        gamma_enable;
+    logic        gamma_write;
+    logic [7:0]  gamma_address;
+    logic [31:0] gamma_write_data;
+    logic [31:0] gamma_macro_data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gamma_enable <= 1'b0;
+            gamma_write <= 1'b0;
+            gamma_address <= 8'd0;
+            gamma_write_data <= 32'd0;
+        end
+        else begin
+            gamma_enable <= gamma_write_now | gamma_read_grant;
+            gamma_write <= gamma_write_now;
+            if (gamma_write_now) begin
+                gamma_address <= {cand_tag[2:0], cand_region};
+                gamma_write_data <= {6'd0, cand_phi, cand_eta, cand_energy};
+            end
+            else if (gamma_read_grant) begin
+                gamma_address <= gamma_read_address;
+            end
+        end
+    end
+
+    sram_256x32 gamma (
+        .clk        (clk),
+        .enable     (gamma_enable),
+        .write      (gamma_write),
+        .address    (gamma_address),
+        .write_data (gamma_write_data),
+        .read_data  (gamma_macro_data)
+    );
+
+    // Capture the gamma read data beside the macro
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gamma_read_data <= 32'd0;
+        end
+        else begin
+            gamma_read_data <= gamma_macro_data;
+        end
+    end
+
+endmodule
