@@ -94,7 +94,7 @@ A partner frame is one header word and 96 sum words, each with ``valid`` high.
 The header has ``sof`` high and carries the sender's pairing count in bits 15:0
 and the constant 0xA55A in bits 31:16. Sum word w carries subregion 2w in bits
 15:0 and subregion 2w + 1 in bits 31:16. The block sends the header within
-eight cycles after the frame's ``tow_sof`` and the six words of each subregion
+twelve cycles after the frame's ``tow_sof`` and the six words of each subregion
 row within 12 cycles after the row's last tower word, so a partner frame ends
 about 10 cycles after the own frame. A received header with another constant is
 ignored with its frame. A received frame that has fewer than 96 sum words when

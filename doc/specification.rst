@@ -153,24 +153,28 @@ Latency budget
 
 Latency is counted in cycles from the later of the last own tower word and the
 last partner sum word at the ports to ``trg_valid`` at its port. The limit is
-80 cycles (665 ns), the level-1 budget.
+80 cycles (665 ns), the level-1 budget. The engine's line is set by its last
+jet row: the 11 patches of jet row 14 all need tower row 63 and leave one a
+cycle, so the engine needs 12 cycles at 16 columns (13 at 24).
 
 ============================================ ============== ==============
 Step                                         Own side last  Partner last
 ============================================ ============== ==============
 input register                               1              1
-tower stage and gearbox                      1
-last regional maximum, largest jet patch     10
+tower stage                                  1
+last jet patch and largest jet patch out     12
 last partner jet patch row into the array                   5
 median search, two cycles a bit, and result  overlaps       37
 subtraction, compare, OR                     4              4
 output register                              1              1
-total, against 80                            17             48
+total, against 80                            19             48
 ============================================ ============== ==============
 
 Two error paths have their own bounds. A partner frame given up at the wait
-gives 1 + 70 + 4 + 1 = 76 cycles from the own last word. A frame closed short
-after 56 idle cycles gives 56 + 16 = 72 cycles from its last word.
+gives 2 + 70 + 1 + 4 + 1 = 78 cycles from the own last word: the input and
+stage registers, the wait, the registered decision, the compare and the output
+register. A frame closed short after 56 idle cycles gives 56 + 16 = 72 cycles
+from its last word.
 
 Throughput
 ----------
@@ -178,7 +182,10 @@ Throughput
 A frame arrives every 192 cycles at full rate, and every stage of the trigger
 path keeps up with one word a cycle, so back-to-back frames give one
 ``trg_valid`` every 192 cycles. An accepted stored event reads out as 649 words
-(:doc:`interface`), at one word a cycle while ``ro_ready`` is high.
+(:doc:`interface`) in about 700 cycles while frames arrive and ``ro_ready`` is
+high. The 576 frame words take about 580 cycles; the candidates need two SRAM
+reads for each word, and jet reads wait behind the next frame's jet writes. An
+accept of every fourth event at full rate therefore keeps up.
 
 Units
 -----
