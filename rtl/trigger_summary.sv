@@ -1,7 +1,7 @@
 // Trigger summary processor
 
 module trigger_summary #(
-  parameter int ENGINE_COLUMNS = 24
+  parameter int ENGINE_COLUMNS = 16
 ) (
   output logic [31:0]  ptx_data,
   output logic         ptx_valid,
