@@ -1,0 +1,62 @@
+# Synthesis and equivalence rules
+
+# Tool commands
+PNR_EXE ?= laypnr
+
+# Settings
+ENGINE_COLUMNS ?= 16
+SYNTH_THREADS ?= 4
+SYNTH_DIR ?= build/synth
+EQCHECK_DIR ?= build/eqcheck
+EQCHECK_NETLIST ?= $(SYNTH_DIR)/trigger_summary.v
+EQCHECK_STAGES ?= $(SYNTH_DIR)/stages
+EQCHECK_RTL ?= $(SYNTH_DIR)/rtl
+
+# Inputs
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SYNTH_VIEWS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+    $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl $(SYNTH_VIEWS)
+EQCHECK_INPUTS := $(RTL_FILES) $(EQCHECK_NETLIST) tools/eqcheck.sh tools/eqcheck.yaml tools/remove_port.py
+
+.PHONY: synth eqcheck tools-force
+
+synth: $(SYNTH_DIR)/trigger_summary.v
+
+eqcheck: $(EQCHECK_DIR)/pass
+
+# Renew a stamp only when the content of its inputs or the settings change
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ renewed"; fi
+endef
+
+$(SYNTH_DIR)/inputs.sha256: tools-force
+	$(call content_stamp,$(SYNTH_INPUTS),ENGINE_COLUMNS=$(ENGINE_COLUMNS) $(shell gatesyn --version))
+
+$(EQCHECK_DIR)/inputs.sha256: tools-force
+	$(call content_stamp,$(EQCHECK_INPUTS),ENGINE_COLUMNS=$(ENGINE_COLUMNS) $(shell eqcheck --version))
+
+# Synthesize a copy of the RTL at the slow corner
+# The copy stays beside the netlist, so that the equivalence check reads the same text.
+$(SYNTH_DIR)/trigger_summary.v: $(SYNTH_DIR)/inputs.sha256
+	@echo "synth: ENGINE_COLUMNS=$(ENGINE_COLUMNS), log in $(SYNTH_DIR)/synth.log"
+	@rm -rf $(SYNTH_DIR)/rtl
+	@mkdir -p $(SYNTH_DIR)/rtl
+	@cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	@/usr/bin/time -f "synth: %e s, %M kB" gatesyn tools/synth.tcl $(SYNTH_DIR) $(ENGINE_COLUMNS) $(SYNTH_THREADS) $(SYNTH_DIR)/rtl \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "^(synth:|Note: \[FLOW-04|Warning)" $(SYNTH_DIR)/synth.log
+
+# Prove the netlist equal to the RTL
+$(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha256 $(EQCHECK_NETLIST)
+	@rm -f $@
+	sh tools/eqcheck.sh $(EQCHECK_NETLIST) $(EQCHECK_STAGES) $(EQCHECK_DIR) $(ENGINE_COLUMNS) $(EQCHECK_RTL)
+	@cp $(EQCHECK_DIR)/result $@
