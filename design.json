@@ -1,0 +1,79 @@
+{
+  "top": "trigger_summary",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/compare_unit.sv",
+    "rtl/config_ring.sv",
+    "rtl/event_manager.sv",
+    "rtl/frame_store.sv",
+    "rtl/median_unit.sv",
+    "rtl/partner_rx.sv",
+    "rtl/partner_tx.sv",
+    "rtl/patch_engine.sv",
+    "rtl/readout_sequencer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/result_store.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/synchronizer.sv",
+    "rtl/tower_input.sv",
+    "rtl/trigger_summary.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.316,
+      "target_ns": 8.316
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "trigger_summary_tb",
+    "files": [
+      "tb/trigger_summary_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/trigger_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,122 @@
+# Trigger summary processor: sign-off configuration
+
+include = "signoff/trigger_summary.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/trigger_summary.v"
+def = "build/flow/trigger_summary.final.def"
+gds = "build/flow/trigger_summary.final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port drivers and loads, every port and mode
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Readout ready and level-1 decisions
+[[timing.port]]
+name = ["ro_ready"]
+modes = ["func"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = ["l1_*"]
+modes = ["func"]
+input_ns = [0.0, 4.2]
+
+# Scan ports in the functional mode, at the west edge budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+# Every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after the first global placement"
+
+# Shift mode comes first: its resets bypass the synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode passes both resets straight to the flops, and the tester holds them inactive while it shifts"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through a reset synchronizer in each domain"
+
+# Ring handshake into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.ring_request"]
+reason = "the request is a level that a two-flop synchronizer brings into the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.ring_holding"]
+reason = "the holding register is stable while the request is open, and the core copies it through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset.second_stage"]
+reason = "the ring reset enters the core through a two-flop synchronizer, which voids a copy taken near it"
+
+# Ring handshake back to the ring side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.core_acknowledge", "u_config_ring.core_resend"]
+reason = "the acknowledge and the reload request are levels that two-flop synchronizers bring into the ring domain"
+
+# Supply taps on the core ring, three on each side edge
+[power]
+sources.VDD = [
+    ["TopMetal2", 10.0, 450.0],
+    ["TopMetal2", 10.0, 900.0],
+    ["TopMetal2", 10.0, 1350.0],
+    ["TopMetal2", 2890.0, 450.0],
+    ["TopMetal2", 2890.0, 900.0],
+    ["TopMetal2", 2890.0, 1350.0],
+]
+sources.VSS = [
+    ["TopMetal2", 17.0, 460.0],
+    ["TopMetal2", 17.0, 910.0],
+    ["TopMetal2", 17.0, 1360.0],
+    ["TopMetal2", 2883.0, 460.0],
+    ["TopMetal2", 2883.0, 910.0],
+    ["TopMetal2", 2883.0, 1360.0],
+]
+
+# Decks
+[decks]
+extra_rules = false
