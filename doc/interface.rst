@@ -52,7 +52,7 @@ Port                          Width Dir Edge   Meaning
 ``rst_n``                     1     in  west   core reset, active low
 ============================= ===== === ====== ============================================
 
-The north edge holds 330 ports in the link block's order from west to east:
+The north edge holds 329 ports in the link block's order from west to east:
 partner out, partner in, tower stream, readout. ``pinorder/north.txt`` gives
 the exact order.
 

@@ -1,0 +1,129 @@
+# trigger_summary build
+
+include tools/tools.mk
+
+# Flow settings
+FLOW_DIR ?= build/flow
+FLOW_NETLIST ?= build/synth/trigger_summary.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_REPAIR_SDC ?= constraints/flow.sdc
+FLOW_THREADS ?= 4
+PNR ?= $(PNR_EXE)
+OPENROAD ?= openroad
+PYTHON ?= python3
+export FLOW_NETLIST FLOW_SDC FLOW_REPAIR_SDC
+export FLOW_RESULTS = $(FLOW_DIR)
+export FLOW_PINORDER = pinorder/north.txt
+export NUM_CORES = $(FLOW_THREADS)
+
+# Small copy of the picture for the documents, from the main flow only
+DOC_PICTURE := $(if $(filter build/flow,$(FLOW_DIR)),doc/images/placed.png)
+
+# Stage inputs
+FLOW_COMMON := flow/settings/common.tcl flow/common.tcl
+FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/settings/floorplan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
+    $(FLOW_PINORDER) $(FLOW_NETLIST)
+GRID_INPUTS := $(FLOW_COMMON) flow/settings/grid.tcl flow/grid.tcl flow/spares.tcl $(FLOW_DIR)/floorplan.def
+PLACE_INPUTS := $(FLOW_COMMON) flow/settings/place.tcl flow/place.tcl flow/constraints.tcl $(FLOW_SDC) $(FLOW_DIR)/grid.def
+STITCH_INPUTS := $(FLOW_COMMON) flow/settings/place.tcl flow/stitch.tcl flow/constraints.tcl $(FLOW_SDC) $(FLOW_DIR)/place.def
+CTS_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/cts.tcl flow/constraints.tcl $(FLOW_REPAIR_SDC) $(FLOW_DIR)/stitched.def
+ROUTE_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/route.tcl flow/constraints.tcl $(FLOW_REPAIR_SDC) $(FLOW_DIR)/cts.def
+
+.PHONY: flow layout floorplan grid place stitched cts route picture flow-checks flow-checks-fail pinorder flow-force
+
+flow: stitched picture $(DOC_PICTURE) flow-checks
+layout: route
+
+floorplan: $(FLOW_DIR)/floorplan.def
+grid: $(FLOW_DIR)/grid.def
+place: $(FLOW_DIR)/place.def
+stitched: $(FLOW_DIR)/stitched.def
+cts: $(FLOW_DIR)/cts.def
+route: $(FLOW_DIR)/route.def
+
+# Renew a stage's stamp only when its inputs' content changes
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "threads $(FLOW_THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ renewed"; fi
+endef
+
+# Run one stage, keeping its log and time
+define flow_stage
+	@test -n "$(PNR)" || { echo "flow: tools/tools.mk names no place-and-route command (PNR_EXE)"; exit 1; }
+	@echo "$(1): log in $(FLOW_DIR)/$(1).log"
+	@/usr/bin/time -f "$(1): %e s, %M kB" -o $(FLOW_DIR)/$(1).time $(PNR) -exit flow/$(1).tcl \
+	    > $(FLOW_DIR)/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/$(1).log; exit 1; }
+	@cat $(FLOW_DIR)/$(1).time
+endef
+
+$(FLOW_DIR)/floorplan.sha256: flow-force $(FLOW_NETLIST) $(FLOW_PINORDER)
+	$(call flow_stamp,$(FLOORPLAN_INPUTS))
+$(FLOW_DIR)/grid.sha256: flow-force $(FLOW_DIR)/floorplan.def
+	$(call flow_stamp,$(GRID_INPUTS))
+$(FLOW_DIR)/place.sha256: flow-force $(FLOW_DIR)/grid.def
+	$(call flow_stamp,$(PLACE_INPUTS))
+$(FLOW_DIR)/stitch.sha256: flow-force $(FLOW_DIR)/place.def
+	$(call flow_stamp,$(STITCH_INPUTS))
+$(FLOW_DIR)/cts.sha256: flow-force $(FLOW_DIR)/stitched.def
+	$(call flow_stamp,$(CTS_INPUTS))
+$(FLOW_DIR)/route.sha256: flow-force $(FLOW_DIR)/cts.def
+	$(call flow_stamp,$(ROUTE_INPUTS))
+
+# Pin order
+pinorder: pinorder/north.txt
+pinorder/north.txt: pinorder/make_north.py
+	$(PYTHON) pinorder/make_north.py $@
+
+# Floorplan: scan swap, outline, SRAMs and pins
+$(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.sha256
+	$(call flow_stage,floorplan)
+	@grep -E "^(Scan swap|Area|Outline|SRAM field|North pins|West pins)" $(FLOW_DIR)/floorplan.log
+
+# Grid: power grid, supply taps and spares
+$(FLOW_DIR)/grid.def: $(FLOW_DIR)/grid.sha256
+	$(call flow_stage,grid)
+	@grep -E "^(Taps|Spares)" $(FLOW_DIR)/grid.log
+
+# Place: timing-driven placement, repair and legal placement
+$(FLOW_DIR)/place.def: $(FLOW_DIR)/place.sha256
+	$(call flow_stage,place)
+	@grep -E "^(Constraints|worst slack|tns)" $(FLOW_DIR)/place.log
+
+# Stitched: scan chains by location, repair, reports and congestion
+$(FLOW_DIR)/stitched.def: $(FLOW_DIR)/stitch.sha256
+	$(call flow_stage,stitch)
+	@grep -E "^(Chain|Constraints|worst slack|tns|Setup target|Design area)|GRT-9011" $(FLOW_DIR)/stitch.log
+
+# Clock tree: trees, setup and hold repair
+$(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.sha256
+	$(call flow_stage,cts)
+	@grep -E "^(Constraints|worst slack|tns|Design area)|CTS-0901" $(FLOW_DIR)/cts.log
+
+# Route: global and detailed routing
+$(FLOW_DIR)/route.def: $(FLOW_DIR)/route.sha256
+	$(call flow_stage,route)
+	@grep -E "^(Constraints|worst slack|tns)|DRT-0199|GRT-9011" $(FLOW_DIR)/route.log
+
+# Picture of the placed design
+picture: $(FLOW_DIR)/placed.png
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/stitched.def flow/picture.tcl flow/settings/common.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
+
+
+# Documents' copy of the picture
+doc/images/placed.png: build/flow/placed.png
+	@mkdir -p $(@D)
+	convert $< -resize 960x -colors 64 $@
+
+# Floorplan, scan and spare checks on the placed design
+FLOW_CHECK_ARGS := --def $(FLOW_DIR)/stitched.def --settings flow/settings --outline $(FLOW_DIR)/outline.txt \
+    --pinorder $(FLOW_PINORDER) --chains $(FLOW_DIR)/scan_chains.txt
+flow-checks: $(FLOW_DIR)/stitched.def
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_CHECK_ARGS)
+	$(PYTHON) scripts/spare_distance.py --def $(FLOW_DIR)/stitched.def --settings flow/settings
+
+# Show that each check fails on a broken copy of the design
+flow-checks-fail: $(FLOW_DIR)/stitched.def
+	$(PYTHON) scripts/check_bad_inputs.py $(FLOW_CHECK_ARGS)

@@ -1,0 +1,11 @@
+# Placement and scan chain settings
+
+# Place
+set place_density 0.75
+set setup_target -0.42
+# Most of a channel between facing SRAM rows that logic may fill, in percent
+set channel_density 50
+
+# Scan chains
+set chain_count_core 8
+set chain_count_ring 1

@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Floorplan and spare checks against broken inputs"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+here = os.path.dirname(os.path.abspath(__file__))
+
+
+def run(script, arguments):
+    command = [sys.executable, os.path.join(here, script)] + arguments
+    result = subprocess.run(command, capture_output=True, text=True)
+    last = (result.stdout.strip().splitlines() or [""])[-1]
+    return result.returncode, last
+
+
+def replace_arg(arguments, name, value):
+    arguments = list(arguments)
+    arguments[arguments.index(name) + 1] = value
+    return arguments
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--outline", required=True)
+    parser.add_argument("--pinorder", required=True)
+    parser.add_argument("--chains", required=True)
+    args = parser.parse_args()
+    scratch = os.path.join(os.path.dirname(args.def_path), "bad_inputs")
+    os.makedirs(scratch, exist_ok=True)
+    floorplan_args = ["--def", args.def_path, "--settings", args.settings, "--outline", args.outline,
+                      "--pinorder", args.pinorder, "--chains", args.chains]
+    spare_args = ["--def", args.def_path, "--settings", args.settings]
+    text = open(args.def_path).read()
+
+    # Turn one SRAM by 180 degrees
+    turned = os.path.join(scratch, "turned_sram.def")
+    open(turned, "w").write(re.sub(r"(RM_IHPSG13_1P_512x64_c2_bm_bist \+ FIXED \( \d+ \d+ \)) \w+", r"\1 S", text, count=1))
+
+    # Swap the first two north pins
+    swapped = os.path.join(scratch, "swapped_order.txt")
+    order = open(args.pinorder).read().splitlines()
+    pins = [i for i, line in enumerate(order) if line and not line.startswith("#")]
+    order[pins[0]], order[pins[1]] = order[pins[1]], order[pins[0]]
+    open(swapped, "w").write("\n".join(order) + "\n")
+
+    # Drop every second spare group
+    sparse = os.path.join(scratch, "sparse_spares.def")
+    kept = [line for line in text.splitlines(keepends=True)
+            if not re.match(r"\s*- spare_g\d*[02468]_", line)]
+    open(sparse, "w").write("".join(kept))
+
+    cases = [
+        ("check_floorplan.py", "an SRAM in R180", replace_arg(floorplan_args, "--def", turned)),
+        ("check_floorplan.py", "two north pins swapped", replace_arg(floorplan_args, "--pinorder", swapped)),
+        ("check_floorplan.py", "no chain list", replace_arg(floorplan_args, "--chains", os.path.join(scratch, "none.txt"))),
+        ("spare_distance.py", "half the spare groups removed", replace_arg(spare_args, "--def", sparse)),
+        ("spare_distance.py", "no DEF", replace_arg(spare_args, "--def", os.path.join(scratch, "none.def"))),
+    ]
+    passed = True
+    for script, title, arguments in cases:
+        code, last = run(script, arguments)
+        state = "ok" if code != 0 else "FAIL"
+        passed &= code != 0
+        print(f"  {state:5} {script} with {title}: exit {code}, '{last}'")
+    print("check_bad_inputs: " + ("PASS, every broken input failed" if passed else "FAIL, a broken input passed"))
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
