@@ -47,12 +47,26 @@
   "bench": {
     "top": "trigger_summary_tb",
     "files": [
+      "tb/trigger_tb_pkg.sv",
       "tb/trigger_summary_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/reference_events.hex"
+    ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=3",
+      "+test=gaps +seed=5",
+      "+test=frames",
+      "+test=partner",
+      "+test=slots",
+      "+test=level1",
+      "+test=ring +seed=7",
+      "+test=resets",
+      "+test=pairing",
+      "+test=powerup",
+      "+test=reference"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,115 @@
+"""Reference model tests."""
+
+import trigger_model as tm
+
+
+def single_tower_grid(eta, phi, value):
+    grid = [[0] * tm.ETA_COUNT for _ in range(tm.PHI_COUNT)]
+    grid[phi][eta] = value
+    return grid
+
+
+def test_word_packing_round_trip():
+    grid = tm.frame_grid(7, tm.KIND_CENTRAL)
+    words = tm.grid_to_words(grid)
+    assert len(words) == 192
+    assert tm.words_to_grid(words) == grid
+
+    # Check word 4: phi 1, eta 16 to 31
+    assert (words[4] >> 12 * 3) & 0xFFF == grid[1][19]
+
+
+def test_hand_worked_single_tower():
+    # One tower of 1000 at eta 5, phi 6
+    grid = single_tower_grid(5, 6, 1000)
+    subregions = tm.subregion_sums(grid)
+    assert subregions[13] == 1000
+    assert sum(subregions) == 1000
+
+    # Subregion (1, 1) lies in jet patches 0, 1, 11 and 12
+    jets = tm.jet_sums(subregions)
+    assert [p for p in range(165) if jets[p]] == [0, 1, 11, 12]
+
+    # Four anchors cover the tower; the first in stream order is (4, 5)
+    candidates = tm.gamma_candidates(grid)
+    assert candidates[2] == (1000, 4, 5)
+
+    # Empty regions keep their first anchor
+    assert candidates[0] == (0, 0, 0)
+    assert candidates[1] == (0, 24, 0)
+    assert candidates[31] == (0, 24, 60)
+
+
+def test_hand_worked_event_flags():
+    own = tm.grid_to_words(single_tower_grid(5, 6, 1000))
+
+    # Partner: 100 in every subregion, so every jet patch is 400
+    partner = [100] * 192
+    config = tm.Config(trigger_enable=1, jet_low=600, jet_high=601, gamma_low=975, gamma_high=976)
+    event = tm.Event(own, partner, config)
+    assert (event.median, event.npatches) == (400, 165)
+
+    # Jets: 1000 - 400 = 600 passes low only; candidate: 1000 - 25 = 975 passes low only
+    assert event.jet_low[0] and not event.jet_high[0]
+    assert not event.jet_low[2]
+    assert event.gamma_low[2] and not event.gamma_high[2]
+    assert event.bits == 0b0101
+
+    # Check the readout fields of jet 0 and candidate 2
+    words = event.readout(3, 4, 1 << tm.FLAG_STORED | 1 << tm.FLAG_ENABLE)
+    assert len(words) == tm.EVENT_WORDS
+    assert words[0] == (3 << 48) | (4 << 32) | (0x41 << 24) | (0b0101 << 16)
+    assert words[1] == (165 << 18) | 400
+    assert words[2 + 576] & 0xFFFFF == 1000 | (1 << 18)
+    assert words[2 + 576 + 55 + 1] & 0xFFFFFFFF == 1000 | (4 << 14) | (5 << 20) | (1 << 26)
+
+
+def test_trigger_enable_masks_bits_only():
+    own = tm.grid_to_words(single_tower_grid(5, 6, 1000))
+    config = tm.Config(trigger_enable=0, jet_low=0, jet_high=0, gamma_low=0, gamma_high=0)
+    event = tm.Event(own, [0] * 192, config)
+    assert event.bits == 0
+    assert all(event.jet_low) and all(event.gamma_high)
+
+
+def test_median_ranks():
+    jets = list(range(1000, 1165))
+    assert tm.pileup_median(jets, 0) == (0, 0)
+    assert tm.pileup_median(jets, 1 << 7) == (1007, 1)
+    assert tm.pileup_median(jets, (1 << 3) | (1 << 9)) == (1003, 2)
+    assert tm.pileup_median(jets, (1 << 165) - 1) == (1082, 165)
+
+    # Use the lower of the two middle values
+    assert tm.pileup_median([5, 1, 4, 2] + [0] * 161, 0xF) == (2, 4)
+
+
+def test_full_towers_fit_widths():
+    grid = tm.frame_grid(0, tm.KIND_FULL)
+    event = tm.Event(tm.grid_to_words(grid), tm.subregion_sums(grid), tm.Config())
+    assert max(event.jets) == 64 * 4095 < (1 << 18)
+    assert event.candidates[0] == (4 * 4095, 0, 0)
+    assert event.median == 64 * 4095
+
+
+def test_saturating_subtraction():
+    own = tm.grid_to_words(single_tower_grid(0, 0, 10))
+    config = tm.Config(trigger_enable=1, jet_low=0, jet_high=1, gamma_low=0, gamma_high=1)
+    event = tm.Event(own, [4095 * 16] * 192, config)
+    assert event.jet_low[0] and not event.jet_high[0]
+    assert event.gamma_low[0] and not event.gamma_high[0]
+
+
+def test_ring_image_fields():
+    config = tm.Config()
+    assert config.image() >> 76 == (1 << 165) - 1
+    assert (config.image() >> 5) & 0x7F == 70
+    config = tm.Config.from_image(tm.Config(partner_wait=127, jet_low=5).image())
+    assert config.wait_cycles() == 70
+    assert config.jet_low == 5
+
+
+def test_partner_frame_words():
+    words = tm.partner_frame(0x1234, list(range(192)))
+    assert words[0] == 0xA55A1234
+    assert words[1] == (1 << 16) | 0
+    assert words[96] == (191 << 16) | 190

@@ -1,0 +1,263 @@
+"""Trigger summary reference model."""
+
+MASK32 = 0xFFFFFFFF
+
+ETA_COUNT = 48
+PHI_COUNT = 64
+WORD_COUNT = 192
+SUBREGION_COUNT = 192
+JET_COUNT = 165
+REGION_COUNT = 32
+PARTNER_SUM_WORDS = 96
+PARTNER_MAGIC = 0xA55A
+EVENT_WORDS = 649
+
+# Frame kinds
+KIND_CENTRAL = 0
+KIND_FULL = 1
+KIND_EMPTY = 2
+KIND_SPARSE = 3
+
+# Header flag bits
+FLAG_STORED = 0
+FLAG_SHORT = 1
+FLAG_LONG = 2
+FLAG_MISSING = 3
+FLAG_LATE = 4
+FLAG_MISMATCH = 5
+FLAG_ENABLE = 6
+FLAG_OVERFLOW = 7
+
+# Ring map fields: name, low bit, width, reset value
+RING_FIELDS = [
+    ("trigger_enable", 0, 1, 0),
+    ("count_leader", 1, 1, 0),
+    ("busy_level", 2, 3, 2),
+    ("partner_wait", 5, 7, 70),
+    ("gamma_high", 12, 14, 16383),
+    ("gamma_low", 26, 14, 16383),
+    ("jet_high", 40, 18, 262143),
+    ("jet_low", 58, 18, 262143),
+    ("mask", 76, 165, (1 << 165) - 1),
+]
+RING_BITS = 241
+
+
+def hash32(value):
+    """Mix 32 bits (the bench implements the same function)."""
+    value &= MASK32
+    value ^= value >> 16
+    value = (value * 0x7FEB352D) & MASK32
+    value ^= value >> 15
+    value = (value * 0x846CA68B) & MASK32
+    value ^= value >> 16
+    return value
+
+
+def tower(seed, kind, eta, phi):
+    """Return one tower sum of a generated frame."""
+    if kind == KIND_FULL:
+        return 4095
+    if kind == KIND_EMPTY:
+        return 0
+    mixed = hash32(hash32(seed) + phi * ETA_COUNT + eta)
+    if kind == KIND_SPARSE:
+        value = mixed & 0x7
+        hot = ((mixed >> 9) & 0xFF) == 0
+    else:
+        value = mixed & 0x1FF
+        hot = ((mixed >> 9) & 0x1F) == 0
+    if hot:
+        value = (mixed >> 16) & 0xFFF
+    return value
+
+
+def frame_grid(seed, kind):
+    """Return towers as grid[phi][eta]."""
+    return [[tower(seed, kind, eta, phi) for eta in range(ETA_COUNT)] for phi in range(PHI_COUNT)]
+
+
+def grid_to_words(grid):
+    """Pack a grid into 192 tower words."""
+    words = []
+    for k in range(WORD_COUNT):
+        phi = k // 3
+        eta0 = 16 * (k % 3)
+        word = 0
+        for lane in range(16):
+            word |= grid[phi][eta0 + lane] << (12 * lane)
+        words.append(word)
+    return words
+
+
+def words_to_grid(words):
+    """Unpack tower words into grid[phi][eta]."""
+    grid = [[0] * ETA_COUNT for _ in range(PHI_COUNT)]
+    for k, word in enumerate(words):
+        phi = k // 3
+        eta0 = 16 * (k % 3)
+        for lane in range(16):
+            grid[phi][eta0 + lane] = (word >> (12 * lane)) & 0xFFF
+    return grid
+
+
+def subregion_sums(grid):
+    """Return the 192 subregion sums, s = 12 sp + se."""
+    sums = [0] * SUBREGION_COUNT
+    for phi in range(PHI_COUNT):
+        for eta in range(ETA_COUNT):
+            sums[12 * (phi // 4) + eta // 4] += grid[phi][eta]
+    return sums
+
+
+def jet_sums(subregions):
+    """Return the 165 jet patch sums, p = 11 jp + je."""
+    jets = []
+    for jp in range(15):
+        for je in range(11):
+            total = 0
+            for sp in (jp, jp + 1):
+                for se in (je, je + 1):
+                    total += subregions[12 * sp + se]
+            jets.append(total)
+    return jets
+
+
+def gamma_candidates(grid):
+    """Return (energy, eta, phi) of the largest gamma patch of each region."""
+    best = [None] * REGION_COUNT
+    for phi in range(PHI_COUNT - 1):
+        for eta in range(ETA_COUNT - 1):
+            energy = grid[phi][eta] + grid[phi][eta + 1] + grid[phi + 1][eta] + grid[phi + 1][eta + 1]
+            region = 2 * (phi // 4) + eta // 24
+            # Keep the first anchor in stream order on a tie
+            if best[region] is None or energy > best[region][0]:
+                best[region] = (energy, eta, phi)
+    return best
+
+
+def pileup_median(partner_jets, mask):
+    """Return the lower median of the enabled partner jets and their count."""
+    enabled = sorted(partner_jets[p] for p in range(JET_COUNT) if (mask >> p) & 1)
+    count = len(enabled)
+    if count == 0:
+        return 0, 0
+    return enabled[(count - 1) // 2], count
+
+
+class Config:
+    """Register ring image."""
+
+    def __init__(self, **fields):
+        for name, _low, _width, reset in RING_FIELDS:
+            setattr(self, name, fields.get(name, reset))
+
+    @classmethod
+    def from_image(cls, image):
+        fields = {}
+        for name, low, width, _reset in RING_FIELDS:
+            fields[name] = (image >> low) & ((1 << width) - 1)
+        return cls(**fields)
+
+    def image(self):
+        value = 0
+        for name, low, width, _reset in RING_FIELDS:
+            value |= (getattr(self, name) & ((1 << width) - 1)) << low
+        return value
+
+    def wait_cycles(self):
+        return min(self.partner_wait, 70)
+
+
+class Event:
+    """Per-event results of the trigger path."""
+
+    def __init__(self, own_words, partner_subregions, config, partner_ok=True):
+        self.config = config
+        self.words = list(own_words)
+        self.grid = words_to_grid(own_words)
+        self.subregions = subregion_sums(self.grid)
+        self.jets = jet_sums(self.subregions)
+        self.candidates = gamma_candidates(self.grid)
+
+        # Take the pileup density from the partner
+        if partner_ok and partner_subregions is not None:
+            partner_jets = jet_sums(partner_subregions)
+            self.median, self.npatches = pileup_median(partner_jets, config.mask)
+        else:
+            self.median, self.npatches = 0, 0
+        gamma_shift = self.median // 16
+
+        # Test every jet patch and candidate
+        self.jet_low = [max(j - self.median, 0) >= config.jet_low for j in self.jets]
+        self.jet_high = [max(j - self.median, 0) >= config.jet_high for j in self.jets]
+        self.gamma_low = [max(c[0] - gamma_shift, 0) >= config.gamma_low for c in self.candidates]
+        self.gamma_high = [max(c[0] - gamma_shift, 0) >= config.gamma_high for c in self.candidates]
+
+        # Form the trigger bits
+        enable = config.trigger_enable
+        self.bits = 0
+        self.bits |= (any(self.jet_low) and enable) << 0
+        self.bits |= (any(self.jet_high) and enable) << 1
+        self.bits |= (any(self.gamma_low) and enable) << 2
+        self.bits |= (any(self.gamma_high) and enable) << 3
+
+    def header_words(self, local_count, pair_count, flags, missing=0, unmatched=0, lost=0):
+        word0 = (local_count & 0xFFFF) << 48
+        word0 |= (pair_count & 0xFFFF) << 32
+        word0 |= (flags & 0xFF) << 24
+        word0 |= (self.bits & 0xF) << 16
+        word0 |= min(missing, 255) << 8
+        word0 |= min(unmatched, 255)
+        word1 = min(lost, 255) << 42
+        word1 |= (self.npatches & 0xFF) << 18
+        word1 |= self.median & 0x3FFFF
+        return [word0, word1]
+
+    def frame_readout(self):
+        out = []
+        for word in self.words:
+            for part in range(3):
+                out.append((word >> (64 * part)) & ((1 << 64) - 1))
+        return out
+
+    def jet_readout(self):
+        out = []
+        for j in range(55):
+            word = 0
+            for slot in range(3):
+                p = 3 * j + slot
+                field = self.jets[p] | (self.jet_low[p] << 18) | (self.jet_high[p] << 19)
+                word |= field << (20 * slot)
+            out.append(word)
+        return out
+
+    def candidate_readout(self):
+        out = []
+        for g in range(16):
+            word = 0
+            for slot in range(2):
+                r = 2 * g + slot
+                energy, eta, phi = self.candidates[r]
+                field = energy | (eta << 14) | (phi << 20)
+                field |= (self.gamma_low[r] << 26) | (self.gamma_high[r] << 27)
+                word |= field << (32 * slot)
+            out.append(word)
+        return out
+
+    def readout(self, local_count, pair_count, flags, missing=0, unmatched=0, lost=0):
+        """Return the readout words of the event."""
+        words = self.header_words(local_count, pair_count, flags, missing, unmatched, lost)
+        if flags & (1 << FLAG_STORED):
+            words += self.frame_readout()
+            words += self.jet_readout()
+            words += self.candidate_readout()
+        return words
+
+
+def partner_frame(count, subregions):
+    """Return the partner link words: header, then 96 sum words."""
+    words = [(PARTNER_MAGIC << 16) | (count & 0xFFFF)]
+    for w in range(PARTNER_SUM_WORDS):
+        words.append(subregions[2 * w] | (subregions[2 * w + 1] << 16))
+    return words

@@ -1,0 +1,2007 @@
+// Trigger summary testbench
+
+`timescale 1ns / 1ps
+
+module trigger_summary_tb;
+
+  import trigger_tb_pkg::*;
+
+  // Bench limits
+  localparam int LATENCY_LIMIT = 80;
+  localparam int FRAME_CYCLES_LIMIT = 192;
+  localparam int PTX_HEADER_LIMIT = 12;
+  localparam int PTX_ROW_LIMIT = 12;
+
+  // The core may copy a ring transfer at any time from the update (8 edges after a core reset) until
+  // CFG_WINDOW edges later; a complete frame that starts inside that window fails the run as a bench fault.
+  localparam int CFG_WINDOW = 150;
+
+  // A slot freed within SLOT_MARGIN edges of a frame start may or may not serve that frame; the bench then
+  // takes the stored bit from the event's header.
+  localparam int SLOT_MARGIN = 6;
+
+  // Header counters may or may not include incidents of the last COUNTER_MARGIN edges before the header
+  // could be formed; the bench accepts any count in that range and checks the total.
+  localparam int COUNTER_MARGIN = 6;
+
+  // Ports
+  logic [31:0] ptx_data;
+  logic ptx_valid;
+  logic ptx_sof;
+  logic [31:0] prx_data = '0;
+  logic prx_valid = 0;
+  logic prx_sof = 0;
+  logic [191:0] tow_data = '0;
+  logic tow_valid = 0;
+  logic tow_sof = 0;
+  logic [63:0] ro_data;
+  logic ro_valid;
+  logic ro_last;
+  logic ro_ready = 0;
+  logic trg_valid;
+  logic [3:0] trg_event;
+  logic trg_jet_low;
+  logic trg_jet_high;
+  logic trg_gamma_low;
+  logic trg_gamma_high;
+  logic trg_error;
+  logic trg_busy;
+  logic l1_valid = 0;
+  logic l1_accept = 0;
+  logic [3:0] l1_event = '0;
+  logic ring_clk = 0;
+  logic ring_rst_n = 1;
+  logic ring_din = 0;
+  logic ring_update = 0;
+  logic ring_dout;
+  logic scan_en = 0;
+  logic scan_mode = 0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+  logic clk = 0;
+  logic rst_n = 1;
+
+  trigger_summary dut (
+    .ptx_data(ptx_data),
+    .ptx_valid(ptx_valid),
+    .ptx_sof(ptx_sof),
+    .prx_data(prx_data),
+    .prx_valid(prx_valid),
+    .prx_sof(prx_sof),
+    .tow_data(tow_data),
+    .tow_valid(tow_valid),
+    .tow_sof(tow_sof),
+    .ro_data(ro_data),
+    .ro_valid(ro_valid),
+    .ro_last(ro_last),
+    .ro_ready(ro_ready),
+    .trg_valid(trg_valid),
+    .trg_event(trg_event),
+    .trg_jet_low(trg_jet_low),
+    .trg_jet_high(trg_jet_high),
+    .trg_gamma_low(trg_gamma_low),
+    .trg_gamma_high(trg_gamma_high),
+    .trg_error(trg_error),
+    .trg_busy(trg_busy),
+    .l1_valid(l1_valid),
+    .l1_accept(l1_accept),
+    .l1_event(l1_event),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_din(ring_din),
+    .ring_update(ring_update),
+    .ring_dout(ring_dout),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .clk(clk),
+    .rst_n(rst_n)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  real period_ns = 8.316;
+  int unsigned seed = 1;
+  int max_cycles = 400000;
+  bit verbose = 0;
+
+  // Clocks, asynchronous phase
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #1.3;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #7.7;
+    forever begin
+      #25;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Edge index: every process reads the index of the current edge
+  int cyc = 0;
+  always @(posedge clk) cyc <= cyc + 1;
+
+  // Errors
+  int errors = 0;
+  string first_error = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) first_error = message;
+    if (errors <= 30 || verbose) $display("[%0d] ERROR %s: %s", cyc, test_name, message);
+  endfunction
+
+  // Bench PRNG
+  int unsigned rng_state = 1;
+
+  function automatic int unsigned rand_next();
+    rng_state = hash32(rng_state + 32'h9e3779b9);
+    return rng_state;
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'(rand_next() % (high - low + 1));
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Drivers
+  // ---------------------------------------------------------------------------------------------
+
+  tower_plan tower_plans[$];
+  int tower_position = 0;
+
+  // Drive tower words at their planned edges
+  always @(posedge clk) begin
+    tower_plan plan;
+    bit drive;
+    drive = 0;
+    if (tower_plans.size() > 0) begin
+      plan = tower_plans[0];
+      if (plan.time_of[tower_position] < cyc + 1) begin
+        fail($sformatf("bench: tower plan word %0d fell behind", tower_position));
+        tower_position++;
+      end else if (plan.time_of[tower_position] == cyc + 1) begin
+        tow_valid <= 1;
+        tow_sof <= plan.sof_of[tower_position];
+        tow_data <= frame_word(plan.seed, plan.kind, plan.index_of[tower_position]);
+        tower_position++;
+        drive = 1;
+      end
+      if (tower_position >= plan.time_of.size()) begin
+        void'(tower_plans.pop_front());
+        tower_position = 0;
+      end
+    end
+    if (!drive) begin
+      tow_valid <= 0;
+      tow_sof <= (rand_next() % 5) == 0;
+      tow_data <= {6{hash32(cyc)}};
+    end
+  end
+
+  partner_plan partner_plans[$];
+  int partner_position = 0;
+  int partner_count = 0;
+  bit partner_follower = 0;
+  int partner_header_cycle = -100000;
+  int partner_header_count = 0;
+  bit partner_paired = 0;
+  bit partner_held_ptx = 0;
+  int partner_held_count = 0;
+  int partner_held_until = 0;
+
+  // Count rule of the partner chip as a follower
+  function automatic void partner_align(int ptx_count);
+    if (partner_follower && ptx_count != partner_header_count) partner_count = (ptx_count + 1) & 16'hffff;
+    partner_paired = 1;
+  endfunction
+
+  // Play the partner chip's link and its count rule
+  always @(posedge clk) begin
+    partner_plan plan;
+    bit drive;
+    drive = 0;
+
+    // Pair our header with the partner's frame by time, as the block does
+    if (ptx_valid && ptx_sof) begin
+      if (cyc - partner_header_cycle <= 96 && !partner_paired) partner_align(int'(ptx_data[15:0]));
+      else begin
+        partner_held_ptx = 1;
+        partner_held_count = int'(ptx_data[15:0]);
+        partner_held_until = cyc + 96;
+      end
+    end
+
+    // Send each word at its planned edge, or as soon after as the link is free
+    if (partner_plans.size() > 0) begin
+      plan = partner_plans[0];
+      if (plan.silent && plan.time_of[0] <= cyc + 1) begin
+        partner_count = (partner_count + plan.count_add) & 16'hffff;
+        partner_position = plan.time_of.size();
+      end else if (plan.time_of[partner_position] <= cyc + 1) begin
+        prx_valid <= 1;
+        prx_sof <= plan.sof_of[partner_position];
+        if (partner_position == 0 && plan.auto_count) begin
+          prx_data <= {16'ha55a, partner_count[15:0]};
+          partner_header_cycle = cyc + 1;
+          partner_header_count = partner_count & 16'hffff;
+          partner_paired = 0;
+          partner_count = (partner_count + 1) & 16'hffff;
+          if (partner_held_ptx && cyc + 1 <= partner_held_until) partner_align(partner_held_count);
+          partner_held_ptx = 0;
+        end else begin
+          prx_data <= plan.data_of[partner_position];
+        end
+        partner_position++;
+        drive = 1;
+      end
+      if (partner_position >= plan.time_of.size()) begin
+        void'(partner_plans.pop_front());
+        partner_position = 0;
+      end
+    end
+    if (!drive) begin
+      prx_valid <= 0;
+      prx_sof <= (rand_next() % 7) == 0;
+      prx_data <= hash32(cyc + 77);
+    end
+  end
+
+  // Level-1 system
+  typedef struct {
+    int at;
+    bit accept;
+    bit [3:0] tag;
+  } decision_t;
+
+  decision_t decisions[$];
+  bit l1_auto = 0;
+  int l1_latency = 400;
+  int l1_policy = 0;
+  int l1_seen = 0;
+  int l1_skip_from = -1;
+  int l1_skip_count = 0;
+
+  task automatic schedule_decision(int at, bit accept, bit [3:0] tag);
+    decision_t item;
+    int position;
+    item.at = at;
+    item.accept = accept;
+    item.tag = tag;
+
+    // Keep one decision an edge, in time order
+    position = 0;
+    while (position < decisions.size() && decisions[position].at <= item.at) begin
+      if (decisions[position].at == item.at) item.at++;
+      position++;
+    end
+    decisions.insert(position, item);
+  endtask
+
+  // Policies: 0 every fourth, 1 all, 2 none, 3 random half, 4 alternate
+  function automatic bit policy_accept(int count);
+    case (l1_policy)
+      0: return (count % 4) == 3;
+      1: return 1;
+      2: return 0;
+      3: return (rand_next() % 2) == 0;
+      default: return (count % 2) == 0;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    bit skip;
+    if (l1_auto && trg_valid) begin
+      skip = l1_skip_count > 0 && l1_seen >= l1_skip_from && l1_seen < l1_skip_from + l1_skip_count;
+      if (!skip) schedule_decision(cyc + l1_latency, policy_accept(l1_seen), trg_event);
+      l1_seen++;
+    end
+    if (decisions.size() > 0 && decisions[0].at == cyc + 1) begin
+      l1_valid <= 1;
+      l1_accept <= decisions[0].accept;
+      l1_event <= decisions[0].tag;
+      void'(decisions.pop_front());
+    end else begin
+      while (decisions.size() > 0 && decisions[0].at <= cyc) void'(decisions.pop_front());
+      l1_valid <= 0;
+      l1_accept <= 0;
+      l1_event <= '0;
+    end
+  end
+
+  // Readout receiver: 0 ready, 1 random, 2 held low
+  int ready_mode = 0;
+  int ready_percent = 50;
+
+  always @(posedge clk) begin
+    case (ready_mode)
+      0: ro_ready <= 1;
+      1: ro_ready <= (rand_next() % 100) < ready_percent;
+      default: ro_ready <= 0;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Stimulus helpers
+  // ---------------------------------------------------------------------------------------------
+
+  function automatic int gap_before(int mode, int index);
+    if (mode == 0 || index == 0) return 0;
+    if (rand_next() % 8 != 0) return 0;
+    if (rand_next() % 10 == 0) return rand_range(30, 45);
+    return rand_range(1, 12);
+  endfunction
+
+  // Plan a frame of words from start; returns the plan
+  function automatic tower_plan plan_frame(int start, int frame_seed, int kind, int words = 192,
+                                           int gap_mode = 0, int extra_sof = -1);
+    tower_plan plan;
+    int at;
+    plan = new();
+    plan.seed = frame_seed;
+    plan.kind = kind;
+    at = start;
+    for (int index = 0; index < words; index++) begin
+      at += gap_before(gap_mode, index);
+      plan.time_of.push_back(at);
+      plan.index_of.push_back(index);
+      plan.sof_of.push_back(index == 0 || index == extra_sof);
+      at++;
+    end
+    tower_plans.push_back(plan);
+    return plan;
+  endfunction
+
+  function automatic int last_time(tower_plan plan);
+    return plan.time_of[plan.time_of.size()-1];
+  endfunction
+
+  // Partner sums of a generated frame
+  function automatic frame_data partner_frame(int frame_seed, int kind);
+    frame_data frame;
+    frame = new();
+    for (int k = 0; k < 192; k++) frame.word[k] = frame_word(frame_seed, kind, k);
+    for (int s = 0; s < 192; s++) frame.sub[s] = frame.subregion(s);
+    return frame;
+  endfunction
+
+  function automatic partner_plan partner_words(frame_data frame, int count, int sums, int forced_count,
+                                                bit [15:0] magic = 16'ha55a);
+    partner_plan plan;
+    plan = new();
+    plan.auto_count = forced_count < 0;
+    plan.sof_of.push_back(1);
+    plan.data_of.push_back({magic, count[15:0]});
+    if (forced_count >= 0) plan.data_of[0] = {magic, forced_count[15:0]};
+    for (int w = 0; w < sums; w++) begin
+      plan.sof_of.push_back(0);
+      plan.data_of.push_back({frame.sub[2*w+1][15:0], frame.sub[2*w][15:0]});
+    end
+    return plan;
+  endfunction
+
+  // Partner frame from header_at to last_at, evenly spaced
+  function automatic void plan_partner_at(int header_at, int last_at, int frame_seed, int kind, int sums = 96,
+                                          int forced_count = -1, bit [15:0] magic = 16'ha55a);
+    partner_plan plan;
+    plan = partner_words(partner_frame(frame_seed, kind), 0, sums, forced_count, magic);
+    plan.time_of.push_back(header_at);
+    for (int w = 0; w < sums; w++) plan.time_of.push_back(header_at + 1 + (w * (last_at - header_at - 1)) / 95);
+    partner_plans.push_back(plan);
+  endfunction
+
+  // Partner frame that follows an own frame's rows with a lag
+  function automatic void plan_partner_follow(tower_plan own, int lag, int frame_seed, int kind, int sums = 96,
+                                              int forced_count = -1);
+    partner_plan plan;
+    plan = partner_words(partner_frame(frame_seed, kind), 0, sums, forced_count);
+    plan.time_of.push_back(own.time_of[0] + lag + 2);
+    for (int w = 0; w < sums; w++) plan.time_of.push_back(own.time_of[12*(w/6)+11] + lag + 2 + (w % 6));
+    partner_plans.push_back(plan);
+  endfunction
+
+  // Partner frame that the partner chip counts but never sends, or a jump of its count
+  function automatic void plan_partner_silent(int at, int count_add = 1);
+    partner_plan plan;
+    plan = new();
+    plan.silent = 1;
+    plan.count_add = count_add;
+    plan.time_of.push_back(at);
+    partner_plans.push_back(plan);
+  endfunction
+
+  task automatic wait_until(int at);
+    while (cyc < at) @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Wait until nothing is planned and the expected work has drained for a while
+  task automatic drain(int limit = 20000);
+    int start;
+    int idle;
+    start = cyc;
+    idle = 0;
+    while (idle < 30 && cyc < start + limit) begin
+      @(posedge clk);
+      if (tower_plans.size() > 0 || partner_plans.size() > 0 || decisions.size() > 0 || trg_order.size() > 0
+          || readout_pending() || l1_valid || ro_valid)
+        idle = 0;
+      else
+        idle++;
+    end
+    if (cyc >= start + limit) fail("drain did not finish");
+  endtask
+
+  // Core reset: assert after edge at, hold for hold edges; returns edge 0
+  task automatic core_reset(int at, int hold, output int edge0);
+    wait_until(at);
+    #2;
+    rst_n = 0;
+    repeat (hold) @(posedge clk);
+    edge0 = cyc + 1;
+    #3;
+    rst_n = 1;
+  endtask
+
+  // Shift an image into the ring, LSB first
+  task automatic ring_shift(image_t image, int count = 241);
+    for (int i = 0; i < count; i++) begin
+      @(negedge ring_clk);
+      ring_din = image[i];
+      ring_update = 0;
+    end
+  endtask
+
+  task automatic ring_pulse();
+    @(negedge ring_clk);
+    ring_update = 1;
+    @(negedge ring_clk);
+    ring_update = 0;
+    ring_din = 0;
+  endtask
+
+  // Write an image and wait until the core holds it
+  task automatic configure(image_t image);
+    ring_shift(image);
+    ring_pulse();
+    wait_cycles(CFG_WINDOW + 10);
+  endtask
+
+  // Shift an image so that its update lands near edge at. The ring shifts at every edge without an
+  // update, so the shift must end at the update.
+  task automatic ring_write_near(image_t image, int at);
+    realtime start;
+    start = $realtime + (at - cyc) * period_ns - 243 * 50.0;
+    if (start < $realtime) fail("bench: ring write planned too late");
+    else #(start - $realtime);
+    ring_shift(image);
+    ring_pulse();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Scoreboard state
+  // ---------------------------------------------------------------------------------------------
+
+  event_c events[$];
+  event_c trg_order[$];
+  event_c waiting[$];
+  event_c ro_queue[$];
+  event_c slot_users[$];
+  event_c alloc_pending[$];
+  event_c open_event = null;
+  event_c ro_current = null;
+  event_c last_triggered = null;
+  transfer_c transfers[$];
+  incident_c missing_incidents[$];
+  incident_c unmatched_incidents[$];
+  incident_c lost_incidents[$];
+
+  int event_id = 0;
+  int counter_event = 0;
+  int local_count = 0;
+  int pair_next = 0;
+  bit tower_synced = 0;
+  bit long_pending = 0;
+  bit overflow_pending = 0;
+  bit in_reset = 1;
+  int core_edge = -1;
+  int release_cycle = 0;
+  int last_slot_change = 0;
+
+  // Partner receiver state
+  bit partner_open = 0;
+  bit partner_synced = 0;
+  int partner_sums = 0;
+  int partner_rx_count = 0;
+  int partner_rx_last = 0;
+  frame_data partner_rx_frame = null;
+  event_c partner_event = null;
+  bit partner_held = 0;
+  int partner_hold_until = 0;
+
+  // Ring model
+  image_t ring_shift_model = '0;
+  image_t holding_image;
+  int ring_edge = -1;
+
+  // Figures
+  int max_latency = 0;
+  int latency_count = 0;
+  int trigger_count = 0;
+  int header_count = 0;
+  int not_stored_headers = 0;
+  bit require_stored = 0;
+  int measure_from = -1;
+  int measure_first = -1;
+  int measure_last = -1;
+  int measure_count = 0;
+  int readout_cycles_total = 0;
+  int readout_events = 0;
+  int ro_header_at = 0;
+  int quiet_after = -1;
+  int reference_base = -1;
+  int reference_count = 0;
+  logic [63:0] reference_memory[0:8191];
+
+  // Readout link state
+  int ro_index = 0;
+  int ro_valid_since = 0;
+  bit ro_stalled = 0;
+  logic [63:0] ro_held_data;
+  bit ro_held_last;
+  int previous_header_start = -100000;
+  int ptx_deadline_reported = -1;
+
+  // Expected partner link words from the block
+  typedef struct {
+    bit [31:0] data;
+    bit [31:0] alternate;
+    bit sof;
+    int deadline;
+    int owner;
+    int row;
+    bit optional;
+  } ptx_word_t;
+
+  ptx_word_t ptx_expected[$];
+
+  // ---------------------------------------------------------------------------------------------
+  // Scoreboard functions
+  // ---------------------------------------------------------------------------------------------
+
+  function automatic void add_incident(ref incident_c list[$], input int at, input bit certain, input event_c source);
+    incident_c item;
+    int position;
+    item = new();
+    item.cycle = at;
+    item.certain = certain;
+    item.source = source;
+    position = list.size();
+    while (position > 0 && list[position-1].cycle > at) position--;
+    list.insert(position, item);
+  endfunction
+
+  // Check one header counter against the incidents in its window
+  function automatic void check_counter(input string name, ref incident_c list[$], input int got, input int low_cycle,
+                                         input int high_cycle);
+    int lower;
+    int upper;
+    lower = 0;
+    upper = 0;
+    foreach (list[i]) begin
+      if (list[i].certain && list[i].cycle < low_cycle - COUNTER_MARGIN) lower++;
+      if (list[i].cycle <= high_cycle) upper++;
+    end
+    if (lower > 255) lower = 255;
+    if (upper > 255) upper = 255;
+    if (got < lower || got > upper)
+      fail($sformatf("event %0d header %s count: expected %0d to %0d, got %0d", counter_event, name, lower, upper,
+                     got));
+
+    // Consume the counted incidents, certain ones first, oldest first
+    for (int i = 0; i < got && list.size() > 0; i++) begin
+      int pick;
+      pick = 0;
+      foreach (list[j])
+        if (list[j].certain) begin
+          pick = j;
+          break;
+        end
+      list.delete(pick);
+    end
+  endfunction
+
+  // Configuration that a frame starting at edge start takes
+  function automatic image_t config_at(int start, output bit ambiguous);
+    image_t pending;
+    pending = reset_image();
+    ambiguous = 0;
+    foreach (transfers[i]) begin
+      if (transfers[i].dropped) continue;
+      if (transfers[i].certain_cycle <= start && !transfers[i].ambiguous) pending = transfers[i].image;
+      else if (start >= transfers[i].earliest && transfers[i].image != pending) ambiguous = 1;
+    end
+    return pending;
+  endfunction
+
+  function automatic image_t current_config();
+    bit ambiguous;
+    return config_at(cyc, ambiguous);
+  endfunction
+
+  // Accepted events still to be read out; ones that may have been lost do not count
+  function automatic bit readout_pending();
+    if (ro_current != null) return 1;
+    foreach (ro_queue[i])
+      if (ro_queue[i].lost_state != 1) return 1;
+    return 0;
+  endfunction
+
+  function automatic void free_slot(event_c e, int at);
+    if (e.holds && !e.freed) begin
+      e.freed = 1;
+      e.freed_cycle = at;
+      last_slot_change = at;
+    end
+  endfunction
+
+  // Decide whether a frame found a slot, from what the ports showed around its start
+  function automatic void allocate(event_c e);
+    int held;
+    int maybe;
+    held = 0;
+    maybe = 0;
+    foreach (slot_users[i]) begin
+      event_c other;
+      other = slot_users[i];
+      if (other == e || other.sof_cycle >= e.sof_cycle || !other.holds) continue;
+      if (other.freed && other.freed_cycle < e.sof_cycle - SLOT_MARGIN) continue;
+      if (other.stored == 2 || other.freed) maybe++;
+      else held++;
+    end
+    if (8 - held - maybe > 0) e.stored = 1;
+    else if (8 - held <= 0) e.stored = 0;
+    else e.stored = 2;
+    e.holds = e.stored != 0;
+    e.alloc_done = 1;
+    if (e.closed_short) begin
+      e.stored = 0;
+      free_slot(e, e.close_cycle);
+    end
+    if (e.holds) slot_users.push_back(e);
+    last_slot_change = cyc;
+  endfunction
+
+  function automatic int count_held();
+    int held;
+    held = 0;
+    foreach (slot_users[i])
+      if (slot_users[i].holds && !slot_users[i].freed) held++;
+    return held;
+  endfunction
+
+  // Close an open frame before its 192nd word
+  function automatic void close_short(event_c e, int at);
+    int shorts;
+    bit complete_ahead;
+    e.closed_short = 1;
+    e.close_cycle = at;
+
+    // Sums of a cut frame may stop at the cut
+    foreach (ptx_expected[i])
+      if (ptx_expected[i].owner == e.id && !ptx_expected[i].sof) ptx_expected[i].optional = 1;
+    e.stored = 0;
+    if (e.alloc_done) free_slot(e, at);
+    if (partner_event == e) partner_event = null;
+    open_event = null;
+
+    // Count short events queued behind a waiting complete event. The overflow flag goes to the next event in
+  // start order, the one after the short events that got no trg_valid.
+    shorts = 0;
+    complete_ahead = 0;
+    foreach (trg_order[i]) begin
+      if (trg_order[i] == e) break;
+      if (!trg_order[i].closed_short) begin
+        complete_ahead = 1;
+        shorts = 0;
+      end else shorts++;
+    end
+    if (complete_ahead && shorts >= 8) begin
+      e.no_trg = 1;
+      overflow_pending = 1;
+      foreach (trg_order[i])
+        if (trg_order[i] == e) begin
+          trg_order.delete(i);
+          break;
+        end
+      $display("[%0d] event %0d overflows the short queue", cyc, e.local_count);
+    end
+  endfunction
+
+  // Expected block header words for a starting frame
+  function automatic void expect_ptx_header(event_c e, int at);
+    ptx_word_t item;
+    item.data = {16'ha55a, e.tx_count[15:0]};
+    item.alternate = item.data;
+    item.sof = 1;
+    item.deadline = at + PTX_HEADER_LIMIT;
+    item.owner = e.id;
+    item.row = -1;
+    item.optional = 0;
+    ptx_expected.push_back(item);
+  endfunction
+
+  // Expect the sum words whose subregions are complete with word k. The engine may send a half row
+  // before the row's last word; the deadline runs from the row's last word.
+  function automatic void expect_ptx_sums(event_c e, int k, int at);
+    ptx_word_t item;
+    int s;
+    int row;
+    int part;
+    bit [31:0] low;
+    bit [31:0] high;
+    row = k / 12;
+    part = k % 12 - 9;
+    if (part < 0) return;
+    for (int w = 6 * row + 2 * part; w < 6 * row + 2 * part + 2; w++) begin
+      s = 2 * w;
+      low = e.own.subregion(s);
+      high = e.own.subregion(s + 1);
+      item.data = {high[15:0], low[15:0]};
+      item.alternate = item.data;
+      item.sof = 0;
+      item.deadline = 1 << 30;
+      item.owner = e.id;
+      item.row = row;
+      item.optional = 0;
+      ptx_expected.push_back(item);
+    end
+    if (part == 2)
+      foreach (ptx_expected[i])
+        if (ptx_expected[i].owner == e.id && ptx_expected[i].row == row) ptx_expected[i].deadline = at + PTX_ROW_LIMIT;
+  endfunction
+
+  // Pair the received partner frame with an event. A follower's header for the same frame may already show
+  // the aligned count when the partner header came first, so either count is accepted there.
+  function automatic void pair_partner(event_c e, int at);
+    int later;
+    e.paired = 1;
+    e.pcount = partner_rx_count;
+    e.partner = partner_rx_frame;
+    partner_held = 0;
+    partner_event = e.closed_short ? null : e;
+    if (partner_sums == 96 && !e.closed_short) begin
+      e.pcomplete = 1;
+      e.plast_cycle = partner_rx_last;
+    end
+
+    // Take the partner count as a follower
+    if (e.pcount != e.tx_count && !e.cfg[1]) begin
+      later = 0;
+      foreach (events[i])
+        if (events[i].sof_cycle > e.sof_cycle) later++;
+      e.pair_count = e.pcount;
+      pair_next = (e.pcount + 1 + later) & 16'hffff;
+      foreach (ptx_expected[i])
+        if (ptx_expected[i].sof && ptx_expected[i].data[15:0] == e.tx_count[15:0])
+          ptx_expected[i].alternate = {16'ha55a, e.pcount[15:0]};
+    end
+  endfunction
+
+  function automatic int latency_reference(event_c e);
+    if (e.closed_short) return e.last_cycle;
+    if (e.status == STATUS_ON_TIME && e.plast_cycle > e.last_cycle) return e.plast_cycle;
+    return e.last_cycle;
+  endfunction
+
+  // Partner status of a complete event at trigger edge at; -1 if not yet decidable. A count mismatch takes
+  // precedence over lateness; the tests never make a partner frame both.
+  function automatic int partner_status(event_c e, int at);
+    int deadline;
+    deadline = e.last_cycle + image_wait(e.cfg);
+    if (e.paired && e.pcount != e.tx_count) return STATUS_MISMATCH;
+    if (e.paired && e.pcomplete && e.plast_cycle <= deadline) return at > e.plast_cycle ? STATUS_ON_TIME : -1;
+
+    // A cut partner frame, or none paired 96 cycles after the start, is known to be missing
+    if (e.paired && e.pcut && e.pcut_cycle <= deadline && !e.pcomplete) return at > e.pcut_cycle ? STATUS_MISSING : -1;
+    if (!e.paired && at > e.sof_cycle + 96) return STATUS_MISSING;
+    if (at <= deadline) return -1;
+    if (e.paired && !(e.pcut && e.pcut_cycle <= deadline)) return STATUS_LATE;
+    return STATUS_MISSING;
+  endfunction
+
+  // Reset the whole core model
+  function automatic void core_reset_model();
+    events = {};
+    trg_order = {};
+    waiting = {};
+    ro_queue = {};
+    alloc_pending = {};
+    foreach (slot_users[i]) free_slot(slot_users[i], cyc);
+    slot_users = {};
+    open_event = null;
+    ro_current = null;
+    ro_index = 0;
+    ro_stalled = 0;
+    local_count = 0;
+    pair_next = 0;
+    tower_synced = 0;
+    long_pending = 0;
+    overflow_pending = 0;
+    partner_open = 0;
+    partner_synced = 0;
+    partner_event = null;
+    partner_held = 0;
+    ptx_expected = {};
+    missing_incidents = {};
+    unmatched_incidents = {};
+    lost_incidents = {};
+    last_triggered = null;
+    previous_header_start = -100000;
+  endfunction
+
+  function automatic void reset_release(int at);
+    transfer_c transfer;
+    release_cycle = at;
+    transfers = {};
+
+    // Ask the ring side for its holding register again
+    transfer = new();
+    transfer.image = holding_image;
+    transfer.start_cycle = at;
+    transfer.earliest = at + 8;
+    transfer.certain_cycle = at + CFG_WINDOW;
+    transfers.push_back(transfer);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Port checks at each edge
+  // ---------------------------------------------------------------------------------------------
+
+  function automatic void check_trigger(int at);
+    event_c e;
+    int status;
+    int latency;
+    bit [3:0] got_bits;
+    got_bits = {trg_gamma_high, trg_gamma_low, trg_jet_high, trg_jet_low};
+    if (!trg_valid) begin
+      if (trg_event !== 0 || got_bits !== 0 || trg_error !== 0)
+        fail($sformatf("trg outputs not 0 while trg_valid is 0 (event %0d bits %b error %b)", trg_event, got_bits,
+                       trg_error));
+      return;
+    end
+    trigger_count++;
+    if (trg_order.size() == 0) begin
+      fail($sformatf("trg_valid with no event expected (trg_event %0d)", trg_event));
+      return;
+    end
+    e = trg_order.pop_front();
+
+    // Check that the event could be decided by now
+    if (!e.complete && !e.closed_short) begin
+      fail($sformatf("event %0d: trg_valid before its frame ended", e.local_count));
+      return;
+    end
+    if (e.complete) begin
+      status = partner_status(e, at);
+      if (status < 0) begin
+        fail($sformatf("event %0d: trg_valid at %0d before its partner frame ended or the wait ran out (last %0d)",
+                       e.local_count, at, e.last_cycle));
+        status = STATUS_MISSING;
+      end
+      e.status = status;
+      if (e.cfg_ambiguous) fail($sformatf("bench: event %0d started inside a configuration transfer", e.local_count));
+    end
+    e.evaluate();
+    e.triggered = 1;
+    e.trg_cycle = at;
+
+    // Compare with the expected event
+    if (trg_event !== e.local_count[3:0] || got_bits !== e.bits || trg_error !== e.error)
+      fail($sformatf("event %0d trigger: expected event %0d bits %b error %b, got event %0d bits %b error %b",
+                     e.local_count, e.local_count[3:0], e.bits, e.error, trg_event, got_bits, trg_error));
+    if (e.reference_index >= 0) check_reference_trigger(e, got_bits);
+    if (quiet_after >= 0 && e.sof_cycle > quiet_after && trg_error)
+      fail($sformatf("event %0d: trg_error after the first whole frame past the disturbance", e.local_count));
+
+    // Measure the latency. A short event queued behind a complete one is measured from the later of its last
+    // word and the trigger ahead of it, since it cannot leave before that trigger.
+    latency = at - latency_reference(e);
+    if (e.closed_short && last_triggered != null)
+      if (last_triggered.trg_cycle > latency_reference(e)) latency = at - last_triggered.trg_cycle;
+    if (latency > max_latency) max_latency = latency;
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("event %0d: latency %0d cycles above %0d", e.local_count, latency, LATENCY_LIMIT));
+    last_triggered = e;
+    if (measure_from >= 0 && at >= measure_from) begin
+      if (measure_first < 0) measure_first = at;
+      measure_last = at;
+      measure_count++;
+    end
+
+    // Wait for a decision; a ninth waiting event retires the oldest
+    if (waiting.size() >= 8) begin
+      event_c oldest;
+      oldest = waiting.pop_front();
+      add_incident(missing_incidents, at, 1, oldest);
+      free_slot(oldest, at);
+    end
+    waiting.push_back(e);
+  endfunction
+
+  // Apply a level-1 decision. An event waits from the edge at which its trg_valid is seen; the level-1 model
+  // keeps decisions at least 4 edges after that, and early ones well before it.
+  function automatic void take_decision(int at, bit accept, bit [3:0] tag);
+    int presented;
+    int queued;
+    int found;
+    event_c e;
+    found = -1;
+    foreach (waiting[i])
+      if (waiting[i].local_count[3:0] == tag) begin
+        found = i;
+        break;
+      end
+    if (found < 0) begin
+      add_incident(unmatched_incidents, at, 1, null);
+      return;
+    end
+    for (int i = 0; i < found; i++) begin
+      e = waiting.pop_front();
+      add_incident(missing_incidents, at, 1, e);
+      free_slot(e, at);
+    end
+    e = waiting.pop_front();
+    if (!accept) begin
+      free_slot(e, at);
+      return;
+    end
+    e.accepted = 1;
+    e.accept_cycle = at;
+
+    // Lose the accept when the readout queue is full; whether the event on the link still counts is open
+    presented = (ro_current != null || ro_valid) ? 1 : 0;
+    queued = ro_queue.size() - ((ro_current == null && ro_valid) ? 1 : 0);
+    if (queued >= 16) begin
+      add_incident(lost_incidents, at, 1, e);
+      free_slot(e, at);
+      e.lost_state = 2;
+    end else if (queued + presented >= 16) begin
+      add_incident(lost_incidents, at, 0, e);
+      e.lost_state = 1;
+      ro_queue.push_back(e);
+    end else begin
+      ro_queue.push_back(e);
+    end
+  endfunction
+
+  function automatic void resolve_kept(event_c e);
+    foreach (lost_incidents[i])
+      if (lost_incidents[i].source == e) begin
+        lost_incidents.delete(i);
+        break;
+      end
+    e.lost_state = 0;
+  endfunction
+
+  function automatic void resolve_lost(event_c e);
+    foreach (lost_incidents[i])
+      if (lost_incidents[i].source == e) lost_incidents[i].certain = 1;
+    e.lost_state = 2;
+    free_slot(e, e.accept_cycle);
+  endfunction
+
+  // The queue head may have been lost and the header shows another event
+  function automatic bit head_lost_mismatch();
+    if (ro_queue.size() == 0) return 0;
+    if (ro_queue[0].lost_state != 1) return 0;
+    return ro_queue[0].local_count[15:0] != ro_data[63:48];
+  endfunction
+
+  // Check one readout word
+  function automatic void check_readout(int at);
+    bit [63:0] expected;
+    bit [63:0] mask;
+    event_c e;
+
+    // Hold under backpressure
+    if (ro_stalled) begin
+      if (!ro_valid || ro_data !== ro_held_data || ro_last !== ro_held_last)
+        fail($sformatf("ro word not held under backpressure: expected %h last %b, got valid %b %h last %b",
+                       ro_held_data, ro_held_last, ro_valid, ro_data, ro_last));
+    end
+    if (!ro_valid) begin
+      if (ro_data !== 0 || ro_last !== 0) fail($sformatf("ro_data %h or ro_last %b while ro_valid is 0", ro_data, ro_last));
+      ro_stalled = 0;
+      ro_valid_since = at + 1;
+      return;
+    end
+    ro_stalled = !ro_ready;
+    ro_held_data = ro_data;
+    ro_held_last = ro_last;
+    if (!ro_ready) return;
+
+    // Identify the event by its header
+    if (ro_index == 0) begin
+      while (head_lost_mismatch()) begin
+        resolve_lost(ro_queue[0]);
+        void'(ro_queue.pop_front());
+      end
+      ro_current = null;
+      if (ro_queue.size() == 0) fail($sformatf("readout header of local count %0d with no accepted event", ro_data[63:48]));
+      else if (ro_queue[0].local_count[15:0] != ro_data[63:48])
+        fail($sformatf("readout header: expected event %0d, got local count %0d", ro_queue[0].local_count,
+                       ro_data[63:48]));
+      else begin
+        ro_current = ro_queue.pop_front();
+        resolve_kept(ro_current);
+      end
+      header_count++;
+      ro_header_at = at;
+      if (ro_current != null) begin
+        e = ro_current;
+        if (e.stored == 2) e.stored = ro_data[24];
+        counter_event = e.local_count;
+        if (!ro_data[24]) not_stored_headers++;
+        if (!ro_data[24] && require_stored) fail($sformatf("event %0d: header marked not stored", e.local_count));
+        e.missing_seen = int'(ro_data[15:8]);
+        e.unmatched_seen = int'(ro_data[7:0]);
+        check_counter("missing decision", missing_incidents, int'(ro_data[15:8]),
+                      e.accept_cycle > previous_header_start + 1 ? e.accept_cycle : previous_header_start + 1,
+                      ro_valid_since);
+        check_counter("unmatched decision", unmatched_incidents, int'(ro_data[7:0]),
+                      e.accept_cycle > previous_header_start + 1 ? e.accept_cycle : previous_header_start + 1,
+                      ro_valid_since);
+        previous_header_start = ro_valid_since;
+      end
+    end
+    e = ro_current;
+    if (e != null) begin
+      expected = e.readout_word(ro_index);
+      mask = '1;
+      // Counters are checked by window; a short event carries no configuration, so its enable flag is open
+      if (ro_index == 0) begin
+        mask[15:0] = '0;
+        if (e.closed_short) mask[30] = 0;
+      end
+      if (ro_index == 1) begin
+        mask[49:42] = '0;
+        if (verbose)
+          $display("[%0d] header of event %0d: stored %b, flags %b, missing %0d, unmatched %0d, lost %0d", at,
+                   e.local_count, e.stored, e.flags, e.missing_seen, e.unmatched_seen, ro_data[49:42]);
+        check_counter("lost accept", lost_incidents, int'(ro_data[49:42]),
+                      e.accept_cycle, ro_valid_since);
+      end
+      if ((ro_data & mask) !== (expected & mask))
+        fail($sformatf("event %0d readout word %0d: expected %h, got %h", e.local_count, ro_index, expected & mask,
+                       ro_data & mask));
+      if (e.reference_index >= 0) check_reference_word(e, ro_index);
+      if (ro_last !== (ro_index == e.length() - 1))
+        fail($sformatf("event %0d readout word %0d: ro_last %b", e.local_count, ro_index, ro_last));
+    end
+    ro_valid_since = at + 1;
+    if (ro_last) begin
+      if (e != null) begin
+        free_slot(e, at);
+        if (e.stored == 1) begin
+          readout_cycles_total += at - ro_header_at + 1;
+          readout_events++;
+        end
+      end
+      ro_current = null;
+      ro_index = 0;
+    end else begin
+      ro_index++;
+    end
+  endfunction
+
+  function automatic void check_ptx(int at);
+    while (ptx_expected.size() > 0 && ptx_expected[0].optional && ptx_valid && ptx_sof) void'(ptx_expected.pop_front());
+    if (ptx_expected.size() > 0 && at > ptx_expected[0].deadline + 100 && ptx_deadline_reported != ptx_expected[0].deadline
+        && !ptx_expected[0].optional) begin
+      fail($sformatf("ptx word %h (sof %b) not sent by edge %0d", ptx_expected[0].data, ptx_expected[0].sof,
+                     ptx_expected[0].deadline));
+      ptx_deadline_reported = ptx_expected[0].deadline;
+    end
+    if (!ptx_valid) begin
+      if (ptx_data !== 0 || ptx_sof !== 0) fail($sformatf("ptx_data %h or ptx_sof while ptx_valid is 0", ptx_data));
+      return;
+    end
+    if (ptx_expected.size() == 0) begin
+      fail($sformatf("unexpected ptx word %h sof %b", ptx_data, ptx_sof));
+      return;
+    end
+    // Skip headers the block never sent, so one miss is reported once
+    if (ptx_sof && ptx_expected[0].sof && ptx_data != ptx_expected[0].data && ptx_data != ptx_expected[0].alternate) begin
+      int found;
+      found = -1;
+      foreach (ptx_expected[i])
+        if (ptx_expected[i].sof && (ptx_expected[i].data == ptx_data || ptx_expected[i].alternate == ptx_data)) begin
+          found = i;
+          break;
+        end
+      if (found > 0) begin
+        fail($sformatf("ptx headers %h to %h never sent", ptx_expected[0].data, ptx_expected[found-1].data));
+        for (int i = 0; i < found; i++) void'(ptx_expected.pop_front());
+      end
+    end
+    // Keep the expected order when a header comes where a sum word is due
+    if (ptx_sof && !ptx_expected[0].sof) begin
+      fail($sformatf("ptx header %h while sum word %h is due", ptx_data, ptx_expected[0].data));
+      return;
+    end
+    if (ptx_sof !== ptx_expected[0].sof || (ptx_data !== ptx_expected[0].data && ptx_data !== ptx_expected[0].alternate))
+      fail($sformatf("ptx word: expected %h sof %b, got %h sof %b", ptx_expected[0].data, ptx_expected[0].sof,
+                     ptx_data, ptx_sof));
+    else if (at > ptx_expected[0].deadline && !ptx_expected[0].optional)
+      fail($sformatf("ptx %s %h at edge %0d, %0d cycles after its limit (%0d after %s)",
+                     ptx_sof ? "header" : "sum", ptx_data, at, at - ptx_expected[0].deadline,
+                     at - ptx_expected[0].deadline + (ptx_sof ? PTX_HEADER_LIMIT : PTX_ROW_LIMIT),
+                     ptx_sof ? "tow_sof" : "the row"));
+    void'(ptx_expected.pop_front());
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Input observation at each edge
+  // ---------------------------------------------------------------------------------------------
+
+  function automatic void take_tower(int at);
+    event_c e;
+    int gap;
+    if (!tow_valid) return;
+    if (tow_sof) begin
+      if (open_event != null) close_short(open_event, at);
+      e = new();
+      e.id = event_id++;
+      e.local_count = local_count;
+      local_count = (local_count + 1) & 16'hffff;
+      e.tx_count = pair_next;
+      e.pair_count = pair_next;
+      pair_next = (pair_next + 1) & 16'hffff;
+      e.cfg = config_at(at, e.cfg_ambiguous);
+      e.sof_cycle = at;
+      e.last_cycle = at;
+      e.nwords = 1;
+      e.own.word[0] = tow_data;
+      e.long_flag = long_pending;
+      e.overflow_flag = overflow_pending;
+      long_pending = 0;
+      overflow_pending = 0;
+      if (reference_base >= 0 && reference_count < reference_memory[reference_base][31:0]) begin
+        e.reference_index = reference_count;
+        reference_count++;
+      end
+      events.push_back(e);
+      if (events.size() > 40) void'(events.pop_front());
+      trg_order.push_back(e);
+      alloc_pending.push_back(e);
+      open_event = e;
+      tower_synced = 1;
+      expect_ptx_header(e, at);
+      if (partner_held && at <= partner_hold_until) pair_partner(e, at);
+      return;
+    end
+    if (open_event != null) begin
+      e = open_event;
+      gap = at - e.last_cycle - 1;
+      // Keep gaps clear of the 56-cycle timeout, whose first edge the specification leaves open
+      if (gap >= 50 && gap <= 62) fail($sformatf("bench: input gap of %0d cycles is too close to the timeout", gap));
+      e.own.word[e.nwords] = tow_data;
+      e.nwords++;
+      e.last_cycle = at;
+      expect_ptx_sums(e, e.nwords - 1, at);
+      if (e.nwords == 192) begin
+        e.complete = 1;
+        open_event = null;
+      end
+      return;
+    end
+    if (tower_synced) long_pending = 1;
+  endfunction
+
+  function automatic void take_partner(int at);
+    int latest;
+    if (!prx_valid) return;
+    if (prx_sof) begin
+      if (prx_data[31:16] != 16'ha55a) begin
+        partner_open = 0;
+        return;
+      end
+      if (partner_open && partner_sums < 96 && partner_event != null) begin
+        partner_event.pcut = 1;
+        partner_event.pcut_cycle = at;
+      end
+      partner_open = 1;
+      partner_synced = 1;
+      partner_sums = 0;
+      partner_rx_count = int'(prx_data[15:0]);
+      partner_rx_frame = new();
+      partner_event = null;
+      partner_held = 0;
+
+      // Pair with the latest own start within 96 cycles, else hold for the next
+      latest = -1;
+      foreach (events[i])
+        if (events[i].sof_cycle <= at && at - events[i].sof_cycle <= 96) latest = i;
+      if (latest >= 0 && !events[latest].paired) pair_partner(events[latest], at);
+      else begin
+        partner_held = 1;
+        partner_hold_until = at + 96;
+      end
+      return;
+    end
+    if (!partner_open || partner_sums >= 96) return;
+    partner_rx_frame.sub[2*partner_sums] = int'(prx_data[15:0]);
+    partner_rx_frame.sub[2*partner_sums+1] = int'(prx_data[31:16]);
+    partner_sums++;
+    if (partner_sums == 96) begin
+      partner_rx_frame.compute_jets();
+      partner_rx_last = at;
+      if (partner_event != null) begin
+        partner_event.pcomplete = 1;
+        partner_event.plast_cycle = at;
+      end
+    end
+  endfunction
+
+  // Timers: frame timeout, partner hold, slot decisions, stalled triggers
+  function automatic void run_timers(int at);
+    if (open_event != null)
+      if (at - open_event.last_cycle >= 56) close_short(open_event, at);
+    if (partner_held && at > partner_hold_until) partner_held = 0;
+    while (alloc_pending.size() > 0 && at >= alloc_pending[0].sof_cycle + SLOT_MARGIN) begin
+      allocate(alloc_pending[0]);
+      void'(alloc_pending.pop_front());
+    end
+    while (slot_users.size() > 0 && slot_users[0].freed && slot_users[0].freed_cycle < at - 40)
+      void'(slot_users.pop_front());
+    if (trg_order.size() > 0) begin
+      event_c e;
+      e = trg_order[0];
+      if ((e.complete || e.closed_short) && !e.triggered && at - e.last_cycle == 250)
+        fail($sformatf("event %0d: no trg_valid 250 cycles after its last word", e.local_count));
+    end
+  endfunction
+
+  // Check trg_busy while the slot count is settled
+  function automatic void check_busy(int at);
+    image_t active;
+    int held;
+    bit unsure;
+    if (at - last_slot_change < 12 || alloc_pending.size() > 0 || last_triggered == null) return;
+    unsure = 0;
+    foreach (slot_users[i])
+      if (slot_users[i].stored == 2 && !slot_users[i].freed) unsure = 1;
+    if (unsure) return;
+    foreach (transfers[i])
+      if (!transfers[i].dropped && at >= transfers[i].earliest && at < transfers[i].certain_cycle) return;
+    active = current_config();
+    if (active[4:2] != last_triggered.cfg[4:2]) return;
+    held = count_held();
+    if (trg_busy !== ((8 - held) <= int'(active[4:2])))
+      fail($sformatf("trg_busy %b with %0d free slots and busy level %0d", trg_busy, 8 - held, active[4:2]));
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Core monitor
+  // ---------------------------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    int at;
+    at = cyc;
+    if (!rst_n) begin
+      if (!in_reset) begin
+        core_reset_model();
+        core_edge = 0;
+        $display("[%0d] core reset", at);
+      end
+      in_reset = 1;
+      core_edge--;
+
+      // Judge outputs once the reset has reached them
+      if (core_edge < -2 && (trg_valid !== 0 || ro_valid !== 0 || ptx_valid !== 0 || trg_busy === 1'bx))
+        fail("outputs not 0 during the core reset");
+    end else begin
+      if (in_reset) begin
+        in_reset = 0;
+        core_edge = 0;
+        reset_release(at);
+      end else begin
+        core_edge++;
+      end
+      if ($isunknown({trg_valid, trg_event, trg_jet_low, trg_jet_high, trg_gamma_low, trg_gamma_high, trg_error,
+                      trg_busy, ro_valid, ro_last, ptx_valid, ptx_sof}))
+        fail("control output unknown after the reset");
+      check_trigger(at);
+      check_readout(at);
+      check_ptx(at);
+      if (core_edge >= 2) begin
+        take_tower(at);
+        take_partner(at);
+        if (l1_valid) take_decision(at, l1_accept, l1_event);
+      end
+      run_timers(at);
+      check_busy(at);
+    end
+  end
+
+  // Ring monitor
+  always @(negedge ring_rst_n) begin
+    foreach (transfers[i]) begin
+      if (transfers[i].dropped || transfers[i].certain_cycle <= cyc) continue;
+      if (cyc - transfers[i].start_cycle <= 2) transfers[i].dropped = 1;
+      else transfers[i].ambiguous = 1;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    transfer_c transfer;
+    if (!ring_rst_n) begin
+      ring_shift_model = '0;
+      holding_image = reset_image();
+      if (ring_edge >= 0) ring_edge = -1;
+      else ring_edge--;
+      if (ring_edge < -2 && ring_dout !== 0) fail("ring_dout not 0 during the ring reset");
+    end else begin
+      ring_edge = ring_edge < 0 ? 0 : ring_edge + 1;
+      if (ring_dout !== ring_shift_model[0])
+        fail($sformatf("ring_dout %b, expected %b", ring_dout, ring_shift_model[0]));
+      if (ring_edge >= 2) begin
+        if (ring_update) begin
+          transfer = new();
+          transfer.image = ring_shift_model;
+          transfer.start_cycle = cyc;
+          transfer.earliest = cyc + 1;
+          transfer.certain_cycle = cyc + CFG_WINDOW;
+          transfers.push_back(transfer);
+          holding_image = ring_shift_model;
+        end else begin
+          ring_shift_model = {ring_din, ring_shift_model[240:1]};
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Reference events from the model
+  // ---------------------------------------------------------------------------------------------
+
+  function automatic int reference_record(int index);
+    return reference_base + 1 + index * (9 + EVENT_WORDS);
+  endfunction
+
+  function automatic void check_reference_trigger(event_c e, bit [3:0] got_bits);
+    logic [63:0] expected;
+    expected = reference_memory[reference_record(e.reference_index) + 8];
+    if (got_bits !== expected[3:0])
+      fail($sformatf("reference event %0d: model bits %b, got %b", e.reference_index, expected[3:0], got_bits));
+    if (e.bits != expected[3:0] || e.median != int'(expected[31:8]) || e.npatches != int'(expected[39:32]))
+      fail($sformatf("bench: reference event %0d differs from the model (median %0d against %0d)",
+                     e.reference_index, e.median, expected[31:8]));
+  endfunction
+
+  function automatic void check_reference_word(event_c e, int index);
+    logic [63:0] expected;
+    logic [63:0] mask;
+    expected = reference_memory[reference_record(e.reference_index) + 9 + index];
+    mask = '1;
+    if (index == 0) mask[15:0] = '0;
+    if (index == 1) mask[49:42] = '0;
+    if ((ro_data & mask) !== (expected & mask))
+      fail($sformatf("reference event %0d word %0d: model %h, got %h", e.reference_index, index, expected, ro_data));
+    if ((e.readout_word(index) & mask) != (expected & mask))
+      fail($sformatf("bench: reference event %0d word %0d differs from the model", e.reference_index, index));
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------------------------
+
+  function automatic string role(bit leader);
+    string text;
+    text = leader ? "leader" : "follower";
+    return text;
+  endfunction
+
+  function automatic image_t standard_image(bit leader = 0, int wait_cycles = 70, bit [164:0] mask = '1);
+    return make_image(1, leader, 2, wait_cycles, 6000, 4000, 10000, 6000, mask);
+  endfunction
+
+  // Power up both domains and write the standard configuration
+  task automatic start(image_t image, bit write = 1);
+    rst_n = 0;
+    ring_rst_n = 0;
+    wait_cycles(6);
+    #1 ring_rst_n = 1;
+    wait_cycles(4);
+    #2 rst_n = 1;
+    wait_cycles(20);
+    if (write) configure(image);
+  endtask
+
+  // Back-to-back frames from at; returns the edge after the last word
+  task automatic frames(int at, int count, int first_seed, int kind, int lag, int gap = 0, int gap_mode = 0,
+                        output int next_at);
+    tower_plan plan;
+    next_at = at;
+    for (int i = 0; i < count; i++) begin
+      plan = plan_frame(next_at, first_seed + i, kind, 192, gap_mode);
+      plan_partner_follow(plan, lag, first_seed + 7000 + i, i % 3 == 2 ? KIND_SPARSE : KIND_CENTRAL);
+      next_at = last_time(plan) + 1 + gap;
+    end
+  endtask
+
+  task automatic test_workload();
+    int next_at;
+    int events_count;
+    events_count = 300;
+    void'($value$plusargs("events=%d", events_count));
+    start(standard_image());
+    l1_auto = 1;
+    l1_policy = 0;
+    ready_mode = 0;
+    require_stored = 1;
+    measure_from = cyc + 10;
+    $display("[%0d] workload: %0d back-to-back central frames, every fourth accepted", cyc, events_count);
+    for (int block = 0; block < events_count; block += 20) begin
+      frames(block == 0 ? cyc + 10 : next_at, events_count - block < 20 ? events_count - block : 20, 100 + block,
+             KIND_CENTRAL, 8, 0, 0, next_at);
+      wait_until(next_at - 2000);
+      $display("[%0d] workload: %0d frames planned, %0d triggers, %0d headers", cyc, block + 20, trigger_count,
+               header_count);
+    end
+    drain(30000);
+  endtask
+
+  task automatic test_backpressure();
+    int next_at;
+    start(standard_image());
+    l1_auto = 1;
+    l1_policy = 3;
+    ready_mode = 1;
+    for (int round = 0; round < 4; round++) begin
+      ready_percent = 30 + 20 * round;
+      $display("[%0d] backpressure: ro_ready high %0d%% of cycles", cyc, ready_percent);
+      frames(cyc + 10, 12, 300 + 20 * round, round % 2 == 0 ? KIND_CENTRAL : KIND_SPARSE, 8, 0, 0, next_at);
+      wait_until(next_at);
+    end
+    drain(40000);
+  endtask
+
+  task automatic test_gaps();
+    int next_at;
+    start(standard_image());
+    l1_auto = 1;
+    l1_policy = 4;
+    ready_mode = 0;
+    next_at = cyc + 10;
+    for (int i = 0; i < 24; i++) begin
+      frames(next_at, 1, 500 + i, KIND_CENTRAL, rand_range(0, 20), rand_range(0, 40), 1, next_at);
+      if (i % 6 == 5) $display("[%0d] gaps: %0d frames planned with input gaps", cyc, i + 1);
+    end
+    drain(40000);
+  endtask
+
+  task automatic test_frames();
+    tower_plan plan;
+    int at;
+    int last;
+    start(standard_image());
+    l1_auto = 1;
+    l1_policy = 1;
+    ready_mode = 0;
+
+    // Normal frame
+    $display("[%0d] frames: normal", cyc);
+    at = cyc + 10;
+    plan = plan_frame(at, 600, KIND_CENTRAL);
+    plan_partner_follow(plan, 8, 601, KIND_CENTRAL);
+    at = last_time(plan) + 30;
+
+    // Short frame cut by the next tow_sof
+    $display("[%0d] frames: short by an early tow_sof, then complete", cyc);
+    plan = plan_frame(at, 602, KIND_CENTRAL, 100);
+    plan_partner_at(at + 2, at + 98, 603, KIND_CENTRAL);
+    at = last_time(plan) + 1;
+    plan = plan_frame(at, 604, KIND_CENTRAL);
+    plan_partner_at(at + 20, at + 205, 605, KIND_CENTRAL);
+    at = last_time(plan) + 40;
+
+    // Frame cut at word 150 and followed by idle cycles
+    $display("[%0d] frames: cut at word 150, timeout", cyc);
+    plan = plan_frame(at, 606, KIND_SPARSE, 150);
+    plan_partner_at(at + 10, at + 205, 607, KIND_CENTRAL);
+    at = last_time(plan) + 400;
+
+    // Long frame, then a normal one that carries the error
+    $display("[%0d] frames: long frame of 200 words", cyc);
+    plan = plan_frame(at, 608, KIND_CENTRAL, 200);
+    plan_partner_follow(plan, 8, 609, KIND_CENTRAL);
+    at = last_time(plan) + 20;
+    plan = plan_frame(at, 610, KIND_CENTRAL);
+    plan_partner_follow(plan, 8, 611, KIND_CENTRAL);
+    at = last_time(plan) + 30;
+
+    // Misaligned: a spurious tow_sof at word 100
+    $display("[%0d] frames: spurious tow_sof at word 100", cyc);
+    plan = plan_frame(at, 612, KIND_CENTRAL, 192, 0, 100);
+    plan_partner_at(at + 10, at + 205, 613, KIND_CENTRAL);
+    at = last_time(plan) + 1;
+    plan = plan_frame(at, 614, KIND_CENTRAL);
+    plan_partner_at(at + 20, at + 205, 615, KIND_CENTRAL);
+    at = last_time(plan) + 40;
+    wait_until(at);
+    drain();
+
+    // Short queue: ten cut frames while a complete one waits for its partner
+    $display("[%0d] frames: ten early tow_sof while an event waits for its partner", cyc);
+    at = cyc + 10;
+    plan = plan_frame(at, 616, KIND_CENTRAL);
+    last = last_time(plan);
+    plan_partner_at(at + 10, last + 60, 617, KIND_CENTRAL);
+    for (int i = 0; i < 10; i++) void'(plan_frame(last + 1 + i, 620 + i, KIND_CENTRAL, 1));
+    plan = plan_frame(last + 11, 631, KIND_CENTRAL);
+    plan_partner_at(last + 70, last_time(plan) + 10, 632, KIND_CENTRAL);
+    wait_until(last_time(plan) + 10);
+    drain();
+
+    // Every tower at 4095 on both sides
+    $display("[%0d] frames: every tower at 4095", cyc);
+    at = cyc + 10;
+    plan = plan_frame(at, 640, KIND_FULL);
+    plan_partner_follow(plan, 8, 641, KIND_FULL);
+    wait_until(last_time(plan));
+    drain();
+  endtask
+
+  // Partner cases at one wait setting
+  task automatic partner_cases(int wait_value, bit leader);
+    tower_plan plan;
+    int at;
+    int last;
+    configure(standard_image(leader, wait_value));
+    partner_follower = leader;
+    $display("[%0d] partner: wait %0d, block is %s", cyc, wait_value, role(leader));
+    at = cyc + 10;
+
+    // On time, then missing
+    plan = plan_frame(at, 700, KIND_CENTRAL);
+    plan_partner_follow(plan, 8, 701, KIND_CENTRAL);
+    at = last_time(plan) + 100;
+    plan = plan_frame(at, 702, KIND_CENTRAL);
+    plan_partner_silent(at + 10);
+    at = last_time(plan) + 100;
+
+    // Last sum word exactly W and W + 1 cycles after the own last word
+    for (int extra = 0; extra < 2; extra++) begin
+      plan = plan_frame(at, 703 + extra, KIND_CENTRAL);
+      last = last_time(plan);
+      plan_partner_at(at + 10, last + 70 + extra, 705 + extra, KIND_CENTRAL);
+      at = last + 150;
+    end
+
+    // Silent partner twice
+    for (int i = 0; i < 2; i++) begin
+      plan = plan_frame(at, 707 + i, KIND_SPARSE);
+      plan_partner_silent(at + 10);
+      at = last_time(plan) + 100;
+    end
+
+    // Partner frame cut short by the next header before the wait runs out
+    plan = plan_frame(at, 709, KIND_CENTRAL);
+    last = last_time(plan);
+    plan_partner_at(at + 10, at + 150, 710, KIND_CENTRAL, 60);
+    plan = plan_frame(last + 100, 711, KIND_CENTRAL);
+    plan_partner_at(last + 20, last_time(plan) + 10, 712, KIND_CENTRAL);
+    at = last_time(plan) + 100;
+
+    // Mismatch: the partner count jumps
+    wait_until(at - 50);
+    partner_count = (partner_count + 3) & 16'hffff;
+    for (int i = 0; i < 3; i++) begin
+      plan = plan_frame(at, 713 + i, KIND_CENTRAL);
+      plan_partner_follow(plan, 8, 716 + i, KIND_CENTRAL);
+      at = last_time(plan) + 100;
+    end
+    wait_until(at);
+    drain();
+  endtask
+
+  task automatic test_partner();
+    start(standard_image(), 0);
+    l1_auto = 1;
+    l1_policy = 4;
+    ready_mode = 0;
+    partner_cases(70, 0);
+    partner_cases(127, 0);
+    partner_cases(127, 1);
+  endtask
+
+  task automatic test_slots();
+    int next_at;
+    start(standard_image());
+    l1_auto = 1;
+    l1_policy = 1;
+    ready_mode = 2;
+    $display("[%0d] slots: 26 frames accepted with ro_ready low", cyc);
+    frames(cyc + 10, 26, 800, KIND_SPARSE, 8, 0, 0, next_at);
+    wait_until(next_at + 600);
+    $display("[%0d] slots: trg_busy %b, %0d slots held; ro_ready high", cyc, trg_busy, count_held());
+    if (!trg_busy) fail("trg_busy low with every slot held");
+    ready_mode = 0;
+    drain(40000);
+    $display("[%0d] slots: %0d headers, %0d not stored", cyc, header_count, not_stored_headers);
+    if (not_stored_headers == 0) fail("no header marked not stored");
+    frames(cyc + 10, 6, 830, KIND_CENTRAL, 8, 0, 0, next_at);
+    wait_until(next_at);
+    drain(20000);
+  endtask
+
+  task automatic test_level1();
+    tower_plan plan;
+    int next_at;
+    int edge0;
+    int at;
+    start(standard_image());
+    l1_auto = 1;
+    l1_policy = 4;
+    ready_mode = 0;
+
+    // Decisions at 400 cycles, one missing
+    $display("[%0d] level1: decisions at 400 cycles, one skipped", cyc);
+    l1_skip_from = 3;
+    l1_skip_count = 1;
+    frames(cyc + 10, 6, 900, KIND_CENTRAL, 8, 0, 0, next_at);
+
+    // Extra and early decisions
+    schedule_decision(next_at - 400, 1, 4'd13);
+    schedule_decision(next_at - 150, 1, 4'd6);
+    $display("[%0d] level1: extra decision for tag 13, early accept of tag 6", cyc);
+
+    // Core reset at word 100, with a frame at edge 2
+    plan = plan_frame(next_at, 906, KIND_CENTRAL);
+    plan_partner_follow(plan, 8, 907, KIND_CENTRAL);
+    at = plan.time_of[100];
+    plan = plan_frame(at + 94, 908, KIND_CENTRAL);
+    plan_partner_follow(plan, 8, 909, KIND_CENTRAL);
+    core_reset(at, 91, edge0);
+    $display("[%0d] level1: core reset at word 100; edge 2 is %0d, frame at %0d", cyc, edge0 + 2, at + 94);
+    if (edge0 + 2 != at + 94) fail("bench: edge 2 missed the planned frame");
+    frames(last_time(plan) + 1, 5, 910, KIND_CENTRAL, 8, 0, 0, next_at);
+    wait_until(next_at);
+
+    // Nine events without decisions
+    $display("[%0d] level1: ten events with no decision", cyc);
+    l1_auto = 0;
+    frames(cyc + 10, 10, 920, KIND_SPARSE, 8, 0, 0, next_at);
+    wait_until(next_at + 100);
+    l1_auto = 1;
+    l1_policy = 1;
+
+    // Count realignment, then accept: the header shows the local count
+    $display("[%0d] level1: partner count jumps; accepts after the realignment", cyc);
+    partner_count = (partner_count + 9) & 16'hffff;
+    frames(cyc + 10, 4, 940, KIND_CENTRAL, 8, 0, 0, next_at);
+    wait_until(next_at);
+    drain(30000);
+  endtask
+
+  task automatic test_ring();
+    tower_plan plan;
+    int at;
+    int last;
+    image_t base;
+    start(standard_image());
+    l1_auto = 1;
+    l1_policy = 0;
+    ready_mode = 0;
+
+    // Shift each image while frames run, then update right after the start of the frame ahead
+    $display("[%0d] ring: next frame at offsets 0 to 70 after the last word, update within the frame ahead", cyc);
+    for (int offset = 0; offset <= 70; offset++) begin
+      bit [164:0] mask;
+      int start_at;
+      for (int p = 0; p < 165; p++) mask[p] = (rand_next() % 4) < (offset % 2 ? 1 : 2);
+      frames(cyc + 10, 6, 1000 + 10 * offset, KIND_CENTRAL, 8, 0, 0, at);
+      start_at = at > cyc + 1500 ? at : cyc + 1500;
+      plan = plan_frame(start_at, 1007 + 10 * offset, KIND_CENTRAL);
+      last = last_time(plan);
+      plan_partner_follow(plan, 8, 1008 + 10 * offset, KIND_CENTRAL);
+      plan = plan_frame(last + 1 + offset, 1009 + 10 * offset, offset % 2 ? KIND_SPARSE : KIND_CENTRAL);
+      if (offset == 70) plan_partner_at(last + 1 + offset - 38, last_time(plan) - 42, 1100 + offset, KIND_CENTRAL);
+      else plan_partner_follow(plan, 8, 1100 + offset, KIND_CENTRAL);
+      if (offset % 2) ring_write_near(make_image(1, 0, 2, 70, 7000, 4500, 12000, 7000, mask), start_at + 16);
+      else ring_write_near(make_image(1, 0, 2, 70, 5500, 3500, 9000, 5000, mask), start_at + 16);
+      if (offset % 10 == 0) $display("[%0d] ring: offset %0d", cyc, offset);
+      wait_until(last_time(plan));
+    end
+    drain();
+
+    // Early tow_sof while a complete event waits: A on one image, short B and C on the next
+    $display("[%0d] ring: early tow_sof while an event waits for its partner", cyc);
+    base = standard_image(1);
+    base[13:0] = '1;
+    configure(base);
+    at = cyc + 1500;
+    plan = plan_frame(at, 1200, KIND_CENTRAL);
+    last = last_time(plan);
+    plan_partner_at(at + 10, last + 60, 1201, KIND_CENTRAL);
+    void'(plan_frame(last + 1, 1202, KIND_CENTRAL, 20));
+    plan = plan_frame(last + 21, 1203, KIND_CENTRAL);
+    plan_partner_at(last + 40, last_time(plan) + 10, 1204, KIND_CENTRAL);
+    base = standard_image(1, 60, {165{2'b01}});
+    ring_write_near(base, at + 16);
+    at = last_time(plan) + 1;
+    plan = plan_frame(at, 1205, KIND_CENTRAL);
+    plan_partner_follow(plan, 8, 1206, KIND_CENTRAL);
+    wait_until(last_time(plan));
+    drain();
+  endtask
+
+  task automatic test_resets();
+    tower_plan plan;
+    int next_at;
+    int at;
+    int edge0;
+    image_t image;
+    start(standard_image());
+    l1_auto = 1;
+    l1_policy = 4;
+    ready_mode = 0;
+
+    // Core reset alone, mid-frame with readout running
+    $display("[%0d] resets: core reset in mid-traffic, accesses at edge 2", cyc);
+    frames(cyc + 10, 5, 1300, KIND_CENTRAL, 8, 0, 0, next_at);
+    plan = plan_frame(next_at, 1305, KIND_CENTRAL, 99);
+    plan_partner_at(next_at + 10, next_at + 205, 1306, KIND_CENTRAL, 40);
+    at = plan.time_of[60];
+    plan = plan_frame(at + 40, 1307, KIND_CENTRAL);
+    plan_partner_at(at + 40, at + 240, 1308, KIND_CENTRAL);
+    schedule_decision(at + 40, 1, 4'd0);
+    core_reset(at, 37, edge0);
+    if (edge0 + 2 != at + 40) fail("bench: edge 2 missed the planned accesses");
+    frames(last_time(plan) + 1, 4, 1310, KIND_CENTRAL, 8, 0, 0, next_at);
+    wait_until(next_at);
+    drain();
+
+    // Ring reset alone, mid-shift, then a shift from edge 2
+    $display("[%0d] resets: ring reset in mid-shift, shift from edge 2", cyc);
+    image = standard_image(0, 50, {165{2'b10}});
+    frames(cyc + 10, 10, 1320, KIND_CENTRAL, 8, 0, 0, next_at);
+    ring_shift(standard_image(0, 20, '0), 100);
+    #10 ring_rst_n = 0;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #10 ring_rst_n = 1;
+    @(negedge ring_clk);
+    ring_din = 1;
+    @(negedge ring_clk);
+    ring_din = 1;
+    ring_shift(image);
+    ring_pulse();
+    wait_until(next_at);
+    wait_cycles(CFG_WINDOW + 10);
+    frames(cyc + 10, 3, 1330, KIND_CENTRAL, 8, 0, 0, next_at);
+    wait_until(next_at);
+    drain();
+
+    // Ring reset between an update and the core's copy
+    $display("[%0d] resets: ring reset right after ring_update", cyc);
+    ring_shift(standard_image(0, 30, '1));
+    @(negedge ring_clk);
+    ring_update = 1;
+    @(posedge ring_clk);
+    #4 ring_rst_n = 0;
+    @(negedge ring_clk);
+    ring_update = 0;
+    @(posedge ring_clk);
+    #10 ring_rst_n = 1;
+    wait_cycles(CFG_WINDOW + 10);
+    frames(cyc + 10, 3, 1340, KIND_CENTRAL, 8, 0, 0, next_at);
+    wait_until(next_at);
+    drain();
+
+    // Update one to four ring clocks after a core reset opens a request
+    configure(standard_image(1));
+    partner_follower = 1;
+    for (int delay = 1; delay <= 4; delay++) begin
+      $display("[%0d] resets: ring_update %0d ring clocks after a core reset", cyc, delay);
+      ring_shift(rand_next(), 1);
+      core_reset(cyc + 5, 3, edge0);
+      repeat (delay) @(posedge ring_clk);
+      ring_pulse();
+      wait_cycles(2 * CFG_WINDOW);
+      frames(cyc + 10, 2, 1350 + 4 * delay, KIND_CENTRAL, 8, 0, 0, next_at);
+      wait_until(next_at);
+      drain();
+    end
+  endtask
+
+  task automatic test_pairing();
+    tower_plan plan;
+    int next_at;
+    int at;
+    int edge0;
+    start(standard_image(), 0);
+    l1_auto = 1;
+    l1_policy = 4;
+    ready_mode = 0;
+    for (int leader = 0; leader < 2; leader++) begin
+      configure(standard_image(leader));
+      partner_follower = leader;
+
+      // Core reset of the block at word 100
+      $display("[%0d] pairing: block %s, its core reset at word 100", cyc, role(leader));
+      frames(cyc + 10, 3, 1400, KIND_CENTRAL, 8, 0, 0, next_at);
+      plan = plan_frame(next_at, 1403, KIND_CENTRAL);
+      plan_partner_follow(plan, 8, 1404, KIND_CENTRAL);
+      at = plan.time_of[100];
+      core_reset(at, 2, edge0);
+      wait_until(last_time(plan) + CFG_WINDOW);
+      frames(cyc + 10, 4, 1405, KIND_CENTRAL, 8, 0, 0, next_at);
+      quiet_after = cyc + 10;
+      wait_until(next_at);
+      drain();
+      quiet_after = -1;
+
+      // Core reset of the partner at word 100
+      $display("[%0d] pairing: partner core reset at word 100", cyc);
+      frames(cyc + 10, 2, 1410, KIND_CENTRAL, 8, 0, 0, next_at);
+      plan = plan_frame(next_at, 1412, KIND_CENTRAL);
+      plan_partner_follow(plan, 8, 1413, KIND_CENTRAL, 50);
+      wait_until(plan.time_of[100]);
+      partner_count = 0;
+      frames(last_time(plan) + 1, 4, 1414, KIND_CENTRAL, 8, 0, 0, next_at);
+      quiet_after = last_time(plan) + 1;
+      wait_until(next_at);
+      drain();
+      quiet_after = -1;
+
+      // Spurious tow_sof at word 100
+      $display("[%0d] pairing: spurious tow_sof at word 100", cyc);
+      at = cyc + 10;
+      plan = plan_frame(at, 1420, KIND_CENTRAL, 192, 0, 100);
+      plan_partner_at(at + 10, at + 205, 1421, KIND_CENTRAL);
+      frames(last_time(plan) + 1, 4, 1422, KIND_CENTRAL, 8, 0, 0, next_at);
+      quiet_after = last_time(plan) + 1;
+      wait_until(next_at);
+      drain();
+      quiet_after = -1;
+    end
+
+    // Follower 40 cycles behind the leader, both ways
+    $display("[%0d] pairing: partner leads by 40 cycles, block follower", cyc);
+    configure(standard_image(0));
+    partner_follower = 0;
+    quiet_after = cyc;
+    at = cyc + 60;
+    for (int i = 0; i < 4; i++) begin
+      plan = plan_frame(at, 1430 + i, KIND_CENTRAL);
+      plan_partner_at(at - 38, last_time(plan) - 42, 1440 + i, KIND_CENTRAL);
+      at = last_time(plan) + 1;
+    end
+    wait_until(at);
+    drain();
+    $display("[%0d] pairing: partner lags by 40 cycles, block leader", cyc);
+    configure(standard_image(1));
+    partner_follower = 1;
+    quiet_after = cyc;
+    frames(cyc + 10, 4, 1450, KIND_CENTRAL, 40, 10, 0, next_at);
+    wait_until(next_at);
+    drain();
+    quiet_after = -1;
+  endtask
+
+  task automatic test_powerup();
+    int next_at;
+    int at;
+    start(make_image(1, 0, 3, 60, 3000, 2000, 8000, 4000, {55{3'b011}}), 1);
+    l1_auto = 1;
+    l1_policy = 1;
+    ready_mode = 0;
+    $display("[%0d] powerup: configured through the ring with no frames; frames now", cyc);
+    frames(cyc + 10, 3, 1500, KIND_CENTRAL, 8, 0, 0, next_at);
+    wait_until(next_at);
+
+    // Two updates 20 us apart, each shortly after a frame start
+    $display("[%0d] powerup: two updates 20 us apart", cyc);
+    at = cyc + 1500;
+    frames(at, 16, 1510, KIND_CENTRAL, 8, 0, 0, next_at);
+    ring_write_near(make_image(1, 0, 1, 70, 5000, 3500, 12000, 7000, '1), at + 16);
+    ring_write_near(make_image(1, 0, 4, 40, 7000, 2500, 9000, 3000, {165{1'b1}} >> 80), at + 13 * 192 + 16);
+    wait_until(next_at);
+    drain();
+  endtask
+
+  task automatic test_reference();
+    tower_plan plan;
+    image_t image;
+    int record;
+    int count;
+    start(standard_image(), 0);
+    l1_auto = 1;
+    l1_policy = 1;
+    ready_mode = 0;
+    reference_base = 0;
+    count = int'(reference_memory[0]);
+    for (int i = 0; i < count; i++) begin
+      record = reference_record(i);
+      image = {reference_memory[record + 7][48:0], reference_memory[record + 6], reference_memory[record + 5],
+               reference_memory[record + 4]};
+      $display("[%0d] reference: event %0d, mask of %0d patches", cyc, i, $countones(image[240:76]));
+      configure(image);
+      plan = plan_frame(cyc + 10, int'(reference_memory[record]), int'(reference_memory[record + 1]));
+      plan_partner_follow(plan, 8, int'(reference_memory[record + 2]), int'(reference_memory[record + 3]));
+      wait_until(last_time(plan) + 100);
+    end
+    drain();
+    if (reference_count != count) fail("reference events not all sent");
+  endtask
+
+  // Watchdog
+  initial begin
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    wait (cyc >= max_cycles);
+    fail($sformatf("watchdog: run not finished after %0d cycles", max_cycles));
+    finish_run();
+  end
+
+  // Print figures and the verdict
+  task automatic finish_run();
+    $display("FIGURE trigger_latency_cycles %0d", max_latency);
+    if (measure_count > 1) begin
+      $display("FIGURE frame_cycles %0d", (measure_last - measure_first) / (measure_count - 1));
+      $display("workload: %0d triggers measured, mean %.2f cycles between triggers", measure_count,
+               real'(measure_last - measure_first) / real'(measure_count - 1));
+      if ((measure_last - measure_first) / (measure_count - 1) > FRAME_CYCLES_LIMIT)
+        fail($sformatf("frame_cycles %0d above %0d", (measure_last - measure_first) / (measure_count - 1),
+                       FRAME_CYCLES_LIMIT));
+    end
+    if (readout_events > 0)
+      $display("readout: %0d stored events read, %.1f cycles per read-out event", readout_events,
+               real'(readout_cycles_total) / real'(readout_events));
+    $display("summary: %0d cycles, %0d triggers, %0d headers (%0d not stored), %0d errors", cyc, trigger_count,
+             header_count, not_stored_headers, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s", first_error);
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    rng_state = seed;
+    holding_image = reset_image();
+    $readmemh("tests/cases/reference_events.hex", reference_memory);
+    $display("[0] test %s, seed %0d", test_name, seed);
+    case (test_name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "gaps": test_gaps();
+      "frames": test_frames();
+      "partner": test_partner();
+      "slots": test_slots();
+      "level1": test_level1();
+      "ring": test_ring();
+      "resets": test_resets();
+      "pairing": test_pairing();
+      "powerup": test_powerup();
+      "reference": test_reference();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (trg_order.size() > 0) fail($sformatf("%0d events never gave trg_valid", trg_order.size()));
+    finish_run();
+  end
+
+endmodule
