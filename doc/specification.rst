@@ -155,7 +155,8 @@ Latency is counted in cycles from the later of the last own tower word and the
 last partner sum word at the ports to ``trg_valid`` at its port. The limit is
 80 cycles (665 ns), the level-1 budget. The engine's line is set by its last
 jet row: the 11 patches of jet row 14 all need tower row 63 and leave one a
-cycle, so the engine needs 12 cycles at 16 columns (13 at 24).
+cycle, and the largest jet patch is taken from the registered jet output, so
+the engine needs 13 cycles at 16 columns (14 at 24).
 
 ============================================ ============== ==============
 Step                                         Own side last  Partner last
@@ -167,7 +168,7 @@ last partner jet patch row into the array                   5
 median search, two cycles a bit, and result  overlaps       37
 subtraction, compare, OR                     4              4
 output register                              1              1
-total, against 80                            19             48
+total, against 80                            20             48
 ============================================ ============== ==============
 
 Two error paths have their own bounds. A partner frame given up at the wait

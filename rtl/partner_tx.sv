@@ -14,23 +14,25 @@ module partner_tx (
 );
 
   localparam logic [15:0] HEADER_MARK = 16'hA55A;
-  localparam int COUNT_DEPTH = 2;
+  localparam int COUNT_DEPTH = 8;
   localparam int WORD_DEPTH = 2;
 
   // Count queue
   // A frame's count waits here from its frame_start until its pair_start
-  // comes out of the engine, behind the previous frame's pairs.
+  // comes out of the engine, behind the previous frame's pairs. Frames that
+  // start in successive cycles after a complete frame wait behind its last
+  // six pairs, so up to eight counts are held.
   logic [15:0] count_word [COUNT_DEPTH];
-  logic        count_write;
-  logic        count_read;
-  logic [1:0]  count_fill;
+  logic [2:0]  count_write;
+  logic [2:0]  count_read;
+  logic [3:0]  count_fill;
   logic        count_push;
   logic        count_pop;
   logic        count_empty;
   logic [15:0] header_count;
 
-  assign count_empty  = (count_fill == 2'd0);
-  assign count_push   = frame_start & (count_fill != 2'd2);
+  assign count_empty  = (count_fill == 4'd0);
+  assign count_push   = frame_start & (count_fill != 4'(COUNT_DEPTH));
   assign count_pop    = pair_start & ~count_empty;
   assign header_count = count_empty ? tx_count : count_word[count_read];
 
@@ -45,12 +47,12 @@ module partner_tx (
     end else begin
       if (count_push) begin
         count_word[count_write] <= tx_count;
-        count_write             <= ~count_write;
+        count_write             <= count_write + 3'd1;
       end
       if (count_pop) begin
-        count_read <= ~count_read;
+        count_read <= count_read + 3'd1;
       end
-      count_fill <= count_fill + {1'b0, count_push} - {1'b0, count_pop};
+      count_fill <= count_fill + {3'b0, count_push} - {3'b0, count_pop};
     end
   end
 

@@ -88,6 +88,30 @@ module patch_engine #(
     return (step < 0) ? 0 : COLUMNS * step - 16 * (position - 1);
   endfunction
 
+  // First and last word positions that complete a step
+  function automatic int first_step_position();
+    int first = 2;
+    for (int position = 2; position >= 0; position--) begin
+      if (step_at_word(position) >= 0) begin
+        first = position;
+      end
+    end
+    return first;
+  endfunction
+
+  function automatic int last_step_position();
+    int last = 0;
+    for (int position = 0; position < 3; position++) begin
+      if (step_at_word(position) >= 0) begin
+        last = position;
+      end
+    end
+    return last;
+  endfunction
+
+  localparam int FIRST_POSITION = first_step_position();
+  localparam int LAST_POSITION = last_step_position();
+
   // Step of jet buffer entry e and its lane
   function automatic int entry_step(int entry);
     return (entry + 1) / GROUPS;
@@ -98,11 +122,11 @@ module patch_engine #(
   endfunction
 
   // Sum of three values through one carry-save row
-  function automatic logic [15:0] add_three(logic [15:0] first, logic [15:0] second, logic [15:0] third);
-    logic [15:0] sum_bits;
-    logic [14:0] carry_bits;
+  function automatic logic [17:0] add_three(logic [17:0] first, logic [17:0] second, logic [17:0] third);
+    logic [17:0] sum_bits;
+    logic [16:0] carry_bits;
     sum_bits = first ^ second ^ third;
-    carry_bits = (first[14:0] & second[14:0]) | (first[14:0] & third[14:0]) | (second[14:0] & third[14:0]);
+    carry_bits = (first[16:0] & second[16:0]) | (first[16:0] & third[16:0]) | (second[16:0] & third[16:0]);
     return sum_bits + {carry_bits, 1'b0};
   endfunction
 
@@ -123,28 +147,44 @@ module patch_engine #(
   assign word_position = frame_start ? 2'd0 : next_position;
   assign word_row = frame_start ? 6'd0 : next_row;
 
+  logic [1:0] position_after;
+
+  assign position_after = (word_position == 2'd2) ? 2'd0 : word_position + 2'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_position <= '0;
       next_row <= '0;
     end else if (word_valid) begin
-      if (word_position == 2'd2) begin
-        next_position <= '0;
-        next_row <= word_row + 6'd1;
-      end else begin
-        next_position <= word_position + 2'd1;
-        next_row <= word_row;
+      next_position <= position_after;
+      next_row <= (word_position == 2'd2) ? word_row + 6'd1 : word_row;
+    end
+  end
+
+  logic                      step_fire;
+  logic [STEP_BITS-1:0]      step_index;
+  logic [COLUMNS-1:0][11:0]  step_tower;
+
+  // Fire a step at the words that complete one
+  always_comb begin
+    step_fire = 1'b0;
+    step_index = '0;
+    for (int position = 0; position < 3; position++) begin
+      if ((step_at_word(position) >= 0) && (word_position == 2'(position))) begin
+        step_fire = word_valid;
+        step_index = STEP_BITS'(step_at_word(position));
       end
     end
   end
 
   // Gearbox
-  // A 24-column step can take towers from the word before, which is kept.
-  logic [31:0][11:0] joined;
-
+  // A 24-column step can take towers from the word before, which is kept. Towers are chosen by the
+  // counted position alone: a frame's first word completes no step at 24 columns, and every word
+  // takes the same towers at 16 columns, so frame_start stays out of the adder path.
   if (COLUMNS % 16 != 0) begin : carry
-    logic carry_clk;
-    logic [191:0] previous_word;
+    logic                   carry_clk;
+    logic [191:0]           previous_word;
+    logic [31:0][11:0]      joined;
 
     clock_gate u_carry_gate (
       .clk       (clk),
@@ -162,34 +202,28 @@ module patch_engine #(
     end
 
     assign joined = {word_data, previous_word};
-  end else begin : aligned
-    assign joined = {word_data, 192'd0};
-  end
 
-  logic                      step_fire;
-  logic [STEP_BITS-1:0]      step_index;
-  logic [COLUMNS-1:0][11:0]  step_tower;
+    // Copy the select for each lane
+    // A 24-column step takes its towers at one of two offsets. One flop would otherwise drive every
+    // tower bit through a buffer tree ahead of the adders.
+    logic [COLUMNS-1:0] early_copy;
 
-  // Choose towers by the counted position alone
-  // A frame's first word completes no step at 24 columns, and every word takes the same towers at
-  // 16 columns, so frame_start stays out of the adder path.
-  always_comb begin
-    step_fire = 1'b0;
-    step_index = '0;
-    step_tower = '0;
-    for (int position = 0; position < 3; position++) begin
-      if (step_at_word(position) >= 0) begin
-        if (next_position == 2'(position)) begin
-          for (int lane = 0; lane < COLUMNS; lane++) begin
-            step_tower[lane] = joined[offset_at_word(position) + lane];
-          end
-        end
-        if (word_position == 2'(position)) begin
-          step_fire = word_valid;
-          step_index = STEP_BITS'(step_at_word(position));
-        end
+    always_ff @(posedge carry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        early_copy <= '0;
+      end else begin
+        early_copy <= {COLUMNS{position_after == 2'(FIRST_POSITION)}};
       end
     end
+
+    always_comb begin
+      for (int lane = 0; lane < COLUMNS; lane++) begin
+        step_tower[lane] = early_copy[lane] ? joined[offset_at_word(FIRST_POSITION) + lane]
+                                            : joined[offset_at_word(LAST_POSITION) + lane];
+      end
+    end
+  end else begin : aligned
+    assign step_tower = word_data[12 * COLUMNS - 1:0];
   end
 
   // Row buffer
@@ -301,22 +335,42 @@ module patch_engine #(
 
   logic [GROUPS-1:0][14:0] accumulator [STEPS];
   logic [GROUPS-1:0][15:0] subregion_row [STEPS];
+  logic [GROUPS-1:0][14:0] accumulated;
   logic [GROUPS-1:0][15:0] previous_chunk;
   logic [GROUPS-1:0][15:0] subregion_sum;
-  logic [GROUPS-1:0][16:0] jet_column_next;
 
-  always_comb begin
-    previous_chunk = subregion_row[0];
-    for (int step = 1; step < STEPS; step++) begin
-      if (token_step[1] == STEP_BITS'(step)) begin
-        previous_chunk = subregion_row[step];
+  // Copy the row and step selects for each group
+  // The copies load with the patches, so they match token_row[1] and token_step[1] whenever a step
+  // is in stage 1. One flop for all groups would drive every bit of the sums below through a buffer
+  // tree ahead of the adders.
+  logic [GROUPS-1:0]            upper_rows;
+  logic [GROUPS-1:0][STEPS-1:0] chunk_select;
+
+  always_ff @(posedge patch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_rows <= '0;
+      chunk_select <= '0;
+    end else begin
+      for (int group = 0; group < GROUPS; group++) begin
+        upper_rows[group] <= word_row[1];
+        for (int step = 0; step < STEPS; step++) begin
+          chunk_select[group][step] <= (step_index == STEP_BITS'(step));
+        end
       end
     end
+  end
+
+  // Add the patches to the accumulator and take the chunk below
+  always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      subregion_sum[group] = add_three({1'b0, token_row[1][1] ? accumulator[STEPS - 1][group] : 15'd0},
-                                       {2'b0, patch[4 * group + 1]},
-                                       {2'b0, patch[4 * group + 3]});
-      jet_column_next[group] = {1'b0, previous_chunk[group]} + {1'b0, subregion_sum[group]};
+      previous_chunk[group] = '0;
+      for (int step = 0; step < STEPS; step++) begin
+        previous_chunk[group] = previous_chunk[group] | ({16{chunk_select[group][step]}} & subregion_row[step][group]);
+      end
+      accumulated[group] = {15{upper_rows[group]}} & accumulator[STEPS - 1][group];
+      subregion_sum[group] = 16'(add_three({3'b0, accumulated[group]},
+                                           {4'b0, patch[4 * group + 1]},
+                                           {4'b0, patch[4 * group + 3]}));
     end
   end
 
@@ -370,9 +424,12 @@ module patch_engine #(
   end
 
   // Jet columns
-  // A jet column is a subregion plus the one below it in phi.
+  // A jet patch is four subregions. The pair below in phi is added here from registers, beside the
+  // subregion sum, and the pair above joins it in the next stage, so each stage holds one carry chain.
   logic                     jet_column_clk;
-  logic [GROUPS-1:0][16:0]  jet_column;
+  logic [GROUPS-1:0][15:0]  column_upper;
+  logic [GROUPS-1:0][16:0]  lower_pair;
+  logic [15:0]              lower_last;
 
   clock_gate u_jet_column_gate (
     .clk       (clk),
@@ -383,31 +440,39 @@ module patch_engine #(
 
   always_ff @(posedge jet_column_clk or negedge rst_n) begin
     if (!rst_n) begin
-      jet_column <= '0;
+      column_upper <= '0;
+      lower_pair <= '0;
+      lower_last <= '0;
     end else begin
-      jet_column <= jet_column_next;
+      column_upper <= subregion_sum;
+      lower_pair[0] <= {1'b0, lower_last} + {1'b0, previous_chunk[0]};
+      for (int group = 1; group < GROUPS; group++) begin
+        lower_pair[group] <= {1'b0, previous_chunk[group - 1]} + {1'b0, previous_chunk[group]};
+      end
+      lower_last <= previous_chunk[GROUPS - 1];
     end
   end
 
-  // Add neighbouring jet columns
+  // Add the upper neighbouring subregions
   logic                     jet_write;
-  logic [16:0]              jet_column_last;
+  logic [15:0]              upper_last;
   logic [GROUPS-1:0][17:0]  jet_value;
 
   assign jet_write = token_live[2] & (token_row[2][1:0] == 2'd3) & (token_row[2][5:2] != 4'd0);
 
   always_comb begin
-    jet_value[0] = {1'b0, jet_column_last} + {1'b0, jet_column[0]};
+    jet_value[0] = add_three({1'b0, lower_pair[0]}, {2'b0, upper_last}, {2'b0, column_upper[0]});
     for (int group = 1; group < GROUPS; group++) begin
-      jet_value[group] = {1'b0, jet_column[group - 1]} + {1'b0, jet_column[group]};
+      jet_value[group] = add_three({1'b0, lower_pair[group]}, {2'b0, column_upper[group - 1]},
+                                   {2'b0, column_upper[group]});
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      jet_column_last <= '0;
+      upper_last <= '0;
     end else if (jet_write) begin
-      jet_column_last <= jet_column[GROUPS - 1];
+      upper_last <= column_upper[GROUPS - 1];
     end
   end
 
@@ -449,14 +514,14 @@ module patch_engine #(
   logic            jet_last_row;
   logic [3:0]      jet_row_tag;
   logic [7:0]      jet_count;
-  logic [17:0]     jet_max;
+  logic            jet_first_sent;
+  logic            jet_last_sent;
 
   logic            jet_take;
   logic            jet_first_out;
   logic            jet_last_out;
   logic [17:0]     jet_selected;
   logic [7:0]      jet_number;
-  logic [17:0]     jet_max_next;
 
   always_comb begin
     jet_take = 1'b0;
@@ -470,7 +535,6 @@ module patch_engine #(
     jet_first_out = jet_take & jet_first_row & (jet_read == 4'd0);
     jet_last_out = jet_take & jet_last_row & (jet_read == 4'(JETS - 1));
     jet_number = jet_first_out ? 8'd0 : jet_count;
-    jet_max_next = (jet_first_out || (jet_selected > jet_max)) ? jet_selected : jet_max;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -482,7 +546,8 @@ module patch_engine #(
       jet_last_row <= 1'b0;
       jet_row_tag <= '0;
       jet_count <= '0;
-      jet_max <= '0;
+      jet_first_sent <= 1'b0;
+      jet_last_sent <= 1'b0;
       jet_valid <= 1'b0;
       jet_index <= '0;
       jet_sum <= '0;
@@ -511,9 +576,10 @@ module patch_engine #(
 
       if (jet_take) begin
         jet_count <= jet_number + 8'd1;
-        jet_max <= jet_max_next;
       end
 
+      jet_first_sent <= jet_first_out;
+      jet_last_sent <= jet_last_out;
       jet_valid <= jet_take;
       jet_index <= jet_take ? jet_number : 8'd0;
       jet_sum <= jet_take ? jet_selected : 18'd0;
@@ -585,9 +651,20 @@ module patch_engine #(
 
   // Gamma maximum trees
   // A node keeps the largest energy below it in bits 13:0 and that patch's lane among its own
-  // leaves above them. Children are compared in lane order and a tie keeps the lower lane. At the
-  // first step of a row lane 0 has no patch, so it repeats lane 1, and a win of lane 0 is taken
-  // as lane 1 at the end.
+  // leaves above them. Every pair of children is compared at once and a tie keeps the lower lane.
+  // At the first step of a row lane 0 has no patch, so it loses to every other lane there.
+  if (SIZE_A > 1) begin : lane_zero
+    logic first_step;
+
+    always_ff @(posedge patch_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_step <= 1'b0;
+      end else begin
+        first_step <= (step_index == '0);
+      end
+    end
+  end
+
   for (genvar stage = 1; stage <= TREE_STAGES; stage++) begin : tree_gate
     logic tree_clk;
 
@@ -609,11 +686,7 @@ module patch_engine #(
         logic [BITS-1:0] value;
 
         if (stage == 0) begin : leaf
-          if ((side == 0) && (node == 0) && (SIZE_A > 1)) begin : first_lane
-            assign value = (token_step[1] == '0) ? patch[1] : patch[0];
-          end else begin : other_lane
-            assign value = patch[FIRST + node];
-          end
+          assign value = patch[FIRST + node];
         end else begin : reduce
           localparam int LEAVES = leaves_under(SIZE, stage, node);
           localparam int SPAN = 1 << (2 * (stage - 1));
@@ -636,13 +709,44 @@ module patch_engine #(
             end
           end
 
-          // Compare in lane order
+          // Drop lane 0 at the first step of a row
+          logic skip_first;
+
+          if ((side == 0) && (stage == 1) && (node == 0) && (SIZE_A > 1)) begin : first_lane
+            assign skip_first = lane_zero.first_step;
+          end else begin : other_lanes
+            assign skip_first = 1'b0;
+          end
+
+          // Compare every pair of children
+          // A child wins when it beats every lower child and no higher child beats it.
+          logic [3:0] larger [4];
+          logic [3:0] wins;
+
           always_comb begin
-            logic [BITS-1:0] low;
-            logic [BITS-1:0] high;
-            low = (CHILDREN > 1 && child[1][13:0] > child[0][13:0]) ? child[1] : child[0];
-            high = (CHILDREN > 3 && child[3][13:0] > child[2][13:0]) ? child[3] : child[2];
-            best = (CHILDREN > 2 && high[13:0] > low[13:0]) ? high : low;
+            for (int high = 0; high < 4; high++) begin
+              for (int low = 0; low < 4; low++) begin
+                larger[high][low] = (low < high) && (high < CHILDREN) && (child[high][13:0] > child[low][13:0]);
+              end
+            end
+            for (int index = 0; index < 4; index++) begin
+              wins[index] = (index < CHILDREN);
+              for (int low = 0; low < index; low++) begin
+                wins[index] = wins[index] & (larger[index][low] | ((low == 0) & skip_first));
+              end
+              for (int high = index + 1; high < 4; high++) begin
+                wins[index] = wins[index] & ~larger[high][index];
+              end
+            end
+            wins[0] = wins[0] & ~skip_first;
+          end
+
+          // Take the winner
+          always_comb begin
+            best = '0;
+            for (int index = 0; index < 4; index++) begin
+              best = best | ({BITS{wins[index]}} & child[index]);
+            end
           end
 
           always_ff @(posedge tree_gate[stage].tree_clk or negedge rst_n) begin
@@ -711,25 +815,35 @@ module patch_engine #(
   end
 
   assign offset_b = 5'(tree[1].level[TREE_STAGES].branch[0].value[LANE_BITS_B+13:14]);
-  assign lane_a = ((gamma_step_index == '0) && (offset_a == 5'd0)) ? 5'd1 : offset_a;
+  assign lane_a = offset_a;
   assign lane_b = 5'(SIZE_A) + offset_b;
+
+  // Compare both sides and both running maxima at once
+  logic       b_over_a;
+  logic [1:0] a_over_run;
+  logic [1:0] b_over_run;
+  logic [5:0] eta_a;
+  logic [5:0] eta_b;
+
+  assign b_over_a = energy_b > energy_a;
+  assign eta_a = eta_base + {1'b0, lane_a};
+  assign eta_b = eta_base + {1'b0, lane_b};
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       logic take_a;
       logic take_b;
+      logic pick_b;
+      a_over_run[half] = energy_a > run_energy[half];
+      b_over_run[half] = energy_b > run_energy[half];
       take_a = valid_a & (half_a == half[0]);
       take_b = (half_b == half[0]);
+      pick_b = take_b & (~take_a | b_over_a);
       merged_valid[half] = take_a | take_b;
-      if (take_b && (!take_a || (energy_b > energy_a))) begin
-        merged_energy[half] = energy_b;
-        merged_eta[half] = eta_base + {1'b0, lane_b};
-      end else begin
-        merged_energy[half] = energy_a;
-        merged_eta[half] = eta_base + {1'b0, lane_a};
-      end
+      merged_energy[half] = pick_b ? energy_b : energy_a;
+      merged_eta[half] = pick_b ? eta_b : eta_a;
       region_update[half] = gamma_step & merged_valid[half]
-                            & (fresh[half] | (merged_energy[half] > run_energy[half]));
+                            & (fresh[half] | (pick_b ? b_over_run[half] : a_over_run[half]));
     end
     region_complete[0] = gamma_step & region_done & (gamma_step_index == STEP_BITS'(ZERO_LAST_STEP));
     region_complete[1] = gamma_step & region_done & (gamma_step_index == STEP_BITS'(STEPS - 1));
@@ -809,6 +923,21 @@ module patch_engine #(
     end
   end
 
+  // Largest jet patch
+  // Taken from the jet output register, so the 11-way read select stays out of the compare.
+  logic [17:0] jet_max;
+  logic [17:0] jet_max_next;
+
+  assign jet_max_next = (jet_first_sent || (jet_sum > jet_max)) ? jet_sum : jet_max;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jet_max <= '0;
+    end else if (jet_valid) begin
+      jet_max <= jet_max_next;
+    end
+  end
+
   // Frame result
   // The last candidate always leaves before the last jet patch, whose path is longer.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -818,10 +947,10 @@ module patch_engine #(
       result_max_gamma <= '0;
       result_tag <= '0;
     end else begin
-      result_valid <= jet_last_out;
-      result_max_jet <= jet_last_out ? jet_max_next : 18'd0;
-      result_max_gamma <= jet_last_out ? gamma_max : 14'd0;
-      result_tag <= jet_last_out ? jet_row_tag : 4'd0;
+      result_valid <= jet_last_sent;
+      result_max_jet <= jet_last_sent ? jet_max_next : 18'd0;
+      result_max_gamma <= jet_last_sent ? gamma_max : 14'd0;
+      result_tag <= jet_last_sent ? jet_tag : 4'd0;
     end
   end
 
