@@ -120,6 +120,8 @@ module compare_unit (
   logic [7:0]  entry_npatches [2];
   logic [1:0]  entry_status   [2];
   logic [15:0] entry_count    [2];
+  logic [18:0] entry_jet_difference   [2];
+  logic [14:0] entry_gamma_difference [2];
 
   // Issue stage
   logic        issue_valid;
@@ -142,10 +144,8 @@ module compare_unit (
   logic        reduce_long;
   logic        reduce_overflow;
   logic        reduce_enable;
-  logic [17:0] jet_reduced;
-  logic [13:0] gamma_reduced;
-  logic [18:0] jet_difference;
-  logic [14:0] gamma_difference;
+  logic [18:0] jet_reduced;
+  logic [14:0] gamma_reduced;
 
   // Compare stage
   logic [63:0] thresholds;
@@ -426,6 +426,26 @@ module compare_unit (
     assign entry_status[e]   = status_value;
     assign entry_count[e]    = count_value;
 
+    // Subtract the pileup density once the results are in, keeping the sign
+    // An event issues at the earliest a cycle after its last result loads,
+    // and its results hold until its trigger leaves, so the difference is
+    // ready when the event reaches the subtract stage.
+    logic [18:0] jet_difference;
+    logic [14:0] gamma_difference;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        jet_difference   <= '0;
+        gamma_difference <= '0;
+      end else begin
+        jet_difference   <= {1'b0, jet_value} - {1'b0, median_value};
+        gamma_difference <= {1'b0, gamma_value} - {1'b0, median_value[17:4]};
+      end
+    end
+
+    assign entry_jet_difference[e]   = jet_difference;
+    assign entry_gamma_difference[e] = gamma_difference;
+
     // Clear the flags when a new frame takes the entry
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -472,10 +492,7 @@ module compare_unit (
     end
   end
 
-  // Subtract the pileup density, saturating at 0
-  assign jet_difference   = {1'b0, entry_jet[issue_entry]} - {1'b0, entry_median[issue_entry]};
-  assign gamma_difference = {1'b0, entry_gamma[issue_entry]} - {1'b0, entry_median[issue_entry][17:4]};
-
+  // Subtract stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reduce_valid       <= 1'b0;
@@ -499,22 +516,23 @@ module compare_unit (
       reduce_long        <= issue_long;
       reduce_overflow    <= issue_overflow;
       reduce_enable      <= issue_enable;
-      jet_reduced        <= jet_difference[18] ? 18'd0 : jet_difference[17:0];
-      gamma_reduced      <= gamma_difference[14] ? 14'd0 : gamma_difference[13:0];
+      jet_reduced        <= entry_jet_difference[issue_entry];
+      gamma_reduced      <= entry_gamma_difference[issue_entry];
     end
   end
 
   // Compare against the event's thresholds
+  // A negative difference stands for 0, which passes only a threshold of 0.
   assign thresholds = reduce_entry ? cfg_entry1[75:12] : cfg_entry0[75:12];
   assign jet_low    = thresholds[63:46];
   assign jet_high   = thresholds[45:28];
   assign gamma_low  = thresholds[27:14];
   assign gamma_high = thresholds[13:0];
 
-  assign pass_bits[0] = jet_reduced >= jet_low;
-  assign pass_bits[1] = jet_reduced >= jet_high;
-  assign pass_bits[2] = gamma_reduced >= gamma_low;
-  assign pass_bits[3] = gamma_reduced >= gamma_high;
+  assign pass_bits[0] = jet_reduced[18] ? (jet_low == 18'd0) : (jet_reduced[17:0] >= jet_low);
+  assign pass_bits[1] = jet_reduced[18] ? (jet_high == 18'd0) : (jet_reduced[17:0] >= jet_high);
+  assign pass_bits[2] = gamma_reduced[14] ? (gamma_low == 14'd0) : (gamma_reduced[13:0] >= gamma_low);
+  assign pass_bits[3] = gamma_reduced[14] ? (gamma_high == 14'd0) : (gamma_reduced[13:0] >= gamma_high);
 
   assign status = reduce_short ? 2'd0 : entry_status[reduce_entry];
 

@@ -48,7 +48,7 @@ module median_unit (
   // Search state
   logic                     busy;
   logic [5:0]               phase;
-  logic                     count_all;
+  logic [GROUPS-1:0]        count_all;
   logic                     load_total;
   logic                     decide;
   logic                     last_step;
@@ -56,8 +56,15 @@ module median_unit (
   logic [PATCHES-1:0]       top_bit;
   logic [PATCHES-1:0]       counted;
   logic [5:0]               group_count [GROUPS];
+  logic [6:0]               pair_count [2];
+  logic [5:0]               last_count;
   logic [7:0]               total;
   logic [7:0]               rank;
+  logic [7:0]               rank_start;
+  logic [7:0]               rank_next;
+  logic [7:0]               group_rank [GROUPS];
+  logic [GROUPS-1:0]        group_one;
+  logic [PATCHES-1:0]       decision;
   logic [7:0]               npatches;
   logic                     empty;
   logic                     bit_one;
@@ -66,15 +73,16 @@ module median_unit (
 
   // Decode the phase one cycle ahead
   // The phase flags drive about 3,500 loads, so they come straight from flops.
+  // count_all has a copy for each group to keep its load small.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_all  <= 1'b0;
+      count_all  <= '0;
       load_total <= 1'b0;
       decide     <= 1'b0;
       last_step  <= 1'b0;
     end else begin
-      count_all  <= search_start;
-      load_total <= count_all;
+      count_all  <= {GROUPS{search_start}};
+      load_total <= count_all[0];
       decide     <= busy & ~search_start & ~last_step & phase[0];
       last_step  <= busy & ~search_start & (phase == LAST_PHASE - 6'd1);
     end
@@ -130,30 +138,41 @@ module median_unit (
 
   // Count candidates in groups
   // Phase 0 counts every candidate to give N; later phases count the
-  // candidates whose bit under test is 0.
-  assign counted = candidate & ~(top_bit & {PATCHES{~count_all}});
+  // candidates whose bit under test is 0. Pairs of groups are added before
+  // the register, which leaves the decision cycle a sum of three.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      counted[g*GROUP_SIZE +: GROUP_SIZE] = candidate[g*GROUP_SIZE +: GROUP_SIZE]
+                                          & ~(top_bit[g*GROUP_SIZE +: GROUP_SIZE] & {GROUP_SIZE{~count_all[g]}});
+      group_count[g] = count_group(counted[g*GROUP_SIZE +: GROUP_SIZE]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        group_count[g] <= '0;
-      end
+      pair_count[0] <= '0;
+      pair_count[1] <= '0;
+      last_count    <= '0;
     end else if (busy) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        group_count[g] <= count_group(counted[g*GROUP_SIZE +: GROUP_SIZE]);
-      end
+      pair_count[0] <= {1'b0, group_count[0]} + {1'b0, group_count[1]};
+      pair_count[1] <= {1'b0, group_count[2]} + {1'b0, group_count[3]};
+      last_count    <= group_count[4];
     end
   end
 
-  // Add the group counts
-  always_comb begin
-    total = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      total = total + {2'd0, group_count[g]};
-    end
-  end
+  // Add the counts
+  assign total = {1'b0, pair_count[0]} + {1'b0, pair_count[1]} + {2'd0, last_count};
 
   // Decide the bit under test
+  // Each group compares against its own copy of the rank, so that one
+  // decision drives only the 33 candidate flags of its group.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_one[g] = (total <= group_rank[g]);
+      decision[g*GROUP_SIZE +: GROUP_SIZE] = {GROUP_SIZE{group_one[g]}};
+    end
+  end
+
   assign bit_one     = (total <= rank);
   assign median_next = {median_bits, bit_one};
 
@@ -173,7 +192,7 @@ module median_unit (
     end else if (search_start) begin
       candidate <= search_mask;
     end else begin
-      candidate <= candidate & ~(top_bit ^ {PATCHES{bit_one}});
+      candidate <= candidate & ~(top_bit ^ decision);
     end
   end
 
@@ -182,7 +201,6 @@ module median_unit (
     if (!rst_n) begin
       busy        <= 1'b0;
       phase       <= '0;
-      rank        <= '0;
       npatches    <= '0;
       empty       <= 1'b0;
       median_bits <= '0;
@@ -196,17 +214,43 @@ module median_unit (
         phase <= phase + 6'd1;
       end
 
-      // Rank of the lower median, floor((N - 1) / 2)
       if (load_total) begin
         npatches <= total;
         empty    <= (total == 8'd0);
-        rank     <= (total - 8'd1) >> 1;
-      end else if (decide & bit_one) begin
-        rank <= rank - total;
       end
 
       if (decide) begin
         median_bits <= median_next[16:0];
+      end
+    end
+  end
+
+  // Rank of the lower median, floor((N - 1) / 2)
+  assign rank_start = (total - 8'd1) >> 1;
+
+  always_comb begin
+    rank_next = rank;
+    if (load_total) begin
+      rank_next = rank_start;
+    end else if (decide & bit_one) begin
+      rank_next = rank - total;
+    end
+  end
+
+  // Rank registers, one for the bit decision and one for each group
+  // The group copies follow the rank a cycle late, which is in time because
+  // decisions come every other cycle. The first decision follows load_total
+  // at once, so the copies take the start value directly.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rank <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_rank[g] <= '0;
+      end
+    end else begin
+      rank <= rank_next;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_rank[g] <= load_total ? rank_start : rank;
       end
     end
   end

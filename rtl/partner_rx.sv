@@ -11,8 +11,11 @@ module partner_rx (
   input  logic         frame_end,
   input  logic         frame_short,
   input  logic         frame_entry,
+  // Read only the leader bit, the wait and the mask of each entry
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [240:0] cfg_entry0,
   input  logic [240:0] cfg_entry1,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  tx_count,
   output logic         presult_valid,
   output logic         presult_entry,
@@ -55,19 +58,23 @@ module partner_rx (
   // Stage register
   // The second stage puts link words two edges after the port, the same as
   // frame_start, so that one cycle here is one port cycle on both links.
+  // The count after a header's is added here, ahead of the pairing logic.
   logic [31:0] link_data;
   logic        link_valid;
   logic        link_sof;
+  logic [15:0] header_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_data  <= '0;
-      link_valid <= 1'b0;
-      link_sof   <= 1'b0;
+      link_data   <= '0;
+      link_valid  <= 1'b0;
+      link_sof    <= 1'b0;
+      header_next <= 16'd1;
     end else begin
-      link_data  <= port_data;
-      link_valid <= port_valid;
-      link_sof   <= port_sof;
+      link_data   <= port_data;
+      link_valid  <= port_valid;
+      link_sof    <= port_sof;
+      header_next <= port_data[15:0] + 16'd1;
     end
   end
 
@@ -101,6 +108,7 @@ module partner_rx (
   logic        held_valid;
   logic [6:0]  held_age;
   logic [15:0] held_count;
+  logic [15:0] held_next;
 
   // Classify the link word
   logic        header_seen;
@@ -129,7 +137,9 @@ module partner_rx (
   // Pair a header with an own frame
   // A header pairs with the latest own frame that started at most 96 cycles
   // before it and has no partner; otherwise it is held for the next own frame
-  // start within 96 cycles.
+  // start within 96 cycles. A pairing at frame start takes the header of its
+  // cycle if there is one, else the held header, so header_seen alone picks
+  // the count.
   logic        latest_near;
   logic        pair_latest;
   logic        latest_alive;
@@ -150,7 +160,7 @@ module partner_rx (
   assign pair_start_header  = header_good & frame_start;
   assign pair_start_held    = frame_start & ~header_seen & held_valid & (held_age <= PAIR_WINDOW);
   assign pair_start         = pair_start_header | pair_start_held;
-  assign start_header_count = pair_start_header ? header_count : held_count;
+  assign start_header_count = header_seen ? header_count : held_count;
   assign hold_header        = header_good & ~frame_start & ~latest_near;
   assign held_expired       = held_valid & (held_age > PAIR_WINDOW) & ~header_seen;
 
@@ -164,15 +174,17 @@ module partner_rx (
   logic        align_pending;
   logic        align_entry;
   logic [15:0] align_header;
+  logic [15:0] align_next;
   logic        align_leader;
   logic        align_now;
   logic [15:0] start_count;
 
   assign align_leader = align_entry ? cfg_entry1[1] : cfg_entry0[1];
   assign align_now    = align_pending & event_live[align_entry] & event_mismatch[align_entry] & ~align_leader;
-  assign start_count  = align_now ? align_header + 16'd1 : next_count;
+  assign start_count  = align_now ? align_next : next_count;
 
-  assign start_mismatch = start_header_count != start_count;
+  // Compare with both counts, so that the late align_now only selects
+  assign start_mismatch = align_now ? (start_header_count != align_next) : (start_header_count != next_count);
 
   // Owner of the received frame
   logic owner_alive;
@@ -416,15 +428,21 @@ module partner_rx (
   end
 
   // Count pairing counts
+  // Both increments start from flops and align_now only selects, because
+  // align_now settles late behind the entry choice of a starting frame.
+  logic [15:0] start_next;
+
+  assign start_next = align_now ? align_header + 16'd2 : next_count + 16'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_count <= '0;
     end else if (frame_start) begin
-      next_count <= start_count + 16'd1;
+      next_count <= start_next;
     end else if (align_now) begin
-      next_count <= align_header + 16'd1;
+      next_count <= align_next;
     end else if (latest_align) begin
-      next_count <= header_count + 16'd1;
+      next_count <= header_next;
     end
   end
 
@@ -435,11 +453,13 @@ module partner_rx (
       align_pending <= 1'b0;
       align_entry   <= 1'b0;
       align_header  <= '0;
+      align_next    <= 16'd1;
     end else begin
       align_pending <= pair_start;
       if (pair_start) begin
         align_entry  <= frame_entry;
         align_header <= start_header_count;
+        align_next   <= header_seen ? header_next : held_next;
       end
     end
   end
@@ -457,6 +477,7 @@ module partner_rx (
       held_valid         <= 1'b0;
       held_age           <= '0;
       held_count         <= '0;
+      held_next          <= 16'd1;
     end else if (header_seen) begin
       receive_active     <= header_good;
       receive_count      <= '0;
@@ -468,6 +489,7 @@ module partner_rx (
       held_valid         <= hold_header;
       held_age           <= 7'd1;
       held_count         <= header_count;
+      held_next          <= header_next;
     end else begin
       if (sum_word) begin
         receive_count <= receive_count + 7'd1;
@@ -562,29 +584,41 @@ module partner_rx (
     end
   end
 
+  // Clock of the registers that load at each pop
+  // One gate keeps queue_pop's load small, since the pop decision is late.
+  logic pop_clk;
+
+  clock_gate u_pop_gate (
+    .clk       (clk),
+    .enable    (queue_pop),
+    .scan_en   (scan_en),
+    .gated_clk (pop_clk)
+  );
+
   // Position of the popped word
   logic [3:0]  pop_row;
   logic [2:0]  pop_slot;
   logic [3:0]  word_row;
   logic [2:0]  word_slot;
+  logic [2:0]  next_slot;
   logic        word_first;
 
   assign word_first = queue_head[32];
   assign word_row   = word_first ? 4'd0 : pop_row;
   assign word_slot  = word_first ? 3'd0 : pop_slot;
+  assign next_slot  = (word_slot == 3'd5) ? 3'd0 : word_slot + 3'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pop_clk or negedge rst_n) begin
     if (!rst_n) begin
       pop_row  <= '0;
       pop_slot <= '0;
-    end else if (queue_pop) begin
+    end else begin
       if (word_slot == 3'd5) begin
-        pop_row  <= word_row + 4'd1;
-        pop_slot <= '0;
+        pop_row <= word_row + 4'd1;
       end else begin
-        pop_row  <= word_row;
-        pop_slot <= word_slot + 3'd1;
+        pop_row <= word_row;
       end
+      pop_slot <= next_slot;
     end
   end
 
@@ -615,54 +649,103 @@ module partner_rx (
     assign row_word[slot] = stored;
   end
 
-  // Read the row above by the expected slot
-  // A first word goes to slot 0 of row 0, whose sums are never used, so the
-  // read need not wait for the word's first flag.
-  assign above_word = row_word[pop_slot];
+  // Read the row above for the next pop
+  // The register holds row_word[pop_slot], so the sums start from flops. A
+  // pop never writes the slot that the next pop reads, and a first word goes
+  // to slot 0 of row 0, whose sums are never used, so the read need not wait
+  // for the word's first flag.
+  logic [31:0] above_next;
+
+  always_comb begin
+    case (next_slot)
+      3'd1:    above_next = row_word[1];
+      3'd2:    above_next = row_word[2];
+      3'd3:    above_next = row_word[3];
+      3'd4:    above_next = row_word[4];
+      3'd5:    above_next = row_word[5];
+      default: above_next = row_word[0];
+    endcase
+  end
+
+  always_ff @(posedge pop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_word <= '0;
+    end else begin
+      above_word <= above_next;
+    end
+  end
 
   // Vertical sums of two subregion rows
+  // The patch sums are split at bit 9: the low parts are added as the word
+  // pops and the high parts as the array loads, so that neither cycle holds
+  // two carry chains of full length. Only the high vertical sum is kept
+  // whole, for the next word's low patch.
   logic        vertical_valid;
   logic [3:0]  vertical_row;
   logic [2:0]  vertical_slot;
-  logic [16:0] vertical_low;
+  logic [16:9] vertical_low;
   logic [16:0] vertical_high;
-  logic [16:0] vertical_carry;
+  logic [16:9] vertical_carry;
+  logic [9:0]  split_low;
+  logic [9:0]  split_high;
   logic        vertical_advance;
+  logic [16:0] low_sum;
+  logic [16:0] high_sum;
+
+  assign low_sum  = {1'b0, above_word[15:0]} + {1'b0, queue_head[15:0]};
+  assign high_sum = {1'b0, above_word[31:16]} + {1'b0, queue_head[31:16]};
 
   assign vertical_advance = vertical_valid & ~((vertical_row != 4'd0) & search_busy);
   assign queue_pop        = ~queue_empty & (~vertical_valid | vertical_advance);
 
+  // Hold the popped word until its patches are written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vertical_valid <= 1'b0;
+    end else if (queue_pop) begin
+      vertical_valid <= 1'b1;
+    end else if (vertical_advance) begin
+      vertical_valid <= 1'b0;
+    end
+  end
+
+  // Load the sums at each pop
+  always_ff @(posedge pop_clk or negedge rst_n) begin
+    if (!rst_n) begin
       vertical_row   <= '0;
       vertical_slot  <= '0;
       vertical_low   <= '0;
       vertical_high  <= '0;
       vertical_carry <= '0;
-    end else if (queue_pop) begin
-      vertical_valid <= 1'b1;
+      split_low      <= '0;
+      split_high     <= '0;
+    end else begin
       vertical_row   <= word_row;
       vertical_slot  <= word_slot;
-      vertical_low   <= {1'b0, above_word[15:0]} + {1'b0, queue_head[15:0]};
-      vertical_high  <= {1'b0, above_word[31:16]} + {1'b0, queue_head[31:16]};
-      vertical_carry <= vertical_high;
-    end else if (vertical_advance) begin
-      vertical_valid <= 1'b0;
+      vertical_low   <= low_sum[16:9];
+      vertical_high  <= high_sum;
+      vertical_carry <= vertical_high[16:9];
+      split_low      <= {1'b0, vertical_high[8:0]} + {1'b0, low_sum[8:0]};
+      split_high     <= {1'b0, low_sum[8:0]} + {1'b0, high_sum[8:0]};
     end
   end
 
   // Write jet patches of the row above
   logic        patch_write;
   logic [3:0]  patch_row;
+  logic [8:0]  patch_low_top;
+  logic [8:0]  patch_high_top;
   logic [17:0] patch_low;
   logic [17:0] patch_high;
   logic        patch_last;
 
+  assign patch_low_top  = {1'b0, vertical_carry[16:9]} + {1'b0, vertical_low[16:9]} + {8'd0, split_low[9]};
+  assign patch_high_top = {1'b0, vertical_low[16:9]} + {1'b0, vertical_high[16:9]} + {8'd0, split_high[9]};
+  assign patch_low      = {patch_low_top, split_low[8:0]};
+  assign patch_high     = {patch_high_top, split_high[8:0]};
+
   assign patch_write  = vertical_advance & (vertical_row != 4'd0);
   assign patch_row    = vertical_row - 4'd1;
-  assign patch_low    = {1'b0, vertical_carry} + {1'b0, vertical_low};
-  assign patch_high   = {1'b0, vertical_low} + {1'b0, vertical_high};
   assign patch_last   = patch_write & (vertical_row == 4'd15) & (vertical_slot == 3'd5);
   assign search_start = patch_last & done_valid;
 

@@ -320,6 +320,7 @@ module trigger_summary #(
   event_manager u_event_manager (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .frame_start       (frame_start),
     .frame_end         (frame_end),
     .frame_short       (frame_short),
@@ -363,6 +364,7 @@ module trigger_summary #(
   frame_store u_frame_store (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .word_valid (word_valid),
     .word_data  (word_data),
     .word_index (word_index),
@@ -378,6 +380,7 @@ module trigger_summary #(
   result_store u_result_store (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .jet_valid          (jet_valid),
     .jet_index          (jet_index),
     .jet_sum            (jet_sum),
@@ -405,6 +408,7 @@ module trigger_summary #(
   readout_sequencer u_readout_sequencer (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .event_valid        (event_valid),
     .event_local_count  (event_local_count),
     .event_pair_count   (event_pair_count),
