@@ -3,6 +3,7 @@
 module frame_store (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     // tower word stream
     input  logic         word_valid,
@@ -50,15 +51,39 @@ module frame_store (
         return result;
     endfunction
 
-    // Map a readout word to its bank
-    function automatic logic [3:0] bank_of(input logic [1:0] word_low, input logic [1:0] slice, input logic [1:0] modulo);
-        logic [3:0] bank;
+    // Step up to three readout words ahead
+    // Three words at most move the tower word by one, so each field is either
+    // the given one or its successor and no steps are chained.
+    function automatic position_t ahead_position(input position_t position, input logic [1:0] step);
+        position_t  result;
+        logic [2:0] slice_sum;
+        result = position;
+        slice_sum = {1'b0, position.slice} + {1'b0, step};
+        result.slice = slice_sum[1:0];
+        if (slice_sum >= 3'd3) begin
+            result.slice = 2'(slice_sum - 3'd3);
+            result.word = position.word + 8'd1;
+            if (position.modulo == 2'd2) begin
+                result.modulo = 2'd0;
+                result.third = position.third + 6'd1;
+            end
+            else begin
+                result.modulo = position.modulo + 2'd1;
+            end
+        end
+        return result;
+    endfunction
+
+    // Map a readout word to its bank, one bit for each bank
+    function automatic logic [BANKS-1:0] bank_select(input logic [1:0] word_low, input logic [1:0] slice, input logic [1:0] modulo);
+        logic [BANKS-1:0] select;
+        select = '0;
         case (slice)
-            2'd0:    bank = {2'b00, word_low};
-            2'd1:    bank = 4'd4 + {2'b00, modulo};
-            default: bank = 4'd7 + {2'b00, modulo};
+            2'd0:    select[{2'b00, word_low}] = 1'b1;
+            2'd1:    select[4'd4 + {2'b00, modulo}] = 1'b1;
+            default: select[4'd7 + {2'b00, modulo}] = 1'b1;
         endcase
-        return bank;
+        return select;
     endfunction
 
     // Map a readout word to its row within the slot
@@ -128,94 +153,83 @@ module frame_store (
     logic             issued_next;
     logic             issued_after;
     position_t        take_position;
+    logic [BANKS-1:0] take_select;
     logic [BANKS-1:0] bank_hold;
     logic [BANKS-1:0] bank_ready;
-    logic             stage1_valid;
-    logic [3:0]       stage1_bank;
-    logic             stage2_valid;
-    logic [3:0]       stage2_bank;
+    logic [BANKS-1:0] stage1_read;
+    logic [BANKS-1:0] stage2_read;
 
     // Window of three readout words
-    position_t  window0;
-    position_t  window1;
-    position_t  window2;
-    position_t  window3;
-    logic [3:0] bank0;
-    logic [3:0] bank1;
-    logic [3:0] bank2;
-    logic       eligible0;
-    logic       eligible1;
-    logic       eligible2;
-    logic       pick0;
-    logic       pick1;
-    logic       pick2;
-    logic       issue;
-    logic [3:0] issue_bank;
-    logic [5:0] issue_row;
+    position_t        window0;
+    position_t        window1;
+    position_t        window2;
+    position_t        window3;
+    logic [BANKS-1:0] select0;
+    logic [BANKS-1:0] select1;
+    logic [BANKS-1:0] select2;
+    logic [5:0]       row0;
+    logic [5:0]       row1;
+    logic [5:0]       row2;
+    logic             eligible0;
+    logic             eligible1;
+    logic             eligible2;
+    logic             pick0;
+    logic             pick1;
+    logic             pick2;
+    logic [BANKS-1:0] issue_mask;
+    logic [5:0]       issue_row;
 
     assign window0 = base;
-    assign window1 = next_position(window0);
-    assign window2 = next_position(window1);
-    assign window3 = next_position(window2);
-    assign bank0 = bank_of(window0.word[1:0], window0.slice, window0.modulo);
-    assign bank1 = bank_of(window1.word[1:0], window1.slice, window1.modulo);
-    assign bank2 = bank_of(window2.word[1:0], window2.slice, window2.modulo);
+    assign window1 = ahead_position(base, 2'd1);
+    assign window2 = ahead_position(base, 2'd2);
+    assign window3 = ahead_position(base, 2'd3);
+    assign select0 = bank_select(window0.word[1:0], window0.slice, window0.modulo);
+    assign select1 = bank_select(window1.word[1:0], window1.slice, window1.modulo);
+    assign select2 = bank_select(window2.word[1:0], window2.slice, window2.modulo);
+    assign row0 = row_of(window0.word[7:2], window0.slice, window0.third);
+    assign row1 = row_of(window1.word[7:2], window1.slice, window1.third);
+    assign row2 = row_of(window2.word[7:2], window2.slice, window2.third);
 
     // Pick the first word in the window whose bank is free
-    logic [15:0] blocked;
+    logic [BANKS-1:0] blocked;
 
-    assign blocked = {6'd0, write_banks | bank_hold};
-    assign eligible0 = active & (window0.word < TOWER_WORDS) & ~blocked[bank0];
-    assign eligible1 = active & ~issued_next & (window1.word < TOWER_WORDS) & ~blocked[bank1];
-    assign eligible2 = active & ~issued_after & (window2.word < TOWER_WORDS) & ~blocked[bank2];
+    assign blocked = write_banks | bank_hold;
+    assign eligible0 = active & (window0.word < TOWER_WORDS) & ~|(select0 & blocked);
+    assign eligible1 = active & ~issued_next & (window1.word < TOWER_WORDS) & ~|(select1 & blocked);
+    assign eligible2 = active & ~issued_after & (window2.word < TOWER_WORDS) & ~|(select2 & blocked);
     assign pick0 = eligible0;
     assign pick1 = ~eligible0 & eligible1;
     assign pick2 = ~eligible0 & ~eligible1 & eligible2;
-    assign issue = pick0 | pick1 | pick2;
 
+    // Select the bank and row of the picked word
     always_comb begin
-        issue_bank = bank0;
-        issue_row = row_of(window0.word[7:2], window0.slice, window0.third);
+        issue_mask = '0;
+        issue_row = 6'd0;
+        if (pick0) begin
+            issue_mask = issue_mask | select0;
+            issue_row = issue_row | row0;
+        end
         if (pick1) begin
-            issue_bank = bank1;
-            issue_row = row_of(window1.word[7:2], window1.slice, window1.third);
+            issue_mask = issue_mask | select1;
+            issue_row = issue_row | row1;
         end
         if (pick2) begin
-            issue_bank = bank2;
-            issue_row = row_of(window2.word[7:2], window2.slice, window2.third);
+            issue_mask = issue_mask | select2;
+            issue_row = issue_row | row2;
         end
     end
 
     // Consumer side
-    logic [3:0]       take_bank;
+    position_t        take_next;
     logic [BANKS-1:0] take_mask;
-    logic [BANKS-1:0] issue_mask;
-    logic [BANKS-1:0] arrive_mask;
     logic             take;
     logic             take_last;
 
-    logic [15:0] ready;
-
-    assign take_bank = bank_of(take_position.word[1:0], take_position.slice, take_position.modulo);
-    assign ready = {6'd0, bank_ready};
-    assign read_valid = active & ready[take_bank];
+    assign take_next = next_position(take_position);
+    assign read_valid = active & |(bank_ready & take_select);
     assign take = read_take & read_valid;
     assign take_last = (take_position.word == TOWER_WORDS - 8'd1) & (take_position.slice == 2'd2);
-
-    always_comb begin
-        take_mask = '0;
-        issue_mask = '0;
-        arrive_mask = '0;
-        if (take) begin
-            take_mask[take_bank] = 1'b1;
-        end
-        if (issue) begin
-            issue_mask[issue_bank] = 1'b1;
-        end
-        if (stage2_valid) begin
-            arrive_mask[stage2_bank] = 1'b1;
-        end
-    end
+    assign take_mask = take ? take_select : '0;
 
     // Advance the window, the consumer and the bank flags
     always_ff @(posedge clk or negedge rst_n) begin
@@ -226,20 +240,17 @@ module frame_store (
             issued_next <= 1'b0;
             issued_after <= 1'b0;
             take_position <= '0;
+            take_select <= 10'd1;
             bank_hold <= '0;
             bank_ready <= '0;
-            stage1_valid <= 1'b0;
-            stage1_bank <= 4'd0;
-            stage2_valid <= 1'b0;
-            stage2_bank <= 4'd0;
+            stage1_read <= '0;
+            stage2_read <= '0;
         end
         else begin
-            stage1_valid <= issue;
-            stage1_bank <= issue_bank;
-            stage2_valid <= stage1_valid;
-            stage2_bank <= stage1_bank;
+            stage1_read <= issue_mask;
+            stage2_read <= stage1_read;
             bank_hold <= (bank_hold & ~take_mask) | issue_mask;
-            bank_ready <= (bank_ready & ~take_mask) | arrive_mask;
+            bank_ready <= (bank_ready & ~take_mask) | stage2_read;
 
             if (read_start) begin
                 active <= 1'b1;
@@ -248,6 +259,7 @@ module frame_store (
                 issued_next <= 1'b0;
                 issued_after <= 1'b0;
                 take_position <= '0;
+                take_select <= 10'd1;
             end
             else begin
                 if (pick0) begin
@@ -274,7 +286,8 @@ module frame_store (
                     issued_after <= 1'b1;
                 end
                 if (take) begin
-                    take_position <= next_position(take_position);
+                    take_position <= take_next;
+                    take_select <= bank_select(take_next.word[1:0], take_next.slice, take_next.modulo);
                 end
                 if (take && take_last) begin
                     active <= 1'b0;
@@ -294,11 +307,21 @@ module frame_store (
 
     assign read_address = {slot, issue_row};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Clock the write data only when a word arrives
+    logic write_clk;
+
+    clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (word_valid),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_write_data <= '0;
         end
-        else if (word_valid) begin
+        else begin
             bank_write_data <= word_data;
         end
     end
@@ -372,8 +395,8 @@ module frame_store (
     always_comb begin
         read_data = 64'd0;
         for (int number = 0; number < BANKS; number = number + 1) begin
-            if (take_bank == 4'(number)) begin
-                read_data = bank_capture[number];
+            if (take_select[number]) begin
+                read_data = read_data | bank_capture[number];
             end
         end
     end

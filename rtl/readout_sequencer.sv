@@ -3,6 +3,7 @@
 module readout_sequencer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // readout queue head
     input  logic        event_valid,
@@ -144,10 +145,18 @@ module readout_sequencer (
     assign read_take = (phase == FRAME) & ~skid_valid;
     assign buffer_pop = (phase == RESULT) & accept;
 
-    // Step through the phases of an event
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Clock the event registers only when an event is taken
+    logic event_clk;
+
+    clock_gate u_event_gate (
+        .clk       (clk),
+        .enable    (event_take),
+        .scan_en   (scan_en),
+        .gated_clk (event_clk)
+    );
+
+    always_ff @(posedge event_clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase <= IDLE;
             local_count <= 16'd0;
             pair_count <= 16'd0;
             flags <= 8'd0;
@@ -158,6 +167,25 @@ module readout_sequencer (
             missing <= 8'd0;
             unmatched <= 8'd0;
             lost <= 8'd0;
+        end
+        else begin
+            local_count <= event_local_count;
+            pair_count <= event_pair_count;
+            flags <= event_flags;
+            bits <= event_bits;
+            npatches <= event_npatches;
+            median <= event_median;
+            slot <= event_slot;
+            missing <= event_missing;
+            unmatched <= event_unmatched;
+            lost <= event_lost;
+        end
+    end
+
+    // Step through the phases of an event
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= IDLE;
             frame_count <= 10'd0;
             result_count <= 7'd0;
             release_valid <= 1'b0;
@@ -169,16 +197,6 @@ module readout_sequencer (
                 IDLE: begin
                     if (event_take) begin
                         phase <= HEADER0;
-                        local_count <= event_local_count;
-                        pair_count <= event_pair_count;
-                        flags <= event_flags;
-                        bits <= event_bits;
-                        npatches <= event_npatches;
-                        median <= event_median;
-                        slot <= event_slot;
-                        missing <= event_missing;
-                        unmatched <= event_unmatched;
-                        lost <= event_lost;
                         frame_count <= 10'd0;
                         result_count <= 7'd0;
                     end
@@ -218,7 +236,7 @@ module readout_sequencer (
         end
     end
 
-    // Output register and skid register; the port's ready selects the load
+    // Output register and skid valid; the port's ready selects the load
     assign output_load = ~ro_valid | ro_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -227,8 +245,6 @@ module readout_sequencer (
             ro_data <= 64'd0;
             ro_last <= 1'b0;
             skid_valid <= 1'b0;
-            skid_data <= 64'd0;
-            skid_last <= 1'b0;
         end
         else if (output_load) begin
             if (skid_valid) begin
@@ -250,6 +266,27 @@ module readout_sequencer (
         end
         else if (accept) begin
             skid_valid <= 1'b1;
+        end
+    end
+
+    // Copy every accepted word into the skid register
+    // The copy counts only when skid_valid rises with it, so the data needs
+    // no ready term and the port's ready drives fewer loads.
+    logic skid_clk;
+
+    clock_gate u_skid_gate (
+        .clk       (clk),
+        .enable    (accept),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_data <= 64'd0;
+            skid_last <= 1'b0;
+        end
+        else begin
             skid_data <= next_data;
             skid_last <= next_last;
         end
@@ -362,7 +399,20 @@ module readout_sequencer (
     assign threshold_gamma_low = jet_read_data[27:14];
     assign threshold_gamma_high = jet_read_data[13:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Clock the limits only when the thresholds return
+    logic limit_load;
+    logic limit_clk;
+
+    assign limit_load = return3_valid & (return3_kind == KIND_THRESHOLD);
+
+    clock_gate u_limit_gate (
+        .clk       (clk),
+        .enable    (limit_load),
+        .scan_en   (scan_en),
+        .gated_clk (limit_clk)
+    );
+
+    always_ff @(posedge limit_clk or negedge rst_n) begin
         if (!rst_n) begin
             jet_low_limit <= 19'd0;
             jet_high_limit <= 19'd0;
@@ -373,7 +423,7 @@ module readout_sequencer (
             gamma_low_zero <= 1'b0;
             gamma_high_zero <= 1'b0;
         end
-        else if (return3_valid && return3_kind == KIND_THRESHOLD) begin
+        else begin
             jet_low_limit <= {1'b0, median} + {1'b0, threshold_jet_low};
             jet_high_limit <= {1'b0, median} + {1'b0, threshold_jet_high};
             gamma_low_limit <= {1'b0, median[17:4]} + {1'b0, threshold_gamma_low};
@@ -418,6 +468,11 @@ module readout_sequencer (
     logic [31:0] gamma_held;
     logic [31:0] gamma_formatted;
 
+    // Candidate padding bits
+    logic unused_gamma_padding;
+
+    assign unused_gamma_padding = ^gamma_read_data[31:26];
+
     assign gamma_formatted = gamma_field(gamma_read_data[25:0], gamma_low_limit, gamma_low_zero, gamma_high_limit, gamma_high_zero);
 
     always_comb begin
@@ -436,11 +491,23 @@ module readout_sequencer (
     end
 
     // Hold the even candidate of a pair
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic held_load;
+    logic held_clk;
+
+    assign held_load = return3_valid & (return3_kind == KIND_GAMMA_LOW);
+
+    clock_gate u_held_gate (
+        .clk       (clk),
+        .enable    (held_load),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
         if (!rst_n) begin
             gamma_held <= 32'd0;
         end
-        else if (return3_valid && return3_kind == KIND_GAMMA_LOW) begin
+        else begin
             gamma_held <= gamma_formatted;
         end
     end
@@ -452,13 +519,9 @@ module readout_sequencer (
             buffer_write <= 3'd0;
             buffer_count <= 3'd0;
             reserved <= 3'd0;
-            for (int entry = 0; entry < BUFFER_DEPTH; entry = entry + 1) begin
-                buffer[entry] <= 64'd0;
-            end
         end
         else begin
             if (buffer_push) begin
-                buffer[buffer_write] <= buffer_push_data;
                 buffer_write <= (buffer_write == 3'(BUFFER_DEPTH - 1)) ? 3'd0 : buffer_write + 3'd1;
             end
             if (buffer_pop) begin
@@ -468,5 +531,35 @@ module readout_sequencer (
             reserved <= reserved + {2'd0, fetch_issue & fetch_word} - {2'd0, buffer_pop};
         end
     end
+
+    // Clock each buffer entry only when it loads
+    genvar index;
+    generate
+        for (index = 0; index < BUFFER_DEPTH; index = index + 1) begin : buffer_entry
+            logic        entry_load;
+            logic        entry_clk;
+            logic [63:0] word;
+
+            assign entry_load = buffer_push & (buffer_write == 3'(index));
+
+            clock_gate u_clock_gate (
+                .clk       (clk),
+                .enable    (entry_load),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always_ff @(posedge entry_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    word <= 64'd0;
+                end
+                else begin
+                    word <= buffer_push_data;
+                end
+            end
+
+            assign buffer[index] = word;
+        end
+    endgenerate
 
 endmodule

@@ -3,6 +3,7 @@
 module result_store (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // engine results
     input  logic        jet_valid,
@@ -50,13 +51,11 @@ module result_store (
     assign jet_row = first_jet ? 6'd0 : expected_row;
     assign jet_write_now = jet_valid & jet_tag[3] & (jet_part == 2'd2);
 
-    // Collect three patches a word
+    // Count the patches of a word
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             expected_part <= 2'd0;
             expected_row <= 6'd0;
-            held_sum0 <= 18'd0;
-            held_sum1 <= 18'd0;
         end
         else if (jet_valid) begin
             if (jet_part == 2'd2) begin
@@ -67,12 +66,47 @@ module result_store (
                 expected_part <= jet_part + 2'd1;
                 expected_row <= jet_row;
             end
-            if (jet_part == 2'd0) begin
-                held_sum0 <= jet_sum;
-            end
-            if (jet_part == 2'd1) begin
-                held_sum1 <= jet_sum;
-            end
+        end
+    end
+
+    // Hold the first two patches of a word, each clocked only when it loads
+    logic held0_load;
+    logic held1_load;
+    logic held0_clk;
+    logic held1_clk;
+
+    assign held0_load = jet_valid & (jet_part == 2'd0);
+    assign held1_load = jet_valid & (jet_part == 2'd1);
+
+    clock_gate u_held0_gate (
+        .clk       (clk),
+        .enable    (held0_load),
+        .scan_en   (scan_en),
+        .gated_clk (held0_clk)
+    );
+
+    clock_gate u_held1_gate (
+        .clk       (clk),
+        .enable    (held1_load),
+        .scan_en   (scan_en),
+        .gated_clk (held1_clk)
+    );
+
+    always_ff @(posedge held0_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_sum0 <= 18'd0;
+        end
+        else begin
+            held_sum0 <= jet_sum;
+        end
+    end
+
+    always_ff @(posedge held1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_sum1 <= 18'd0;
+        end
+        else begin
+            held_sum1 <= jet_sum;
         end
     end
 
@@ -87,16 +121,33 @@ module result_store (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             threshold_pending <= 1'b0;
-            pending_slot <= 3'd0;
-            pending_data <= 64'd0;
         end
         else if (threshold_valid) begin
             threshold_pending <= 1'b1;
-            pending_slot <= threshold_slot;
-            pending_data <= threshold_data;
         end
         else if (threshold_write_now) begin
             threshold_pending <= 1'b0;
+        end
+    end
+
+    // Clock the pending thresholds only when they load
+    logic pending_clk;
+
+    clock_gate u_pending_gate (
+        .clk       (clk),
+        .enable    (threshold_valid),
+        .scan_en   (scan_en),
+        .gated_clk (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_slot <= 3'd0;
+            pending_data <= 64'd0;
+        end
+        else begin
+            pending_slot <= threshold_slot;
+            pending_data <= threshold_data;
         end
     end
 
@@ -115,22 +166,44 @@ module result_store (
             jet_enable <= 1'b0;
             jet_write <= 1'b0;
             jet_address <= 9'd0;
-            jet_write_data <= 64'd0;
         end
         else begin
             jet_enable <= jet_write_now | threshold_write_now | jet_read_grant;
             jet_write <= jet_write_now | threshold_write_now;
             if (jet_write_now) begin
                 jet_address <= {jet_tag[2:0], jet_row};
-                jet_write_data <= {10'd0, jet_sum, held_sum1, held_sum0};
             end
             else if (threshold_write_now) begin
                 jet_address <= {pending_slot, THRESHOLD_ROW};
-                jet_write_data <= pending_data;
             end
             else if (jet_read_grant) begin
                 jet_address <= jet_read_address;
             end
+        end
+    end
+
+    // Clock the jet write data only on a write
+    logic jet_data_load;
+    logic jet_data_clk;
+
+    assign jet_data_load = jet_write_now | threshold_write_now;
+
+    clock_gate u_jet_data_gate (
+        .clk       (clk),
+        .enable    (jet_data_load),
+        .scan_en   (scan_en),
+        .gated_clk (jet_data_clk)
+    );
+
+    always_ff @(posedge jet_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            jet_write_data <= 64'd0;
+        end
+        else if (jet_write_now) begin
+            jet_write_data <= {10'd0, jet_sum, held_sum1, held_sum0};
+        end
+        else begin
+            jet_write_data <= pending_data;
         end
     end
 
@@ -171,18 +244,35 @@ module result_store (
             gamma_enable <= 1'b0;
             gamma_write <= 1'b0;
             gamma_address <= 8'd0;
-            gamma_write_data <= 32'd0;
         end
         else begin
             gamma_enable <= gamma_write_now | gamma_read_grant;
             gamma_write <= gamma_write_now;
             if (gamma_write_now) begin
                 gamma_address <= {cand_tag[2:0], cand_region};
-                gamma_write_data <= {6'd0, cand_phi, cand_eta, cand_energy};
             end
             else if (gamma_read_grant) begin
                 gamma_address <= gamma_read_address;
             end
+        end
+    end
+
+    // Clock the candidate write data only on a write
+    logic gamma_data_clk;
+
+    clock_gate u_gamma_data_gate (
+        .clk       (clk),
+        .enable    (gamma_write_now),
+        .scan_en   (scan_en),
+        .gated_clk (gamma_data_clk)
+    );
+
+    always_ff @(posedge gamma_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gamma_write_data <= 32'd0;
+        end
+        else begin
+            gamma_write_data <= {6'd0, cand_phi, cand_eta, cand_energy};
         end
     end
 
