@@ -1933,6 +1933,12 @@ module trigger_summary_tb;
     l1_policy = 1;
     ready_mode = 0;
     reference_base = 0;
+
+    // Fail when the reference events were not read
+    if ($isunknown(reference_memory[0]) || reference_memory[0] == 0) begin
+      fail("no reference events read from tests/cases/reference_events.hex");
+      finish_run();
+    end
     count = int'(reference_memory[0]);
     for (int i = 0; i < count; i++) begin
       record = reference_record(i);
