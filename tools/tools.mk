@@ -60,3 +60,7 @@ $(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha256 $(EQCHECK_NETLIST)
 	@rm -f $@
 	sh tools/eqcheck.sh $(EQCHECK_NETLIST) $(EQCHECK_STAGES) $(EQCHECK_DIR) $(ENGINE_COLUMNS) $(EQCHECK_RTL)
 	@cp $(EQCHECK_DIR)/result $@
+
+# Simulator for the own checks
+SIM_EXE ?= poppy sim --threads 4
+SIM_NETLIST_EXE ?= poppy sim --threads 4 -nospecify
