@@ -1,0 +1,102 @@
+# Design checks outside sign-off
+
+# Inputs: the final layout of the flow
+FLOW_DIR ?= build/flow
+CHECKS_DIR ?= build/checks
+CHECKS_DEF ?= $(FLOW_DIR)/route.def
+CHECKS_GDS ?= $(FLOW_DIR)/trigger_summary.final.gds
+CHECKS_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+CHECKS_NETLIST ?= $(CHECKS_DIR)/final.v
+CHECKS_SYNTH_NETLIST ?= build/synth/trigger_summary.v
+CHECKS_SDC ?= constraints/func.sdc
+CHECKS_SETTINGS ?= flow/settings
+CHECKS_RTL ?= $(sort $(wildcard rtl/*.sv))
+CHECKS_THREADS ?= 4
+CHECKS_TIMEOUT ?= 900
+
+# Tools; tools/tools.mk names the simulator for RTL (SIM_EXE) and netlists (SIM_NETLIST_EXE)
+PYTHON ?= python3
+OPENROAD ?= openroad
+LAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+# Kit views
+CHECKS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECKS_CELL_LIB := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CHECKS_CELL_LEF := $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef
+CHECKS_LAYER_MAP := $(CHECKS_PLATFORM)/sg13g2.map
+CHECKS_KIT_MODELS := \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: checks check-netlist check-scan check-xprop check-xprop-netlist check-density check-decap check-spares check-clocks \
+    checks-fail checks-force
+
+checks: check-scan check-xprop check-density check-decap check-spares check-clocks
+
+# Write the final netlist from the final DEF
+# The DEF is not a prerequisite, so that a check never starts a flow stage; the netlist is renewed when it is older.
+check-netlist: checks-force
+	@mkdir -p $(dir $(CHECKS_NETLIST))
+	@test -f $(CHECKS_DEF) || { echo "check-netlist: FAIL, missing $(CHECKS_DEF)"; exit 1; }
+	@if [ ! -f $(CHECKS_NETLIST) ] || [ $(CHECKS_DEF) -nt $(CHECKS_NETLIST) ] || [ scripts/write_netlist.tcl -nt $(CHECKS_NETLIST) ]; then \
+	    echo "check-netlist: writing $(CHECKS_NETLIST) from $(CHECKS_DEF)"; \
+	    NETLIST_DEF=$(CHECKS_DEF) NETLIST_VERILOG=$(CHECKS_NETLIST) $(OPENROAD) -no_init -exit scripts/write_netlist.tcl \
+	        > $(CHECKS_NETLIST).log 2>&1 || { tail -n 20 $(CHECKS_NETLIST).log; rm -f $(CHECKS_NETLIST); exit 1; }; \
+	    grep "^netlist:" $(CHECKS_NETLIST).log; \
+	fi
+
+# Scan shift through every chain of the final netlist
+check-scan: check-netlist
+	$(PYTHON) scripts/scan_shift.py --def $(CHECKS_DEF) --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
+	    --liberty $(CHECKS_CELL_LIB) --lef $(CHECKS_CELL_LEF) --bench tests/scan_shift/scan_shift_tb.sv \
+	    --simulator "$(SIM_NETLIST_EXE)" --work $(CHECKS_DIR)/scan_shift --timeout $(CHECKS_TIMEOUT)
+
+# No unknown control output after reset, on the RTL
+check-xprop: checks-force
+	@mkdir -p $(CHECKS_DIR)/xprop
+	@{ echo "+define+FUNCTIONAL"; for file in $(CHECKS_KIT_MODELS) $(CHECKS_RTL) tests/xprop/xprop_tb.sv; do \
+	    echo "$$(realpath -m $$file)"; done; } > $(CHECKS_DIR)/xprop/rtl.f
+	$(PYTHON) scripts/run_bench.py --simulator "$(SIM_EXE)" --files $(CHECKS_DIR)/xprop/rtl.f --top xprop_tb \
+	    --log $(CHECKS_DIR)/xprop/rtl.log --timeout $(CHECKS_TIMEOUT)
+
+# The same on the synthesized netlist
+check-xprop-netlist: checks-force
+	@mkdir -p $(CHECKS_DIR)/xprop
+	@{ echo "+define+FUNCTIONAL"; for file in $(CHECKS_KIT_MODELS) $(CHECKS_SYNTH_NETLIST) tests/xprop/xprop_tb.sv; do \
+	    echo "$$(realpath -m $$file)"; done; } > $(CHECKS_DIR)/xprop/netlist.f
+	$(PYTHON) scripts/run_bench.py --simulator "$(SIM_NETLIST_EXE)" --files $(CHECKS_DIR)/xprop/netlist.f \
+	    --top xprop_tb --log $(CHECKS_DIR)/xprop/netlist.log --timeout $(CHECKS_TIMEOUT)
+
+# Density steps between neighbouring windows of the filled GDS
+check-density: checks-force
+	@mkdir -p $(CHECKS_DIR)/density
+	$(LAYOUT_PYTHON) scripts/density_gradient.py --gds $(CHECKS_GDS) --def $(CHECKS_DEF) \
+	    --layer-map $(CHECKS_LAYER_MAP) --threads $(CHECKS_THREADS) --report $(CHECKS_DIR)/density/windows.csv
+
+# Decap share and decap in every window of rows
+check-decap: checks-force
+	$(PYTHON) scripts/decap_windows.py --def $(CHECKS_DEF) --settings $(CHECKS_SETTINGS)
+
+# Spare flops and gates among the instances
+check-spares: checks-force
+	$(PYTHON) scripts/spare_share.py --def $(CHECKS_DEF) --settings $(CHECKS_SETTINGS)
+
+# Utilization, clock skew and insertion delay at the slow corner
+check-clocks: checks-force
+	@mkdir -p $(CHECKS_DIR)/clocks
+	CLOCK_DEF=$(CHECKS_DEF) CLOCK_SDC=$(CHECKS_SDC) CLOCK_REPORT=$(CHECKS_DIR)/clocks/timer.rpt \
+	    $(OPENROAD) -no_init -threads $(CHECKS_THREADS) -exit scripts/clock_report.tcl \
+	    > $(CHECKS_DIR)/clocks/clock_report.log 2>&1; status=$$?; \
+	    grep -E "^(clock_report|  )" $(CHECKS_DIR)/clocks/clock_report.log; \
+	    grep -q "^clock_report: PASS" $(CHECKS_DIR)/clocks/clock_report.log && test $$status -eq 0
+
+# Show that each check fails on a broken input
+checks-fail: checks-force
+	$(LAYOUT_PYTHON) scripts/checks_bad_inputs.py --make "$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))" \
+	    --def $(CHECKS_DEF) --gds $(CHECKS_GDS) --chains $(CHECKS_CHAINS) --sdc $(CHECKS_SDC) \
+	    --rtl "$(CHECKS_RTL)" --work $(CHECKS_DIR)/bad_inputs
+
+checks-force:

@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+"""Design checks against broken inputs"""
+
+import argparse
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+
+import klayout.db as kdb
+
+
+def run_target(make, target, variables, log_path):
+    """Run one check target with its inputs replaced, keeping the log."""
+    command = shlex.split(make) + [target] + [f"{name}={value}" for name, value in variables.items()]
+    start = time.time()
+    with open(log_path, "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    lines = [line for line in open(log_path).read().splitlines() if line.strip()]
+    verdicts = [line for line in lines if re.match(r"^[\w-]+: (PASS|FAIL)", line)]
+    last = verdicts[-1] if verdicts else (lines[-1] if lines else "")
+    return result.returncode, last, time.time() - start
+
+
+def drop_decaps(def_path, out_path, x_limit):
+    """Remove every decap cell left of x_limit (DEF units), the first window column."""
+    removed = 0
+    with open(def_path) as source, open(out_path, "w") as target:
+        for line in source:
+            match = re.match(r"\s*- \S+ sg13g2_decap_\d+ .*\( (\d+) \d+ \)", line)
+            if match and int(match.group(1)) < x_limit:
+                removed += 1
+                continue
+            target.write(line)
+    return removed
+
+
+def drop_spare_gates(def_path, out_path):
+    """Remove the spare gates, keeping the spare flops."""
+    removed = 0
+    with open(def_path) as source, open(out_path, "w") as target:
+        for line in source:
+            if re.match(r"\s*- spare_\S*gate\S* ", line):
+                removed += 1
+                continue
+            target.write(line)
+    return removed
+
+
+def shorten_chain(chains_path, out_path):
+    """Drop the last flop of chain 3 from the list, keeping its stated length."""
+    lines = open(chains_path).read().splitlines()
+    start = lines.index(next(line for line in lines if line.startswith("chain 3 ")))
+    end = next((i for i in range(start + 1, len(lines)) if lines[i].startswith("chain ")), len(lines))
+    del lines[end - 1]
+    open(out_path, "w").write("\n".join(lines) + "\n")
+
+
+def unreset_module(rtl_files, out_dir, module):
+    """Copy the RTL with the asynchronous resets of one module taken out."""
+    os.makedirs(out_dir, exist_ok=True)
+    copies = []
+    changed = 0
+    for path in rtl_files:
+        text = open(path).read()
+        if os.path.basename(path) == f"{module}.sv":
+            text, changed = re.subn(r"if \(!rst_n\)", "if (1'b0)", text)
+        copy = os.path.join(out_dir, os.path.basename(path))
+        open(copy, "w").write(text)
+        copies.append(copy)
+    return copies, changed
+
+
+def add_metal_block(gds_path, out_path, layer, datatype, centre):
+    """Add a solid 100 um square of metal at the centre of the GDS's top cell."""
+    layout = kdb.Layout()
+    layout.read(gds_path)
+    top = layout.top_cells()[0]
+    index = layout.layer(layer, datatype)
+    x, y = centre
+    top.shapes(index).insert(kdb.DBox(x - 50, y - 50, x + 50, y + 50))
+    layout.write(out_path)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--make", required=True, help="make command that knows the check targets")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--rtl", required=True, help="RTL files, space-separated")
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+    missing = os.path.join(args.work, "missing")
+    cases = []
+
+    # Scan: a chain list one flop short, and no chain list
+    short = os.path.join(args.work, "short_chain.txt")
+    if os.path.exists(args.chains):
+        shorten_chain(args.chains, short)
+        cases.append(("check-scan", "a chain list one flop short on chain 3",
+                      {"CHECKS_CHAINS": short, "CHECKS_DIR": os.path.join(args.work, "scan")}))
+    cases.append(("check-scan", "no chain list",
+                  {"CHECKS_CHAINS": missing, "CHECKS_DIR": os.path.join(args.work, "scan")}))
+
+    # Unknown outputs: event_manager without its resets
+    rtl_files = args.rtl.split()
+    copies, changed = unreset_module(rtl_files, os.path.join(args.work, "rtl_no_reset"), "event_manager")
+    if changed:
+        cases.append(("check-xprop", f"event_manager without its {changed} resets",
+                      {"CHECKS_RTL": " ".join(copies), "CHECKS_DIR": os.path.join(args.work, "xprop")}))
+    else:
+        print("  FAIL  no reset found in event_manager to take out")
+        cases.append(("none", "event_manager without resets could not be built", {}))
+
+    # Density: a solid Metal3 square in the middle of the logic band, and no GDS
+    if os.path.exists(args.gds):
+        dense = os.path.join(args.work, "metal_block.gds")
+        layout = kdb.Layout()
+        layout.read(args.gds)
+        box = layout.top_cells()[0].dbbox()
+        print(f"  writing {dense} with a 100 um Metal3 square")
+        add_metal_block(args.gds, dense, 30, 0, (box.center().x, box.top - 0.15 * box.height()))
+        cases.append(("check-density", "a solid 100 um Metal3 square",
+                      {"CHECKS_GDS": dense, "CHECKS_DIR": os.path.join(args.work, "density")}))
+    cases.append(("check-density", "no GDS",
+                  {"CHECKS_GDS": missing, "CHECKS_DIR": os.path.join(args.work, "density")}))
+
+    # Decap: none in the first window column
+    no_decap = os.path.join(args.work, "no_decap_west.def")
+    if os.path.exists(args.def_path):
+        first_row = next(line for line in open(args.def_path) if line.startswith("ROW "))
+        row_words = first_row.split()
+        units = next(int(line.split()[3]) for line in open(args.def_path) if line.startswith("UNITS "))
+        removed = drop_decaps(args.def_path, no_decap, int(row_words[3]) + 100 * units)
+        cases.append(("check-decap", f"the {removed} decaps of the west window column removed",
+                      {"CHECKS_DEF": no_decap}))
+
+        # Spares: gates removed
+        no_gates = os.path.join(args.work, "no_spare_gates.def")
+        removed = drop_spare_gates(args.def_path, no_gates)
+        cases.append(("check-spares", f"the {removed} spare gates removed", {"CHECKS_DEF": no_gates}))
+    cases.append(("check-decap", "no DEF", {"CHECKS_DEF": missing}))
+
+    # Clocks: constraints without ring_clk
+    sdc = os.path.join(args.work, "no_ring_clock.sdc")
+    if os.path.exists(args.sdc):
+        text = open(args.sdc).read()
+        text = "\n".join(line for line in text.splitlines() if "ring_clk" not in line and "$ring" not in line) + "\n"
+        open(sdc, "w").write(text)
+        shutil.copy(args.sdc, os.path.join(args.work, "original.sdc"))
+        cases.append(("check-clocks", "constraints without ring_clk",
+                      {"CHECKS_SDC": sdc, "CHECKS_DIR": os.path.join(args.work, "clocks")}))
+
+    # Run every case; each must fail
+    passed = True
+    for target, title, variables in cases:
+        if target == "none":
+            passed = False
+            continue
+        name = re.sub(r"\W+", "_", title).strip("_")
+        log_path = os.path.join(args.work, f"{target}_{name}.log")
+        print(f"  running {target} with {title}")
+        code, last, seconds = run_target(args.make, target, variables, log_path)
+        state = "ok" if code != 0 else "FAIL"
+        passed &= code != 0
+        print(f"  {state:5} {target} with {title}: exit {code} after {seconds:.0f} s, '{last}'")
+    print("checks_bad_inputs: " + ("PASS, every broken input failed" if passed else "FAIL, a broken input passed"))
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
