@@ -288,6 +288,58 @@ its slot when it closes. When no slot is free the frame is still triggered but
 not stored. ``trg_busy`` is high while the free slots are at or below the
 ring's busy level.
 
+Floorplan and power
+-------------------
+
+The outline is a 1.6:1 rectangle sized for a starting utilization of 53%,
+counted as the standard-cell area after the scan swap plus the macro area,
+over the core. The flow computes it from the synthesized netlist and writes it
+to ``build/flow/outline.txt``; at RTL freeze it is pinned in
+``flow/settings/floorplan.tcl``. With 1.21 mm2 of cells and 1.70 mm2 of SRAM,
+the core needs 2.92 / 0.53 = 5.50 mm2, which at 1.6:1 gives about
+2966 x 1856 um, and a die of about 3007 x 1901 um with a 20 um margin for the
+supply ring.
+
+::
+
+    north: ptx | prx | tow (194) | ro
+    +-----------------------------------------------------------+
+    |          logic band, about 900 um tall, in pin order      |
+    | [frame 0]   gap  [jet sums]    gap  [gamma]              |  row A, MX, pins up
+    | [frame 1]   gap  [frame 2]     gap  [frame 3]            |  row B, R0, pins down
+    |        channel 1: bank registers and read capture         |
+    | [frame 4]   gap  [frame 5]     gap  [frame 6]            |  row C, MX, pins up
+    | [frame 7]   gap  [frame 8]     gap  [frame 9]            |  row D, R0, pins down
+    |        south channel: bank registers                      |
+    +-----------------------------------------------------------+
+    west: trg, l1, clk, rst_n, scan, ring (upper half)
+
+The twelve SRAMs form three columns of four rows in the southern part of the
+core, flush with the east and west core edges, in R0 or MX only. A macro is
+784.48 x 191.34 um, so three columns leave two gaps of (2966 - 3 x 784.5) / 2,
+about 294 um, for the write bus, the read buses, repeaters and bank registers.
+Back-to-back rows abut, and facing rows share a channel of at least 80 um (a
+whole number of rows, 83.16 um in the south and 82.26 um in the middle). The
+gamma SRAM sits 1 um off the bank below it, because the Metal4 supply pins of
+the two macro sizes do not line up.
+
+The 329 north ports sit at about 8.9 um pitch on Metal2 in the link block's
+order (``pinorder/north.txt``). The west ports sit at 12 um pitch on Metal3 in
+the upper half of the west edge. Signals route on Metal1 to Metal5.
+
+The grid has Metal1 rails, Metal5 stripes at 22.48 um pitch over each SRAM
+that cross its Metal4 supply pins, TopMetal1 vertical and TopMetal2
+horizontal straps at 75.6 um pitch, and a core ring on TopMetal1 and
+TopMetal2. Supply enters only at six TopMetal2 taps a rail on the ring, three
+on the east edge and three on the west, and the sign-off IR run is fed at
+those taps alone. Metal5 over the logic band is left to the buses.
+
+Spare groups of two scan flops and nine tied-off gates are placed before the
+main placement on a 150 um grid in the logic band and at most 150 um apart
+along each channel and column gap. Decap of at least 5% of the standard-cell
+area is inserted before detailed routing, in every 100 um window of rows.
+Fill follows the routed design.
+
 Clocks, resets and modes
 ------------------------
 
