@@ -97,7 +97,10 @@ and the constant 0xA55A in bits 31:16. Sum word w carries subregion 2w in bits
 twelve cycles after the frame's ``tow_sof`` and the six words of each subregion
 row within 12 cycles after the row's last tower word, so a partner frame ends
 about 10 cycles after the own frame. A received header with another constant is
-ignored with its frame. A received frame that has fewer than 96 sum words when
+ignored with its frame. A partner sends at the pace of its own tower stream,
+six sum words for every 12 tower words; the receiver queues 32 words while a
+median search runs, and a partner frame whose words overflow that queue counts
+as missing. A received frame that has fewer than 96 sum words when
 the next header arrives is cut short; sum words beyond 96, and words before the
 first header after a reset, are dropped.
 

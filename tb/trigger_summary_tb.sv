@@ -12,6 +12,9 @@ module trigger_summary_tb;
   localparam int PTX_HEADER_LIMIT = 12;
   localparam int PTX_ROW_LIMIT = 12;
 
+  // A stored event's 576 frame words leave in about 577 cycles while frames arrive and ro_ready is high
+  localparam int FRAME_READ_LIMIT = 600;
+
   // The core may copy a ring transfer at any time from the update (8 edges after a core reset) until
   // CFG_WINDOW edges later; a complete frame that starts inside that window fails the run as a bench fault.
   localparam int CFG_WINDOW = 150;
@@ -548,6 +551,11 @@ module trigger_summary_tb;
   int readout_cycles_total = 0;
   int readout_events = 0;
   int ro_header_at = 0;
+  int ro_frame_at = 0;
+  int frame_read_cycles = 0;
+  int frame_read_total = 0;
+  int frame_read_max = 0;
+  bit frame_read_checked = 0;
   int quiet_after = -1;
   int reference_base = -1;
   int reference_count = 0;
@@ -1090,6 +1098,17 @@ module trigger_summary_tb;
         fail($sformatf("event %0d readout word %0d: ro_last %b", e.local_count, ro_index, ro_last));
     end
     ro_valid_since = at + 1;
+
+    // Time the 576 frame words of a stored event
+    if (e != null && ro_index == 2) ro_frame_at = at;
+    if (e != null && ro_index == 577) begin
+      frame_read_cycles = at - ro_frame_at + 1;
+      frame_read_total += frame_read_cycles;
+      if (frame_read_cycles > frame_read_max) frame_read_max = frame_read_cycles;
+      if (frame_read_checked && frame_read_cycles > FRAME_READ_LIMIT)
+        fail($sformatf("event %0d: 576 frame words took %0d cycles with ro_ready high, above %0d", e.local_count,
+                       frame_read_cycles, FRAME_READ_LIMIT));
+    end
     if (ro_last) begin
       if (e != null) begin
         free_slot(e, at);
@@ -1451,6 +1470,7 @@ module trigger_summary_tb;
     l1_policy = 0;
     ready_mode = 0;
     require_stored = 1;
+    frame_read_checked = 1;
     measure_from = cyc + 10;
     $display("[%0d] workload: %0d back-to-back central frames, every fourth accepted", cyc, events_count);
     for (int block = 0; block < events_count; block += 20) begin
@@ -1555,6 +1575,18 @@ module trigger_summary_tb;
     wait_until(last_time(plan) + 10);
     drain();
 
+    // Twelve short frames in a row, each cut by the next tow_sof, then a complete one
+    $display("[%0d] frames: twelve frames of 1 to 12 words, each cut by the next tow_sof", cyc);
+    at = cyc + 10;
+    for (int i = 0; i < 12; i++) begin
+      plan = plan_frame(at, 650 + i, KIND_CENTRAL, i + 1);
+      at = last_time(plan) + 1;
+    end
+    plan = plan_frame(at, 662, KIND_CENTRAL);
+    plan_partner_follow(plan, 8, 663, KIND_CENTRAL);
+    wait_until(last_time(plan) + 10);
+    drain();
+
     // Every tower at 4095 on both sides
     $display("[%0d] frames: every tower at 4095", cyc);
     at = cyc + 10;
@@ -1617,6 +1649,20 @@ module trigger_summary_tb;
     drain();
   endtask
 
+  // Two partner frames at the full link rate, the second header gap cycles after the first frame's last sum
+  task automatic partner_burst(int gap);
+    tower_plan plan;
+    int at;
+    int last;
+    at = cyc + 10;
+    plan = plan_frame(at, 720 + gap, KIND_CENTRAL);
+    last = last_time(plan);
+    plan_partner_at(at + 90, at + 186, 740 + gap, KIND_CENTRAL);
+    plan = plan_frame(last + 1, 760 + gap, KIND_CENTRAL);
+    plan_partner_at(at + 186 + gap, at + 282 + gap, 780 + gap, KIND_CENTRAL);
+    wait_until(last_time(plan) + 100);
+  endtask
+
   task automatic test_partner();
     start(standard_image(), 0);
     l1_auto = 1;
@@ -1625,6 +1671,16 @@ module trigger_summary_tb;
     partner_cases(70, 0);
     partner_cases(127, 0);
     partner_cases(127, 1);
+
+    // Partner frames back to back while the median search of the first runs
+    configure(standard_image(0));
+    partner_follower = 0;
+    l1_policy = 1;
+    for (int gap = 1; gap <= 25; gap += 3) begin
+      $display("[%0d] partner: two partner frames at the link rate, %0d cycles apart", cyc, gap);
+      partner_burst(gap);
+    end
+    drain();
   endtask
 
   task automatic test_slots();
@@ -1825,6 +1881,33 @@ module trigger_summary_tb;
       wait_until(next_at);
       drain();
     end
+
+    // Core reset while the ring side stays in reset, so no transfer can arrive and the reset busy level holds
+    $display("[%0d] resets: core reset with the ring held in reset, seven frames without decisions", cyc);
+    partner_follower = 0;
+    #10 ring_rst_n = 0;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    core_reset(cyc + 5, 3, edge0);
+    l1_auto = 0;
+    at = cyc + 10;
+    frames(at, 7, 1370, KIND_SPARSE, 8, 0, 0, next_at);
+
+    // Check trg_busy in the middle of each frame: free slots 8 - k after k starts, busy at 2 or fewer
+    for (int k = 1; k <= 7; k++) begin
+      wait_until(at + 192 * (k - 1) + 100);
+      $display("[%0d] resets: %0d slots held, trg_busy %b", cyc, count_held(), trg_busy);
+      if (trg_busy !== (8 - k <= 2))
+        fail($sformatf("trg_busy %b with %0d free slots before any transfer (reset busy level 2)", trg_busy, 8 - k));
+    end
+    wait_until(next_at + 100);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    l1_auto = 1;
+    configure(standard_image());
+    frames(cyc + 10, 3, 1380, KIND_CENTRAL, 8, 0, 0, next_at);
+    wait_until(next_at);
+    drain();
   endtask
 
   task automatic test_pairing();
@@ -1974,8 +2057,9 @@ module trigger_summary_tb;
                        FRAME_CYCLES_LIMIT));
     end
     if (readout_events > 0)
-      $display("readout: %0d stored events read, %.1f cycles per read-out event", readout_events,
-               real'(readout_cycles_total) / real'(readout_events));
+      $display("readout: %0d stored events read, %.1f cycles per read-out event, frame words %.1f cycles (at most %0d)",
+               readout_events, real'(readout_cycles_total) / real'(readout_events),
+               real'(frame_read_total) / real'(readout_events), frame_read_max);
     $display("summary: %0d cycles, %0d triggers, %0d headers (%0d not stored), %0d errors", cyc, trigger_count,
              header_count, not_stored_headers, errors);
     if (errors == 0) $display("BENCH PASS");
