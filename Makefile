@@ -7,7 +7,7 @@ FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= build/synth/trigger_summary.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_REPAIR_SDC ?= constraints/flow.sdc
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 PNR ?= $(PNR_EXE)
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -19,6 +19,14 @@ export NUM_CORES = $(FLOW_THREADS)
 # Small copy of the picture for the documents, from the main flow only
 DOC_PICTURE := $(if $(filter build/flow,$(FLOW_DIR)),doc/images/placed.png)
 
+# Views for the GDS
+DESIGN := trigger_summary
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_MASTERS:%=$(SRAM_REF)/lef/%.lef)
+GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_MASTERS:%=$(SRAM_REF)/gds/%.gds)
+
 # Stage inputs
 FLOW_COMMON := flow/settings/common.tcl flow/common.tcl
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/settings/floorplan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
@@ -26,13 +34,17 @@ FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/settings/floorplan.tcl flow/floorplan.tc
 GRID_INPUTS := $(FLOW_COMMON) flow/settings/grid.tcl flow/grid.tcl flow/spares.tcl $(FLOW_DIR)/floorplan.def
 PLACE_INPUTS := $(FLOW_COMMON) flow/settings/place.tcl flow/place.tcl flow/constraints.tcl $(FLOW_SDC) $(FLOW_DIR)/grid.def
 STITCH_INPUTS := $(FLOW_COMMON) flow/settings/place.tcl flow/stitch.tcl flow/constraints.tcl $(FLOW_SDC) $(FLOW_DIR)/place.def
-CTS_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/cts.tcl flow/constraints.tcl $(FLOW_REPAIR_SDC) $(FLOW_DIR)/stitched.def
-ROUTE_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/route.tcl flow/constraints.tcl $(FLOW_REPAIR_SDC) $(FLOW_DIR)/cts.def
+CTS_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/cts.tcl flow/summary.tcl flow/constraints.tcl $(FLOW_REPAIR_SDC) $(FLOW_DIR)/stitched.def
+GDS_INPUTS := flow/gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(GDS_LEFS) $(GDS_CELLS) $(FLOW_DIR)/$(DESIGN).final.def
+ROUTE_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/route.tcl flow/summary.tcl flow/constraints.tcl \
+    $(FLOW_REPAIR_SDC) $(FLOW_DIR)/cts.def
+FINAL_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/final.tcl flow/summary.tcl flow/constraints.tcl \
+    $(FLOW_SDC) $(FLOW_DIR)/route.def
 
-.PHONY: flow layout floorplan grid place stitched cts route picture flow-checks flow-checks-fail pinorder flow-force
+.PHONY: flow layout floorplan grid place stitched cts route final gds picture flow-checks flow-checks-fail pinorder flow-force
 
 flow: stitched picture $(DOC_PICTURE) flow-checks
-layout: route
+layout: gds
 
 floorplan: $(FLOW_DIR)/floorplan.def
 grid: $(FLOW_DIR)/grid.def
@@ -40,6 +52,8 @@ place: $(FLOW_DIR)/place.def
 stitched: $(FLOW_DIR)/stitched.def
 cts: $(FLOW_DIR)/cts.def
 route: $(FLOW_DIR)/route.def
+final: $(FLOW_DIR)/$(DESIGN).final.def
+gds: $(FLOW_DIR)/$(DESIGN).final.gds
 
 # Renew a stage's stamp only when its inputs' content changes
 define flow_stamp
@@ -69,6 +83,10 @@ $(FLOW_DIR)/cts.sha256: flow-force $(FLOW_DIR)/stitched.def
 	$(call flow_stamp,$(CTS_INPUTS))
 $(FLOW_DIR)/route.sha256: flow-force $(FLOW_DIR)/cts.def
 	$(call flow_stamp,$(ROUTE_INPUTS))
+$(FLOW_DIR)/final.sha256: flow-force $(FLOW_DIR)/route.def
+	$(call flow_stamp,$(FINAL_INPUTS))
+$(FLOW_DIR)/gds.sha256: flow-force $(FLOW_DIR)/$(DESIGN).final.def
+	$(call flow_stamp,$(GDS_INPUTS))
 
 # Pin order
 pinorder: pinorder/north.txt
@@ -100,10 +118,24 @@ $(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.sha256
 	$(call flow_stage,cts)
 	@grep -E "^(Constraints|worst slack|tns|Design area)|CTS-0901" $(FLOW_DIR)/cts.log
 
-# Route: global and detailed routing
+# Route: global routing, repair, antennas, decap and detailed routing
 $(FLOW_DIR)/route.def: $(FLOW_DIR)/route.sha256
 	$(call flow_stage,route)
-	@grep -E "^(Constraints|worst slack|tns)|DRT-0199|GRT-9011" $(FLOW_DIR)/route.log
+	@grep -E "^(Constraints|worst slack|tns|Hold cells|Decap|Antenna|Router)|GRT-9016|GRT-9011" $(FLOW_DIR)/route.log
+
+# Final: fill cells, final database and timing on extracted wires
+$(FLOW_DIR)/$(DESIGN).final.def: $(FLOW_DIR)/final.sha256
+	$(call flow_stage,final)
+	@grep -E "^(Constraints|worst slack|tns|Antenna)" $(FLOW_DIR)/final.log
+
+# GDS: cell layouts merged into the final DEF, and metal fill
+$(FLOW_DIR)/$(DESIGN).final.gds: $(FLOW_DIR)/gds.sha256
+	@echo "gds: log in $(FLOW_DIR)/gds.log"
+	@/usr/bin/time -f "gds: %e s, %M kB" -o $(FLOW_DIR)/gds.time $(PYTHON) flow/gds.py --def $(FLOW_DIR)/$(DESIGN).final.def \
+	    --top $(DESIGN) --lyt $(PLATFORM_DIR)/sg13g2.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	    --threads $(FLOW_THREADS) --out $@ --report $(FLOW_DIR)/fill.rpt > $(FLOW_DIR)/gds.log 2>&1 || { tail -n 30 $(FLOW_DIR)/gds.log; exit 1; }
+	@cat $(FLOW_DIR)/gds.time
+	@cat $(FLOW_DIR)/fill.rpt
 
 # Picture of the placed design
 picture: $(FLOW_DIR)/placed.png
@@ -127,3 +159,25 @@ flow-checks: $(FLOW_DIR)/stitched.def
 # Show that each check fails on a broken copy of the design
 flow-checks-fail: $(FLOW_DIR)/stitched.def
 	$(PYTHON) scripts/check_bad_inputs.py $(FLOW_CHECK_ARGS)
+
+# Own checks of what sign-off does not measure
+include make/checks.mk
+
+# Continuous integration
+include make/ci.mk
+
+# Sign-off: the whole build from synthesis to GDS, the project's own checks, then the sign-off command
+SIGNOFF_CONFIG ?= signoff/trigger_summary.toml
+SIGNOFF_OUT ?= build/signoff/trigger_summary
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS ?= power-sources flow-checks
+.PHONY: signoff own-checks power-sources
+
+signoff: layout own-checks
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+
+own-checks: $(OWN_CHECKS)
+
+# Check that the sign-off configuration feeds the grid at the taps that the grid stage built
+power-sources: $(FLOW_DIR)/grid.def
+	$(PYTHON) scripts/check_power_sources.py --built $(FLOW_DIR)/power_sources.toml --config $(SIGNOFF_CONFIG)

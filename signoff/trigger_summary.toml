@@ -98,23 +98,24 @@ scheme = "synchroniser"
 from = ["u_config_ring.core_acknowledge", "u_config_ring.core_resend"]
 reason = "the acknowledge and the reload request are levels that two-flop synchronizers bring into the ring domain"
 
-# Supply taps on the core ring, three on each side edge
+# Supply taps on the core ring, three on each side edge, where the TopMetal2 straps cross it
+# Copied from the grid stage's power_sources.toml; make power-sources fails when the outline moves them
 [power]
 sources.VDD = [
-    ["TopMetal2", 10.0, 450.0],
-    ["TopMetal2", 10.0, 900.0],
-    ["TopMetal2", 10.0, 1350.0],
-    ["TopMetal2", 2890.0, 450.0],
-    ["TopMetal2", 2890.0, 900.0],
-    ["TopMetal2", 2890.0, 1350.0],
+    ["TopMetal2", 2957.460, 362.880],
+    ["TopMetal2", 2957.460, 967.680],
+    ["TopMetal2", 2957.460, 1572.480],
+    ["TopMetal2", 15.660, 362.880],
+    ["TopMetal2", 15.660, 967.680],
+    ["TopMetal2", 15.660, 1572.480],
 ]
 sources.VSS = [
-    ["TopMetal2", 17.0, 460.0],
-    ["TopMetal2", 17.0, 910.0],
-    ["TopMetal2", 17.0, 1360.0],
-    ["TopMetal2", 2883.0, 460.0],
-    ["TopMetal2", 2883.0, 910.0],
-    ["TopMetal2", 2883.0, 1360.0],
+    ["TopMetal2", 2964.460, 325.080],
+    ["TopMetal2", 2964.460, 929.880],
+    ["TopMetal2", 2964.460, 1534.680],
+    ["TopMetal2", 8.660, 325.080],
+    ["TopMetal2", 8.660, 929.880],
+    ["TopMetal2", 8.660, 1534.680],
 ]
 
 # Decks
