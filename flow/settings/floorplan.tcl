@@ -4,8 +4,8 @@
 set utilization 0.53
 set aspect_ratio 1.6
 set core_margin 20.0
-# Pin the core at RTL freeze as {width height} in um; empty follows synthesis
-set core_size_pinned {}
+# Core pinned at RTL freeze, {width height} in um; empty follows synthesis
+set core_size_pinned {2932.800 1833.300}
 set site_name CoreSite
 
 # SRAM field, from south to north
