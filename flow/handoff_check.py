@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+# Hand-off view checks
+
+import argparse
+import filecmp
+import os
+import re
+import sys
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Check the hand-off views against the routed design")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF with the netlist's net names")
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--views", required=True, help="folder of the views")
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--copy", nargs=2, action="append", default=[], metavar=("SOURCE", "VIEW"),
+                        help="a view that must equal its source")
+    return parser.parse_args()
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def def_statements(path, section):
+    # Yield each statement of a DEF section, joined onto one line
+    inside = False
+    parts = []
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = re.match(rf"{section}\s+\d+\s*;", line) is not None
+                continue
+            if line.startswith(f"END {section}"):
+                return
+            parts.append(line.strip())
+            if line.rstrip().endswith(";"):
+                yield " ".join(parts)
+                parts = []
+
+
+def read_def(path):
+    design = {"pins": {}, "supply_ports": {}, "nets": set()}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                left, bottom, right, top = (int(value) for value in match.groups())
+                design["die"] = ((right - left) / units, (top - bottom) / units)
+                break
+
+    # Signal pins with their direction, supply pins with their number of ports
+    for statement in def_statements(path, "PINS"):
+        name = plain(statement.split()[1])
+        direction = re.search(r"\+ DIRECTION (\w+)", statement).group(1)
+        use = re.search(r"\+ USE (\w+)", statement)
+        if use and use.group(1) in ("POWER", "GROUND"):
+            design["supply_ports"][name] = (use.group(1), max(1, statement.count("+ PORT")))
+        else:
+            design["pins"][name] = direction
+
+    # Nets with at least two connections, which extraction must cover
+    for statement in def_statements(path, "NETS"):
+        head = statement.split(" + ")[0]
+        name = plain(head.split()[1])
+        if len(re.findall(r"\(\s*\S+\s+\S+\s*\)", head)) >= 2:
+            design["nets"].add(name)
+    return design
+
+
+def check_lef(path, design, name, failures):
+    with open(path) as handle:
+        text = handle.read()
+    macro = re.search(rf"^MACRO {re.escape(name)}\n(.*?)^END {re.escape(name)}", text, re.M | re.S)
+    if macro is None:
+        failures.append(f"LEF: no macro {name}")
+        return
+    body = macro.group(1)
+
+    # Size equals the die
+    match = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", body)
+    size = (float(match.group(1)), float(match.group(2))) if match else None
+    width, height = design["die"]
+    if size is None or abs(size[0] - width) > 1e-3 or abs(size[1] - height) > 1e-3:
+        failures.append(f"LEF: size {size} is not the die's {width} x {height}")
+
+    # Signal pins and directions
+    pins = {}
+    supplies = {}
+    for pin, pin_body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", body, re.M | re.S):
+        direction = re.search(r"DIRECTION (\w+)", pin_body).group(1)
+        use = re.search(r"USE (\w+)", pin_body)
+        if use and use.group(1) in ("POWER", "GROUND"):
+            supplies[pin] = (use.group(1), pin_body.count("PORT\n"))
+        else:
+            pins[pin] = direction
+    missing = sorted(set(design["pins"]) - set(pins))
+    extra = sorted(set(pins) - set(design["pins"]))
+    turned = sorted(pin for pin in set(pins) & set(design["pins"]) if pins[pin] != design["pins"][pin])
+    if missing or extra or turned:
+        failures.append(f"LEF: pins missing {missing[:5]}, extra {extra[:5]}, other direction {turned[:5]}")
+
+    # Supply pins as the DEF has them, with the same ports
+    if supplies != design["supply_ports"]:
+        failures.append(f"LEF: supply pins differ from the DEF's, missing {sorted(set(design['supply_ports']) - set(supplies))[:5]}, "
+                        f"extra {sorted(set(supplies) - set(design['supply_ports']))[:5]}")
+
+    # Obstructions on every signal and grid layer
+    obstructions = re.search(r"^  OBS\n(.*?)^  END", body, re.M | re.S)
+    layers = set()
+    if obstructions:
+        for layer, shapes in re.findall(r"LAYER (\S+) ;\n((?:\s+RECT[^\n]*\n)*)", obstructions.group(1)):
+            if shapes.strip():
+                layers.add(layer)
+    wanted = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"}
+    if not wanted <= layers:
+        failures.append(f"LEF: no obstruction on {sorted(wanted - layers)}")
+    print(f"handoff check: LEF size {size[0] if size else '?'} x {size[1] if size else '?'} um, {len(pins)} signal pins, supply pins "
+          + ", ".join(f"{sum(1 for value in supplies.values() if value[0] == use)} {use.lower()}" for use in ("POWER", "GROUND"))
+          + f", obstructions on {len(layers)} layers")
+
+
+def check_netlist(path, design, name, failures):
+    with open(path) as handle:
+        text = handle.read()
+    module = re.search(rf"^module {re.escape(name)} \((.*?)\);", text, re.M | re.S)
+    if module is None:
+        failures.append(f"netlist: no module {name}")
+        return
+
+    # Expand the declared ports to bits
+    ports = set()
+    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+        for port in names.split(","):
+            port = port.strip()
+            if width:
+                high, low = (int(value) for value in width[1:-1].split(":"))
+                ports.update(f"{port}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
+            else:
+                ports.add(port)
+    if ports != set(design["pins"]):
+        failures.append(f"netlist: ports differ from the DEF's, missing {sorted(set(design['pins']) - ports)[:5]}, "
+                        f"extra {sorted(ports - set(design['pins']))[:5]}")
+    supply = re.findall(r"\b(VDD|VSS|VPWR|VGND)\b", text)
+    if supply:
+        failures.append(f"netlist: names supply {sorted(set(supply))}")
+    print(f"handoff check: netlist {len(ports)} ports, no supply pins")
+
+
+def corner_conditions(corner):
+    # Voltage and temperature from a corner name such as fast_1p32V_m40C
+    match = re.match(r"\w+?_(\d+)p(\d+)V_(m?)(\d+)C$", corner)
+    voltage = float(f"{match.group(1)}.{match.group(2)}")
+    temperature = -float(match.group(4)) if match.group(3) else float(match.group(4))
+    return voltage, temperature
+
+
+def check_liberty(path, design, name, corner, failures):
+    with open(path) as handle:
+        text = handle.read()
+    label = f"Liberty {corner}"
+    if not re.search(rf"^library \({re.escape(name)}_{corner}\)", text, re.M):
+        failures.append(f"{label}: library is not named {name}_{corner}")
+    if not re.search(rf'cell \("?{re.escape(name)}"?\)', text):
+        failures.append(f"{label}: no cell {name}")
+
+    # Conditions of the corner
+    voltage, temperature = corner_conditions(corner)
+    nominal_voltage = re.search(r"nom_voltage : ([-\d.]+);", text)
+    nominal_temperature = re.search(r"nom_temperature : ([-\d.]+);", text)
+    if nominal_voltage is None or abs(float(nominal_voltage.group(1)) - voltage) > 1e-6:
+        failures.append(f"{label}: nominal voltage is not {voltage}")
+    if nominal_temperature is None or abs(float(nominal_temperature.group(1)) - temperature) > 1e-6:
+        failures.append(f"{label}: nominal temperature is not {temperature}")
+
+    # Every port, and no other pin
+    pins = set(re.findall(r'^\s*pin\("([^"]+)"\)', text, re.M))
+    if pins != set(design["pins"]):
+        failures.append(f"{label}: pins differ from the DEF's, missing {sorted(set(design['pins']) - pins)[:5]}, "
+                        f"extra {sorted(pins - set(design['pins']))[:5]}")
+
+    # Clock pins, outputs timed from clk and inputs checked against it
+    clocks = set(re.findall(r'pin\("([^"]+)"\) \{\s*direction : input;\s*clock : true;', text))
+    if not {"clk", "ring_clk"} <= clocks:
+        failures.append(f"{label}: clock pins are {sorted(clocks)}, not clk and ring_clk")
+    arcs = {}
+    for related, kind in re.findall(r'related_pin : "([^"]+)";\s*(?:timing_sense : \w+;\s*)?timing_type : (\w+);', text):
+        arcs[(related, kind)] = arcs.get((related, kind), 0) + 1
+    for kind in ("rising_edge", "setup_rising", "hold_rising"):
+        if arcs.get(("clk", kind), 0) == 0:
+            failures.append(f"{label}: no {kind} arc from clk")
+    print(f"handoff check: {label}, {len(pins)} pins, clocks {sorted(clocks)}, from clk "
+          + ", ".join(f"{arcs.get(('clk', kind), 0)} {kind}" for kind in ("rising_edge", "setup_rising", "hold_rising")))
+
+
+def check_spef(path, design, name, corner, failures):
+    label = f"SPEF {corner}"
+    names = {}
+    nets = set()
+    ports = set()
+    section = None
+    found_design = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*DESIGN "):
+                found_design = line.split()[1].strip('"')
+            elif line.startswith("*NAME_MAP"):
+                section = "names"
+            elif line.startswith("*PORTS"):
+                section = "ports"
+            elif line.startswith("*D_NET"):
+                section = None
+                nets.add(line.split()[1])
+            elif section == "names" and line.startswith("*"):
+                key, value = line.split()
+                names[key] = plain(value)
+            elif section == "ports" and line.strip():
+                ports.add(line.split()[0])
+            elif not line.strip():
+                section = None if section == "ports" else section
+    if found_design != name:
+        failures.append(f"{label}: design is {found_design}, not {name}")
+    covered = {names.get(net, plain(net)) for net in nets}
+    missing = sorted(design["nets"] - covered)
+    if missing:
+        failures.append(f"{label}: {len(missing)} connected nets without parasitics, such as {missing[:5]}")
+    port_names = {names.get(port, plain(port)) for port in ports}
+    if port_names != set(design["pins"]):
+        failures.append(f"{label}: ports differ from the DEF's signal pins")
+    print(f"handoff check: {label}, {len(covered)} nets for {len(design['nets'])} connected nets, {len(port_names)} ports")
+
+
+def main():
+    arguments = parse_arguments()
+    failures = []
+    design = read_def(arguments.def_file)
+    print(f"handoff check: {arguments.def_file}, die {design['die'][0]} x {design['die'][1]} um, "
+          f"{len(design['pins'])} signal pins, {len(design['nets'])} connected nets")
+
+    # Each view, failing on a missing file
+    views = {
+        "lef": os.path.join(arguments.views, f"{arguments.design}.lef"),
+        "netlist": os.path.join(arguments.views, f"{arguments.design}.v"),
+    }
+    for path in views.values():
+        if not os.path.isfile(path):
+            failures.append(f"missing {path}")
+    if os.path.isfile(views["lef"]):
+        check_lef(views["lef"], design, arguments.design, failures)
+    if os.path.isfile(views["netlist"]):
+        check_netlist(views["netlist"], design, arguments.design, failures)
+    for corner in arguments.corners:
+        liberty = os.path.join(arguments.views, f"{arguments.design}_{corner}.lib")
+        spef = os.path.join(arguments.views, f"{arguments.design}_{corner}.spef")
+        for path, check in ((liberty, check_liberty), (spef, check_spef)):
+            if os.path.isfile(path):
+                check(path, design, arguments.design, corner, failures)
+            else:
+                failures.append(f"missing {path}")
+
+    # Copies equal their sources
+    for source, view in arguments.copy:
+        if not os.path.isfile(view) or not filecmp.cmp(source, view, shallow=False):
+            failures.append(f"{view} is not a copy of {source}")
+        else:
+            print(f"handoff check: {view} equals {source}")
+
+    for failure in failures:
+        print(f"handoff check: FAIL, {failure}")
+    if failures:
+        sys.exit(1)
+    print("handoff check: PASS")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,92 @@
+# Hand-off views for chip integration
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= $(HANDOFF_DIR)/work
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_DEF ?= $(FLOW_DIR)/$(DESIGN).final.def
+HANDOFF_GDS ?= $(FLOW_DIR)/$(DESIGN).final.gds
+
+# Views
+HANDOFF_MODES := func shift
+HANDOFF_ABSTRACT := $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_WORK)/$(DESIGN).named.def
+HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
+HANDOFF_COPIES := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc)
+HANDOFF_SDC := $(HANDOFF_WORK)/func_views.sdc
+
+# Stage inputs
+# The SRAMs have no -40 C view, so the fast corner takes their -55 C one.
+HANDOFF_KIT := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_MASTERS:%=$(SRAM_REF)/lef/%.lef)
+HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(PLATFORM_DIR)/lib/sg13g2_stdcell_%.lib) \
+    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(SRAM_MASTERS:%=$(SRAM_REF)/lib/%_$(corner).lib))
+HANDOFF_ABSTRACT_INPUTS := flow/settings/common.tcl flow/handoff_abstract.tcl scripts/write_netlist.tcl $(HANDOFF_KIT) $(HANDOFF_DEF)
+HANDOFF_TIMING_INPUTS := flow/settings/common.tcl flow/handoff.tcl flow/constraints.tcl $(PLATFORM_DIR)/setRC.tcl \
+    $(PLATFORM_DIR)/IHP_rcx_patterns.rules /opt/signoff/sdc.tcl $(HANDOFF_KIT) $(HANDOFF_LIBS) $(HANDOFF_SDC) \
+    $(HANDOFF_WORK)/$(DESIGN).named.def
+
+# Checks of the views against the routed design and their sources
+HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --def $(HANDOFF_WORK)/$(DESIGN).named.def --design $(DESIGN) --views $(HANDOFF_DIR) \
+    --corners $(HANDOFF_CORNERS) --copy $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN).gds \
+    $(foreach mode,$(HANDOFF_MODES),--copy constraints/$(mode).sdc $(HANDOFF_DIR)/$(mode).sdc)
+
+.PHONY: handoff handoff-check handoff-force
+
+handoff: $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_COPIES)
+	@$(HANDOFF_CHECK)
+	@ls -l $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_COPIES) | sed 's/^/handoff: /'
+
+# Renew a stamp only when its inputs' content changes
+define handoff_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo "threads $(HANDOFF_THREADS)"; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ renewed"; fi
+endef
+
+$(HANDOFF_WORK)/abstract.sha256: handoff-force $(HANDOFF_DEF)
+	$(call handoff_stamp,$(HANDOFF_ABSTRACT_INPUTS))
+
+$(HANDOFF_WORK)/timing.sha256: handoff-force $(HANDOFF_SDC) $(HANDOFF_WORK)/$(DESIGN).named.def
+	$(call handoff_stamp,$(HANDOFF_TIMING_INPUTS))
+
+# Abstract and netlist, with the renamed design for the timing sessions
+$(HANDOFF_ABSTRACT) &: $(HANDOFF_WORK)/abstract.sha256
+	@test -n "$(PNR)" || { echo "handoff: tools/tools.mk names no place-and-route command (PNR_EXE)"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "handoff: abstract and netlist from $(HANDOFF_DEF), log in $(HANDOFF_WORK)/abstract.log"
+	@HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) NUM_CORES=$(HANDOFF_THREADS) \
+	    /usr/bin/time -f "handoff abstract: %e s, %M kB" -o $(HANDOFF_WORK)/abstract.time $(PNR) -exit flow/handoff_abstract.tcl \
+	    > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	@grep -E "^(netlist|handoff):" $(HANDOFF_WORK)/abstract.log
+	@cat $(HANDOFF_WORK)/abstract.time
+
+# Functional constraints without port drivers, for the timing models
+$(HANDOFF_SDC): constraints/func.sdc
+	@mkdir -p $(@D)
+	@{ echo "# Copy of constraints/func.sdc without set_driving_cell, written by make/handoff.mk"; \
+	    sed '/^[[:space:]]*set_driving_cell/d' $<; } > $@
+	@echo "handoff: wrote $@ without the $$(grep -c '^[[:space:]]*set_driving_cell' $<) set_driving_cell lines of $<"
+
+# Parasitics and timing model of one corner, in a session of its own
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/timing.sha256
+	@test -n "$(PNR)" || { echo "handoff: tools/tools.mk names no place-and-route command (PNR_EXE)"; exit 1; }
+	@echo "handoff: $* corner, log in $(HANDOFF_WORK)/$*.log"
+	@HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) NUM_CORES=$(HANDOFF_THREADS) \
+	    /usr/bin/time -f "handoff $*: %e s, %M kB" -o $(HANDOFF_WORK)/$*.time $(PNR) -exit flow/handoff.tcl \
+	    > $(HANDOFF_WORK)/$*.log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/$*.log; exit 1; }
+	@grep -E "^(handoff:|worst slack)" $(HANDOFF_WORK)/$*.log
+	@cat $(HANDOFF_WORK)/$*.time
+
+# Filled layout and constraints, copied
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "handoff: copied $< to $@"
+
+$(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "handoff: copied $< to $@"
+
+# Check the views without building them
+handoff-check:
+	$(HANDOFF_CHECK)
