@@ -38,10 +38,12 @@ CTS_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/cts.tcl flow/summary.tcl
 GDS_INPUTS := flow/gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(GDS_LEFS) $(GDS_CELLS) $(FLOW_DIR)/$(DESIGN).final.def
 ROUTE_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/route.tcl flow/summary.tcl flow/constraints.tcl \
     $(FLOW_REPAIR_SDC) $(FLOW_DIR)/cts.def
-FINAL_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/final.tcl flow/summary.tcl flow/constraints.tcl \
-    $(FLOW_SDC) $(FLOW_DIR)/route.def
+ECO_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/rc_rules.tcl flow/eco.tcl flow/summary.tcl flow/constraints.tcl \
+    $(FLOW_REPAIR_SDC) $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_DIR)/route.def
+FINAL_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/rc_rules.tcl flow/final.tcl flow/summary.tcl flow/constraints.tcl \
+    $(FLOW_SDC) $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_DIR)/eco.def
 
-.PHONY: flow layout floorplan grid place stitched cts route final gds picture flow-checks flow-checks-fail pinorder flow-force
+.PHONY: flow layout floorplan grid place stitched cts route eco final gds picture flow-checks flow-checks-fail pinorder flow-force
 
 flow: stitched picture $(DOC_PICTURE) flow-checks
 layout: gds
@@ -52,6 +54,7 @@ place: $(FLOW_DIR)/place.def
 stitched: $(FLOW_DIR)/stitched.def
 cts: $(FLOW_DIR)/cts.def
 route: $(FLOW_DIR)/route.def
+eco: $(FLOW_DIR)/eco.def
 final: $(FLOW_DIR)/$(DESIGN).final.def
 gds: $(FLOW_DIR)/$(DESIGN).final.gds
 
@@ -83,7 +86,9 @@ $(FLOW_DIR)/cts.sha256: flow-force $(FLOW_DIR)/stitched.def
 	$(call flow_stamp,$(CTS_INPUTS))
 $(FLOW_DIR)/route.sha256: flow-force $(FLOW_DIR)/cts.def
 	$(call flow_stamp,$(ROUTE_INPUTS))
-$(FLOW_DIR)/final.sha256: flow-force $(FLOW_DIR)/route.def
+$(FLOW_DIR)/eco.sha256: flow-force $(FLOW_DIR)/route.def
+	$(call flow_stamp,$(ECO_INPUTS))
+$(FLOW_DIR)/final.sha256: flow-force $(FLOW_DIR)/eco.def
 	$(call flow_stamp,$(FINAL_INPUTS))
 $(FLOW_DIR)/gds.sha256: flow-force $(FLOW_DIR)/$(DESIGN).final.def
 	$(call flow_stamp,$(GDS_INPUTS))
@@ -123,7 +128,12 @@ $(FLOW_DIR)/route.def: $(FLOW_DIR)/route.sha256
 	$(call flow_stage,route)
 	@grep -E "^(Constraints|worst slack|tns|Hold cells|Decap|Antenna|Router)|GRT-9016|GRT-9011" $(FLOW_DIR)/route.log
 
-# Final: fill cells, final database and timing on extracted wires
+# ECO: setup and hold repair on the sign-off's parasitics, with incremental routing
+$(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.sha256
+	$(call flow_stage,eco)
+	@grep -E "^(Constraints|ECO|Antenna|Router|worst slack|tns)" $(FLOW_DIR)/eco.log
+
+# Final: fill cells, final database and timing on the sign-off's parasitics
 $(FLOW_DIR)/$(DESIGN).final.def: $(FLOW_DIR)/final.sha256
 	$(call flow_stage,final)
 	@grep -E "^(Constraints|worst slack|tns|Antenna)" $(FLOW_DIR)/final.log
@@ -160,7 +170,9 @@ flow-checks: $(FLOW_DIR)/stitched.def
 flow-checks-fail: $(FLOW_DIR)/stitched.def
 	$(PYTHON) scripts/check_bad_inputs.py $(FLOW_CHECK_ARGS)
 
-# Own checks of what sign-off does not measure
+# Own checks of what sign-off does not measure, on the final layout
+CHECKS_DEF ?= $(FLOW_DIR)/$(DESIGN).final.def
+CHECKS_GDS ?= $(FLOW_DIR)/$(DESIGN).final.gds
 include make/checks.mk
 
 # Continuous integration
@@ -170,14 +182,21 @@ include make/ci.mk
 SIGNOFF_CONFIG ?= signoff/trigger_summary.toml
 SIGNOFF_OUT ?= build/signoff/trigger_summary
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS ?= power-sources flow-checks
+OWN_CHECKS ?= power-sources flow-checks checks
 .PHONY: signoff own-checks power-sources
 
-signoff: layout own-checks
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+# Run the own checks once the layout is built, then sign-off even where one failed, and fail if either did
+signoff: layout
+	@$(MAKE) --no-print-directory -k own-checks; checks=$$?; \
+	    signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); status=$$?; \
+	    test $$checks -eq 0 || echo "signoff: own checks failed"; \
+	    test $$checks -eq 0 && test $$status -eq 0
 
 own-checks: $(OWN_CHECKS)
 
 # Check that the sign-off configuration feeds the grid at the taps that the grid stage built
 power-sources: $(FLOW_DIR)/grid.def
 	$(PYTHON) scripts/check_power_sources.py --built $(FLOW_DIR)/power_sources.toml --config $(SIGNOFF_CONFIG)
+
+# Hand-off views
+include make/handoff.mk

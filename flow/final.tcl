@@ -2,8 +2,10 @@
 
 source [file join [file dirname [info script]] settings cts.tcl]
 source [file join [file dirname [info script]] settings route.tcl]
+source [file join [file dirname [info script]] settings eco.tcl]
 source [file join [file dirname [info script]] common.tcl]
-read_db $results/route.odb
+source [file join [file dirname [info script]] rc_rules.tcl]
+read_db $results/eco.odb
 set block [ord::get_db_block]
 
 # Fill the remaining gaps with plain fill cells
@@ -23,12 +25,19 @@ write_db $results/final.odb
 write_def $results/$design.final.def
 write_verilog $results/$design.final.v
 
-# Time on extracted wires at both corners, port budgets against the built tree
+# Time on the sign-off's parasitics, maximum capacitance at the slow corner and minimum at the fast one
 set sdc_file $::env(FLOW_SDC)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] constraints.tcl]
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+foreach {corner factor} [list slow $rc_max_factor fast $rc_min_factor] {
+  write_scaled_rules $platform_dir/rcx_patterns.rules $results/final_$corner.rules $factor
+  extract_parasitics -ext_model_file $results/final_$corner.rules
+  write_spef $results/final_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/final_$corner.spef
+}
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3

@@ -40,8 +40,9 @@ if {[llength $core_size_pinned] == 2} {
   lassign $core_size_pinned core_width core_height
   puts "Outline pinned at $core_width x $core_height um"
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# Round up to whole sites and rows, allowing for the binary error of a pinned size that is already whole
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]

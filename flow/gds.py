@@ -3,33 +3,46 @@
 
 import argparse
 import os
+import re
 import sys
 import time
 
 import klayout.db as db
 
-# Fill layers: name, drawing layer, large and small box sides, space between boxes, keep-out from drawn shapes,
-# and whether fill may cover an SRAM. Large boxes go first, small ones into the room that they leave, then strips
-# along the routing direction between the wires.
-# Activ fill stays off every cell, since no device layer may lie over one.
+# Box fill for Activ and the top metals: name, drawing layer, large and small box sides, space between boxes,
+# keep-out from drawn shapes, and whether fill may cover an SRAM. Large boxes go first, small ones into the room
+# that they leave. Activ fill stays off every cell, since no device layer may lie over one.
 FILL_DATATYPE = 22
-FILL_LAYERS = [
+BOX_LAYERS = [
     ("Activ", 1, 3.4, 2.0, 1.0, 1.5, False),
-    ("Metal1", 8, 5.0, 1.5, 0.6, 0.5, False),
-    ("Metal2", 10, 5.0, 1.5, 0.6, 0.5, False),
-    ("Metal3", 30, 5.0, 1.5, 0.6, 0.5, False),
-    ("Metal4", 50, 5.0, 1.5, 0.6, 0.5, False),
-    ("Metal5", 67, 5.0, 1.5, 0.6, 0.5, True),
     ("TopMetal1", 126, 10.0, 5.0, 3.0, 3.0, True),
     ("TopMetal2", 134, 10.0, 5.0, 3.0, 3.0, True),
 ]
 PIN_DATATYPE = 2
 ACTIV = 1
 
-# Strips between routed wires: width, length, and the layers that route vertically
-STRIP = (0.8, 5.0)
-VERTICAL = {10, 50}
-ROUTED = {8, 10, 30, 50, 67}
+# Shaped fill for Metal1 to Metal5: name, drawing layer, whether fill may cover an SRAM.
+# The room clear of drawn metal is cut into pieces of the kit's largest fill size (MFil.a2, 5 um), pieces
+# narrower than the kit's smallest fill square (1 um) are dropped, pieces stand MFil.b apart and MFil.c off
+# drawn metal. So fill reaches the narrow gaps between routed wires that a fixed box grid misses.
+SHAPED_LAYERS = [
+    ("Metal1", 8, False),
+    ("Metal2", 10, False),
+    ("Metal3", 30, False),
+    ("Metal4", 50, False),
+    ("Metal5", 67, True),
+]
+PIECE_LARGEST = 5.0
+PIECE_NARROWEST = 1.0
+PIECE_SPACE = 0.6
+PIECE_KEEP = 0.45
+
+# Density steps between neighbouring windows, as the density check reads them, kept under its 25 points with
+# some room; large steps give dishing and erosion in polishing ("Entwicklung einer Methode zur Untersuchung der
+# Zusammenhänge zwischen kritischen Designgrößen und Ausfällen bei der Produktion digitaler Logikchips",
+# section 2.4.1)
+WINDOW = 100.0
+STEP_AIM = 0.20
 
 
 def parse_arguments():
@@ -43,6 +56,7 @@ def parse_arguments():
     parser.add_argument("--report", required=True)
     parser.add_argument("--tile", type=float, default=50.0)
     parser.add_argument("--target", type=float, default=0.55)
+    parser.add_argument("--metal-target", type=float, default=0.40)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--no-fill", action="store_true")
     return parser.parse_args()
@@ -110,12 +124,67 @@ class TileReceiver(db.TileOutputReceiver):
         self.store[(ix, iy)] = (tile_box, value)
 
 
-def free_room(layout, top, number, keep, tile, blocked_extra, skip_cells, threads):
-    # Tile the die, and find in each tile the room clear of drawn metal and the drawn area
-    dbu = layout.dbu
-    # Hold every input and receiver here, since the processor keeps no reference to them
-    processor = db.TilingProcessor()
-    held = []
+def read_core(def_file):
+    # Take the core as the box around the DEF's rows, which come before the components
+    units = 1000.0
+    rows = []
+    pattern = re.compile(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)")
+    with open(def_file) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("ROW "):
+                match = pattern.match(line)
+                if match is None:
+                    sys.exit(f"gds: cannot read row line {line.strip()}")
+                rows.append([int(value) for value in match.groups()])
+            elif line.startswith("COMPONENTS"):
+                break
+    if not rows:
+        sys.exit(f"gds: {def_file} has no rows")
+    row_height = 3.78
+    left = min(row[0] for row in rows) / units
+    bottom = min(row[1] for row in rows) / units
+    right = max(row[0] + row[2] * row[4] for row in rows) / units
+    top = max(row[1] for row in rows) / units + row_height
+    return db.DBox(left, bottom, right, top)
+
+
+def add_fill(layout, top, arguments, report):
+    die = top.dbbox()
+    srams = [index for index in top.each_child_cell() if layout.cell(index).name.startswith("RM_IHPSG13_")]
+    sram_boxes = db.Region()
+    sram_outlines = []
+    for instance in top.each_inst():
+        if instance.cell_index in srams:
+            sram_boxes.insert(instance.bbox())
+            sram_outlines.append(instance.dbbox())
+    sram_boxes.merge()
+    cell_boxes = db.Region()
+    for instance in top.each_inst():
+        if not layout.cell(instance.cell_index).name.startswith("VIA_"):
+            cell_boxes.insert(instance.bbox())
+    cell_boxes.merge()
+    core = read_core(arguments.def_file)
+    print(f"gds: die {die.width():.1f} x {die.height():.1f} um, core from ({core.left:.2f}, {core.bottom:.2f}), "
+          f"{sram_boxes.count()} SRAM areas", flush=True)
+
+    for name, number, over_sram in SHAPED_LAYERS:
+        blocked = db.Region() if over_sram else sram_boxes
+        skipped = [] if over_sram else srams
+        shaped_fill(layout, top, name, number, core, blocked, skipped, sram_outlines, arguments, report)
+
+    for name, number, large, small, space, keep, over_sram in BOX_LAYERS:
+        blocked = db.Region() if over_sram else sram_boxes
+        skipped = [] if over_sram else srams
+        if number == ACTIV:
+            blocked = cell_boxes
+            skipped = list(top.each_child_cell())
+        box_fill(layout, top, name, number, (large, small, space, keep), blocked, skipped, arguments, report)
+
+
+def metal_inputs(processor, layout, top, number, skip_cells, held):
+    # Feed the drawn shapes and pins of one layer to a tiling processor
     names = []
     for datatype in (0, PIN_DATATYPE):
         for index in layer_indexes(layout, number, datatype):
@@ -126,6 +195,158 @@ def free_room(layout, top, number, keep, tile, blocked_extra, skip_cells, thread
             held.append(iterator)
             processor.input(name, iterator)
             names.append(name)
+    return names
+
+
+def shaped_fill(layout, top, name, number, core, blocked, skip_cells, sram_outlines, arguments, report):
+    start = time.time()
+    dbu = layout.dbu
+    die = top.dbbox()
+
+    # Tile in the density check's windows, from one window below and left of the core
+    origin_x = core.left - WINDOW
+    origin_y = core.bottom - WINDOW
+    columns = int((die.right - origin_x) // WINDOW) + 1
+    rows = int((die.top - origin_y) // WINDOW) + 1
+
+    # Lay the grid of largest pieces over the die, from the core's corner
+    pitch = PIECE_LARGEST + PIECE_SPACE
+    grid = db.Region()
+    size = round(PIECE_LARGEST / dbu)
+    step = round(pitch / dbu)
+    x_start = round(core.left / dbu) - step * int((core.left - die.left) // pitch + 1)
+    y_start = round(core.bottom / dbu) - step * int((core.bottom - die.bottom) // pitch + 1)
+    for y in range(y_start, round(die.top / dbu), step):
+        for x in range(x_start, round(die.right / dbu), step):
+            grid.insert(db.Box(x, y, x + size, y + size))
+
+    # Find in each window the room clear of drawn metal, cut into pieces, and the drawn area in the core
+    processor = db.TilingProcessor()
+    held = [grid]
+    names = metal_inputs(processor, layout, top, number, skip_cells, held)
+    if not names:
+        names.append("extra")
+    processor.input("extra", blocked)
+    inner = db.Region(top.bbox()).sized(-round(PIECE_KEEP / dbu))
+    core_region = db.Region(db.Box(round(core.left / dbu), round(core.bottom / dbu), round(core.right / dbu),
+                                   round(core.top / dbu)))
+    held.extend([inner, core_region])
+    processor.input("inner", inner)
+    processor.input("core", core_region)
+    processor.input("grid", grid)
+    processor.tile_size(WINDOW, WINDOW)
+    processor.tile_origin(origin_x, origin_y)
+    processor.tiles(columns, rows)
+    processor.tile_border(PIECE_KEEP + 1.0, PIECE_KEEP + 1.0)
+    processor.dbu = dbu
+    processor.threads = arguments.threads
+    pieces = {}
+    drawn = {}
+    windows = {}
+    receivers = [TileReceiver(pieces), TileReceiver(drawn), TileReceiver(windows)]
+    processor.output("pieces", receivers[0])
+    processor.output("drawn", receivers[1])
+    processor.output("window", receivers[2])
+    keep = round(PIECE_KEEP / dbu)
+    half = round(PIECE_NARROWEST / 2 / dbu) - 5
+    processor.queue(f"""
+        var metal = {" + ".join(names)};
+        var room = (_tile & inner) - metal.sized({keep}) - extra.sized({keep});
+        var cut = (room & grid).sized(-{half}).sized({half});
+        _output(pieces, cut);
+        _output(drawn, (metal & _tile & core).area);
+        _output(window, (_tile & core).area);
+    """)
+    processor.execute(f"fill pieces on layer {number}")
+
+    # Density of each window now, and with every piece
+    full = (WINDOW / dbu) ** 2
+    present = {}
+    reach = {}
+    judged = set()
+    for key, (tile_box, window_area) in windows.items():
+        if window_area <= 0:
+            continue
+        in_core = (pieces[key][1] & core_region).area() if not pieces[key][1].is_empty() else 0
+        present[key] = drawn[key][1] / window_area
+        reach[key] = present[key] + in_core / window_area
+        window_box = tile_box.to_dtype(dbu) & core
+        if window_area >= 0.2 * full and not any(window_box.overlaps(outline) for outline in sram_outlines):
+            judged.add(key)
+
+    # Aim each window at the target, then close steps over the aim between judged neighbours
+    aim = {key: min(max(arguments.metal_target, present[key]), reach[key]) for key in present}
+    for round_number in range(200):
+        changed = False
+        for key in judged:
+            for neighbour in ((key[0] + 1, key[1]), (key[0], key[1] + 1)):
+                if neighbour not in judged:
+                    continue
+                high, low = (key, neighbour) if aim[key] >= aim[neighbour] else (neighbour, key)
+                if aim[high] - aim[low] <= STEP_AIM + 1e-6:
+                    continue
+                raised = min(reach[low], aim[high] - STEP_AIM)
+                if raised > aim[low] + 1e-6:
+                    aim[low] = raised
+                    changed = True
+                if aim[high] - aim[low] > STEP_AIM + 1e-6:
+                    lowered = max(present[high], aim[low] + STEP_AIM)
+                    if lowered < aim[high] - 1e-6:
+                        aim[high] = lowered
+                        changed = True
+        if not changed:
+            break
+
+    # Keep enough pieces in each window to reach its aim, spread evenly
+    shapes = top.shapes(layout.layer(number, FILL_DATATYPE))
+    added = 0
+    fill_area = 0
+    achieved = {}
+    for key, (tile_box, window_area) in windows.items():
+        region = pieces[key][1]
+        if key not in present:
+            continue
+        achieved[key] = present[key]
+        if region.is_empty():
+            continue
+        available = region.area()
+        in_core = (region & core_region).area()
+        needed = (aim[key] - present[key]) * window_area
+        if needed <= 0 or in_core <= 0:
+            continue
+        ratio = min(1.0, needed / in_core)
+        credit = 1.0
+        kept = 0
+        for polygon in region.each():
+            credit += ratio
+            if credit >= 1.0:
+                credit -= 1.0
+                shapes.insert(polygon)
+                added += 1
+                kept += polygon.area()
+        fill_area += kept
+        achieved[key] += kept * in_core / available / window_area
+
+    # Report the density range and the largest step between judged neighbours
+    worst = 0.0
+    for key in judged:
+        for neighbour in ((key[0] + 1, key[1]), (key[0], key[1] + 1)):
+            if neighbour in judged:
+                worst = max(worst, abs(achieved[key] - achieved[neighbour]))
+    values = [achieved[key] for key in judged]
+    line = (f"{name}: {added} fill pieces, {fill_area * dbu * dbu:.0f} um2, window density {100 * min(values):.1f} "
+            f"to {100 * max(values):.1f}%, largest step {100 * worst:.1f} points ({time.time() - start:.0f} s)")
+    print(f"gds: {line}", flush=True)
+    report.write(line + "\n")
+
+
+def free_room(layout, top, number, keep, tile, blocked_extra, skip_cells, threads):
+    # Tile the die, and find in each tile the room clear of drawn metal and the drawn area
+    dbu = layout.dbu
+    # Hold every input and receiver here, since the processor keeps no reference to them
+    processor = db.TilingProcessor()
+    held = []
+    names = metal_inputs(processor, layout, top, number, skip_cells, held)
     if not names:
         names.append("extra")
     processor.input("extra", blocked_extra)
@@ -153,81 +374,57 @@ def free_room(layout, top, number, keep, tile, blocked_extra, skip_cells, thread
     return rooms, areas
 
 
-def add_fill(layout, top, arguments, report):
+def box_fill(layout, top, name, number, sizes, blocked, skipped, arguments, report):
+    start = time.time()
     dbu = layout.dbu
     die = top.dbbox()
-    srams = [index for index in top.each_child_cell() if layout.cell(index).name.startswith("RM_IHPSG13_")]
-    sram_boxes = db.Region()
-    for instance in top.each_inst():
-        if instance.cell_index in srams:
-            sram_boxes.insert(instance.bbox())
-    sram_boxes.merge()
-    cell_boxes = db.Region()
-    for instance in top.each_inst():
-        if not layout.cell(instance.cell_index).name.startswith("VIA_"):
-            cell_boxes.insert(instance.bbox())
-    cell_boxes.merge()
-    print(f"gds: die {die.width():.1f} x {die.height():.1f} um, {sram_boxes.count()} SRAM areas", flush=True)
+    large, small, space, keep = sizes
 
-    for name, number, large, small, space, keep, over_sram in FILL_LAYERS:
-        start = time.time()
+    # Tile in whole large pitches, so that the grids restart at each tile's corner
+    pitch = large + space
+    steps = max(1, round(arguments.tile / pitch))
+    tile = steps * pitch
+    rooms, areas = free_room(layout, top, number, keep, (tile, tile), blocked, skipped, arguments.threads)
 
-        # Tile in whole large pitches, so that the grids restart at each tile's corner
-        pitch = large + space
-        steps = max(1, round(arguments.tile / pitch))
-        tile = steps * pitch
-
-        # Skip the SRAMs' insides where no fill may go over them, for speed
-        blocked = db.Region() if over_sram else sram_boxes
-        skipped = [] if over_sram else srams
-        if number == ACTIV:
-            blocked = cell_boxes
-            skipped = list(top.each_child_cell())
-        rooms, areas = free_room(layout, top, number, keep, (tile, tile), blocked, skipped, arguments.threads)
-
-        # Keep enough boxes in each tile to reach the target density, spread evenly
-        filler = layout.layer(number, FILL_DATATYPE)
-        shapes = top.shapes(filler)
-        tile_area = round(tile / dbu) ** 2
-        added = 0
-        fill_area = 0
-        drawn_area = 0.0
-        for key, (tile_box, room) in rooms.items():
-            drawn = areas[key][1]
-            drawn_area += drawn
-            if room.is_empty():
-                continue
-            # Keep half a space off the tile's edges, so that boxes of neighbouring tiles stay a space apart
-            margin = round(space / 2 / dbu)
-            room = room & db.Region(tile_box.enlarged(-margin, -margin))
-            chosen = []
-            shapes_to_try = [(large, large), (small, small)]
-            if number in ROUTED:
-                shapes_to_try.append((STRIP[0], STRIP[1]) if number in VERTICAL else (STRIP[1], STRIP[0]))
-            for width, height in shapes_to_try:
-                candidates = fill_grid(tile_box, width, height, space, dbu)
-                candidates = candidates.inside(room)
-                chosen.extend(polygon.bbox() for polygon in candidates.each())
-                if not candidates.is_empty():
-                    room = room - candidates.sized(round(space / dbu))
-            available = sum(box.area() for box in chosen)
-            if available == 0:
-                continue
-            needed = max(0.0, arguments.target * tile_area - drawn)
-            ratio = min(1.0, needed / available)
-            credit = 1.0
-            for box in chosen:
-                credit += ratio
-                if credit >= 1.0:
-                    credit -= 1.0
-                    shapes.insert(box)
-                    added += 1
-                    fill_area += box.area()
-        fill_area *= dbu * dbu
-        density = (drawn_area * dbu * dbu + fill_area) / (die.width() * die.height())
-        line = f"{name}: {added} fill boxes, {fill_area:.0f} um2, density outside the SRAMs' own metal {100 * density:.1f}% ({time.time() - start:.0f} s)"
-        print(f"gds: {line}", flush=True)
-        report.write(line + "\n")
+    # Keep enough boxes in each tile to reach the target density, spread evenly
+    shapes = top.shapes(layout.layer(number, FILL_DATATYPE))
+    tile_area = round(tile / dbu) ** 2
+    added = 0
+    fill_area = 0
+    drawn_area = 0.0
+    for key, (tile_box, room) in rooms.items():
+        drawn = areas[key][1]
+        drawn_area += drawn
+        if room.is_empty():
+            continue
+        # Keep half a space off the tile's edges, so that boxes of neighbouring tiles stay a space apart
+        margin = round(space / 2 / dbu)
+        room = room & db.Region(tile_box.enlarged(-margin, -margin))
+        chosen = []
+        for width, height in ((large, large), (small, small)):
+            candidates = fill_grid(tile_box, width, height, space, dbu)
+            candidates = candidates.inside(room)
+            chosen.extend(polygon.bbox() for polygon in candidates.each())
+            if not candidates.is_empty():
+                room = room - candidates.sized(round(space / dbu))
+        available = sum(box.area() for box in chosen)
+        if available == 0:
+            continue
+        needed = max(0.0, arguments.target * tile_area - drawn)
+        ratio = min(1.0, needed / available)
+        credit = 1.0
+        for box in chosen:
+            credit += ratio
+            if credit >= 1.0:
+                credit -= 1.0
+                shapes.insert(box)
+                added += 1
+                fill_area += box.area()
+    fill_area *= dbu * dbu
+    density = (drawn_area * dbu * dbu + fill_area) / (die.width() * die.height())
+    line = f"{name}: {added} fill boxes, {fill_area:.0f} um2, density outside the SRAMs' own metal {100 * density:.1f}% ({time.time() - start:.0f} s)"
+    print(f"gds: {line}", flush=True)
+    report.write(line + "\n")
 
 
 def fill_grid(tile_box, width, height, space, dbu):

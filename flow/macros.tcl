@@ -30,7 +30,7 @@ set macro_width [expr {[$bank_master getWidth] / double($dbu)}]
 set macro_height [expr {[$bank_master getHeight] / double($dbu)}]
 set column_gap [expr {($core_width - 3 * $macro_width) / 2.0}]
 set middle_x [expr {$core_x0 + round(($macro_width + $column_gap) / $site_width) * $site_width}]
-set pair_height [expr {2 * $macro_height}]
+set pair_height [expr {2 * $macro_height + $pair_gap}]
 
 # Stack pairs over channels of whole rows
 set south_channel [expr {ceil($channel_min / $row_height) * $row_height}]
@@ -38,9 +38,9 @@ set pair_cd_y [expr {$core_y0 + $south_channel}]
 set pair_ab_y [expr {$core_y0 + ceil(($south_channel + $pair_height + $channel_min) / $row_height) * $row_height}]
 set row_y [dict create \
   D $pair_cd_y \
-  C [expr {$pair_cd_y + $macro_height}] \
+  C [expr {$pair_cd_y + $macro_height + $pair_gap}] \
   B $pair_ab_y \
-  A [expr {$pair_ab_y + $macro_height}]]
+  A [expr {$pair_ab_y + $macro_height + $pair_gap}]]
 set field_top [expr {$pair_ab_y + $pair_height}]
 
 # Place each row west, middle, east

@@ -89,8 +89,8 @@ reason = "the holding register is stable while the request is open, and the core
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_reset.second_stage"]
-reason = "the ring reset enters the core through a two-flop synchronizer, which voids a copy taken near it"
+from = ["u_config_ring.ring_running"]
+reason = "the ring side's running flag is a level, set once the ring reset is released, that a two-flop synchronizer brings into the core"
 
 # Ring handshake back to the ring side
 [[crossing]]

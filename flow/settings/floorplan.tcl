@@ -13,6 +13,9 @@ set channel_min 80.0
 set macro_halo 4.0
 # Lift an SRAM off a back-to-back neighbour of another size, whose Metal4 supply pins would short to its own
 set unlike_macro_gap 1.0
+# One row between the SRAMs of a back-to-back pair, since abutted ones break Metal2 spacing (M2.b) and the
+# well spacing between their NWells (NW.b1) across the shared edge
+set pair_gap 3.78
 set field_rows {
   {D R0 {bank7 bank8 bank9}}
   {C MX {bank4 bank5 bank6}}
