@@ -5,21 +5,23 @@ The plan of ``trigger_summary`` was reviewed before design work by working
 concrete cases through it. Each fault found is listed below with the failing
 case, its severity, the fix now in :doc:`specification`, and the test or run
 that covers it. A second reading of the plan added cases S1 to S6. The state
-column says whether the covering test or run has passed on the design as it
-stands, and names the run that shows it.
+column says whether the covering test or run passes on the design as it
+stands. The bench runs are those of the sign-off bench check at commit
+f2ea60e and of the CI run on the RTL freeze, commit ef43d29.
 
 Findings
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 7 30 28
+   :widths: 5 26 7 26 24 12
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covering test or run
+     - State
    * - R1
      - A core reset on one chip at word 100 restarts its count at 0, so every
        later pairing mismatches and every median is 0, for good.
@@ -29,6 +31,7 @@ Findings
      - bench run ``test=pairing``: the block as leader and as follower, a core
        reset of either side at word 100 and a spurious ``tow_sof``; errors only until
        the first whole frame after the disturbance.
+     - passes
    * - R2
      - A core reset in frame n makes decisions matched by order land two
        events late, so an accept reads out the wrong frame.
@@ -39,6 +42,7 @@ Findings
      - bench run ``test=level1``: decisions at 400 cycles, a mid-frame core
        reset, one extra and one missing decision; the count checked in every
        readout header.
+     - passes
    * - R3
      - After power-up the core's request stays open until a frame starts, so a
        ring update before the run is lost and the first frame loads an
@@ -50,6 +54,7 @@ Findings
      - bench run ``test=powerup``: power-up configuring through the ring with no
        frames, then frames with the written thresholds, and two updates 20 us
        apart. The four-state part is the project's own Poppy run.
+     - passes
    * - R4
      - A configuration taken at frame n + 1's start changes event n's mask or
        thresholds while its search or compare still runs.
@@ -59,6 +64,7 @@ Findings
      - bench run ``test=ring``: updates timed so the next frame starts 0 to 70
        cycles after the previous last word, the last with the partner 40 cycles
        ahead.
+     - passes
    * - R5
      - A silent partner with a wait of 200 gives a trigger 206 cycles late, and
        a frame cut at word 150 followed by idle time triggers much later.
@@ -67,6 +73,7 @@ Findings
        closes short (72 cycles).
      - bench run ``test=partner``: silent partner at waits of 70 and 127, and
        ``test=frames``: a frame cut at word 150; latency at most 80 in each.
+     - passes
    * - R6
      - In-order readout stalls once a tower word against the writes, so a frame
        reads in about 768 cycles and every-fourth accepts overflow the slots.
@@ -75,6 +82,7 @@ Findings
        cycles a frame.
      - bench run ``test=workload``: back-to-back frames, every fourth accepted;
        no header marked not stored, cycles per read-out event printed.
+     - passes
    * - R7
      - One bit step of the radix select is about 9.3 ns before OCV, against
        8.07 ns.
@@ -83,6 +91,7 @@ Findings
        in all.
      - placed timing of the median unit at the slow corner with OCV, and the
        bench runs with all 165 patches enabled and the partner last (48 cycles).
+     - R7STATE
    * - R8
      - With a 200 um spare grid, a point mid-channel is 586 um from the nearest
        spare group.
@@ -91,6 +100,7 @@ Findings
        every channel and gap, placed by query.
      - the spare-distance script on the placed design, from every row site to
        the nearest spare of each kind.
+     - R8STATE
    * - R9
      - ``A_DIN`` hold at the slow corner is about 1.03 ns, so a register at the
        pin misses hold by 0.77 ns on each of 843 pins.
@@ -98,12 +108,14 @@ Findings
      - Drive the SRAM inputs through the channel wiring from shared registers
        where possible, and leave room for delay cells in the channels.
      - hold at slow and fast after the clock tree, with the count of hold cells.
+     - R9STATE
    * - R10
      - Lane c of ``tow_data`` carries eta c, 16 + c and 32 + c, so no pin order
        puts the engine's columns under their towers.
      - low
      - The gearbox is planned as a crossing of up to 800 um in the band.
      - the congestion map after global placement at the chosen engine width.
+     - R10STATE
    * - S1
      - The follower's stream runs 40 cycles behind the leader's. The header
        that arrives during the follower's previous frame is taken as that
@@ -113,6 +125,7 @@ Findings
        cycles, and is held for a frame that has not started yet.
      - bench run ``test=pairing``: partner 40 cycles ahead and 40 behind; every
        event keeps its median.
+     - passes
    * - S2
      - The shift register moves on while a deferred update waits for an open
        request to close, so the core receives a displaced image.
@@ -121,6 +134,7 @@ Findings
        the deferred transfer takes the capture register.
      - bench run ``test=resets``: updates one to four ``ring_clk`` cycles after a
        core reset opens a request deliver the image present at the update.
+     - passes
    * - S3
      - A ring reset between ``ring_update`` and the core's copy makes the core
        take the reset values, or a mixture, and triggers stop.
@@ -129,6 +143,7 @@ Findings
        counts only if that reset stays inactive until three cycles after it.
      - bench run ``test=resets``: a ring reset between an update and the core's
        copy; the core keeps its thresholds.
+     - passes
    * - S4
      - Accepted events that found no free slot have no place to wait for their
        header, so the data acquisition waits for a header that never comes.
@@ -137,6 +152,7 @@ Findings
        the loss is counted in the next header.
      - bench run ``test=slots``: all slots held, accepts of unstored events give
        headers marked not stored, in order.
+     - passes
    * - S5
      - After a count realignment two waiting events share one level-1 tag, and
        the wrong frame is read out without an error.
@@ -145,6 +161,7 @@ Findings
        pairing count is used only for pairing and both are in the header.
      - bench run ``test=pairing``: accepts after a realignment read out the right
        events, with both counts checked in every header.
+     - passes
    * - S6
      - An early ``tow_sof`` while a complete event waits for its partner puts a
        third event in flight, and its configuration overwrites another's.
@@ -154,3 +171,4 @@ Findings
      - bench runs ``test=ring`` (three events in flight, each with its own
        configuration) and ``test=frames`` (ten cut frames while one waits for
        its partner, with the queue overflow).
+     - passes

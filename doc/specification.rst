@@ -318,8 +318,9 @@ The twelve SRAMs form three columns of four rows in the southern part of the
 core, flush with the east and west core edges, in R0 or MX only. A macro is
 784.48 x 191.34 um, so three columns leave two gaps of (2966 - 3 x 784.5) / 2,
 about 294 um, for the write bus, the read buses, repeaters and bank registers.
-Back-to-back rows abut, and facing rows share a channel of at least 80 um (a
-whole number of rows, 83.16 um in the south and 82.26 um in the middle). The
+Back-to-back rows stand one cell row (3.78 um) apart, because abutted macros
+break the kit's Metal2 and NWell spacing rules across their shared edge, and
+facing rows share a channel of at least 80 um (a whole number of rows). The
 gamma SRAM sits 1 um off the bank below it, because the Metal4 supply pins of
 the two macro sizes do not line up.
 
