@@ -97,8 +97,9 @@ def check_macros(design, settings, sizes, core):
             gap = nearest[1] - box[3] if not pins_up else box[1] - nearest[3]
             neighbour = next(o for o in names if boxes[o] == nearest)
             same = macros[neighbour]["master"] == macros[name]["master"]
-            allowed = 0 if same else round(float(settings["unlike_macro_gap"]) * dbu)
-            relation = "abuts" if same else f"keeps {settings['unlike_macro_gap']} um from"
+            pair_gap = float(settings["pair_gap"])
+            allowed = round(pair_gap * dbu) if same else round((pair_gap + float(settings["unlike_macro_gap"])) * dbu)
+            relation = f"keeps {allowed / dbu:.2f} um from"
             check(gap == allowed, f"{name} {relation} its back-to-back neighbour {neighbour}")
 
     # Columns flush with the core edges
