@@ -1,0 +1,24 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. WNS and TNS
+are setup at the slow corner, hold is the worst hold slack over the corners,
+and area is the standard-cell area as the run counts it. Figures from a
+synthesis or placement stage come from the flow's own timing, later ones from
+the sign-off run named.
+
+====================================== =============== ========= ========= ======== ============== ============================= ================
+Run                                    Stage reached   WNS (ns)  TNS (ns)  Hold     Overflow edges DRC markers                   Area (um2)
+====================================== =============== ========= ========= ======== ============== ============================= ================
+r01, first synthesis, 24 columns       synthesis       -1.60     --        --       --             --                            1,006,000
+r01, first synthesis, 16 columns       synthesis       -1.67     --        --       --             --                            962,266
+r02, first placement, 24 columns       scan stitched   -0.038    -0.038    --       51             --                            3,034,025 (design)
+CI run on the RTL freeze (ef43d29)     scan stitched   -0.048    --        --       --             --                            --
+r03, first full pass (full, 08:26)     sign-off        -0.098    -0.098    +0.032   56             6,446 M2.b, 1,677 NW.b1       1,341,273
+r04, rebuilt pass (full2, 09:37)       sign-off        +0.466    0         +0.067   44             0                             1,356,926
+====================================== =============== ========= ========= ======== ============== ============================= ================
+
+The synthesis slacks of r01 come from the synthesis tool's ideal-clock report,
+before any buffering. The hold of r03 is the flow's figure at the fast corner;
+its DRC markers were found by a second run on the same routing. The CI run
+was made on a clean clone with ``make ci``.
