@@ -186,11 +186,11 @@ OWN_CHECKS ?= power-sources flow-checks checks
 .PHONY: signoff own-checks power-sources
 
 # Run the own checks once the layout is built, then sign-off even where one failed, and fail if either did
+# The sign-off command stands on a line of its own, so that make -n prints it and does not start it.
 signoff: layout
-	@$(MAKE) --no-print-directory -k own-checks; checks=$$?; \
-	    signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); status=$$?; \
-	    test $$checks -eq 0 || echo "signoff: own checks failed"; \
-	    test $$checks -eq 0 && test $$status -eq 0
+	@$(MAKE) --no-print-directory -k own-checks; echo $$? > $(FLOW_DIR)/own_checks.status
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+	@test "$$(cat $(FLOW_DIR)/own_checks.status)" = 0 || { echo "signoff: own checks failed"; exit 1; }
 
 own-checks: $(OWN_CHECKS)
 
@@ -200,3 +200,13 @@ power-sources: $(FLOW_DIR)/grid.def
 
 # Hand-off views
 include make/handoff.mk
+
+# Picture of the routed design, and its small copy for the documents
+.PHONY: picture-routed
+picture-routed: doc/images/routed.png
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/trigger_summary.final.def flow/picture.tcl flow/settings/common.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture_routed.log; exit 1; }
+doc/images/routed.png: build/flow/routed.png
+	@mkdir -p $(@D)
+	convert $< -resize 960x -colors 64 $@
