@@ -68,7 +68,7 @@ Closed:
   antenna, IR drop, power, timing and the bench on the final netlist passing
   in r04;
 - the hand-off views (`make handoff`) and the CI (`make ci`, passing on a
-  clean clone of commit eb49781).
+  clean clone of commit 29d7043).
 
 Open, listed in [signoff/pending](signoff/pending):
 
