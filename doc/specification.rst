@@ -2,7 +2,7 @@ Trigger summary processor
 =========================
 
 ``trigger_summary`` is the core of the barrel calorimeter trigger summary ASIC.
-It is one flat IHP SG13G2 block clocked at 120.24 MHz, with about 31,000
+It is one flat IHP SG13G2 block clocked at 120.24 MHz, with about 38,000
 standard cells and 12 SRAM macros. Two chips run side by side, one for each
 calorimeter, and exchange subregion sums so that each can subtract the pileup
 density of the opposite side. This document is the specification that the RTL,
@@ -227,8 +227,17 @@ Patch engine
 The engine takes ``ENGINE_COLUMNS`` towers a step. With 24 columns, a gearbox
 turns three tower words into two steps of one half row each; with 16 columns a
 step is one tower word. The frame rate stays at 192 cycles either way. The
-parameter is set after the first synthesis to whichever width brings the block
-nearer 31,000 cells (:doc:`design_review` records both counts).
+parameter was set after the first synthesis to whichever width brought the
+block nearer the planned 31,000 cells: 43,505 cells at 16 columns against
+46,214 at 24, so the engine runs at 16 columns.
+
+Neither width came near the planned size, so the planned size is corrected to
+about 38,000 cells, the count after the timing and area work on the other
+units (38,244 at RTL freeze). The difference from the plan lies outside the
+engine: the median unit's 165-entry array is 2,970 flops with their shift
+multiplexers, the partner receiver queues 32 words, and the event manager
+keeps 24 header records in flops. The limits' ceiling of 62,000 cells still
+holds.
 
 A row buffer keeps the previous phi row. Vertical pair sums of 13 bits form
 the gamma patches, whose maxima are kept per region row with their anchor. A
