@@ -7,8 +7,10 @@ PNR_EXE ?= laypnr
 ENGINE_COLUMNS ?= 16
 SYNTH_THREADS ?= 4
 SYNTH_DIR ?= build/synth
-EQCHECK_DIR ?= build/eqcheck
-EQCHECK_NETLIST ?= $(SYNTH_DIR)/trigger_summary.v
+EQUIVALENCE_DIR ?= build/eqcheck
+EQUIVALENCE_NETLIST ?= $(SYNTH_DIR)/trigger_summary.v
+EQCHECK_DIR ?= $(EQUIVALENCE_DIR)
+EQCHECK_NETLIST ?= $(EQUIVALENCE_NETLIST)
 EQCHECK_STAGES ?= $(SYNTH_DIR)/stages
 EQCHECK_RTL ?= $(SYNTH_DIR)/rtl
 
@@ -25,11 +27,14 @@ SYNTH_VIEWS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl $(SYNTH_VIEWS)
 EQCHECK_INPUTS := $(RTL_FILES) $(EQCHECK_NETLIST) tools/eqcheck.sh tools/eqcheck.yaml tools/remove_port.py
 
-.PHONY: synth eqcheck tools-force
+.PHONY: synth eqcheck equivalence tools-force
 
 synth: $(SYNTH_DIR)/trigger_summary.v
 
 eqcheck: $(EQCHECK_DIR)/pass
+
+# Tool-neutral name for the equivalence proof
+equivalence: eqcheck
 
 # Renew a stamp only when the content of its inputs or the settings change
 define content_stamp
