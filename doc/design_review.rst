@@ -54,7 +54,7 @@ Findings
        values with triggers disabled.
      - bench run ``test=powerup``: power-up configuring through the ring with no
        frames, then frames with the written thresholds, and two updates 20 us
-       apart. The four-state part is the project's own Poppy run.
+       apart. The four-state part is the project's own four-state check.
      - passes
    * - R4
      - A configuration taken at frame n + 1's start changes event n's mask or

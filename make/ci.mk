@@ -29,7 +29,7 @@ ci-flow:
 # Equivalence of the placed, stitched netlist with the RTL
 ci-equivalence: ci-flow
 	@echo "ci: equivalence of $(CI_PLACED_NETLIST)"
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(CI_PLACED_NETLIST) EQCHECK_DIR=build/eqcheck_placed
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(CI_PLACED_NETLIST) EQUIVALENCE_DIR=build/equivalence_placed
 
 # Constraints and taps on the placed design
 ci-early: ci-flow

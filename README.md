@@ -60,7 +60,8 @@ The RTL was frozen at commit ef43d29 with the outline: core 2932.80 x
 Closed:
 
 - the specification, interface and review table; the reference model and a
-  self-checking bench of twelve runs, which pass in Verilator and in Poppy;
+  self-checking bench of twelve runs, which pass in Verilator and in the
+  four-state simulator;
 - the RTL of every unit at 16 engine columns, with every path met;
 - constraints by mode, synthesis, equivalence of the placed netlist, and the
   designed floorplan, grid, spares and scan;
