@@ -2,6 +2,9 @@
 
 # Tool commands
 PNR_EXE ?= laypnr
+# Hooks that hold the router's own commands, sourced by the flow's stages
+export FLOW_HOOKS := tools/hooks
+FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 
 # Settings
 ENGINE_COLUMNS ?= 16
