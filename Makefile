@@ -28,7 +28,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_MASTERS:%=$(SRAM_REF)/gds/%.gds)
 
 # Stage inputs
-FLOW_COMMON := flow/settings/common.tcl flow/common.tcl
+FLOW_COMMON := flow/settings/common.tcl flow/common.tcl $(FLOW_HOOK_FILES)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/settings/floorplan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
     $(FLOW_PINORDER) $(FLOW_NETLIST)
 GRID_INPUTS := $(FLOW_COMMON) flow/settings/grid.tcl flow/grid.tcl flow/spares.tcl $(FLOW_DIR)/floorplan.def

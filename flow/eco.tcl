@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings cts.tcl]
 source [file join [file dirname [info script]] settings route.tcl]
 source [file join [file dirname [info script]] settings eco.tcl]
 source [file join [file dirname [info script]] common.tcl]
+source [file join $::env(FLOW_HOOKS) routed_repair.tcl]
 source [file join [file dirname [info script]] rc_rules.tcl]
 read_db $results/route.odb
 set block [ord::get_db_block]
@@ -82,12 +83,10 @@ proc logic_cells {block} {
 set cells_before [logic_cells $block]
 file delete -force $results/eco_drc.rpt
 set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $results/eco_drc.rpt]
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin -skip_hold \
-  -extract_args [list -ext_model_file $rules_max] -route_args $route_args
+routed_repair $eco_setup_margin $hold_margin $rules_max $route_args -skip_hold
 lassign [time_as_signoff "after setup repair"] setup_after hold_after
 if {$hold_after < $hold_margin} {
-  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules_min] -route_args $route_args
+  routed_repair 0 $hold_margin $rules_min $route_args
   lassign [time_as_signoff "after hold repair"] setup_after hold_after
 }
 set eco_cells [expr {[logic_cells $block] - $cells_before}]

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings cts.tcl]
 source [file join [file dirname [info script]] settings route.tcl]
 source [file join [file dirname [info script]] common.tcl]
+source [file join $::env(FLOW_HOOKS) routed_repair.tcl]
 read_db $results/cts.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -116,9 +117,8 @@ check_placement
 
 # Repair timing and limits on extracted wires, with margin for the sign-off's larger capacitance
 set cells_before [llength [$block getInsts]]
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $results/route_drc.rpt]
+routed_repair $routed_setup_margin $hold_margin $platform_dir/rcx_patterns.rules \
+  [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $results/route_drc.rpt]
 set routed_cells [expr {[llength [$block getInsts]] - $cells_before}]
 puts "Routed repair: $routed_cells cells added"
 
