@@ -71,9 +71,12 @@ structure,crossings,electrical,slack``, ``build/signoff/be2_eco``) passed all
 four checks, with a setup slack of +0.245 ns and a hold slack of +0.075 ns.
 The record check needs a row that only a clean run with ``--record`` should
 write, so ``runs/signoff.csv`` was left alone. A whole run on the repaired
-layout (``build/signoff/full3``) was started at 10:28. By 10:37 it had passed
-structure, crossings, electrical (19 of 19), slack (39 of 39) and the other
-checks that come before DRC and LVS.
+layout (``build/signoff/full3``) was started at 10:28. By 10:53 it had passed
+structure, crossings, electrical (19 of 19), slack (39 of 39), clocks, power,
+gatesim and every other check that had finished, with rtl, ir, lvs, routing,
+drc, mutants and goals still running. It stopped there, with no verdict,
+when the session that started it ended. A whole run with ``--record`` on the
+same layout (``build/signoff/full4``) followed at 11:14.
 
 Own checks
 ----------
