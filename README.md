@@ -15,38 +15,39 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout](doc/images/routed.png)
 
-**The block is not signed off.** The last whole sign-off run (r04) failed on
-three checks, which the layout now in the flow repairs; two items stay open
-(see State).
+**The block is not yet signed off.** The last whole run of the `signoff`
+command (r05) gives SIGNOFF PASS, but one of the project's own checks, the
+clock skew bar, still fails (see State).
 
 ## Targets
 
-Figures come from commit 1038113 (the flow of the rebuilt pass, on the RTL
-frozen at ef43d29) and the runs named in the last column, which are recorded
-in [runs/](runs/). r04 is the whole sign-off run `build/signoff/full2`; its
-own-check figures come from `make own-checks` on the same layout after the ECO
-repair.
+Figures come from the layout that the flow of commit 1038113 built from the
+RTL frozen at ef43d29, and from the runs named in the last column, which are
+recorded in [runs/](runs/). r05 is the whole sign-off run `build/signoff/full4`
+(SIGNOFF PASS, recorded in `runs/signoff.csv`); the own checks come from
+`make own-checks` on the same layout (r04's record).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup at 120.24 MHz (8.316 ns), slow corner, 5% OCV, 0.25 ns uncertainty | slack >= 0 | +0.466 ns | r04 |
-| hold at every corner, 0.05 ns uncertainty | slack >= 0 | +0.067 ns (fast) | r04 |
-| scan shift at 25 MHz | slack >= 0 | setup +27.37 ns, hold +0.067 ns | r04 |
-| level-1 latency | at most 80 cycles | 79 (late partner), 48 (partner last) | r04 bench |
-| frame throughput | at most 192 cycles | 192 | r04 bench |
-| static IR drop at peak power, six taps a rail | at most 1.6% (19.2 mV) | 1.33% (15.9 mV) | r04 |
-| antenna, DRC, LVS on the filled GDS | clean | clean, 0 DRC markers | r04 |
+| setup at 120.24 MHz (8.316 ns), slow corner, 5% OCV, 0.25 ns uncertainty | slack >= 0 | +0.245 ns | r05 |
+| hold at every corner, 0.05 ns uncertainty | slack >= 0 | +0.075 ns (fast) | r05 |
+| scan shift at 25 MHz | slack >= 0 | setup +27.28 ns, hold +0.075 ns | r05 |
+| level-1 latency | at most 80 cycles | 79 (late partner), 48 (partner last) | r05 bench |
+| frame throughput | at most 192 cycles | 192 | r05 bench |
+| static IR drop at peak power, six taps a rail | at most 1.6% (19.2 mV) | 1.33% (15.9 mV) | r05 |
+| antenna, DRC, LVS on the filled GDS | clean | clean, 0 DRC markers | r05 |
 | density step between adjacent 100 um windows, Metal1 to Metal5 | at most 25 points | 18.8 points (Metal5) | r04 own checks |
 | decap | at least 5% of cell area, in every 100 um window | 60.6%, every window | r04 own checks |
 | spares | at least 1% of instances, within 150 um | 3.69%, 131.5 um | r04 own checks |
-| cells | at most 62,000 | 38,244 synthesized, 58,337 placed with buffers, tree, spares and decap | r04 |
-| starting utilization | 53% | 53.0% at freeze, 56.9% routed | r04 |
+| cells | at most 62,000 | 38,244 synthesized, 58,354 placed with buffers, tree, spares and decap | r05 |
+| starting utilization | 53% | 53.0% at freeze, 56.9% routed | r05 |
 | scan | nine chains | 9 chains, 256 bits each through every one | r04 own checks |
 | no unknown control output after reset (four-state) | none | none | r04 own checks |
-| coverage, lines and branches | at least 90% | 98.1%, 97.6% | r04 |
-| mutants, all and control | 85%, 70% | 93.3%, 90.0% | r04 |
+| coverage, lines and branches | at least 90% | 98.1%, 97.6% | r05 |
+| mutants, all and control | 85%, 70% | 93.3%, 90.0% | r05 |
 | clock skew of clk (project's bar) | at most 0.300 ns | 0.456 ns by placement estimates, 0.349 ns on sign-off's parasitics | r04 own checks |
-| power, sustained workload | none | 101.75 mW | r04 |
+| port registers' clock arrival (sign-off's clocks check) | within 2% of the period or 300 ps of the mean | port skew 0.099 ns | r05 |
+| power, sustained workload | none | 101.75 mW | r05 |
 
 ## State
 
@@ -65,24 +66,25 @@ Closed:
 - the RTL of every unit at 16 engine columns, with every path met;
 - constraints by mode, synthesis, equivalence of the placed netlist, and the
   designed floorplan, grid, spares and scan;
-- clock tree, routing, the ECO stage, fill and the GDS, with DRC, LVS,
-  antenna, IR drop, power, timing and the bench on the final netlist passing
-  in r04;
+- clock tree, routing, the ECO stage, fill and the GDS; the whole sign-off
+  run r05 gives SIGNOFF PASS, with DRC, LVS, antenna, IR drop, power, timing
+  in both modes at every corner, crossings, equivalence and the bench on both
+  netlists passing;
 - the hand-off views (`make handoff`) and the CI (`make ci`, passing on a
-  clean clone of commit 29d7043).
+  clean clone of commit 1f214c0).
 
 Open, listed in [signoff/pending](signoff/pending):
 
-- r04 failed `crossings` (the configuration named the ring reset
-  synchronizer where the design crosses from the ring side's running flag)
-  and `electrical` (one SRAM output pin at 65.2 fF against 64 fF, and
-  `ring_rst_n` without a port buffer). The configuration and the ECO stage are
-  fixed, and a partial run on the repaired layout passed both checks; a
-  whole run on it (`build/signoff/full3`) is not complete in these figures.
-- `record`: `runs/signoff.csv` has no row until a clean whole run is recorded.
-- the project's clock skew bar: 0.456 ns by its own estimate against 0.300 ns.
-  Sign-off's own clock check, which holds the port registers to their mean
-  arrival, passes.
+- the project's clock skew bar: 0.456 ns by its own estimate against
+  0.300 ns (0.349 ns on the sign-off's slow parasitics). The frame-store bank
+  capture flops arrive about 0.1 ns after the rest, and the cause is not
+  traced yet. Sign-off's own clock check, which holds the port registers to
+  their mean arrival, passes.
+- `make signoff` has not yet been run whole from a clean clone; for r05 its
+  stages ran one by one in the working tree.
+- the decap share is 60.6% of cell area where about 6% was planned: the
+  route stage thins decap only in windows that hold logic. The target (at
+  least 5% in every window) is met.
 
 ## Using it
 
