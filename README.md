@@ -82,6 +82,13 @@ Open, listed in [signoff/pending](signoff/pending):
   their mean arrival, passes.
 - `make signoff` has not yet been run whole from a clean clone; for r05 its
   stages ran one by one in the working tree.
+- two mutants of the sign-off draw survive while its bars are met: the
+  request synchronizer's first stage without reset, which changes only the
+  cycle of a ring transfer that the specification leaves free, and a stuck
+  term in the partner receiver's cut logic that shows only when its 32-word
+  queue overflows, whose timing the specification does not fix. The hand-off
+  SPEF files are identical across corners, since the platform's extraction
+  rules hold one model.
 - the decap share is 60.6% of cell area where about 6% was planned: the
   route stage thins decap only in windows that hold logic. The target (at
   least 5% in every window) is met.
