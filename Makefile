@@ -34,7 +34,8 @@ FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/settings/floorplan.tcl flow/floorplan.tc
 GRID_INPUTS := $(FLOW_COMMON) flow/settings/grid.tcl flow/grid.tcl flow/spares.tcl $(FLOW_DIR)/floorplan.def
 PLACE_INPUTS := $(FLOW_COMMON) flow/settings/place.tcl flow/place.tcl flow/constraints.tcl $(FLOW_SDC) $(FLOW_DIR)/grid.def
 STITCH_INPUTS := $(FLOW_COMMON) flow/settings/place.tcl flow/stitch.tcl flow/constraints.tcl $(FLOW_SDC) $(FLOW_DIR)/place.def
-CTS_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/cts.tcl flow/summary.tcl flow/constraints.tcl $(FLOW_REPAIR_SDC) $(FLOW_DIR)/stitched.def
+CTS_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/cts.tcl flow/summary.tcl flow/constraints.tcl $(FLOW_REPAIR_SDC) \
+    $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_DIR)/stitched.def
 GDS_INPUTS := flow/gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(GDS_LEFS) $(GDS_CELLS) $(FLOW_DIR)/$(DESIGN).final.def
 ROUTE_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/route.tcl flow/summary.tcl flow/constraints.tcl \
     $(FLOW_REPAIR_SDC) $(FLOW_DIR)/cts.def

@@ -7,6 +7,7 @@ CHECKS_DEF ?= $(FLOW_DIR)/route.def
 CHECKS_GDS ?= $(FLOW_DIR)/trigger_summary.final.gds
 CHECKS_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 CHECKS_NETLIST ?= $(CHECKS_DIR)/final.v
+CHECKS_SPEF ?= $(FLOW_DIR)/final_slow.spef
 CHECKS_SYNTH_NETLIST ?= build/synth/trigger_summary.v
 CHECKS_SDC ?= constraints/func.sdc
 CHECKS_SETTINGS ?= flow/settings
@@ -87,7 +88,7 @@ check-spares: checks-force
 # Utilization, clock skew and insertion delay at the slow corner
 check-clocks: checks-force
 	@mkdir -p $(CHECKS_DIR)/clocks
-	CLOCK_DEF=$(CHECKS_DEF) CLOCK_SDC=$(CHECKS_SDC) CLOCK_REPORT=$(CHECKS_DIR)/clocks/timer.rpt \
+	CLOCK_DEF=$(CHECKS_DEF) CLOCK_SPEF=$(CHECKS_SPEF) CLOCK_SDC=$(CHECKS_SDC) CLOCK_REPORT=$(CHECKS_DIR)/clocks/timer.rpt \
 	    $(OPENROAD) -no_init -threads $(CHECKS_THREADS) -exit scripts/clock_report.tcl \
 	    > $(CHECKS_DIR)/clocks/clock_report.log 2>&1; status=$$?; \
 	    grep -E "^(clock_report|  )" $(CHECKS_DIR)/clocks/clock_report.log; \

@@ -156,6 +156,8 @@ def main():
         shutil.copy(args.sdc, os.path.join(args.work, "original.sdc"))
         cases.append(("check-clocks", "constraints without ring_clk",
                       {"CHECKS_SDC": sdc, "CHECKS_DIR": os.path.join(args.work, "clocks")}))
+    cases.append(("check-clocks", "no parasitics file",
+                  {"CHECKS_SPEF": missing, "CHECKS_DIR": os.path.join(args.work, "clocks")}))
 
     # Run every case; each must fail
     passed = True

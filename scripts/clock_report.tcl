@@ -1,7 +1,10 @@
 # Utilization, clock skew and insertion delay
 
 # The skew bar is 300 ps between the earliest and latest clock arrival at the
-# flops of one clock. SRAM clock pins are listed apart, since the tree may
+# flops of one clock, at the slow corner. On a routed layout the arrivals are
+# timed on its extracted parasitics (CLOCK_SPEF), since placement estimates
+# misjudge long clock wires (0.456 ns against 0.349 ns extracted on one
+# layout); without CLOCK_SPEF they are timed on placement estimates. SRAM clock pins are listed apart, since the tree may
 # clock them early on purpose for the read path. The constraints give 50 ps of hold uncertainty, and a
 # scan flop's clock-to-output at the slow corner is about 0.3 ns, so a chain
 # link from one flop's Q straight to the next one's SCD still meets hold
@@ -35,7 +38,16 @@ if {[catch {
   read_sdc $::env(CLOCK_SDC)
   source $platform_dir/setRC.tcl
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    if {![file exists $::env(CLOCK_SPEF)]} {
+      fail "no parasitics file $::env(CLOCK_SPEF)"
+    }
+    puts "clock_report: timing on the extracted parasitics $::env(CLOCK_SPEF)"
+    read_spef $::env(CLOCK_SPEF)
+  } else {
+    puts "clock_report: timing on placement estimates"
+    estimate_parasitics -placement
+  }
   set block [ord::get_db_block]
 
   # Sum cell, decap, fill and macro area over the core
@@ -110,6 +122,9 @@ if {[catch {
       $clock [llength $late] $mean $least $most [tcl::mathfunc::min {*}$early]]
     puts [format "  %-5s %s skew %.3f ns, limit %.3f ns (earliest %s, latest %s)" \
       $state $clock $skew $skew_limit $least_pin $most_pin]
+    set count [llength $late]
+    puts [format "  %-8s arrival percentiles: 1%% %.3f ns, 50%% %.3f ns, 99%% %.3f ns" $clock \
+      [lindex $late [expr {$count / 100}] 0] [lindex $late [expr {$count / 2}] 0] [lindex $late [expr {$count - 1 - $count / 100}] 0]]
     if {[llength $macro_arrivals] > 0} {
       puts [format "  %-8s %d SRAM clock pins at %.3f to %.3f ns, not counted in the skew" \
         $clock [llength $macro_arrivals] [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
