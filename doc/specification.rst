@@ -347,8 +347,11 @@ those taps alone. Metal5 over the logic band is left to the buses.
 Spare groups of two scan flops and nine tied-off gates are placed before the
 main placement on a 150 um grid in the logic band and at most 150 um apart
 along each channel and column gap. Decap of at least 5% of the standard-cell
-area is inserted before detailed routing, in every 100 um window of rows.
-Fill follows the routed design.
+area is inserted before detailed routing, in every 100 um window of rows:
+windows that hold logic get 6% of their cell area, spread over their rows, and
+rows without logic are filled with decap rather than plain fill, for supply
+capacitance and device-layer density at a leakage that the cells' library
+puts at 0.79 nW a cell. Fill follows the routed design.
 
 Clocks, resets and modes
 ------------------------

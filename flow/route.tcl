@@ -62,7 +62,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Thin the decap in each window to its share, spread evenly over the window's rows
+# Thin the decap in each window that holds logic to its share, spread evenly over the window's rows.
+# Windows without logic keep the decap that fills their rows, in place of plain fill: it adds supply
+# capacitance and more Activ and GatPoly than fill cells (37.7% and 30.2% of a decap_8 against 28.1% and
+# 27.6% of a fill_8), at 0.79 nW of leakage a decap_8 at the typical corner by the cells' library.
 set report [open $results/decap.rpt w]
 puts $report "# Decap by window of $decap_window um, written by flow/route.tcl"
 puts $report "# window_x window_y cell_area_um2 decap_area_um2 share"
