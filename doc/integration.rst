@@ -26,9 +26,10 @@ timing                    ``trigger_summary_slow_1p08V_125C.lib``,
                           its own from constraints without a port driving cell
 netlist                   ``trigger_summary.v``, without supply pins; each
                           port's net carries the port's name
-parasitics                ``trigger_summary_CORNER.spef``, one for each corner;
-                          the platform's extraction rules hold one model, so
-                          the three differ only in name
+parasitics                ``trigger_summary_CORNER.spef``, one for each corner,
+                          extracted with the platform's rules at 1.12 times
+                          their capacitance for slow, 1.0 for typical and 0.88
+                          for fast, as the sign-off timing scales them
 constraints               ``func.sdc`` and ``shift.sdc``, copies of
                           ``constraints/``
 pin order                 ``pinorder/north.txt``
@@ -36,11 +37,12 @@ pin order                 ``pinorder/north.txt``
 
 The files are written to ``build/handoff/``, and ``make handoff-check`` holds
 each to the layout: the abstract's size equals the die, every port is in the
-Liberty and the netlist, and every net with two or more pins is in the SPEF.
-The timing models drop the exceptions between the two clocks, so they are
-tighter than the block on the ring crossing. The sign-off timing uses maximum
-RC at the slow corner and minimum RC at the fast one, so the hand-off SPEF is a
-little optimistic at slow and pessimistic at fast.
+Liberty and the netlist, every net with two or more pins is in the SPEF, and
+the slow SPEF holds more capacitance than the typical one, which holds more
+than the fast one. The timing models drop the exceptions between the two
+clocks, so they are tighter than the block on the ring crossing. The
+platform's rules scale capacitance only, not resistance, in each corner's
+extraction.
 
 Pins
 ----

@@ -15,6 +15,12 @@ set cell_corner_libs [dict create \
 set sram_corners [dict create slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C]
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 
+# Capacitance of each corner's extraction over the rules' nominal, as sign-off scales it: maximum at the
+# slow corner, minimum at the fast one, nominal at the typical one
+source [file join $flow_dir settings eco.tcl]
+source [file join $flow_dir rc_rules.tcl]
+set rc_corner_factors [dict create slow_1p08V_125C $rc_max_factor typ_1p20V_25C 1.0 fast_1p32V_m40C $rc_min_factor]
+
 # Read kit views of this corner alone
 read_lef $tech_lef
 read_lef $cell_lef
@@ -36,8 +42,11 @@ set ::clock_tree_built 1
 source [file join $flow_dir constraints.tcl]
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires, write the parasitics and time on them
-extract_parasitics -ext_model_file $extraction_rules
+# Extract the routed wires with this corner's rules, write the parasitics and time on them
+set corner_rules $::env(HANDOFF_WORK)/${corner}.rules
+write_scaled_rules $extraction_rules $corner_rules [dict get $rc_corner_factors $corner]
+puts "handoff: extraction capacitance scaled by [dict get $rc_corner_factors $corner] for $corner"
+extract_parasitics -ext_model_file $corner_rules
 write_spef $views/${design}_$corner.spef
 puts "handoff: wrote $views/${design}_$corner.spef"
 read_spef $views/${design}_$corner.spef

@@ -204,6 +204,7 @@ def check_spef(path, design, name, corner, failures):
     ports = set()
     section = None
     found_design = None
+    total_cap = 0.0
     with open(path) as handle:
         for line in handle:
             if line.startswith("*DESIGN "):
@@ -214,7 +215,9 @@ def check_spef(path, design, name, corner, failures):
                 section = "ports"
             elif line.startswith("*D_NET"):
                 section = None
-                nets.add(line.split()[1])
+                fields = line.split()
+                nets.add(fields[1])
+                total_cap += float(fields[2])
             elif section == "names" and line.startswith("*"):
                 key, value = line.split()
                 names[key] = plain(value)
@@ -231,7 +234,9 @@ def check_spef(path, design, name, corner, failures):
     port_names = {names.get(port, plain(port)) for port in ports}
     if port_names != set(design["pins"]):
         failures.append(f"{label}: ports differ from the DEF's signal pins")
-    print(f"handoff check: {label}, {len(covered)} nets for {len(design['nets'])} connected nets, {len(port_names)} ports")
+    print(f"handoff check: {label}, {len(covered)} nets for {len(design['nets'])} connected nets, {len(port_names)} ports, "
+          f"total capacitance {total_cap:.6g}")
+    return total_cap
 
 
 def main():
@@ -253,14 +258,24 @@ def main():
         check_lef(views["lef"], design, arguments.design, failures)
     if os.path.isfile(views["netlist"]):
         check_netlist(views["netlist"], design, arguments.design, failures)
+    capacitances = {}
     for corner in arguments.corners:
         liberty = os.path.join(arguments.views, f"{arguments.design}_{corner}.lib")
         spef = os.path.join(arguments.views, f"{arguments.design}_{corner}.spef")
         for path, check in ((liberty, check_liberty), (spef, check_spef)):
             if os.path.isfile(path):
-                check(path, design, arguments.design, corner, failures)
+                result = check(path, design, arguments.design, corner, failures)
+                if check is check_spef:
+                    capacitances[corner] = result
             else:
                 failures.append(f"missing {path}")
+
+    # Each corner's parasitics follow its extraction: most capacitance at the slow corner, least at the fast one
+    order = [corner for kind in ("slow", "typ", "fast") for corner in capacitances if corner.startswith(kind)]
+    for higher, lower in zip(order, order[1:]):
+        if not capacitances[higher] > capacitances[lower]:
+            failures.append(f"SPEF {higher} holds no more capacitance than SPEF {lower} "
+                            f"({capacitances[higher]:.6g} against {capacitances[lower]:.6g})")
 
     # Copies equal their sources
     for source, view in arguments.copy:

@@ -20,7 +20,7 @@ HANDOFF_KIT := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(PLATFORM_DIR)/lib/sg13g2_stdcell_%.lib) \
     $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(SRAM_MASTERS:%=$(SRAM_REF)/lib/%_$(corner).lib))
 HANDOFF_ABSTRACT_INPUTS := flow/settings/common.tcl flow/handoff_abstract.tcl scripts/write_netlist.tcl $(HANDOFF_KIT) $(HANDOFF_DEF)
-HANDOFF_TIMING_INPUTS := flow/settings/common.tcl flow/handoff.tcl flow/constraints.tcl $(PLATFORM_DIR)/setRC.tcl \
+HANDOFF_TIMING_INPUTS := flow/settings/common.tcl flow/settings/eco.tcl flow/rc_rules.tcl flow/handoff.tcl flow/constraints.tcl $(PLATFORM_DIR)/setRC.tcl \
     $(PLATFORM_DIR)/IHP_rcx_patterns.rules /opt/signoff/sdc.tcl $(HANDOFF_KIT) $(HANDOFF_LIBS) $(HANDOFF_SDC) \
     $(HANDOFF_WORK)/$(DESIGN).named.def
 
