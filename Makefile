@@ -183,6 +183,8 @@ include make/ci.mk
 SIGNOFF_CONFIG ?= signoff/trigger_summary.toml
 SIGNOFF_OUT ?= build/signoff/trigger_summary
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= power-sources flow-checks checks
 .PHONY: signoff own-checks power-sources
 
@@ -190,7 +192,7 @@ OWN_CHECKS ?= power-sources flow-checks checks
 # The sign-off command stands on a line of its own, so that make -n prints it and does not start it.
 signoff: layout
 	@$(MAKE) --no-print-directory -k own-checks; echo $$? > $(FLOW_DIR)/own_checks.status
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@test "$$(cat $(FLOW_DIR)/own_checks.status)" = 0 || { echo "signoff: own checks failed"; exit 1; }
 
 own-checks: $(OWN_CHECKS)
