@@ -132,7 +132,7 @@ $(FLOW_DIR)/route.def: $(FLOW_DIR)/route.sha256
 # ECO: setup and hold repair on the sign-off's parasitics, with incremental routing
 $(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.sha256
 	$(call flow_stage,eco)
-	@grep -E "^(Constraints|ECO|Antenna|Router|worst slack|tns)" $(FLOW_DIR)/eco.log
+	@grep -E "^(Constraints|ECO|Port buffers|SRAM output|Antenna|Router|worst slack|tns)" $(FLOW_DIR)/eco.log
 
 # Final: fill cells, final database and timing on the sign-off's parasitics
 $(FLOW_DIR)/$(DESIGN).final.def: $(FLOW_DIR)/final.sha256

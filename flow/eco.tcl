@@ -59,9 +59,37 @@ foreach bterm [$block getBTerms] {
     incr port_buffers
   }
 }
+
+# Buffer each SRAM output whose extracted load reaches a share of its views' limit
+# A routed repair round that mends such a pin is undone when it costs slack elsewhere: one run left a
+# frame-store bank's A_DOUT[10] at 69.3 fF against 64 fF, which the sign-off's electrical check failed.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set timing_net [get_nets -quiet [$net getName]]
+    if {[llength $timing_net] != 1} {
+      error "no timing net for [$net getName] at [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set load [get_property $timing_net capacitance]
+    if {$load > $sram_output_load_share * $sram_output_load_limit} {
+      insert_buffer -net [$net getName] -buffer_cell $sram_output_buffer -buffer_name sram_out_buffer -net_name sram_out_net
+      incr sram_buffers
+      puts [format "SRAM output buffer: %s/%s, %.1f fF against %.1f fF" [$inst getName] [[$iterm getMTerm] getName] \
+        [expr {1000 * $load}] [expr {1000 * $sram_output_load_limit}]]
+    }
+  }
+}
 detailed_placement
 global_route -end_incremental
 puts "Port buffers: $port_buffers added"
+puts "SRAM output buffers: $sram_buffers added"
 
 # Fill the rows' gaps with plain fill cells, so that each repair round can fill the rows again after it
 # The rows hold only decap so far, whose smallest cell leaves one- to three-site gaps that no filler could close.
