@@ -17,9 +17,11 @@ CI run on the RTL freeze (ef43d29)     scan stitched   -0.048    --        --   
 r03, first full pass (full, 08:26)     sign-off        -0.098    -0.098    +0.032   56             6,446 M2.b, 1,677 NW.b1       1,341,273
 r04, rebuilt pass (full2, 09:37)       sign-off        +0.466    0         +0.067   44             0                             1,356,926
 r05, recorded pass (full4, 11:14)      SIGNOFF PASS    +0.245    0         +0.075   44             0                             1,357,153
+r06, clean clone (make signoff)        SIGNOFF PASS    +0.349    0         +0.073   46             0                             1,356,416
 ====================================== =============== ========= ========= ======== ============== ============================= ================
 
 The synthesis slacks of r01 come from the synthesis tool's ideal-clock report,
 before any buffering. The hold of r03 is the flow's figure at the fast corner;
 its DRC markers were found by a second run on the same routing. The CI run
-was made on a clean clone with ``make ci``.
+was made on a clean clone with ``make ci``. r06 is the whole of ``make
+signoff`` on a clean clone, from synthesis to the sign-off verdict.

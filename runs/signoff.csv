@@ -1,16 +1,16 @@
 name,figure,value
 trigger_summary,bench_frame_cycles,192
 trigger_summary,bench_trigger_latency_cycles,48
-trigger_summary,cell_area_um2,1.35715e+06
+trigger_summary,cell_area_um2,1.35642e+06
 trigger_summary,core_area_um2,5.3767e+06
 trigger_summary,die_area_um2,5.58548e+06
 trigger_summary,excepted_endpoints,29610
 trigger_summary,exceptions,16
-trigger_summary,hold_slack_ns,0.07474
+trigger_summary,hold_slack_ns,0.073265
 trigger_summary,max_delays_ns,48.316
 trigger_summary,period_ns,8.316
-trigger_summary,power_mw,101.754
-trigger_summary,setup_slack_ns,0.245364
+trigger_summary,power_mw,100.459
+trigger_summary,setup_slack_ns,0.348863
 trigger_summary,synth_cells,38244
 trigger_summary,timed_endpoints,88340
-trigger_summary,wire_length_um,4.67055e+06
+trigger_summary,wire_length_um,4.70971e+06
