@@ -15,39 +15,40 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout](doc/images/routed.png)
 
-**The block is not yet signed off.** The last whole run of the `signoff`
-command (r05) gives SIGNOFF PASS, but one of the project's own checks, the
-clock skew bar, still fails (see State).
+The block is signed off: the whole `make signoff` on a clean clone of
+commit f3aa7d9 (run r06) built it from the RTL to the filled GDS, passed every
+one of the project's own checks and ended in SIGNOFF PASS. Nothing is open in
+[signoff/pending](signoff/pending); the known weaknesses are listed under
+State.
 
 ## Targets
 
-Figures come from the layout that the flow of commit 1038113 built from the
-RTL frozen at ef43d29, and from the runs named in the last column, which are
-recorded in [runs/](runs/). r05 is the whole sign-off run `build/signoff/full4`
-(SIGNOFF PASS, recorded in `runs/signoff.csv`); the own checks come from
-`make own-checks` on the same layout (r04's record).
+Figures come from run r06, recorded in [runs/](runs/): `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit f3aa7d9, with the RTL
+frozen at ef43d29. The sign-off figures are in `runs/signoff.csv`, and the own
+checks ran in the same `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup at 120.24 MHz (8.316 ns), slow corner, 5% OCV, 0.25 ns uncertainty | slack >= 0 | +0.245 ns | r05 |
-| hold at every corner, 0.05 ns uncertainty | slack >= 0 | +0.075 ns (fast) | r05 |
-| scan shift at 25 MHz | slack >= 0 | setup +27.28 ns, hold +0.075 ns | r05 |
-| level-1 latency | at most 80 cycles | 79 (late partner), 48 (partner last) | r05 bench |
-| frame throughput | at most 192 cycles | 192 | r05 bench |
-| static IR drop at peak power, six taps a rail | at most 1.6% (19.2 mV) | 1.33% (15.9 mV) | r05 |
-| antenna, DRC, LVS on the filled GDS | clean | clean, 0 DRC markers | r05 |
-| density step between adjacent 100 um windows, Metal1 to Metal5 | at most 25 points | 18.8 points (Metal5) | r04 own checks |
-| decap | at least 5% of cell area, in every 100 um window | 60.6%, every window | r04 own checks |
-| spares | at least 1% of instances, within 150 um | 3.69%, 131.5 um | r04 own checks |
-| cells | at most 62,000 | 38,244 synthesized, 58,354 placed with buffers, tree, spares and decap | r05 |
-| starting utilization | 53% | 53.0% at freeze, 56.9% routed | r05 |
-| scan | nine chains | 9 chains, 256 bits each through every one | r04 own checks |
-| no unknown control output after reset (four-state) | none | none | r04 own checks |
-| coverage, lines and branches | at least 90% | 98.1%, 97.6% | r05 |
-| mutants, all and control | 85%, 70% | 93.3%, 90.0% | r05 |
-| clock skew of clk (project's bar) | at most 0.300 ns | 0.456 ns by placement estimates, 0.349 ns on sign-off's parasitics | r04 own checks |
-| port registers' clock arrival (sign-off's clocks check) | within 2% of the period or 300 ps of the mean | port skew 0.099 ns | r05 |
-| power, sustained workload | none | 101.75 mW | r05 |
+| setup at 120.24 MHz (8.316 ns), slow corner, 5% OCV, 0.25 ns uncertainty | slack >= 0 | +0.349 ns | r06 |
+| hold at every corner, 0.05 ns uncertainty | slack >= 0 | +0.073 ns (fast) | r06 |
+| scan shift at 25 MHz | slack >= 0 | setup +27.15 ns, hold +0.073 ns | r06 |
+| level-1 latency | at most 80 cycles | 79 (late partner), 48 (partner last) | r06 bench |
+| frame throughput | at most 192 cycles | 192 | r06 bench |
+| static IR drop at peak power, six taps a rail | at most 1.6% (19.2 mV) | 1.30% (15.7 mV) | r06 |
+| antenna, DRC, LVS on the filled GDS | clean | clean, 0 DRC markers | r06 |
+| density step between adjacent 100 um windows, Metal1 to Metal5 | at most 25 points | 18.4 points (Metal5) | r06 own checks |
+| decap | at least 5% of cell area, in every 100 um window | 63.0%, every window; 6.6% where there is logic | r06 own checks |
+| spares | at least 1% of instances, within 150 um | 3.64%, 131.5 um | r06 own checks |
+| cells | at most 62,000 | 38,244 synthesized, 59,185 placed with buffers, tree, spares and decap | r06 |
+| starting utilization | 53% | 53.0% at freeze, 56.9% routed | r06 |
+| scan | nine chains | 9 chains, 256 bits each through every one | r06 own checks |
+| no unknown control output after reset (four-state) | none | none | r06 own checks |
+| coverage, lines and branches | at least 90% | 98.1%, 97.6% | r06 |
+| mutants, all and control | 85%, 70% | 93.3%, 90.0% | r06 |
+| clock skew of clk at the slow corner, extracted (project's bar) | at most 0.300 ns | 0.191 ns | r06 own checks |
+| port registers' clock arrival (sign-off's clocks check) | within 2% of the period or 300 ps of the mean | port skew 0.069 ns; sign-off's clock skew figure 0.262 ns | r06 |
+| power, sustained workload | none | 100.46 mW | r06 |
 
 ## State
 
@@ -66,32 +67,39 @@ Closed:
 - the RTL of every unit at 16 engine columns, with every path met;
 - constraints by mode, synthesis, equivalence of the placed netlist, and the
   designed floorplan, grid, spares and scan;
-- clock tree, routing, the ECO stage, fill and the GDS; the whole sign-off
-  run r05 gives SIGNOFF PASS, with DRC, LVS, antenna, IR drop, power, timing
-  in both modes at every corner, crossings, equivalence and the bench on both
-  netlists passing;
-- the hand-off views (`make handoff`) and the CI (`make ci`, passing on a
-  clean clone of commit 1f214c0).
+- clock tree, routing, the ECO stage, fill and the GDS; the clock tree is
+  balanced on wire estimates from the extraction rules, which brought the
+  extracted skew from 0.349 ns to 0.191 ns;
+- the whole `make signoff` from a clean clone (r06, 56 minutes): the
+  project's own checks all pass, and the `signoff` command gives SIGNOFF
+  PASS with DRC, LVS, antenna, IR drop, power, timing in both modes at every
+  corner, crossings, equivalence and the bench on both netlists passing;
+- the hand-off views (`make handoff`), with each corner's SPEF extracted at
+  that corner's capacitance, and the CI (`make ci`).
 
-Open, listed in [signoff/pending](signoff/pending):
+Open: nothing in [signoff/pending](signoff/pending).
 
-- the project's clock skew bar: 0.456 ns by its own estimate against
-  0.300 ns (0.349 ns on the sign-off's slow parasitics). The frame-store bank
-  capture flops arrive about 0.1 ns after the rest, and the cause is not
-  traced yet. Sign-off's own clock check, which holds the port registers to
-  their mean arrival, passes.
-- `make signoff` has not yet been run whole from a clean clone; for r05 its
-  stages ran one by one in the working tree.
-- two mutants of the sign-off draw survive while its bars are met: the
-  request synchronizer's first stage without reset, which changes only the
-  cycle of a ring transfer that the specification leaves free, and a stuck
-  term in the partner receiver's cut logic that shows only when its 32-word
-  queue overflows, whose timing the specification does not fix. The hand-off
-  SPEF files are identical across corners, since the platform's extraction
-  rules hold one model.
-- the decap share is 60.6% of cell area where about 6% was planned: the
-  route stage thins decap only in windows that hold logic. The target (at
-  least 5% in every window) is met.
+Known weaknesses, each listed with its reason:
+
+- four mutants survive while the bars are met. Of the draw of all mutants:
+  the request synchronizer's first stage without reset, which changes only
+  the cycle of a ring transfer that the specification leaves free, and a
+  stuck term in the partner receiver's cut logic that shows only when its
+  32-word queue overflows, whose timing the specification does not fix. Of
+  the control draw: `u_frame_store.active` held at 1 in `read_valid`, and
+  `u_median_unit.last_step` without reset; by our reading of the RTL both are
+  equivalent (no bank holds a ready word while no frame is read, and the
+  reset synchronizer holds the core in reset for two clock edges while
+  `last_step`'s input is low), which no proof or test has checked.
+- the sign-off's equivalence check passes, but 17 of its 46,410 compare
+  points (`u_median_unit.last_count`) rest on 20,000 random cycles rather
+  than a proof.
+- the skew check times the final layout on its extraction; on placement
+  estimates the same tree reads 0.612 ns, so the estimate is no guide to the
+  routed skew here.
+- the decap share is 63.0% of cell area: rows without logic keep their
+  decap in place of plain fill, for supply capacitance and device-layer
+  density, at a leakage that the cells' library puts at 0.79 nW a cell.
 
 ## Using it
 
