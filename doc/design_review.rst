@@ -7,8 +7,8 @@ case, its severity, the fix now in :doc:`specification`, and the test or run
 that covers it. A second reading of the plan added cases S1 to S6. The state
 column says whether the covering test or run passes on the design as it
 stands. The bench runs are those of the sign-off bench check at commit
-f2ea60e and of the CI run on the RTL freeze, commit ef43d29; r03 and r04 are
-the run records in ``runs/``.
+f2ea60e and of the CI run on the RTL freeze, commit ef43d29; r03, r04 and
+r06 are the run records in ``runs/``.
 
 Findings
 --------
@@ -92,7 +92,7 @@ Findings
        in all.
      - placed timing of the median unit at the slow corner with OCV, and the
        bench runs with all 165 patches enabled and the partner last (48 cycles).
-     - passes: setup +0.466 ns at the slow corner (r04), 48 cycles
+     - passes: setup +0.349 ns at the slow corner (r06), 48 cycles
    * - R8
      - With a 200 um spare grid, a point mid-channel is 586 um from the nearest
        spare group.
@@ -101,7 +101,7 @@ Findings
        every channel and gap, placed by query.
      - the spare-distance script on the placed design, from every row site to
        the nearest spare of each kind.
-     - passes: 131.5 um at most (r04)
+     - passes: 131.5 um at most (r06)
    * - R9
      - ``A_DIN`` hold at the slow corner is about 1.03 ns, so a register at the
        pin misses hold by 0.77 ns on each of 843 pins.
@@ -109,14 +109,15 @@ Findings
      - Drive the SRAM inputs through the channel wiring from shared registers
        where possible, and leave room for delay cells in the channels.
      - hold at slow and fast after the clock tree, with the count of hold cells.
-     - passes: hold +0.067 ns at the fast corner (r04); 1,055 hold cells (r03)
+     - passes: hold +0.073 ns at the fast corner (r06); 1,185 hold cells,
+       420 after the tree and 765 at global route (r06)
    * - R10
      - Lane c of ``tow_data`` carries eta c, 16 + c and 32 + c, so no pin order
        puts the engine's columns under their towers.
      - low
      - The gearbox is planned as a crossing of up to 800 um in the band.
      - the congestion map after global placement at the chosen engine width.
-     - passes: 44 global-route edges over, no router violation (r04)
+     - passes: 46 global-route edges over, no router violation (r06)
    * - S1
      - The follower's stream runs 40 cycles behind the leader's. The header
        that arrives during the follower's previous frame is taken as that
