@@ -116,7 +116,7 @@ their versions and the step that each runs are listed in
 | `make synth` | synthesis at the slow corner |
 | `make stitched` | floorplan, grid, spares, placement and scan stitching |
 | `make layout` | clock tree, routing, ECO, fill and the GDS |
-| `make signoff` | everything from a clean checkout to the filled GDS, the project's own checks, then `signoff run` |
+| `make signoff` | everything from a clean checkout to the filled GDS, the project's own checks, then `signoff run`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's own checks of what sign-off does not measure |
 | `make handoff` | the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and constraints |
 
