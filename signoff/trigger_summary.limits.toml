@@ -72,3 +72,9 @@ max = 192
 [[goal]]
 figure = "bench_max_trigger_latency_cycles"
 max = 80
+
+# Outline fixed at RTL freeze: die 2973.12 x 1878.66 um around a 1.6:1 core at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5585000
+max = 5586000
