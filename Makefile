@@ -193,6 +193,7 @@ OWN_CHECKS ?= power-sources flow-checks checks
 signoff: layout
 	@$(MAKE) --no-print-directory -k own-checks; echo $$? > $(FLOW_DIR)/own_checks.status
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@$(MAKE) --no-print-directory worst-paths PATHS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 	@test "$$(cat $(FLOW_DIR)/own_checks.status)" = 0 || { echo "signoff: own checks failed"; exit 1; }
 
 own-checks: $(OWN_CHECKS)

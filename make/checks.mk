@@ -13,6 +13,7 @@ CHECKS_SDC ?= constraints/func.sdc
 CHECKS_SETTINGS ?= flow/settings
 CHECKS_RTL ?= $(sort $(wildcard rtl/*.sv))
 CHECKS_THREADS ?= 4
+PATHS_SPEF_DIR ?= build/signoff/trigger_summary/parasitics
 CHECKS_TIMEOUT ?= 900
 
 # Tools; tools/tools.mk names the simulator for RTL (SIM_EXE) and netlists (SIM_NETLIST_EXE)
@@ -93,6 +94,16 @@ check-clocks: checks-force
 	    > $(CHECKS_DIR)/clocks/clock_report.log 2>&1; status=$$?; \
 	    grep -E "^(clock_report|  )" $(CHECKS_DIR)/clocks/clock_report.log; \
 	    grep -q "^clock_report: PASS" $(CHECKS_DIR)/clocks/clock_report.log && test $$status -eq 0
+
+# Five worst setup paths at the slow corner and hold paths at the fast one, on the sign-off's parasitics
+.PHONY: worst-paths
+worst-paths: checks-force
+	@mkdir -p $(CHECKS_DIR)/paths
+	@for run in "max slow_1p08V_125C setup" "min fast_1p32V_m40C hold"; do set -- $$run; \
+	    PATHS_CHECK=$$1 PATHS_CORNER=$$2 PATHS_DEF=$(CHECKS_DEF) PATHS_SDC=$(CHECKS_SDC) PATHS_SPEF=$(PATHS_SPEF_DIR)/$$2.spef \
+	        $(OPENROAD) -no_init -threads $(CHECKS_THREADS) -exit scripts/worst_paths.tcl > $(CHECKS_DIR)/paths/$$3.log 2>&1; \
+	    sed -n '/^worst_paths:/,$$p' $(CHECKS_DIR)/paths/$$3.log > $(CHECKS_DIR)/paths/$$3.rpt; cat $(CHECKS_DIR)/paths/$$3.rpt; \
+	    grep -q "^worst_paths: PASS" $(CHECKS_DIR)/paths/$$3.rpt || exit 1; done
 
 # Show that each check fails on a broken input
 checks-fail: checks-force

@@ -159,6 +159,9 @@ def main():
     cases.append(("check-clocks", "no parasitics file",
                   {"CHECKS_SPEF": missing, "CHECKS_DIR": os.path.join(args.work, "clocks")}))
 
+    cases.append(("worst-paths", "no parasitics folder",
+                  {"PATHS_SPEF_DIR": missing, "CHECKS_DIR": os.path.join(args.work, "paths")}))
+
     # Run every case; each must fail
     passed = True
     for target, title, variables in cases:

@@ -118,6 +118,7 @@ their versions and the step that each runs are listed in
 | `make layout` | clock tree, routing, ECO, fill and the GDS |
 | `make signoff` | everything from a clean checkout to the filled GDS, the project's own checks, then `signoff run`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's own checks of what sign-off does not measure |
+| `make worst-paths` | the five worst setup paths at the slow corner and hold paths at the fast corner, on the sign-off's parasitics |
 | `make handoff` | the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and constraints |
 
 `build/` holds every result and can be a link to a cache folder.
