@@ -1,10 +1,11 @@
-# Hand-off timing views of one corner
+# Hand-off timing views of one corner and mode
 
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir settings common.tcl]
 set_thread_count $thread_count
 set views $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 
 # Corner views
 # The SRAMs have no -40 C view, so the fast corner takes their -55 C one.
@@ -35,26 +36,30 @@ foreach master $sram_masters {
 # Read the routed design with the netlist's names
 read_def $::env(HANDOFF_WORK)/$design.named.def
 
-# Read the functional constraints without port drivers, against the built tree
+# Read the mode's constraints without port drivers, against the built tree
 # A driving cell on clk would add its delay to every arc of the model.
 set sdc_file $::env(HANDOFF_SDC)
 set ::clock_tree_built 1
 source [file join $flow_dir constraints.tcl]
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires with this corner's rules, write the parasitics and time on them
-set corner_rules $::env(HANDOFF_WORK)/${corner}.rules
-write_scaled_rules $extraction_rules $corner_rules [dict get $rc_corner_factors $corner]
-puts "handoff: extraction capacitance scaled by [dict get $rc_corner_factors $corner] for $corner"
-extract_parasitics -ext_model_file $corner_rules
-write_spef $views/${design}_$corner.spef
-puts "handoff: wrote $views/${design}_$corner.spef"
-read_spef $views/${design}_$corner.spef
+# Extract the routed wires with this corner's rules and write the parasitics, in the functional session
+# The shift session reads them back, so that both modes time the same extraction.
+set spef_file $views/${design}_$corner.spef
+if {$mode eq "func"} {
+  set corner_rules $::env(HANDOFF_WORK)/${corner}.rules
+  write_scaled_rules $extraction_rules $corner_rules [dict get $rc_corner_factors $corner]
+  puts "handoff: extraction capacitance scaled by [dict get $rc_corner_factors $corner] for $corner"
+  extract_parasitics -ext_model_file $corner_rules
+  write_spef $spef_file
+  puts "handoff: wrote $spef_file"
+}
+read_spef $spef_file
 
-# Report the corner's slack on the extracted wires
+# Report the corner's slack in this mode on the extracted wires
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Write the timing model
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-puts "handoff: wrote $views/${design}_$corner.lib"
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $views/${design}_${mode}_$corner.lib
+puts "handoff: wrote $views/${design}_${mode}_$corner.lib"

@@ -14,6 +14,7 @@ def parse_arguments():
     parser.add_argument("--design", required=True)
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--copy", nargs=2, action="append", default=[], metavar=("SOURCE", "VIEW"),
                         help="a view that must equal its source")
     return parser.parse_args()
@@ -159,12 +160,12 @@ def corner_conditions(corner):
     return voltage, temperature
 
 
-def check_liberty(path, design, name, corner, failures):
+def check_liberty(path, design, name, mode, corner, failures):
     with open(path) as handle:
         text = handle.read()
-    label = f"Liberty {corner}"
-    if not re.search(rf"^library \({re.escape(name)}_{corner}\)", text, re.M):
-        failures.append(f"{label}: library is not named {name}_{corner}")
+    label = f"Liberty {mode} {corner}"
+    if not re.search(rf"^library \({re.escape(name)}_{mode}_{corner}\)", text, re.M):
+        failures.append(f"{label}: library is not named {name}_{mode}_{corner}")
     if not re.search(rf'cell \("?{re.escape(name)}"?\)', text):
         failures.append(f"{label}: no cell {name}")
 
@@ -195,6 +196,7 @@ def check_liberty(path, design, name, corner, failures):
             failures.append(f"{label}: no {kind} arc from clk")
     print(f"handoff check: {label}, {len(pins)} pins, clocks {sorted(clocks)}, from clk "
           + ", ".join(f"{arcs.get(('clk', kind), 0)} {kind}" for kind in ("rising_edge", "setup_rising", "hold_rising")))
+    return text
 
 
 def check_spef(path, design, name, corner, failures):
@@ -239,6 +241,36 @@ def check_spef(path, design, name, corner, failures):
     return total_cap
 
 
+def setup_extreme(text, pin, clock):
+    # Largest setup value of one input pin against a clock in a Liberty text
+    block = re.search(rf'pin\("{re.escape(pin)}"\) \{{(.*?)\n    \}}', text, re.S)
+    if block is None:
+        return None
+    values = []
+    for timing in re.findall(r"timing\(\) \{(.*?)\n      \}", block.group(1), re.S):
+        if f'related_pin : "{clock}";' in timing and "timing_type : setup_rising;" in timing:
+            values += [float(value) for value in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", " ".join(re.findall(r'values\((.*?)\);', timing, re.S)))]
+    return max(values) if values else None
+
+
+def check_modes(texts, corners, failures):
+    # In shift, scan_mode passes each reset straight to its domain's flops in place of the synchronizers,
+    # so a shift model reads the reset's setup later than the functional model of its corner
+    for corner in corners:
+        if ("func", corner) not in texts or ("shift", corner) not in texts:
+            continue
+        for pin, clock in (("rst_n", "clk"), ("ring_rst_n", "ring_clk")):
+            func = setup_extreme(texts[("func", corner)], pin, clock)
+            shift = setup_extreme(texts[("shift", corner)], pin, clock)
+            if func is None or shift is None:
+                failures.append(f"Liberty {corner}: no setup of {pin} against {clock} in the func or shift model")
+            elif not shift > func:
+                failures.append(f"Liberty shift {corner}: setup of {pin} is {shift} ns, not later than the func model's {func} ns, "
+                                f"as if written without scan_mode held high")
+            else:
+                print(f"handoff check: Liberty {corner}, setup of {pin} against {clock} {func} ns in func, {shift} ns in shift")
+
+
 def main():
     arguments = parse_arguments()
     failures = []
@@ -259,16 +291,20 @@ def main():
     if os.path.isfile(views["netlist"]):
         check_netlist(views["netlist"], design, arguments.design, failures)
     capacitances = {}
+    texts = {}
     for corner in arguments.corners:
-        liberty = os.path.join(arguments.views, f"{arguments.design}_{corner}.lib")
         spef = os.path.join(arguments.views, f"{arguments.design}_{corner}.spef")
-        for path, check in ((liberty, check_liberty), (spef, check_spef)):
-            if os.path.isfile(path):
-                result = check(path, design, arguments.design, corner, failures)
-                if check is check_spef:
-                    capacitances[corner] = result
+        if os.path.isfile(spef):
+            capacitances[corner] = check_spef(spef, design, arguments.design, corner, failures)
+        else:
+            failures.append(f"missing {spef}")
+        for mode in arguments.modes:
+            liberty = os.path.join(arguments.views, f"{arguments.design}_{mode}_{corner}.lib")
+            if os.path.isfile(liberty):
+                texts[(mode, corner)] = check_liberty(liberty, design, arguments.design, mode, corner, failures)
             else:
-                failures.append(f"missing {path}")
+                failures.append(f"missing {liberty}")
+    check_modes(texts, arguments.corners, failures)
 
     # Each corner's parasitics follow its extraction: most capacitance at the slow corner, least at the fast one
     order = [corner for kind in ("slow", "typ", "fast") for corner in capacitances if corner.startswith(kind)]

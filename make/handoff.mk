@@ -2,7 +2,7 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)/work
-HANDOFF_THREADS ?= 4
+HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_DEF ?= $(FLOW_DIR)/$(DESIGN).final.def
 HANDOFF_GDS ?= $(FLOW_DIR)/$(DESIGN).final.gds
@@ -10,9 +10,10 @@ HANDOFF_GDS ?= $(FLOW_DIR)/$(DESIGN).final.gds
 # Views
 HANDOFF_MODES := func shift
 HANDOFF_ABSTRACT := $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_WORK)/$(DESIGN).named.def
-HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
+HANDOFF_TIMING := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_$(mode)_%.lib))
 HANDOFF_COPIES := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc)
-HANDOFF_SDC := $(HANDOFF_WORK)/func_views.sdc
+HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF_WORK)/%_views.sdc)
 
 # Stage inputs
 # The SRAMs have no -40 C view, so the fast corner takes their -55 C one.
@@ -26,7 +27,7 @@ HANDOFF_TIMING_INPUTS := flow/settings/common.tcl flow/settings/eco.tcl flow/rc_
 
 # Checks of the views against the routed design and their sources
 HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --def $(HANDOFF_WORK)/$(DESIGN).named.def --design $(DESIGN) --views $(HANDOFF_DIR) \
-    --corners $(HANDOFF_CORNERS) --copy $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN).gds \
+    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --copy $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN).gds \
     $(foreach mode,$(HANDOFF_MODES),--copy constraints/$(mode).sdc $(HANDOFF_DIR)/$(mode).sdc)
 
 .PHONY: handoff handoff-check handoff-force
@@ -59,22 +60,39 @@ $(HANDOFF_ABSTRACT) &: $(HANDOFF_WORK)/abstract.sha256
 	@grep -E "^(netlist|handoff):" $(HANDOFF_WORK)/abstract.log
 	@cat $(HANDOFF_WORK)/abstract.time
 
-# Functional constraints without port drivers, for the timing models
-$(HANDOFF_SDC): constraints/func.sdc
+# Constraints of each mode without port drivers, for the timing models
+$(HANDOFF_SDC): $(HANDOFF_WORK)/%_views.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	@{ echo "# Copy of constraints/func.sdc without set_driving_cell, written by make/handoff.mk"; \
+	@{ echo "# Copy of $< without set_driving_cell, written by make/handoff.mk"; \
 	    sed '/^[[:space:]]*set_driving_cell/d' $<; } > $@
 	@echo "handoff: wrote $@ without the $$(grep -c '^[[:space:]]*set_driving_cell' $<) set_driving_cell lines of $<"
 
-# Parasitics and timing model of one corner, in a session of its own
-$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/timing.sha256
+# Timing session of one corner and mode
+define handoff_timing
 	@test -n "$(PNR)" || { echo "handoff: tools/tools.mk names no place-and-route command (PNR_EXE)"; exit 1; }
-	@echo "handoff: $* corner, log in $(HANDOFF_WORK)/$*.log"
-	@HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) NUM_CORES=$(HANDOFF_THREADS) \
-	    /usr/bin/time -f "handoff $*: %e s, %M kB" -o $(HANDOFF_WORK)/$*.time $(PNR) -exit flow/handoff.tcl \
-	    > $(HANDOFF_WORK)/$*.log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/$*.log; exit 1; }
-	@grep -E "^(handoff:|worst slack)" $(HANDOFF_WORK)/$*.log
-	@cat $(HANDOFF_WORK)/$*.time
+	@echo "handoff: $(1) mode at the $(2) corner, log in $(HANDOFF_WORK)/$(1)_$(2).log"
+	@HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC=$(HANDOFF_WORK)/$(1)_views.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_WORK=$(HANDOFF_WORK) NUM_CORES=$(HANDOFF_THREADS) \
+	    /usr/bin/time -f "handoff $(1) $(2): %e s, %M kB" -o $(HANDOFF_WORK)/$(1)_$(2).time $(PNR) -exit flow/handoff.tcl \
+	    > $(HANDOFF_WORK)/$(1)_$(2).log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/$(1)_$(2).log; exit 1; }
+	@grep -E "^(handoff:|worst slack)" $(HANDOFF_WORK)/$(1)_$(2).log
+	@cat $(HANDOFF_WORK)/$(1)_$(2).time
+endef
+
+# Parasitics and functional model of one corner
+$(HANDOFF_DIR)/$(DESIGN)_func_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/timing.sha256
+	$(call handoff_timing,func,$*)
+
+# Shift model of one corner, on that corner's parasitics
+$(HANDOFF_DIR)/$(DESIGN)_shift_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_WORK)/timing.sha256
+	$(call handoff_timing,shift,$*)
+
+# Take each mode's corners in turn, so that no more than two timing sessions run side by side
+define handoff_order
+$(if $(word 2,$(2)),$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(word 2,$(2)).lib: | $(HANDOFF_DIR)/$(DESIGN)_$(1)_$(word 1,$(2)).lib
+$(call handoff_order,$(1),$(wordlist 2,$(words $(2)),$(2))))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_order,$(mode),$(HANDOFF_CORNERS))))
 
 # Filled layout and constraints, copied
 $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
