@@ -1,4 +1,4 @@
-# Hand-off abstract and netlist
+# Hand-off abstract and netlists
 
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir settings common.tcl]
@@ -10,6 +10,11 @@ set work $::env(HANDOFF_WORK)
 set ::env(NETLIST_DEF) $::env(HANDOFF_DEF)
 set ::env(NETLIST_VERILOG) $views/$design.v
 source [file join $flow_dir .. scripts write_netlist.tcl]
+
+# Write the physical netlist for the chip's LVS, with every cell and its supply pins
+# The supply taps stay ports, each assigned to the VDD or VSS net that joins them in the layout.
+write_verilog -include_pwr_gnd $views/${design}_physical.v
+puts "handoff: wrote $views/${design}_physical.v"
 
 # Write the abstract, blocking each used layer over the whole die
 # Each supply tap stays a pin of its own, under the name that the GDS labels it with.

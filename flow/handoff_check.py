@@ -15,6 +15,8 @@ def parse_arguments():
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--final-def", required=True, help="final DEF of the flow, under its own names")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and SRAM LEF")
     parser.add_argument("--copy", nargs=2, action="append", default=[], metavar=("SOURCE", "VIEW"),
                         help="a view that must equal its source")
     return parser.parse_args()
@@ -271,37 +273,230 @@ def check_modes(texts, corners, failures):
                 print(f"handoff check: Liberty {corner}, setup of {pin} against {clock} {func} ns in func, {shift} ns in shift")
 
 
+def read_layout(path):
+    # Instances, ports with their shapes, net connections and supply joins of the final DEF
+    layout = {"components": {}, "pins": {}, "nets": {}, "supplies": {}}
+    section = None
+    statement = []
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "UNITS":
+                    layout["units"] = int(words[3])
+                elif words[0] == "DIEAREA":
+                    layout["die"] = [int(words[index]) for index in (2, 3, 6, 7)]
+                elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and words[1] == section:
+                section = None
+                continue
+            if section == "COMPONENTS":
+                if words[0] == "-":
+                    place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", line)
+                    x, y, orient = (int(place.group(1)), int(place.group(2)), place.group(3)) if place else (None, None, None)
+                    layout["components"][plain(words[1])] = (words[2], x, y, orient)
+            elif section == "PINS":
+                statement += words
+                if words[-1] == ";":
+                    text = " ".join(statement)
+                    pin = {
+                        "net": re.search(r"\+ NET (\S+)", text).group(1),
+                        "direction": re.search(r"\+ DIRECTION (\w+)", text).group(1),
+                        "use": re.search(r"\+ USE (\w+)", text).group(1),
+                        "shapes": [],
+                    }
+                    place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", text)
+                    for layer, x0, y0, x1, y1 in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+                        pin["shapes"].append((layer, int(x0), int(y0), int(x1), int(y1)))
+                    pin["place"] = (int(place.group(1)), int(place.group(2)), place.group(3)) if place else None
+                    layout["pins"][plain(statement[1])] = pin
+                    statement = []
+            elif section in ("NETS", "SPECIALNETS"):
+                if words[0] == "-":
+                    net = plain(words[1])
+                    connections = layout["nets"] if section == "NETS" else layout["supplies"]
+                    connections[net] = []
+                    words = words[2:]
+                elif net is None:
+                    continue
+                head = " ".join(words).split("+")[0].split(";")[0]
+                connections[net] += [(plain(inst), plain(pin)) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+                if "+" in words or ";" in words or any(word.startswith("+") for word in words):
+                    net = None
+    return layout
+
+
+def read_lef_masters(paths):
+    # Pins of each LEF macro with direction and use, and its size in um
+    masters = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = {"pins": {}, "size": None}
+                    masters[words[1]] = macro
+                elif macro is None:
+                    continue
+                elif words[0] == "SIZE" and pin is None:
+                    macro["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    macro["pins"][pin] = {"direction": "INPUT", "use": "SIGNAL"}
+                elif pin and words[0] in ("DIRECTION", "USE"):
+                    macro["pins"][pin][words[0].lower()] = words[1]
+                elif pin and words[0] == "END" and words[1:2] == [pin]:
+                    pin = None
+    return masters
+
+
+def read_verilog(path, name):
+    # Ports, assigns and instances of a flat structural netlist
+    with open(path) as handle:
+        text = handle.read()
+    netlist = {"ports": {}, "assigns": [], "instances": {}, "module": False}
+    for statement in text.split(";"):
+        statement = re.sub(r"//[^\n]*", "", statement).strip()
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] == "module":
+            netlist["module"] = words[1] == name
+        elif words[0] in ("input", "output", "inout"):
+            width = re.match(r"(?:input|output|inout)\s*\[(\d+):(\d+)\]\s*(.*)", statement, re.S)
+            names = (width.group(3) if width else statement.split(None, 1)[1]).split(",")
+            for port in (port.strip() for port in names):
+                if width:
+                    high, low = int(width.group(1)), int(width.group(2))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        netlist["ports"][f"{port}[{bit}]"] = words[0]
+                else:
+                    netlist["ports"][port] = words[0]
+        elif words[0] == "assign":
+            left, right = (side.strip() for side in statement[len("assign"):].split("="))
+            netlist["assigns"].append((plain(left).strip(), plain(right).strip()))
+        elif words[0] in ("wire", "endmodule", "supply0", "supply1"):
+            continue
+        else:
+            match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+            if match is None:
+                raise ValueError(f"{path}: unparsed statement '{statement[:80]}'")
+            master, instance, body = match.groups()
+            pins = {plain(pin).strip(): re.sub(r"[\s\\]", "", net)
+                    for pin, net in re.findall(r"\.(\\\S+\s|\w+)\s*\((.*?)\)", body, re.S)}
+            netlist["instances"][plain(instance)] = (master, pins)
+    return netlist
+
+
+def check_physical_netlist(path, functional_path, layout, masters, name, failures):
+    netlist = read_verilog(path, name)
+    label = "physical netlist"
+    if not netlist["module"]:
+        failures.append(f"{label}: no module {name}")
+        return
+
+    # Signal and supply ports as in the DEF, each supply port joined to its net
+    supply_pins = {pin: value for pin, value in layout["pins"].items() if value["use"] in ("POWER", "GROUND")}
+    signal_pins = {pin for pin in layout["pins"] if pin not in supply_pins}
+    supply_ports = {port for port, direction in netlist["ports"].items() if direction == "inout"}
+    signal_ports = set(netlist["ports"]) - supply_ports
+    if supply_ports != set(supply_pins) or signal_ports != signal_pins:
+        failures.append(f"{label}: ports differ from the DEF's, supply missing {sorted(set(supply_pins) - supply_ports)[:5]}, "
+                        f"signal missing {sorted(signal_pins - signal_ports)[:5]}, extra {sorted((supply_ports | signal_ports) - set(layout['pins']))[:5]}")
+    joins = {frozenset(pair) for pair in netlist["assigns"]}
+    unjoined = sorted(pin for pin, value in supply_pins.items() if frozenset((pin, value["net"])) not in joins)
+    if unjoined:
+        failures.append(f"{label}: supply ports not assigned to their DEF net: {unjoined[:5]}")
+
+    # Every instance of the DEF, on its master
+    instances = netlist["instances"]
+    missing = sorted(set(layout["components"]) - set(instances))
+    extra = sorted(set(instances) - set(layout["components"]))
+    changed = sorted(inst for inst in set(instances) & set(layout["components"]) if instances[inst][0] != layout["components"][inst][0])
+    if missing or extra or changed:
+        failures.append(f"{label}: {len(missing)} DEF instances missing, such as {missing[:3]}, {len(extra)} extra, such as {extra[:3]}, "
+                        f"{len(changed)} on another master, such as {changed[:3]}")
+
+    # Supply pins of every cell on the net that the DEF joins them to
+    supply_net = {pin: net for net, connections in layout["supplies"].items() for inst, pin in connections if inst == "*"}
+    unpowered = []
+    for inst, (master, pins) in instances.items():
+        for pin, value in masters.get(master, {"pins": {}})["pins"].items():
+            if value["use"] in ("POWER", "GROUND") and pins.get(pin) != supply_net.get(pin):
+                unpowered.append(f"{inst}/{pin}")
+    if unpowered:
+        failures.append(f"{label}: {len(unpowered)} supply pins not on their supply net, such as {unpowered[:3]}")
+
+    # Signal connections as in the functional netlist
+    functional = read_verilog(functional_path, name)["instances"]
+    differing = []
+    for inst, (master, pins) in instances.items():
+        signals = {pin: net for pin, net in pins.items()
+                   if masters.get(master, {"pins": {}})["pins"].get(pin, {}).get("use") not in ("POWER", "GROUND")}
+        if inst not in functional or functional[inst][1] != signals:
+            differing.append(inst)
+    if differing:
+        failures.append(f"{label}: {len(differing)} instances connected otherwise than in the functional netlist, such as {differing[:3]}")
+
+    kinds = {"fill": r"sg13g2_fill_", "decap": r"sg13g2_decap_", "tie": r"sg13g2_tie", "antenna": r"sg13g2_antenna",
+             "SRAM": r"RM_IHPSG13_"}
+    counts = {kind: sum(1 for master, _ in instances.values() if re.match(pattern, master)) for kind, pattern in kinds.items()}
+    counts["spare"] = sum(1 for inst in instances if inst.startswith("spare_"))
+    print(f"handoff check: {label} {len(instances)} instances for {len(layout['components'])} in the DEF ("
+          + ", ".join(f"{count} {kind}" for kind, count in counts.items())
+          + f"), {len(supply_ports)} supply ports, {len(netlist['ports']) - len(supply_ports)} signal ports")
+
+
 def main():
     arguments = parse_arguments()
     failures = []
     design = read_def(arguments.def_file)
     print(f"handoff check: {arguments.def_file}, die {design['die'][0]} x {design['die'][1]} um, "
           f"{len(design['pins'])} signal pins, {len(design['nets'])} connected nets")
+    layout = read_layout(arguments.final_def)
+    masters = read_lef_masters(arguments.lef)
+    print(f"handoff check: {arguments.final_def}, {len(layout['components'])} instances, {len(layout['pins'])} pins, "
+          f"{len(layout['nets'])} nets")
 
     # Each view, failing on a missing file
+    name = arguments.design
     views = {
-        "lef": os.path.join(arguments.views, f"{arguments.design}.lef"),
-        "netlist": os.path.join(arguments.views, f"{arguments.design}.v"),
+        "lef": os.path.join(arguments.views, f"{name}.lef"),
+        "netlist": os.path.join(arguments.views, f"{name}.v"),
+        "physical": os.path.join(arguments.views, f"{name}_physical.v"),
     }
     for path in views.values():
         if not os.path.isfile(path):
             failures.append(f"missing {path}")
     if os.path.isfile(views["lef"]):
-        check_lef(views["lef"], design, arguments.design, failures)
+        check_lef(views["lef"], design, name, failures)
     if os.path.isfile(views["netlist"]):
-        check_netlist(views["netlist"], design, arguments.design, failures)
+        check_netlist(views["netlist"], design, name, failures)
+    if os.path.isfile(views["physical"]) and os.path.isfile(views["netlist"]):
+        check_physical_netlist(views["physical"], views["netlist"], layout, masters, name, failures)
+
+    # Parasitics of each corner, and a timing model of each corner and mode
     capacitances = {}
     texts = {}
     for corner in arguments.corners:
-        spef = os.path.join(arguments.views, f"{arguments.design}_{corner}.spef")
+        spef = os.path.join(arguments.views, f"{name}_{corner}.spef")
         if os.path.isfile(spef):
-            capacitances[corner] = check_spef(spef, design, arguments.design, corner, failures)
+            capacitances[corner] = check_spef(spef, design, name, corner, failures)
         else:
             failures.append(f"missing {spef}")
         for mode in arguments.modes:
-            liberty = os.path.join(arguments.views, f"{arguments.design}_{mode}_{corner}.lib")
+            liberty = os.path.join(arguments.views, f"{name}_{mode}_{corner}.lib")
             if os.path.isfile(liberty):
-                texts[(mode, corner)] = check_liberty(liberty, design, arguments.design, mode, corner, failures)
+                texts[(mode, corner)] = check_liberty(liberty, design, name, mode, corner, failures)
             else:
                 failures.append(f"missing {liberty}")
     check_modes(texts, arguments.corners, failures)

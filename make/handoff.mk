@@ -9,7 +9,8 @@ HANDOFF_GDS ?= $(FLOW_DIR)/$(DESIGN).final.gds
 
 # Views
 HANDOFF_MODES := func shift
-HANDOFF_ABSTRACT := $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_WORK)/$(DESIGN).named.def
+HANDOFF_ABSTRACT := $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_physical.v \
+    $(HANDOFF_WORK)/$(DESIGN).named.def
 HANDOFF_TIMING := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_$(mode)_%.lib))
 HANDOFF_COPIES := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc)
@@ -26,8 +27,9 @@ HANDOFF_TIMING_INPUTS := flow/settings/common.tcl flow/settings/eco.tcl flow/rc_
     $(HANDOFF_WORK)/$(DESIGN).named.def
 
 # Checks of the views against the routed design and their sources
-HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --def $(HANDOFF_WORK)/$(DESIGN).named.def --design $(DESIGN) --views $(HANDOFF_DIR) \
-    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --copy $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN).gds \
+HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --def $(HANDOFF_WORK)/$(DESIGN).named.def --final-def $(HANDOFF_DEF) \
+    --design $(DESIGN) --views $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+    --lef $(HANDOFF_KIT) --copy $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN).gds \
     $(foreach mode,$(HANDOFF_MODES),--copy constraints/$(mode).sdc $(HANDOFF_DIR)/$(mode).sdc)
 
 .PHONY: handoff handoff-check handoff-force
@@ -49,11 +51,11 @@ $(HANDOFF_WORK)/abstract.sha256: handoff-force $(HANDOFF_DEF)
 $(HANDOFF_WORK)/timing.sha256: handoff-force $(HANDOFF_SDC) $(HANDOFF_WORK)/$(DESIGN).named.def
 	$(call handoff_stamp,$(HANDOFF_TIMING_INPUTS))
 
-# Abstract and netlist, with the renamed design for the timing sessions
+# Abstract and netlists, with the renamed design for the timing sessions
 $(HANDOFF_ABSTRACT) &: $(HANDOFF_WORK)/abstract.sha256
 	@test -n "$(PNR)" || { echo "handoff: tools/tools.mk names no place-and-route command (PNR_EXE)"; exit 1; }
 	@mkdir -p $(HANDOFF_DIR)
-	@echo "handoff: abstract and netlist from $(HANDOFF_DEF), log in $(HANDOFF_WORK)/abstract.log"
+	@echo "handoff: abstract and netlists from $(HANDOFF_DEF), log in $(HANDOFF_WORK)/abstract.log"
 	@HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) NUM_CORES=$(HANDOFF_THREADS) \
 	    /usr/bin/time -f "handoff abstract: %e s, %M kB" -o $(HANDOFF_WORK)/abstract.time $(PNR) -exit flow/handoff_abstract.tcl \
 	    > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/abstract.log; exit 1; }
@@ -108,3 +110,4 @@ $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 # Check the views without building them
 handoff-check:
 	$(HANDOFF_CHECK)
+
