@@ -17,6 +17,10 @@ def parse_arguments():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--final-def", required=True, help="final DEF of the flow, under its own names")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and SRAM LEF")
+    parser.add_argument("--pinorder", required=True, help="north pin order, west to east")
+    parser.add_argument("--chains", required=True, help="chain list of the scan stitching")
+    parser.add_argument("--shift-sdc", required=True)
+    parser.add_argument("--settings", required=True, help="grid settings, with the spare masters")
     parser.add_argument("--copy", nargs=2, action="append", default=[], metavar=("SOURCE", "VIEW"),
                         help="a view that must equal its source")
     return parser.parse_args()
@@ -359,6 +363,43 @@ def read_lef_masters(paths):
     return masters
 
 
+def tracer(layout, masters):
+    # Follow a net back through the given cells to the port or output pin that drives it
+    drivers = {}
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                if layout["pins"].get(pin, {}).get("direction") == "INPUT":
+                    drivers[net] = ("PIN", pin)
+            elif masters[layout["components"][inst][0]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                drivers[net] = (inst, pin)
+    inputs = {}
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            if inst != "PIN":
+                inputs[(inst, pin)] = net
+
+    def trace(net, through):
+        inversions = 0
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None or driver[0] == "PIN":
+                return driver, inversions
+            master = layout["components"][driver[0]][0]
+            step = next((item for item in through if re.match(item[0], master)), None)
+            if step is None:
+                return driver, inversions
+            inversions += step[2]
+            net = inputs.get((driver[0], step[1]))
+        return None, inversions
+
+    return trace, inputs
+
+
+DATA_CELLS = [(r"sg13g2_buf_", "A", 0), (r"sg13g2_dlygate4sd", "A", 0), (r"sg13g2_inv_", "A", 1)]
+CLOCK_CELLS = [(r"sg13g2_buf_", "A", 0), (r"sg13g2_inv_", "A", 1), (r"sg13g2_s?lgcp_", "CLK", 0)]
+
+
 def read_verilog(path, name):
     # Ports, assigns and instances of a flat structural netlist
     with open(path) as handle:
@@ -456,6 +497,240 @@ def check_physical_netlist(path, functional_path, layout, masters, name, failure
           + f"), {len(supply_ports)} supply ports, {len(netlist['ports']) - len(supply_ports)} signal ports")
 
 
+def pin_side(layout, x, y):
+    left, bottom, right, top = layout["die"]
+    distances = {"north": top - y, "west": x - left, "east": right - x, "south": y - bottom}
+    return min(("north", "west", "east", "south"), key=lambda side: distances[side])
+
+
+def check_pin_table(path, layout, order_path, failures):
+    label = "pin table"
+    units = layout["units"]
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 8:
+                failures.append(f"{label}: unparsed line '{line.strip()}'")
+                continue
+            rows.append({"name": words[0], "direction": words[1], "use": words[2], "side": words[3], "layer": words[4],
+                         "x": float(words[5]), "y": float(words[6]), "width": float(words[7])})
+
+    # Each pin shape of the DEF, once
+    expected = {}
+    for name, pin in layout["pins"].items():
+        if pin["place"] is None or pin["place"][2] != "N":
+            failures.append(f"{label}: DEF pin {name} is not placed in orientation N")
+            continue
+        x_place, y_place, _ = pin["place"]
+        for layer, x0, y0, x1, y1 in pin["shapes"]:
+            x = x_place + (x0 + x1) / 2
+            y = y_place + (y0 + y1) / 2
+            side = pin_side(layout, x, y)
+            width = (x1 - x0) if side in ("north", "south") else (y1 - y0)
+            expected.setdefault(name, []).append({"direction": pin["direction"].lower(), "use": pin["use"].lower(),
+                                                  "side": side, "layer": layer, "x": x / units, "y": y / units,
+                                                  "width": width / units})
+    listed = {}
+    for row in rows:
+        listed.setdefault(row["name"], []).append(row)
+    missing = sorted(set(expected) - set(listed))
+    extra = sorted(set(listed) - set(expected))
+    differing = []
+    for name in set(expected) & set(listed):
+        wanted = sorted(expected[name], key=lambda shape: (shape["x"], shape["y"]))
+        found = sorted(listed[name], key=lambda shape: (shape["x"], shape["y"]))
+        same = len(wanted) == len(found) and all(
+            all(abs(a[key] - b[key]) < 0.0005 for key in ("x", "y", "width"))
+            and all(a[key] == b[key] for key in ("direction", "use", "side", "layer"))
+            for a, b in zip(wanted, found))
+        if not same:
+            differing.append(name)
+    if missing or extra or differing:
+        failures.append(f"{label}: against the DEF, missing {missing[:5]}, extra {extra[:5]}, "
+                        f"{len(differing)} differing such as {sorted(differing)[:5]}")
+
+    # North pins in the link block's order, west to east
+    order = [line.strip() for line in open(order_path) if line.strip() and not line.startswith("#")]
+    north = [row for row in rows if row["side"] == "north"]
+    if [row["name"] for row in north] != order:
+        position = next((index for index, (row, name) in enumerate(zip(north, order)) if row["name"] != name), min(len(north), len(order)))
+        failures.append(f"{label}: north pins leave the order of {order_path} at position {position}")
+    if any(b["x"] <= a["x"] for a, b in zip(north, north[1:])):
+        failures.append(f"{label}: north pins are not listed west to east")
+    sides = {side: sum(1 for row in rows if row["side"] == side) for side in ("north", "west", "east", "south")}
+    print(f"handoff check: {label} {len(rows)} pins for {len(layout['pins'])} in the DEF, "
+          + ", ".join(f"{count} {side}" for side, count in sides.items())
+          + f", north order of {order_path} ({len(order)} pins)")
+
+
+def read_settings(path):
+    settings = {}
+    for match in re.finditer(r"^set (\w+) (\{.*?\}|\S+)", open(path).read(), re.M | re.S):
+        settings[match.group(1)] = match.group(2).strip("{}").split()
+    return settings
+
+
+def check_spares(path, layout, masters, settings_path, failures):
+    label = "spare list"
+    units = layout["units"]
+    groups = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if line.startswith("#") or not words:
+                continue
+            if words[0] == "group" and len(words) == 7:
+                group = {"box": [float(value) for value in words[2:6]], "count": int(words[6]), "cells": {}}
+                groups[words[1]] = group
+            elif len(words) == 6 and groups:
+                group["cells"][words[0]] = (words[1], float(words[2]), float(words[3]), words[4], words[5])
+            else:
+                failures.append(f"{label}: unparsed line '{line.strip()}'")
+
+    # Groups and cells of the DEF
+    trace, inputs = tracer(layout, masters)
+    placed = {}
+    for inst, (master, x, y, orient) in layout["components"].items():
+        match = re.match(r"(spare_g\d+)_\w+$", inst)
+        if match:
+            placed.setdefault(match.group(1), {})[inst] = (master, x, y, orient)
+    if set(placed) != set(groups):
+        failures.append(f"{label}: {len(groups)} groups for {len(placed)} in the DEF, missing {sorted(set(placed) - set(groups))[:5]}, "
+                        f"extra {sorted(set(groups) - set(placed))[:5]}")
+    settings = read_settings(settings_path)
+    composition = sorted(settings["spare_gates"] + settings["spare_tie_low"])
+    differing = []
+    tied = {"tied": 0, "used": 0, "none": 0}
+    for name in sorted(set(placed) & set(groups)):
+        cells = placed[name]
+        listed = groups[name]["cells"]
+        outlines = []
+        for inst, (master, x, y, orient) in cells.items():
+            width, height = masters[master]["size"]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            outlines.append((x, y, x + round(width * units), y + round(height * units)))
+
+            # Every input but the clock reaches a tie cell
+            state = "none"
+            for pin, value in masters[master]["pins"].items():
+                if value["direction"] != "INPUT" or value["use"] != "SIGNAL" or pin == "CLK":
+                    continue
+                driver, _ = trace(inputs.get((inst, pin)), DATA_CELLS)
+                reaches_tie = driver is not None and re.match(r"sg13g2_tie", layout["components"].get(driver[0], ("",))[0])
+                state = "tied" if reaches_tie and state != "used" else "used"
+            tied[state] += 1
+            if listed.get(inst) is None or listed[inst][0] != master or listed[inst][3] != orient or listed[inst][4] != state \
+                    or abs(listed[inst][1] - x / units) > 0.0005 or abs(listed[inst][2] - y / units) > 0.0005:
+                differing.append(inst)
+        box = [min(outline[0] for outline in outlines), min(outline[1] for outline in outlines),
+               max(outline[2] for outline in outlines), max(outline[3] for outline in outlines)]
+        if set(listed) != set(cells) or groups[name]["count"] != len(cells) \
+                or any(abs(a - b / units) > 0.0005 for a, b in zip(groups[name]["box"], box)):
+            differing.append(name)
+        flops = [master for master, *_ in cells.values() if master in settings["spare_flop"]]
+        others = sorted(master for master, *_ in cells.values() if master not in settings["spare_flop"])
+        if not flops or others != composition:
+            differing.append(f"{name} (cells {others} and {len(flops)} flops)")
+    if differing:
+        failures.append(f"{label}: {len(differing)} groups or cells differ from the DEF or the settings, such as {differing[:3]}")
+    cell_count = sum(len(group["cells"]) for group in groups.values())
+    placed_count = sum(len(cells) for cells in placed.values())
+    if cell_count != placed_count:
+        failures.append(f"{label}: {cell_count} cells for {placed_count} spare cells in the DEF")
+    print(f"handoff check: {label} {len(groups)} groups for {len(placed)} in the DEF, {cell_count} cells for {placed_count}, "
+          f"inputs {tied['tied']} tied, {tied['used']} used, {tied['none']} without inputs")
+
+
+def check_scan(path, layout, masters, chains_path, sdc_path, failures):
+    label = "scan chains"
+    modes = {}
+    chains = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if line.startswith("#") or not words:
+                continue
+            if words[0] == "mode" and len(words) == 6:
+                modes[words[1]] = dict(zip(words[2::2], (int(value) for value in words[3::2])))
+            elif words[0] == "chain" and len(words) == 7:
+                chains.append({"index": int(words[1]), "scan_in": words[2], "scan_out": words[3], "clock": words[4],
+                               "edge": words[5], "length": int(words[6]), "flops": []})
+            elif len(words) == 1 and chains:
+                chains[-1]["flops"].append(words[0])
+            else:
+                failures.append(f"{label}: unparsed line '{line.strip()}'")
+
+    # Test control values: shift as its constraints hold them, capture with scan_en dropped
+    shift = {port: int(value) for value, port in
+             re.findall(r"^\s*set_case_analysis\s+(\d)\s+\[get_ports\s+\{?(\w+)\}?\s*\]", open(sdc_path).read(), re.M)}
+    wanted = {"shift": {port: shift.get(port) for port in ("scan_mode", "scan_en")},
+              "capture": {"scan_mode": shift.get("scan_mode"), "scan_en": 1 - shift.get("scan_en", 0)}}
+    if modes != wanted:
+        failures.append(f"{label}: test controls {modes}, against {wanted} from {sdc_path}")
+
+    # Each flop's scan input driven by the one before it, from scan_in to scan_out, on one clock
+    trace, inputs = tracer(layout, masters)
+    broken = []
+    clocks = []
+    enables = set()
+    for chain in chains:
+        previous = ("PIN", chain["scan_in"])
+        if chain["scan_in"] != f"scan_in[{chain['index']}]" or chain["scan_out"] != f"scan_out[{chain['index']}]":
+            broken.append(f"chain {chain['index']} ports")
+        if chain["length"] != len(chain["flops"]):
+            broken.append(f"chain {chain['index']} length {chain['length']} for {len(chain['flops'])} flops")
+        for flop in chain["flops"]:
+            driver, inversions = trace(inputs.get((flop, "SCD")), DATA_CELLS)
+            if driver != previous or inversions % 2:
+                broken.append(f"{flop} after {previous[1] if previous[0] == 'PIN' else previous[0]}")
+            previous = (flop, "Q")
+            source, inversions = trace(inputs.get((flop, "CLK")), CLOCK_CELLS)
+            if source != ("PIN", chain["clock"]) or ("fall" if inversions % 2 else "rise") != chain["edge"]:
+                clocks.append(flop)
+            enables.add(trace(inputs.get((flop, "SCE")), DATA_CELLS)[0])
+        scan_out_net = next((net for net, connections in layout["nets"].items() if ("PIN", chain["scan_out"]) in connections), None)
+        driver, inversions = trace(scan_out_net, DATA_CELLS)
+        if driver != previous or inversions % 2:
+            broken.append(f"{chain['scan_out']} after {previous[0]}")
+    if broken:
+        failures.append(f"{label}: {len(broken)} links differ from the DEF, such as {broken[:3]}")
+    if clocks:
+        failures.append(f"{label}: {len(clocks)} flops off their chain's clock and edge, such as {clocks[:3]}")
+    if enables != {("PIN", "scan_en")}:
+        failures.append(f"{label}: scan enables driven by {sorted(map(str, enables))[:3]}, not scan_en alone")
+
+    # Every scan flop but the spares on exactly one chain, in the stitching's order
+    listed = [flop for chain in chains for flop in chain["flops"]]
+    scan_flops = {inst for inst, (master, *_) in layout["components"].items()
+                  if "SCD" in masters.get(master, {"pins": {}})["pins"] and not inst.startswith("spare_")}
+    if len(listed) != len(set(listed)) or set(listed) != scan_flops:
+        failures.append(f"{label}: {len(set(listed))} flops listed for {len(scan_flops)} scan flops in the DEF, "
+                        f"{len(listed) - len(set(listed))} twice")
+    stitched = []
+    for line in open(chains_path):
+        words = line.split()
+        if words and words[0] == "chain":
+            stitched.append((words[2], []))
+        elif words and not line.startswith("#"):
+            stitched[-1][1].append(plain(words[0]))
+    if stitched != [(chain["clock"], chain["flops"]) for chain in chains]:
+        failures.append(f"{label}: chains differ from {chains_path}")
+    print(f"handoff check: {label} {len(chains)} chains, {len(listed)} flops for {len(scan_flops)} scan flops in the DEF, lengths "
+          + " ".join(str(chain["length"]) for chain in chains) + f", {len(broken)} broken links, modes {modes}")
+
+
+def check_folder(folder, expected, failures):
+    # Nothing in the views folder that the hand-off does not write
+    stale = sorted(name for name in os.listdir(folder)
+                   if os.path.isfile(os.path.join(folder, name)) and os.path.join(folder, name) not in expected)
+    if stale:
+        failures.append(f"{folder} holds files that are no view: {stale[:5]}")
+
+
 def main():
     arguments = parse_arguments()
     failures = []
@@ -473,6 +748,9 @@ def main():
         "lef": os.path.join(arguments.views, f"{name}.lef"),
         "netlist": os.path.join(arguments.views, f"{name}.v"),
         "physical": os.path.join(arguments.views, f"{name}_physical.v"),
+        "pins": os.path.join(arguments.views, f"{name}_pins.txt"),
+        "spares": os.path.join(arguments.views, f"{name}_spares.txt"),
+        "scan": os.path.join(arguments.views, f"{name}_scan.txt"),
     }
     for path in views.values():
         if not os.path.isfile(path):
@@ -483,18 +761,27 @@ def main():
         check_netlist(views["netlist"], design, name, failures)
     if os.path.isfile(views["physical"]) and os.path.isfile(views["netlist"]):
         check_physical_netlist(views["physical"], views["netlist"], layout, masters, name, failures)
+    if os.path.isfile(views["pins"]):
+        check_pin_table(views["pins"], layout, arguments.pinorder, failures)
+    if os.path.isfile(views["spares"]):
+        check_spares(views["spares"], layout, masters, arguments.settings, failures)
+    if os.path.isfile(views["scan"]):
+        check_scan(views["scan"], layout, masters, arguments.chains, arguments.shift_sdc, failures)
 
     # Parasitics of each corner, and a timing model of each corner and mode
     capacitances = {}
     texts = {}
+    timing_views = []
     for corner in arguments.corners:
         spef = os.path.join(arguments.views, f"{name}_{corner}.spef")
+        timing_views.append(spef)
         if os.path.isfile(spef):
             capacitances[corner] = check_spef(spef, design, name, corner, failures)
         else:
             failures.append(f"missing {spef}")
         for mode in arguments.modes:
             liberty = os.path.join(arguments.views, f"{name}_{mode}_{corner}.lib")
+            timing_views.append(liberty)
             if os.path.isfile(liberty):
                 texts[(mode, corner)] = check_liberty(liberty, design, name, mode, corner, failures)
             else:
@@ -514,6 +801,7 @@ def main():
             failures.append(f"{view} is not a copy of {source}")
         else:
             print(f"handoff check: {view} equals {source}")
+    check_folder(arguments.views, set(views.values()) | set(timing_views) | {view for _, view in arguments.copy}, failures)
 
     for failure in failures:
         print(f"handoff check: FAIL, {failure}")

@@ -13,6 +13,7 @@ HANDOFF_ABSTRACT := $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HA
     $(HANDOFF_WORK)/$(DESIGN).named.def
 HANDOFF_TIMING := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_$(mode)_%.lib))
+HANDOFF_TABLES := $(HANDOFF_DIR)/$(DESIGN)_pins.txt $(HANDOFF_DIR)/$(DESIGN)_spares.txt $(HANDOFF_DIR)/$(DESIGN)_scan.txt
 HANDOFF_COPIES := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc)
 HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF_WORK)/%_views.sdc)
 
@@ -22,6 +23,7 @@ HANDOFF_KIT := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(PLATFORM_DIR)/lib/sg13g2_stdcell_%.lib) \
     $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(SRAM_MASTERS:%=$(SRAM_REF)/lib/%_$(corner).lib))
 HANDOFF_ABSTRACT_INPUTS := flow/settings/common.tcl flow/handoff_abstract.tcl scripts/write_netlist.tcl $(HANDOFF_KIT) $(HANDOFF_DEF)
+HANDOFF_TABLES_INPUTS := flow/settings/common.tcl flow/handoff_tables.tcl constraints/shift.sdc $(HANDOFF_KIT) $(HANDOFF_DEF)
 HANDOFF_TIMING_INPUTS := flow/settings/common.tcl flow/settings/eco.tcl flow/rc_rules.tcl flow/handoff.tcl flow/constraints.tcl $(PLATFORM_DIR)/setRC.tcl \
     $(PLATFORM_DIR)/IHP_rcx_patterns.rules /opt/signoff/sdc.tcl $(HANDOFF_KIT) $(HANDOFF_LIBS) $(HANDOFF_SDC) \
     $(HANDOFF_WORK)/$(DESIGN).named.def
@@ -29,14 +31,15 @@ HANDOFF_TIMING_INPUTS := flow/settings/common.tcl flow/settings/eco.tcl flow/rc_
 # Checks of the views against the routed design and their sources
 HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --def $(HANDOFF_WORK)/$(DESIGN).named.def --final-def $(HANDOFF_DEF) \
     --design $(DESIGN) --views $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
-    --lef $(HANDOFF_KIT) --copy $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN).gds \
+    --lef $(HANDOFF_KIT) --pinorder pinorder/north.txt --chains $(FLOW_DIR)/scan_chains.txt --shift-sdc constraints/shift.sdc \
+    --settings flow/settings/grid.tcl --copy $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN).gds \
     $(foreach mode,$(HANDOFF_MODES),--copy constraints/$(mode).sdc $(HANDOFF_DIR)/$(mode).sdc)
 
 .PHONY: handoff handoff-check handoff-force
 
-handoff: $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_COPIES)
+handoff: $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_TABLES) $(HANDOFF_COPIES)
 	@$(HANDOFF_CHECK)
-	@ls -l $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_COPIES) | sed 's/^/handoff: /'
+	@ls -l $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_TABLES) $(HANDOFF_COPIES) | sed 's/^/handoff: /'
 
 # Renew a stamp only when its inputs' content changes
 define handoff_stamp
@@ -50,6 +53,9 @@ $(HANDOFF_WORK)/abstract.sha256: handoff-force $(HANDOFF_DEF)
 
 $(HANDOFF_WORK)/timing.sha256: handoff-force $(HANDOFF_SDC) $(HANDOFF_WORK)/$(DESIGN).named.def
 	$(call handoff_stamp,$(HANDOFF_TIMING_INPUTS))
+
+$(HANDOFF_WORK)/tables.sha256: handoff-force $(HANDOFF_DEF)
+	$(call handoff_stamp,$(HANDOFF_TABLES_INPUTS))
 
 # Abstract and netlists, with the renamed design for the timing sessions
 $(HANDOFF_ABSTRACT) &: $(HANDOFF_WORK)/abstract.sha256
@@ -95,6 +101,17 @@ $(if $(word 2,$(2)),$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(word 2,$(2)).lib: | $(HANDOF
 $(call handoff_order,$(1),$(wordlist 2,$(words $(2)),$(2))))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_order,$(mode),$(HANDOFF_CORNERS))))
+
+# Port table, spare groups and scan chains
+$(HANDOFF_TABLES) &: $(HANDOFF_WORK)/tables.sha256
+	@test -n "$(PNR)" || { echo "handoff: tools/tools.mk names no place-and-route command (PNR_EXE)"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "handoff: port, spare and scan tables from $(HANDOFF_DEF), log in $(HANDOFF_WORK)/tables.log"
+	@HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SHIFT_SDC=constraints/shift.sdc NUM_CORES=$(HANDOFF_THREADS) \
+	    /usr/bin/time -f "handoff tables: %e s, %M kB" -o $(HANDOFF_WORK)/tables.time $(PNR) -exit flow/handoff_tables.tcl \
+	    > $(HANDOFF_WORK)/tables.log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/tables.log; exit 1; }
+	@grep -E "^handoff:" $(HANDOFF_WORK)/tables.log
+	@cat $(HANDOFF_WORK)/tables.time
 
 # Filled layout and constraints, copied
 $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
