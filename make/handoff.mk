@@ -35,7 +35,7 @@ HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --def $(HANDOFF_WORK)/$(DESIGN).
     --settings flow/settings/grid.tcl --copy $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN).gds \
     $(foreach mode,$(HANDOFF_MODES),--copy constraints/$(mode).sdc $(HANDOFF_DIR)/$(mode).sdc)
 
-.PHONY: handoff handoff-check handoff-force
+.PHONY: handoff handoff-check handoff-check-fail handoff-force
 
 handoff: $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_TABLES) $(HANDOFF_COPIES)
 	@$(HANDOFF_CHECK)
@@ -128,3 +128,7 @@ $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 handoff-check:
 	$(HANDOFF_CHECK)
 
+# Show that the check fails on each kind of broken view
+handoff-check-fail:
+	$(PYTHON) flow/handoff_bad_inputs.py --make "$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))" \
+	    --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) --design $(DESIGN) --corner $(firstword $(HANDOFF_CORNERS))
