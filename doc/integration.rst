@@ -9,40 +9,91 @@ Views
 -----
 
 ``make handoff`` builds the views below from a clean checkout, after the whole
-flow. Each comes from the final routed database of the same run.
+flow, and writes them to ``build/handoff/``. Each comes from the final routed
+database of the same run. Run it as ``make -j2 handoff``. The timing sessions
+take the corners of each mode in turn, so no more than two of them run side
+by side, each on three threads (``HANDOFF_THREADS``).
 
+=================== ==================================== ==========================================
+View                File                                 Contents
+=================== ==================================== ==========================================
+layout              ``trigger_summary.gds``              the filled layout, identical to the flow's
+                                                         final GDS
+abstract            ``trigger_summary.lef``              the supply taps as 12 TopMetal2 pins
+                                                         ``VDD_tap0`` to ``VDD_tap5`` and
+                                                         ``VSS_tap0`` to ``VSS_tap5``
+functional netlist  ``trigger_summary.v``                every cell without supply pins, each
+                                                         port's net under the port's name
+physical netlist    ``trigger_summary_physical.v``       the same cells and nets with every cell's
+                                                         supply pins, for the chip's LVS
+timing models       ``trigger_summary_MODE_CORNER.lib``  one for each mode (``func``, ``shift``)
+                                                         and corner (``slow_1p08V_125C``,
+                                                         ``typ_1p20V_25C``, ``fast_1p32V_m40C``)
+parasitics          ``trigger_summary_CORNER.spef``      the routed wires of one corner
+pin table           ``trigger_summary_pins.txt``         every port with its direction, use, side,
+                                                         layer, centre and width
+spare list          ``trigger_summary_spares.txt``       every spare group and its cells as placed
+scan chains         ``trigger_summary_scan.txt``         the test control values and every chain
+constraints         ``func.sdc`` and ``shift.sdc``       copies of ``constraints/``
+pin order           ``pinorder/north.txt``               the north pins from west to east
+=================== ==================================== ==========================================
 
-========================= =====================================================
-View                      File
-========================= =====================================================
-layout                    ``trigger_summary.gds``, filled, identical to the
-                          flow's final GDS
-abstract                  ``trigger_summary.lef``, with the supply taps as 12
-                          TopMetal2 pins ``VDD_tap0`` to ``VDD_tap5`` and
-                          ``VSS_tap0`` to ``VSS_tap5``
-timing                    ``trigger_summary_slow_1p08V_125C.lib``,
-                          ``_typ_1p20V_25C.lib`` and ``_fast_1p32V_m40C.lib``,
-                          functional mode only, each written in a session of
-                          its own from constraints without a port driving cell
-netlist                   ``trigger_summary.v``, without supply pins; each
-                          port's net carries the port's name
-parasitics                ``trigger_summary_CORNER.spef``, one for each corner,
-                          extracted with the platform's rules at 1.12 times
-                          their capacitance for slow, 1.0 for typical and 0.88
-                          for fast, as the sign-off timing scales them
-constraints               ``func.sdc`` and ``shift.sdc``, copies of
-                          ``constraints/``
-pin order                 ``pinorder/north.txt``
-========================= =====================================================
+The physical netlist contains every instance of the final DEF, the fill,
+decap, tie, spare and antenna cells included (the cell library has no tap
+cell). Every cell's supply pins are on the nets ``VDD`` and ``VSS``, the
+SRAMs' ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and their ``VSS!`` on ``VSS``.
+The supply ports are the abstract's tap pins, each joined to its net by an
+assign.
 
-The files are written to ``build/handoff/``, and ``make handoff-check`` holds
-each to the layout: the abstract's size equals the die, every port is in the
-Liberty and the netlist, every net with two or more pins is in the SPEF, and
-the slow SPEF holds more capacitance than the typical one, which holds more
-than the fast one. The timing models drop the exceptions between the two
-clocks, so they are tighter than the block on the ring crossing. The
-platform's rules scale capacitance only, not resistance, in each corner's
-extraction.
+Each timing model is written in a session of its own, from its mode's
+constraints without the port driving cell, on that corner's SPEF. The shift
+models matter at the chip because ``scan_mode`` passes both resets straight
+to the flops in that mode, so a reset's setup there is much later than in
+the functional model. The models drop the exceptions between the two clocks,
+so they are tighter than the block on the ring crossing. Each SPEF is
+extracted with the platform's rules at 1.12 times their capacitance for slow,
+1.0 for typical and 0.88 for fast, as the sign-off timing scales them. The
+rules scale capacitance only, not resistance.
+
+The pin table lists the north edge from west to east, then the west and east
+edges from north to south. Positions are the centre of each pin shape in um,
+and the width is its extent along the edge. The spare list gives each group's
+box and, for each cell, its master, origin, orientation and whether all its
+inputs but the clock still reach a tie cell (``tied``) or not (``used``).
+
+The scan chains file gives ``scan_mode`` and ``scan_en`` for shift (both 1)
+and capture (``scan_mode`` 1, ``scan_en`` 0), then one line for each chain
+with its ``scan_in`` and ``scan_out`` ports, clock, active edge and length,
+followed by its flops from ``scan_in`` to ``scan_out``. Flop names are those
+of the netlist, without the Verilog escape.
+
+``make handoff-check`` holds each view to the layout or to its source:
+
+* The abstract's size equals the die, and every port is in the Liberty, both
+  netlists and the SPEF.
+* Every net with two or more pins is in the SPEF, and the slow SPEF holds
+  more capacitance than the typical one, which holds more than the fast one.
+* Every instance of the final DEF is in the physical netlist on its master,
+  with each supply pin on its DEF supply net and the signal connections of
+  the functional netlist.
+* Each shift model gives both resets a later setup than the functional model
+  of its corner.
+* The pin table matches the DEF's pins shape by shape, and its north pins
+  follow ``pinorder/north.txt``.
+* The spare list matches the DEF's spare groups, cells, places and tie
+  connections, and each group holds the cells that the grid settings name.
+* In the scan chains, each flop's scan input is driven by the flop before it
+  in the final DEF, through buffers and an even number of inverters. Every
+  flop is on its chain's clock and on ``scan_en``, every scan flop but the
+  spares is on one chain, and the chains equal the list that the scan
+  stitching wrote. The test control values agree with
+  ``constraints/shift.sdc``.
+* The GDS and SDC copies equal their sources, and the folder holds no other
+  file.
+
+``make handoff-check-fail`` breaks one view at a time in a copy of the folder
+under ``build/handoff/work/bad_inputs/`` and shows that the check then fails
+with the failure that the break should cause.
 
 Pins
 ----
