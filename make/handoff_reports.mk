@@ -30,8 +30,11 @@ HANDOFF_IR_INPUTS := $(foreach rail,VDD VSS,$(addprefix $(HANDOFF_REPORTS_SIGNOF
     $(HANDOFF_REPORTS_SIGNOFF)/report.json $(HANDOFF_REPORTS_CONFIG) $(HANDOFF_REPORTS_DEF) scripts/ir_report.py
 HANDOFF_DENSITY_INPUTS := $(HANDOFF_REPORTS_GDS) $(HANDOFF_REPORTS_DEF) $(wildcard $(HANDOFF_REPORTS_SETTINGS)/*.tcl) \
     scripts/density_gradient.py scripts/decap_windows.py scripts/spare_distance.py scripts/spare_share.py scripts/def_reader.py
+HANDOFF_REPORTS_CHECK := $(HANDOFF_REPORTS_PYTHON) scripts/handoff_reports_check.py \
+    --target-mv $(HANDOFF_IR_TARGET_MV) --scale $(HANDOFF_IR_SCALE) --step-limit $(HANDOFF_DENSITY_STEP) \
+    --decap-pct $(HANDOFF_DECAP_PCT) --spare-um $(HANDOFF_SPARE_UM) --spare-pct $(HANDOFF_SPARE_PCT)
 
-.PHONY: handoff-reports handoff-reports-force
+.PHONY: handoff-reports handoff-reports-check handoff-reports-force
 
 handoff-reports: $(HANDOFF_IR_FILES) $(HANDOFF_DENSITY_FILES) doc/images/ir_drop.png
 	@grep -h -E "^(ir_report|density_report): " $(HANDOFF_REPORTS_DIR)/ir_drop.rpt $(HANDOFF_REPORTS_DIR)/density.rpt
@@ -91,5 +94,14 @@ $(HANDOFF_DENSITY_FILES) &: $(HANDOFF_DENSITY_LOGS) scripts/density_report.py
 	    --logs $(HANDOFF_REPORTS_DIR)/density --report $(HANDOFF_REPORTS_DIR)/density.rpt \
 	    --json $(HANDOFF_REPORTS_DIR)/density.json \
 	    || { rm -f $(HANDOFF_REPORTS_DIR)/density/inputs.sha256; exit 1; }
+
+# Check the reports without building them, then show that the reports and the check fail on broken inputs
+handoff-reports-check:
+	$(HANDOFF_REPORTS_CHECK) --ir $(HANDOFF_REPORTS_DIR)/ir_drop.json --density $(HANDOFF_REPORTS_DIR)/density.json \
+	    --doc-picture doc/images/ir_drop.png
+	$(HANDOFF_REPORTS_PYTHON) scripts/handoff_reports_bad_inputs.py --reports $(HANDOFF_REPORTS_DIR) \
+	    --work $(HANDOFF_REPORTS_DIR)/bad_inputs --signoff $(HANDOFF_REPORTS_SIGNOFF) --run $(HANDOFF_REPORTS_RUN) \
+	    --config $(HANDOFF_REPORTS_CONFIG) --def $(HANDOFF_REPORTS_DEF) --gds $(HANDOFF_REPORTS_GDS) \
+	    --check "$(HANDOFF_REPORTS_CHECK)"
 
 handoff-reports-force:
