@@ -3,7 +3,9 @@ Integration notes
 
 These notes are for you if you place ``trigger_summary`` in the trigger
 summary ASIC. The block is flat, with no level below it, so its timing views
-are those of one level and no flat timing across a hierarchy applies.
+are those of one level and no flat timing across a hierarchy applies. Figures
+named r06 come from the whole sign-off run of that name, recorded with the
+project's runs, on the layout that the views below are made from.
 
 Views
 -----
@@ -95,50 +97,294 @@ of the netlist, without the Verilog escape.
 under ``build/handoff/work/bad_inputs/`` and shows that the check then fails
 with the failure that the break should cause.
 
-Pins
-----
+Supply and power
+----------------
 
-The 329 north pins are in the order of ``pinorder/north.txt`` from west to
-east: partner out, partner in, tower stream, readout. Within each group the
-valid, the sof or last (and ``ro_ready``) come first, then the data bits from
-bit 0. The link block that deserializes the tower, partner and readout links
-must present its pins in this order. The west pins are in the upper half of
-the west edge: trigger, level-1, ``clk``, ``rst_n``, scan and ring.
+The block has one supply, VDD at 1.2 V, and its ground VSS. At the peak
+workload (the bench's workload run of 300 back-to-back central-collision
+frames with every fourth event read out) the block draws the power below at
+the typical corner, from activity on the final netlist and extracted
+parasitics.
+
+====== ======== ============ =====================
+Rail   Voltage  Power (r06)  Current (r06)
+====== ======== ============ =====================
+VDD    1.2 V    100.46 mW    83.7 mA into the taps
+VSS    0 V                   83.7 mA out of the taps
+====== ======== ============ =====================
+
+================================ ==========
+Part (r06)                       mW
+================================ ==========
+clock network                    14.14
+sequential cells                 38.63
+combinational cells              13.17
+SRAM macros                      34.52
+total                            100.46
+of which leakage                 0.07
+================================ ==========
+
+The figure is the mean over the whole run (60,415 ``clk`` cycles). About 5%
+of those cycles lie before the first frame, while the ring is written, and
+after the last, while the readout drains, so the power at full rate alone is
+slightly higher.
+
+Taps
+~~~~
+
+Supply enters only at six TopMetal2 taps a rail on the core ring, three on the
+east edge and three on the west, where a TopMetal2 strap meets the ring side.
+Each tap is a 5 x 2.2 um pin of the abstract. Connect your straps there only.
+The currents below are those of the r06 IR solution at the workload's power.
+
+=========== ====== ========= ========= ============
+Tap         Edge   x (um)    y (um)    r06 (mA)
+=========== ====== ========= ========= ============
+VDD_tap0    east   2957.46   362.88    14.6
+VDD_tap1    east   2957.46   967.68    13.1
+VDD_tap2    east   2957.46   1572.48   13.0
+VDD_tap3    west   15.66     362.88    14.6
+VDD_tap4    west   15.66     967.68    14.3
+VDD_tap5    west   15.66     1572.48   13.9
+VSS_tap0    east   2964.46   325.08    14.0
+VSS_tap1    east   2964.46   929.88    13.0
+VSS_tap2    east   2964.46   1534.68   13.9
+VSS_tap3    west   8.66      325.08    14.1
+VSS_tap4    west   8.66      929.88    14.2
+VSS_tap5    west   8.66      1534.68   14.2
+=========== ====== ========= ========= ============
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The block's target is a static drop of at most 24 mV (2% of 1.2 V) on each
+rail at 1.25 times peak power, with an ideal supply at the twelve taps. Static
+drop is linear in current, so the same bar is 19.2 mV (1.6%) at peak power,
+and sign-off holds each rail to 1.6% at the workload's power. The worst drop
+of each rail lies near the middle of the logic band under the north edge,
+farthest from the east and west taps.
+
+====== ================== ============= ======= =====================================
+Rail   At peak (r06)      At 1.25 times Target  Worst cell pin (x, y in um, layer)
+====== ================== ============= ======= =====================================
+VDD    14.90 mV (1.24%)   18.63 mV      24 mV   (1287.3, 1772.4), Metal1
+VSS    15.66 mV (1.30%)   19.57 mV      24 mV   (1392.1, 1686.2), Metal1
+====== ================== ============= ======= =====================================
+
+Any drop in your grid between the pads and the taps adds to these figures.
+At 1.25 times peak power the block leaves 5.4 mV of the 24 mV on VDD and
+4.4 mV on VSS.
+
+.. figure:: images/ir_drop.png
+   :width: 100%
+
+   Static drop of r06 at the workload's power, drawn by ``make
+   handoff-reports`` from the sign-off run's IR results. VDD is on the left
+   and the rise of VSS on the right. Each point shows the worst cell pin
+   within 7.56 um, on a scale from 0 (dark blue) to 16 mV (red) with a tick
+   each millivolt. White squares mark the taps, and grey areas hold no cell
+   pin (the SRAMs and the die margin).
 
 Clocks and resets
 -----------------
 
-``clk`` must run at 120.24 MHz, three times the bunch-crossing clock, and
-``ring_clk`` at up to 20 MHz with any phase. Both resets are active low and
-may be asserted at any time; each is released inside the block through a
-two-flop synchronizer, so the domain accepts inputs from the second clock edge
-after its reset input is seen high (:doc:`specification`). Hold ``scan_mode``
-and ``scan_en`` low in functional operation.
+============ =================================== ============= ======================
+Clock        Functional mode                     Scan shift    Port register arrival
+============ =================================== ============= ======================
+``clk``      120.24 MHz (timed at 8.316 ns)      up to 25 MHz  1.724 ns
+``ring_clk`` up to 20 MHz (timed at 50 ns)       up to 25 MHz  1.671 ns
+============ =================================== ============= ======================
 
-Port budgets
-------------
+``clk`` runs at three times the bunch-crossing clock. The two clocks are
+asynchronous, and ``ring_clk`` may have any phase. The block was timed with
+0.25 ns of setup and 0.05 ns of hold uncertainty on each clock, so the jitter
+of your clocks at the pins must fit in those. The last column is the mean
+insertion delay to the port registers at the slow corner (r06), from which
+the port budgets count.
 
-The budgets of :doc:`interface` count from the mean arrival of ``clk`` at the
-port registers. Inside the block, every input goes to a flop at the port and
-every output comes from one, except ``ro_ready``, which selects the readout's
-output and skid registers through a few gates within its 3.7 ns budget. A
-``sg13g2_buf_4`` drives every input and every output sees 10 fF.
+Each domain has its own active-low reset, ``rst_n`` for the core and
+``ring_rst_n`` for the ring side of ``config_ring``. You can assert either at
+any time. Each is released inside the block through a two-flop reset
+synchronizer, so its clock must run for the release to take effect. Take edge
+0 as the first rising clock edge at which the reset input is high: the domain
+ignores its inputs at edges 0 and 1 and accepts them from edge 2 on.
 
-Supply
-------
+Bring the block up in this order:
 
-Supply enters at six TopMetal2 taps a rail on the core ring, three on the east
-edge and three on the west. Connect the chip's straps there only. The block's
-static drop is signed off at 1.25 times the peak power of the sustained
-workload, fed at those taps alone; the specification's 24 mV (2%) is the whole
-chip's, and the block holds 19.2 mV (1.6% of 1.2 V) of it at peak power, which
-leaves the rest to the chip's grid above the taps.
+#. Hold ``rst_n`` and ``ring_rst_n`` low and ``scan_mode`` and ``scan_en``
+   low, and start both clocks.
+#. Release both resets, in either order.
+#. Write the register ring as the next section shows.
+#. Start the tower stream at least 1 us after the update. Events that start
+   earlier take the reset values, with the trigger bits disabled.
+
+A core reset alone drops every event in flight, ends any readout and returns
+the counts to 0. The core then asks the ring side for its holding register,
+which is sent again within about a microsecond, so you need not write the
+ring again. A ring reset alone clears the shift register and loads the reset
+values into the capture and holding registers, while the core keeps its
+configuration. Write the ring again after a ring reset before any later core
+reset, because that core reset reloads the core from the holding register.
+
+Register ring
+-------------
+
+The configuration is one image of 241 bits, written over ``ring_din`` on
+``ring_clk``. Its fields are in the Register ring map of
+:doc:`Interface <interface>`. Write it as follows:
+
+#. Hold ``ring_update`` low and shift the 241 bits in on ``ring_din``, bit 0
+   of the map first, one bit at each rising edge of ``ring_clk``.
+#. Hold ``ring_update`` high for exactly one ``ring_clk`` cycle. The shift
+   register holds at that edge and the capture register takes the image.
+#. Wait about 1 us. The image moves to the holding register as soon as no
+   transfer is open and is copied into the core through a two-flop
+   synchronizer. The core keeps the copy only if the ring side stays out of
+   reset for three ``clk`` cycles after it.
+#. The new configuration applies to every event whose ``tow_sof`` comes after
+   the copy. An event that has started keeps the configuration it started
+   with.
+
+At 20 MHz one image takes 242 cycles, about 12.1 us. An update while a
+transfer is open waits in the capture register, and a second one in that time
+replaces it, so you never need to poll. ``ring_dout`` shows bit 0 of the shift
+register, and an update does not clear it, so while you shift the next image
+in the previous one comes out, bit 0 first. Shift the same image twice to
+read it back.
+
+After a ring reset the capture and holding registers hold safe values: the
+trigger enable at 0, the chip a count follower, busy level 2, partner wait
+70, all four thresholds at their maximum (16383 for gamma, 262143 for jet)
+and every partner jet patch enabled in the mask. The block then runs and
+reads out, but raises no trigger bit. Of the two chips of a pair, set
+``count_leader`` on exactly one, and set the partner wait for your link delay
+and the skew between the chips, by the rule in the Event counts and pairing
+section of :doc:`Trigger summary processor <specification>`.
+
+Ports
+-----
+
+The block assumes the following of the chip at its ports. Its sign-off
+timing and the port budgets of :doc:`Interface <interface>` (Port timing in
+func) rest on them.
+
+===================== ===========================================================
+Item                  Assumption
+===================== ===========================================================
+drivers               ``sg13g2_buf_4`` or stronger on every input
+loads                 at most 10 fF on every output
+functional budgets    input and output delays of Port timing in func, counted
+                      from the mean clock arrival at the port registers, with
+                      minimum delays of 0 ns
+shift budgets         10 ns each way on every port but the clocks
+scan and test inputs  ``scan_mode`` and ``scan_en`` held low in operation
+resets                asynchronous, released while the clock runs
+===================== ===========================================================
+
+Every input goes to a flop at the port and every output comes from one, except
+``ro_ready``, which selects the readout's output and skid registers through a
+few gates within its 3.7 ns budget. Every output is 0 while its valid is low,
+and the valid outputs and ``trg_busy`` are low while the core is in reset.
+After a core reset the tower port ignores words until the next ``tow_sof``
+and the partner port until the next partner header.
+
+The 329 north pins are on Metal2 at about 8.9 um pitch, in the order of
+``pinorder/north.txt`` from west to east: partner out, partner in, tower
+stream, readout. Within each group the valid, the sof or last (and
+``ro_ready``) come first, then the data bits from bit 0. The link block that
+deserializes the tower, partner and readout links must present its pins in
+this order. The 44 west pins are on Metal3 at 12 um pitch in the upper half of
+the west edge, from north to south: trigger, level-1, ``clk``, ``rst_n``, scan
+and ring.
 
 Scan
 ----
 
-Nine chains stand between ``scan_in[i]`` and ``scan_out[i]``: chains 0 to 7 on
-``clk`` and chain 8 on ``ring_clk``. Shift with ``scan_mode`` and ``scan_en``
-high at up to 25 MHz. The chain lists are written by the flow to
-``build/flow/scan_chains.txt``. Spare flops are not on a chain. The SRAMs'
-BIST pins are tied inactive.
+Every flop of the design is a scan flop on one of nine chains, the SRAM
+interface flops included. The spare flops are not on a chain. Chains never mix
+clocks, and ``scan_in[i]`` feeds chain i, which ends at ``scan_out[i]``.
+
+======== ============ =============
+Chains   Clock        Flops (r06)
+======== ============ =============
+0 to 7   ``clk``      1,697 or 1,698
+8        ``ring_clk`` 732
+======== ============ =============
+
+The flow writes the chain order, from ``scan_in`` to ``scan_out``, to
+``build/flow/scan_chains.txt``. Test as follows:
+
+#. Hold ``rst_n`` and ``ring_rst_n`` high throughout. With ``scan_mode``
+   high they reach the flops directly, without their synchronizers.
+#. Shift with ``scan_mode`` and ``scan_en`` high, with ``clk`` and
+   ``ring_clk`` at up to 25 MHz. Every clock gate passes its clock while
+   ``scan_en`` is high.
+#. Capture with ``scan_mode`` high and ``scan_en`` low. Pulse one clock at a
+   time, because paths between the domains are not timed for capture. The
+   capture paths are those of the functional mode, which is timed at 120.24
+   MHz.
+
+Both timed modes hold ``scan_en`` constant, so its own paths to the flops are
+timed in neither. Change it only while the clocks are stopped, and let it
+settle before the next pulse.
+
+The SRAM enables come from scan flops, so the macros are read and written at
+random addresses while you shift. Model the macros as black boxes in pattern
+generation and mask the flops that capture ``A_DOUT``, whose values are then
+unknown. Only the shift has been simulated: every chain of the routed netlist
+passed 256 bits with none wrong (r06). No patterns were generated, no capture
+was simulated, and the fault coverage is not known.
+
+SRAM test
+---------
+
+The twelve SRAMs have no test in the block. Their wrappers tie the macros'
+BIST pins inactive, so no pin of the block reaches the BIST port and no
+controller drives it. Scan tests the logic up to the macro pins, not through
+them. Production test therefore leaves untested the bit cells, decoders, sense
+amplifiers and write drivers of all twelve macros (368,640 bits), the wires
+between the macro pins and their flops, and the macros' read timing.
+
+A functional test can reach most of the frame store from the ports. Frames
+that you send on ``tow_data`` are stored and, when accepted, read back on
+``ro_data`` as they were sent. Eight frames that take all eight slots at
+once (decide none of them before the eighth has arrived), then accepted, write
+and read every bit of frame banks 4 to 9 and words 0 to 47 of each slot in
+banks 0 to 3 with the patterns you choose. The result SRAMs hold computed
+sums, which you control only through the tower data. Words 48 to 63 of each slot in frame banks 0 to 3,
+words 56 to 63 of each slot in the jet SRAM, the top ten bits of its sum
+words and the top six bits of every candidate word are never written in
+operation, so no test through the ports can reach them.
+
+Reports
+-------
+
+``make handoff-reports`` writes the IR drop and density reports to
+``build/handoff/`` (``ir_drop.rpt`` and ``density.rpt``, each with a JSON copy
+of its figures) and draws the drop map. The IR report reads the static IR
+results and power figures of the sign-off run, and the density report runs
+the project's own density, decap and spare checks on the filled GDS and final
+DEF. ``make handoff-reports-check`` checks both reports against their inputs
+and the targets, then shows that the reports and the check fail on nine
+broken inputs.
+
+After fill, every layer from Metal1 to Metal5 stays within 25 points of
+density between adjacent 100 um windows outside the SRAMs. The table covers
+the 322 windows that the check judges (r06). The kit's own density rules
+passed in r06's DRC on the filled GDS.
+
+======== ======= ======== ======= ===========
+Layer    Min %   Mean %   Max %   Worst step
+======== ======= ======== ======= ===========
+Metal1   39.3    40.5     45.5    5.7
+Metal2   30.2    39.1     41.7    9.7
+Metal3   29.3    39.4     42.6    9.9
+Metal4   24.4    39.4     42.3    15.0
+Metal5   21.5    39.5     42.6    18.4
+======== ======= ======== ======= ===========
+
+Decap is 63.0% of the standard-cell area, because rows without logic keep
+their decap in place of plain fill, and every one of the 450 windows of rows
+holds decap (r06). The 392 spare flops and 1,764 spare gates are 3.64% of the
+instances without fill and decap, and no row site is more than 131.5 um from
+a spare gate or 130.8 um from a spare flop (r06).
