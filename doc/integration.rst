@@ -360,7 +360,7 @@ Reports
 -------
 
 ``make handoff-reports`` writes the IR drop and density reports to
-``build/handoff/`` (``ir_drop.rpt`` and ``density.rpt``, each with a JSON copy
+``build/handoff/reports/`` (``ir_drop.rpt`` and ``density.rpt``, each with a JSON copy
 of its figures) and draws the drop map. The IR report reads the static IR
 results and power figures of the sign-off run, and the density report runs
 the project's own density, decap and spare checks on the filled GDS and final

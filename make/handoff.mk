@@ -37,8 +37,9 @@ HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --def $(HANDOFF_WORK)/$(DESIGN).
 
 .PHONY: handoff handoff-check handoff-check-fail handoff-force
 
-handoff: $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_TABLES) $(HANDOFF_COPIES)
+handoff: $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_TABLES) $(HANDOFF_COPIES) handoff-reports
 	@$(HANDOFF_CHECK)
+	@$(MAKE) --no-print-directory handoff-reports-check
 	@ls -l $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_TABLES) $(HANDOFF_COPIES) | sed 's/^/handoff: /'
 
 # Renew a stamp only when its inputs' content changes
@@ -125,10 +126,14 @@ $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	@echo "handoff: copied $< to $@"
 
 # Check the views without building them
-handoff-check:
+handoff-check: handoff-reports-check
 	$(HANDOFF_CHECK)
 
 # Show that the check fails on each kind of broken view
-handoff-check-fail:
+handoff-check-fail: handoff-reports-check-fail
 	$(PYTHON) flow/handoff_bad_inputs.py --make "$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))" \
 	    --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) --design $(DESIGN) --corner $(firstword $(HANDOFF_CORNERS))
+
+# IR drop and density reports
+HANDOFF_REPORTS_DIR := $(HANDOFF_DIR)/reports
+include make/handoff_reports.mk

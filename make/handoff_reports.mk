@@ -1,6 +1,6 @@
 # IR drop and density reports for the hand-off
 
-HANDOFF_REPORTS_DIR ?= build/handoff
+HANDOFF_REPORTS_DIR ?= build/handoff/reports
 HANDOFF_REPORTS_THREADS ?= 2
 HANDOFF_REPORTS_GDS ?= build/flow/trigger_summary.final.gds
 HANDOFF_REPORTS_DEF ?= build/flow/trigger_summary.final.def
@@ -34,7 +34,7 @@ HANDOFF_REPORTS_CHECK := $(HANDOFF_REPORTS_PYTHON) scripts/handoff_reports_check
     --target-mv $(HANDOFF_IR_TARGET_MV) --scale $(HANDOFF_IR_SCALE) --step-limit $(HANDOFF_DENSITY_STEP) \
     --decap-pct $(HANDOFF_DECAP_PCT) --spare-um $(HANDOFF_SPARE_UM) --spare-pct $(HANDOFF_SPARE_PCT)
 
-.PHONY: handoff-reports handoff-reports-check handoff-reports-force
+.PHONY: handoff-reports handoff-reports-check handoff-reports-check-fail handoff-reports-force
 
 handoff-reports: $(HANDOFF_IR_FILES) $(HANDOFF_DENSITY_FILES) doc/images/ir_drop.png
 	@grep -h -E "^(ir_report|density_report): " $(HANDOFF_REPORTS_DIR)/ir_drop.rpt $(HANDOFF_REPORTS_DIR)/density.rpt
@@ -95,10 +95,13 @@ $(HANDOFF_DENSITY_FILES) &: $(HANDOFF_DENSITY_LOGS) scripts/density_report.py
 	    --json $(HANDOFF_REPORTS_DIR)/density.json \
 	    || { rm -f $(HANDOFF_REPORTS_DIR)/density/inputs.sha256; exit 1; }
 
-# Check the reports without building them, then show that the reports and the check fail on broken inputs
+# Check the reports without building them
 handoff-reports-check:
 	$(HANDOFF_REPORTS_CHECK) --ir $(HANDOFF_REPORTS_DIR)/ir_drop.json --density $(HANDOFF_REPORTS_DIR)/density.json \
 	    --doc-picture doc/images/ir_drop.png
+
+# Show that the reports and their check fail on broken inputs
+handoff-reports-check-fail:
 	$(HANDOFF_REPORTS_PYTHON) scripts/handoff_reports_bad_inputs.py --reports $(HANDOFF_REPORTS_DIR) \
 	    --work $(HANDOFF_REPORTS_DIR)/bad_inputs --signoff $(HANDOFF_REPORTS_SIGNOFF) --run $(HANDOFF_REPORTS_RUN) \
 	    --config $(HANDOFF_REPORTS_CONFIG) --def $(HANDOFF_REPORTS_DEF) --gds $(HANDOFF_REPORTS_GDS) \

@@ -119,6 +119,7 @@ their versions and the step that each runs are listed in
 | `make signoff` | everything from a clean checkout to the filled GDS, the project's own checks, then `signoff run`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's own checks of what sign-off does not measure |
 | `make worst-paths` | the five worst setup paths at the slow corner and hold paths at the fast corner, on the sign-off's parasitics |
-| `make handoff` | the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and constraints |
+| `make handoff` | the hand-off views and reports of [doc/integration.rst](doc/integration.rst): GDS, LEF, Liberty for both modes and SPEF at each corner, functional and physical netlists, constraints, pin table, spare list, scan chains, IR drop and density reports, each checked against the layout |
+| `make handoff-check-fail` | shows that the hand-off checks fail on a broken copy of each view and report |
 
 `build/` holds every result and can be a link to a cache folder.
