@@ -21,6 +21,9 @@ cp "$ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib" "$
 cp "$ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib" "$work/in/"
 cp -r "$stages" "$work/in/st"
 cp "$root/tools/eqcheck.yaml" "$work/job.yaml"
+if [ -n "${EQCHECK_THREADS:-}" ]; then
+    sed -i "s/^threads: .*/threads: $EQCHECK_THREADS/" "$work/job.yaml"
+fi
 
 # Write the reference without the scan outputs, which the chains drive only after stitching
 echo "eqcheck: writing the reference from $rtl at ENGINE_COLUMNS=$columns"

@@ -16,6 +16,7 @@ EQCHECK_DIR ?= $(EQUIVALENCE_DIR)
 EQCHECK_NETLIST ?= $(EQUIVALENCE_NETLIST)
 EQCHECK_STAGES ?= $(SYNTH_DIR)/stages
 EQCHECK_RTL ?= $(SYNTH_DIR)/rtl
+EQCHECK_THREADS ?= 4
 
 # Inputs
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -66,7 +67,7 @@ $(SYNTH_DIR)/trigger_summary.v: $(SYNTH_DIR)/inputs.sha256
 # Prove the netlist equal to the RTL
 $(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha256 $(EQCHECK_NETLIST)
 	@rm -f $@
-	sh tools/eqcheck.sh $(EQCHECK_NETLIST) $(EQCHECK_STAGES) $(EQCHECK_DIR) $(ENGINE_COLUMNS) $(EQCHECK_RTL)
+	EQCHECK_THREADS=$(EQCHECK_THREADS) sh tools/eqcheck.sh $(EQCHECK_NETLIST) $(EQCHECK_STAGES) $(EQCHECK_DIR) $(ENGINE_COLUMNS) $(EQCHECK_RTL)
 	@cp $(EQCHECK_DIR)/result $@
 
 # Simulator for the own checks
