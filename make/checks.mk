@@ -34,9 +34,9 @@ CHECKS_KIT_MODELS := \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: checks check-netlist check-scan check-xprop check-xprop-netlist check-density check-decap check-spares check-clocks \
-    checks-fail checks-force
+    check-equivalence checks-fail checks-force
 
-checks: check-scan check-xprop check-density check-decap check-spares check-clocks
+checks: check-scan check-xprop check-density check-decap check-spares check-clocks check-equivalence
 
 # Write the final netlist from the final DEF
 # The DEF is not a prerequisite, so that a check never starts a flow stage; the netlist is renewed when it is older.
@@ -105,10 +105,17 @@ worst-paths: checks-force
 	    sed -n '/^worst_paths:/,$$p' $(CHECKS_DIR)/paths/$$3.log > $(CHECKS_DIR)/paths/$$3.rpt; cat $(CHECKS_DIR)/paths/$$3.rpt; \
 	    grep -q "^worst_paths: PASS" $(CHECKS_DIR)/paths/$$3.rpt || exit 1; done
 
+# Prove the final netlist equal to the RTL
+# Sign-off's comparison leaves the median unit's count registers to random cycles, so this proof must cover them.
+check-equivalence: check-netlist
+	@$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(CHECKS_NETLIST) EQUIVALENCE_DIR=$(CHECKS_DIR)/equivalence \
+	    && echo "check-equivalence: PASS, $$(cat $(CHECKS_DIR)/equivalence/result)" \
+	    || { echo "check-equivalence: FAIL, $$(cat $(CHECKS_DIR)/equivalence/result 2>/dev/null || echo no result)"; exit 1; }
+
 # Show that each check fails on a broken input
 checks-fail: checks-force
 	$(LAYOUT_PYTHON) scripts/checks_bad_inputs.py --make "$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))" \
 	    --def $(CHECKS_DEF) --gds $(CHECKS_GDS) --chains $(CHECKS_CHAINS) --sdc $(CHECKS_SDC) \
-	    --rtl "$(CHECKS_RTL)" --work $(CHECKS_DIR)/bad_inputs
+	    --rtl "$(CHECKS_RTL)" --netlist $(CHECKS_NETLIST) --work $(CHECKS_DIR)/bad_inputs
 
 checks-force:

@@ -74,6 +74,43 @@ def unreset_module(rtl_files, out_dir, module):
     return copies, changed
 
 
+def invert_count_gate(netlist_path, out_path, register):
+    """Swap the XOR nearest to a register's data pin for an XNOR, or the reverse."""
+    text = open(netlist_path).read()
+    instance = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[\w\[\]]+)\s*\)")
+    driver = {}
+    pins = {}
+    for match in instance.finditer(text):
+        name = match.group(2)
+        pins[name] = (match.group(1), dict(connection.findall(match.group(3))), match.span())
+        for pin, net in pins[name][1].items():
+            if pin in ("X", "Y"):
+                driver[net] = name
+
+    # Walk back from the data pin, nearest gates first
+    flop = next(name for name in pins if name.startswith("\\" + register + "$"))
+    queue = [pins[flop][1]["D"]]
+    seen = set()
+    while queue:
+        net = queue.pop(0)
+        gate = driver.get(net)
+        if gate is None or gate in seen:
+            continue
+        seen.add(gate)
+        cell, connections, span = pins[gate]
+        if cell in ("sg13g2_xor2_1", "sg13g2_xnor2_1"):
+            old = text[span[0]:span[1]]
+            if cell == "sg13g2_xor2_1":
+                new = old.replace("sg13g2_xor2_1", "sg13g2_xnor2_1", 1).replace(".X(", ".Y(", 1)
+            else:
+                new = old.replace("sg13g2_xnor2_1", "sg13g2_xor2_1", 1).replace(".Y(", ".X(", 1)
+            open(out_path, "w").write(text[:span[0]] + new + text[span[1]:])
+            return f"{cell} {gate.strip()} swapped for its complement"
+        queue.extend(net for pin, net in connections.items() if pin not in ("X", "Y"))
+    return None
+
+
 def add_metal_block(gds_path, out_path, layer, datatype, centre):
     """Add a solid 100 um square of metal at the centre of the GDS's top cell."""
     layout = kdb.Layout()
@@ -93,6 +130,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--rtl", required=True, help="RTL files, space-separated")
+    parser.add_argument("--netlist", required=True, help="netlist of the final DEF")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
@@ -161,6 +199,21 @@ def main():
 
     cases.append(("worst-paths", "no parasitics folder",
                   {"PATHS_SPEF_DIR": missing, "CHECKS_DIR": os.path.join(args.work, "paths")}))
+
+    # Equivalence: one gate inverted before a count register of the median unit
+    for register in ("last_count[1]", "pair_count[1][3]"):
+        name = re.sub(r"\W+", "_", register).strip("_")
+        inverted = os.path.join(args.work, f"{name}_gate.v")
+        changed = None
+        if os.path.exists(args.netlist):
+            changed = invert_count_gate(args.netlist, inverted, "u_partner_rx.u_median_unit." + register)
+        if changed:
+            print(f"  writing {inverted} with {changed}")
+            cases.append(("check-equivalence", f"one XOR gate of {register} inverted",
+                          {"CHECKS_NETLIST": inverted, "CHECKS_DIR": os.path.join(args.work, f"equivalence_{name}")}))
+        else:
+            print(f"  FAIL  no netlist with an XOR gate before {register} could be written from {args.netlist}")
+            cases.append(("none", f"the netlist for {register} could not be built", {}))
 
     # Run every case; each must fail
     passed = True
