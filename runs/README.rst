@@ -24,4 +24,5 @@ The synthesis slacks of r01 come from the synthesis tool's ideal-clock report,
 before any buffering. The hold of r03 is the flow's figure at the fast corner;
 its DRC markers were found by a second run on the same routing. The CI run
 was made on a clean clone with ``make ci``. r06 is the whole of ``make
-signoff`` on a clean clone, from synthesis to the sign-off verdict.
+signoff`` on a clean clone, from synthesis to the sign-off verdict. r07 proves
+the median unit's count registers on r06's final netlist and moves no figure.

@@ -44,6 +44,7 @@ checks ran in the same `make signoff`.
 | starting utilization | 53% | 53.0% at freeze, 56.9% routed | r06 |
 | scan | nine chains | 9 chains, 256 bits each through every one | r06 own checks |
 | no unknown control output after reset (four-state) | none | none | r06 own checks |
+| final netlist against the RTL, proved | exit 0 | exit 0 in 22 s | r07 own check |
 | coverage, lines and branches | at least 90% | 98.1%, 97.6% | r06 |
 | mutants, all and control | 85%, 70% | 93.3%, 90.0% | r06 |
 | clock skew of clk at the slow corner, extracted (project's bar) | at most 0.300 ns | 0.191 ns | r06 own checks |
@@ -67,6 +68,9 @@ Closed:
 - the RTL of every unit at 16 engine columns, with every path met;
 - constraints by mode, synthesis, equivalence of the placed netlist, and the
   designed floorplan, grid, spares and scan;
+- a proof of the final netlist against the RTL (`make check-equivalence`,
+  run r07), which covers the 17 count registers that the sign-off's
+  comparison leaves to random cycles;
 - clock tree, routing, the ECO stage, fill and the GDS; the clock tree is
   balanced on wire estimates from the extraction rules, which brought the
   extracted skew from 0.349 ns to 0.191 ns;
@@ -92,8 +96,12 @@ Known weaknesses, each listed with its reason:
   reset synchronizer holds the core in reset for two clock edges while
   `last_step`'s input is low), which no proof or test has checked.
 - the sign-off's equivalence check passes, but 17 of its 46,410 compare
-  points (`u_median_unit.last_count`) rest on 20,000 random cycles rather
-  than a proof.
+  points (bits 0 to 4 of `u_median_unit.last_count` and bits 0 to 5 of both
+  `pair_count` words) rest on 20,000 random cycles rather than a proof.
+  Synthesis built these counts as adder trees of its own, with few inner
+  points in common with the RTL's, and the check's solver does not decide
+  them within its budget. The project's own proof of the final netlist
+  covers them (r07), and the sign-off will keep its note.
 - the skew check times the final layout on its extraction; on placement
   estimates the same tree reads 0.612 ns, so the estimate is no guide to the
   routed skew here.
