@@ -264,7 +264,7 @@ def shaped_fill(layout, top, name, number, core, blocked, skip_cells, sram_outli
     present = {}
     reach = {}
     judged = set()
-    for key, (tile_box, window_area) in windows.items():
+    for key, (tile_box, window_area) in sorted(windows.items()):
         if window_area <= 0:
             continue
         in_core = (pieces[key][1] & core_region).area() if not pieces[key][1].is_empty() else 0
@@ -302,7 +302,7 @@ def shaped_fill(layout, top, name, number, core, blocked, skip_cells, sram_outli
     added = 0
     fill_area = 0
     achieved = {}
-    for key, (tile_box, window_area) in windows.items():
+    for key, (tile_box, window_area) in sorted(windows.items()):
         region = pieces[key][1]
         if key not in present:
             continue
@@ -384,7 +384,8 @@ def box_fill(layout, top, name, number, sizes, blocked, skipped, arguments, repo
     pitch = large + space
     steps = max(1, round(arguments.tile / pitch))
     tile = steps * pitch
-    rooms, areas = free_room(layout, top, number, keep, (tile, tile), blocked, skipped, arguments.threads)
+    # Find the room on one thread: on several, the Activ room came out a few dozen boxes apart from run to run
+    rooms, areas = free_room(layout, top, number, keep, (tile, tile), blocked, skipped, 1)
 
     # Keep enough boxes in each tile to reach the target density, spread evenly
     shapes = top.shapes(layout.layer(number, FILL_DATATYPE))
@@ -392,7 +393,7 @@ def box_fill(layout, top, name, number, sizes, blocked, skipped, arguments, repo
     added = 0
     fill_area = 0
     drawn_area = 0.0
-    for key, (tile_box, room) in rooms.items():
+    for key, (tile_box, room) in sorted(rooms.items()):
         drawn = areas[key][1]
         drawn_area += drawn
         if room.is_empty():
@@ -447,7 +448,10 @@ def main():
         report.write(f"# Fill of {arguments.top}, written by flow/gds.py\n")
         if not arguments.no_fill:
             add_fill(layout, top, arguments, report)
-    layout.write(arguments.out)
+    # Write no time stamps, so that equal inputs give an equal file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     print(f"gds: wrote {arguments.out} in {time.time() - start:.0f} s")
 
 
