@@ -1460,19 +1460,60 @@ module trigger_summary_tb;
     end
   endtask
 
+  // Workload accept pattern and readout link share
+  int accept_every = 4;
+  int busy_cycles = 0;
+  int busy_window_cycles = 0;
+  int busy_window_high = 0;
+
   task automatic test_workload();
     int next_at;
     int events_count;
+    int counted;
+    int high;
     events_count = 300;
     void'($value$plusargs("events=%d", events_count));
+    void'($value$plusargs("accept_every=%d", accept_every));
+    if (accept_every < 1) fail($sformatf("accept_every %0d below 1", accept_every));
     start(standard_image());
-    l1_auto = 1;
-    l1_policy = 0;
+    l1_auto = 0;
     ready_mode = 0;
-    require_stored = 1;
     frame_read_checked = 1;
     measure_from = cyc + 10;
-    $display("[%0d] workload: %0d back-to-back central frames, every fourth accepted", cyc, events_count);
+
+    // Expect every accepted frame stored only at one in four, which the readout keeps up with
+    require_stored = accept_every >= 4;
+
+    // Decide every trigger after the level-1 latency, accepting one in accept_every
+    fork
+      forever begin
+        @(posedge clk);
+        if (trg_valid) begin
+          schedule_decision(cyc + l1_latency, (l1_seen % accept_every) == accept_every - 1, trg_event);
+          l1_seen++;
+        end
+      end
+    join_none
+
+    // Count ro_valid cycles, and take the share from the first frame to the latest trigger
+    counted = 0;
+    high = 0;
+    fork
+      forever begin
+        @(posedge clk);
+        if (ro_valid) busy_cycles++;
+        if (cyc >= measure_from) begin
+          counted++;
+          if (ro_valid) high++;
+          if (trg_valid) begin
+            busy_window_cycles = counted;
+            busy_window_high = high;
+          end
+        end
+      end
+    join_none
+
+    $display("[%0d] workload: %0d back-to-back central frames, one in %0d accepted", cyc, events_count, accept_every);
     for (int block = 0; block < events_count; block += 20) begin
       frames(block == 0 ? cyc + 10 : next_at, events_count - block < 20 ? events_count - block : 20, 100 + block,
              KIND_CENTRAL, 8, 0, 0, next_at);
@@ -2060,6 +2101,11 @@ module trigger_summary_tb;
       $display("readout: %0d stored events read, %.1f cycles per read-out event, frame words %.1f cycles (at most %0d)",
                readout_events, real'(readout_cycles_total) / real'(readout_events),
                real'(frame_read_total) / real'(readout_events), frame_read_max);
+    if (busy_window_cycles > 0) begin
+      $display("FIGURE readout_busy_pct %.1f", 100.0 * busy_window_high / busy_window_cycles);
+      $display("readout: ro_valid high %0d of %0d cycles from the first frame to the last trigger, %.1f%% of the run",
+               busy_window_high, busy_window_cycles, 100.0 * busy_cycles / cyc);
+    end
     $display("summary: %0d cycles, %0d triggers, %0d headers (%0d not stored), %0d errors", cyc, trigger_count,
              header_count, not_stored_headers, errors);
     if (errors == 0) $display("BENCH PASS");
