@@ -344,6 +344,20 @@ TopMetal2. Supply enters only at six TopMetal2 taps a rail on the ring, three
 on the east edge and three on the west, and the sign-off IR run is fed at
 those taps alone. Metal5 over the logic band is left to the buses.
 
+Power and static drop are signed off on the activity of the bench's workload
+run (``test=workload``) on the final netlist, which is the peak workload: 300
+back-to-back central-collision frames with their partner frames, ``ro_ready``
+held high, and one event in four accepted at level 1 (plusarg
+``accept_every``, default 4). At that rate the readout keeps up, so every
+frame finds a free slot and is written to the frame store, and the readout
+link is busy 82.8% of the cycles from the first frame to the last trigger
+(figure ``readout_busy_pct``, run r08). Accepting one in three, one in two or
+every event keeps the link busier, but slots then wait for their readout and
+later frames go unstored. The frame-store writes that this saves outweigh the
+extra reads, so the power is 5 to 17% lower (r08). The static drop limit of
+24 mV (2%) a rail at 1.25 times peak power is 19.2 mV (1.6% of 1.2 V) at peak
+power, because static drop is linear in current.
+
 Spare groups of two scan flops and nine tied-off gates are placed before the
 main placement on a 150 um grid in the logic band and at most 150 um apart
 along each channel and column gap. Decap of at least 5% of the standard-cell

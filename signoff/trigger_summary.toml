@@ -98,9 +98,12 @@ scheme = "synchroniser"
 from = ["u_config_ring.core_acknowledge", "u_config_ring.core_resend"]
 reason = "the acknowledge and the reload request are levels that two-flop synchronizers bring into the ring domain"
 
+# Peak workload, one accept in four: the busiest readout at which every frame is still stored
+[power]
+workload = "test=workload +accept_every=4"
+
 # Supply taps on the core ring, three on each side edge, where the TopMetal2 straps cross it
 # Copied from the grid stage's power_sources.toml; make power-sources fails when the outline moves them
-[power]
 sources.VDD = [
     ["TopMetal2", 2957.460, 362.880],
     ["TopMetal2", 2957.460, 967.680],
