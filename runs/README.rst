@@ -26,3 +26,6 @@ its DRC markers were found by a second run on the same routing. The CI run
 was made on a clean clone with ``make ci``. r06 is the whole of ``make
 signoff`` on a clean clone, from synthesis to the sign-off verdict. r07 proves
 the median unit's count registers on r06's final netlist and moves no figure.
+r08 compares the workload's level-1 accept patterns for power and IR drop on
+r06's layout, keeps one in four, and adds the readout link's busy share as a
+bench figure.
