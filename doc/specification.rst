@@ -152,30 +152,77 @@ Latency budget
 --------------
 
 Latency is counted in cycles from the later of the last own tower word and the
-last partner sum word at the ports to ``trg_valid`` at its port. The limit is
-80 cycles (665 ns), the level-1 budget. The engine's line is set by its last
-jet row: the 11 patches of jet row 14 all need tower row 63 and leave one a
-cycle, and the largest jet patch is taken from the registered jet output, so
-the engine needs 13 cycles at 16 columns (14 at 24).
+last partner sum word at the ports to ``trg_valid`` at its port: a word that
+the input register takes at edge L and a ``trg_valid`` that a receiver takes at
+edge T are T - L cycles apart. This is also the number of registers on the
+path, the input and output registers included, which is how the table counts.
+The limit is 80 cycles (665 ns), the level-1 budget.
 
-============================================ ============== ==============
-Step                                         Own side last  Partner last
-============================================ ============== ==============
-input register                               1              1
-tower stage                                  1
-last jet patch and largest jet patch out     12
-last partner jet patch row into the array                   5
-median search, two cycles a bit, and result  overlaps       37
-subtraction, compare, OR                     4              4
-output register                              1              1
-total, against 80                            20             48
-============================================ ============== ==============
+The engine's line is set by its last jet row: the 11 patches of jet row 14 all
+need tower row 63 and leave one a cycle, and the largest jet patch is taken
+from the registered jet output, so the engine needs 13 cycles at 16 columns
+(14 at 24). On the partner side, the last sum word passes the receiver's stage
+register, the queue's head register and the vertical sum register, and its
+patch row enters the median array in the cycle in which the search starts.
+Compare is four registers: the flag that the event's last result is in (for a
+short event, its row in the event queue), the issue stage, the subtract stage
+and the descriptor.
 
-Two error paths have their own bounds. A partner frame given up at the wait
-gives 2 + 70 + 1 + 4 + 1 = 78 cycles from the own last word: the input and
-stage registers, the wait, the registered decision, the compare and the output
-register. A frame closed short after 56 idle cycles gives 56 + 16 = 72 cycles
-from its last word.
+======================================= ======== ======== ======== ========
+Step                                    Own side Partner  Given up Closed
+                                        last     last     at wait  short
+======================================= ======== ======== ======== ========
+input register                          1        1        1        1
+idle cycles until the timeout                                      56
+stage register                          1        1        1        1
+last jet row to the engine's result     13
+queue head and vertical sums                     2
+last patch row into the median array             1
+median search, two cycles a bit, and             37
+result
+wait, W + 1 cycles at W = 70                              71
+registered partner outcome                       1        1
+compare                                 4        4        4        4
+output register                         1        1        1        1
+total, against 80                       20       48       79       63
+======================================= ======== ======== ======== ========
+
+The wait takes W + 1 cycles, not W. A last sum word at L + W is still on time,
+and the receiver gives the frame up only in the cycle after that word would
+have reached its stage register: its counter reads 1 in the cycle after the
+own frame's stage register and gives up once it exceeds W. A late event
+therefore triggers W + 9 cycles after its own last word, 79 at the clamp of
+70, which leaves one cycle of the budget.
+
+The own side's 20 cycles hold when the partner's outcome is known in time:
+the partner frame ended at least 28 cycles (48 - 20) before the own frame, or
+it is known to be missing or mismatched by the own last word. When the partner
+frame ends later than that, the median sets the trigger, 48 cycles after the
+partner's last word, and the event belongs to the partner column: it gives
+exactly 48 when the partner ends last, and 48 - (L - P) from the own last word
+L when the partner's last word P comes up to 28 cycles before it. A partner
+frame cut short by the next partner header at cycle C after the own last word
+is decided there, C - L + 9 cycles after it, which stays within the wait's
+bound.
+
+A frame closed by the 56-cycle timeout gives 63 cycles from its last word.
+One closed by an early ``tow_sof`` at cycle S gives S - L + 7, and S - L is at
+most 56, since a later word would find the frame closed, so the timeout is the
+worst case. A short event that waits behind a complete event leaves one cycle
+after that event's trigger at the earliest, and its latency is counted from
+that trigger.
+
+The partner figures hold for a partner at its pace. The words of a faster
+partner can wait in the receiver's queue (Median unit), which delays their
+event's median by the time they wait.
+
+The testbench measures every event, sorts it into one of the four columns by
+the rules above, and fails an event above its column's figure. It prints the
+largest latency of each column (``FIGURE latency_own_last_cycles``,
+``latency_partner_last_cycles``, ``latency_partner_wait_cycles`` and
+``latency_short_cycles``), and fails a run that is built to reach a worst case
+but misses it: bench run ``test=partner`` reaches 20, 48 and 79, run
+``test=frames`` 63 and run ``test=workload`` 48.
 
 Throughput
 ----------

@@ -12,6 +12,12 @@ module trigger_summary_tb;
   localparam int PTX_HEADER_LIMIT = 12;
   localparam int PTX_ROW_LIMIT = 12;
 
+  // Worst latency of each path, from the specification's budget
+  localparam int LATENCY_OWN_LAST = 20;
+  localparam int LATENCY_PARTNER_LAST = 48;
+  localparam int LATENCY_PARTNER_WAIT = 79;
+  localparam int LATENCY_SHORT = 63;
+
   // A stored event's 576 frame words leave in about 577 cycles while frames arrive and ro_ready is high
   localparam int FRAME_READ_LIMIT = 600;
 
@@ -561,6 +567,18 @@ module trigger_summary_tb;
   int reference_count = 0;
   logic [63:0] reference_memory[0:8191];
 
+  // Latency paths; a test sets path_reach for each path that it is built to drive to its worst case
+  localparam int PATH_OWN_LAST = 0;
+  localparam int PATH_PARTNER_LAST = 1;
+  localparam int PATH_PARTNER_WAIT = 2;
+  localparam int PATH_SHORT = 3;
+  localparam int PATHS = 4;
+
+  int path_figure[PATHS] = '{LATENCY_OWN_LAST, LATENCY_PARTNER_LAST, LATENCY_PARTNER_WAIT, LATENCY_SHORT};
+  int path_max[PATHS] = '{0, 0, 0, 0};
+  int path_count[PATHS] = '{0, 0, 0, 0};
+  bit path_reach[PATHS] = '{0, 0, 0, 0};
+
   // Readout link state
   int ro_index = 0;
   int ro_valid_since = 0;
@@ -806,6 +824,27 @@ module trigger_summary_tb;
     end
   endfunction
 
+  function automatic string path_name(int path);
+    case (path)
+      PATH_OWN_LAST: return "own_last";
+      PATH_PARTNER_LAST: return "partner_last";
+      PATH_PARTNER_WAIT: return "partner_wait";
+      default: return "short";
+    endcase
+  endfunction
+
+  // Path that sets a decided event's latency. The partner's median sets it whenever its figure, counted from
+  // the partner's last word, ends after the own path's; a partner frame cut after the own last word is decided
+  // within the wait.
+  function automatic int latency_path(event_c e);
+    if (e.closed_short) return PATH_SHORT;
+    if (e.status == STATUS_LATE) return PATH_PARTNER_WAIT;
+    if (e.status == STATUS_MISSING && e.pcut && e.pcut_cycle > e.last_cycle) return PATH_PARTNER_WAIT;
+    if (e.status == STATUS_ON_TIME && e.plast_cycle + LATENCY_PARTNER_LAST > e.last_cycle + LATENCY_OWN_LAST)
+      return PATH_PARTNER_LAST;
+    return PATH_OWN_LAST;
+  endfunction
+
   function automatic int latency_reference(event_c e);
     if (e.closed_short) return e.last_cycle;
     if (e.status == STATUS_ON_TIME && e.plast_cycle > e.last_cycle) return e.plast_cycle;
@@ -880,6 +919,7 @@ module trigger_summary_tb;
     event_c e;
     int status;
     int latency;
+    int path;
     bit [3:0] got_bits;
     got_bits = {trg_gamma_high, trg_gamma_low, trg_jet_high, trg_jet_low};
     if (!trg_valid) begin
@@ -930,6 +970,16 @@ module trigger_summary_tb;
     if (latency > max_latency) max_latency = latency;
     if (latency > LATENCY_LIMIT)
       fail($sformatf("event %0d: latency %0d cycles above %0d", e.local_count, latency, LATENCY_LIMIT));
+
+    // Hold each path to its own worst case
+    path = latency_path(e);
+    path_count[path]++;
+    if (latency > path_max[path]) path_max[path] = latency;
+    if (verbose)
+      $display("[%0d] event %0d: latency %0d cycles on the %s path", at, e.local_count, latency, path_name(path));
+    if (latency > path_figure[path])
+      fail($sformatf("event %0d: latency %0d cycles on the %s path, above its %0d", e.local_count, latency,
+                     path_name(path), path_figure[path]));
     last_triggered = e;
     if (measure_from >= 0 && at >= measure_from) begin
       if (measure_first < 0) measure_first = at;
@@ -1479,6 +1529,7 @@ module trigger_summary_tb;
     l1_auto = 0;
     ready_mode = 0;
     frame_read_checked = 1;
+    path_reach[PATH_PARTNER_LAST] = 1;
     measure_from = cyc + 10;
 
     // Expect every accepted frame stored only at one in four, which the readout keeps up with
@@ -1557,6 +1608,7 @@ module trigger_summary_tb;
     tower_plan plan;
     int at;
     int last;
+    path_reach[PATH_SHORT] = 1;
     start(standard_image());
     l1_auto = 1;
     l1_policy = 1;
@@ -1709,6 +1761,9 @@ module trigger_summary_tb;
     l1_auto = 1;
     l1_policy = 4;
     ready_mode = 0;
+    path_reach[PATH_OWN_LAST] = 1;
+    path_reach[PATH_PARTNER_LAST] = 1;
+    path_reach[PATH_PARTNER_WAIT] = 1;
     partner_cases(70, 0);
     partner_cases(127, 0);
     partner_cases(127, 1);
@@ -2089,6 +2144,14 @@ module trigger_summary_tb;
   // Print figures and the verdict
   task automatic finish_run();
     $display("FIGURE trigger_latency_cycles %0d", max_latency);
+
+    // Print each path's maximum, and fail a path that the run was built to drive to its worst case and missed
+    for (int path = 0; path < PATHS; path++) begin
+      if (path_count[path] > 0) $display("FIGURE latency_%s_cycles %0d", path_name(path), path_max[path]);
+      if (path_reach[path] && path_max[path] != path_figure[path])
+        fail($sformatf("the %s path reached %0d cycles over %0d events, not its worst case of %0d",
+                       path_name(path), path_max[path], path_count[path], path_figure[path]));
+    end
     if (measure_count > 1) begin
       $display("FIGURE frame_cycles %0d", (measure_last - measure_first) / (measure_count - 1));
       $display("workload: %0d triggers measured, mean %.2f cycles between triggers", measure_count,
@@ -2117,6 +2180,10 @@ module trigger_summary_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+
+    // A path's figure can be given on the command line, to see its checks fail
+    for (int path = 0; path < PATHS; path++)
+      void'($value$plusargs({"figure_", path_name(path), "=%d"}, path_figure[path]));
     rng_state = seed;
     holding_image = reset_image();
     $readmemh("tests/cases/reference_events.hex", reference_memory);
