@@ -97,12 +97,21 @@ and the constant 0xA55A in bits 31:16. Sum word w carries subregion 2w in bits
 twelve cycles after the frame's ``tow_sof`` and the six words of each subregion
 row within 12 cycles after the row's last tower word, so a partner frame ends
 about 10 cycles after the own frame. A received header with another constant is
-ignored with its frame. A partner sends at the pace of its own tower stream,
-six sum words for every 12 tower words; the receiver queues 32 words while a
-median search runs, and a partner frame whose words overflow that queue counts
-as missing. A received frame that has fewer than 96 sum words when
+ignored with its frame. A received frame that has fewer than 96 sum words when
 the next header arrives is cut short; sum words beyond 96, and words before the
 first header after a reset, are dropped.
+
+A partner sends at the pace of its own tower stream, six sum words for every 12
+tower words. A faster partner cannot corrupt the block. While a median search
+runs, the receiver holds the next frame's words after its first subregion row
+in 34 places, and a sum word that finds them all taken is dropped. Its partner
+frame then counts as missing, as a frame cut short does: the event uses a
+median of 0 and N of 0 and sets ``trg_error`` and the partner missing flag,
+while the frame's header pairs and aligns the counts as usual. The next partner
+frame pairs and is searched normally. Only a frame that follows another sent
+faster than the pace can overflow. Words that wait in the queue delay their
+event's median by the time they wait, so the latency figures of
+:doc:`specification` hold at the partner's pace.
 
 Readout link
 ~~~~~~~~~~~~
@@ -228,6 +237,8 @@ first edge after a core reset ends (edge 2)     a ``tow_sof`` word there starts 
 first edge after a ring reset ends (edge 2)     ``ring_din`` is shifted in and ``ring_update`` is taken
 a partner frame that is missing, late or        median 0, N 0, ``trg_error``, the matching header flag
 mismatched
+a partner sum word while the 34 places behind   the word is dropped and its frame counts as missing; the
+a median search are taken                       next partner frame pairs and is searched normally
 a partner header 96 cycles or less from two     it pairs with the earlier frame if that one has no
 own frame starts                                partner yet
 an early ``tow_sof`` while a complete event     the cut frame waits as a short event in a queue of

@@ -97,8 +97,9 @@ A complete own frame whose last word arrives at port cycle L waits for its
 paired partner frame until cycle L + W, where W is the event's partner wait
 clamped to 70. The partner frame is on time if its last sum word arrives at a
 cycle P with P - L at most W. A partner frame that has not ended by then is
-late, and one that never paired is missing; a partner frame cut short by the
-next partner header counts as missing. Either way the event uses a median of 0
+late, and one that never paired is missing. A partner frame cut short by the
+next partner header counts as missing, and so does one that lost a sum word to
+a full receiver queue (Median unit). Either way the event uses a median of 0
 and sets ``trg_error``. W must exceed the partner's normal lag of about 18
 cycles plus both link blocks' delay and the skew between the chips; its reset
 value is 70.
@@ -297,9 +298,33 @@ Median unit
 ~~~~~~~~~~~
 
 The median unit must not search the array that the next partner frame is
-filling. Partner words of the next frame are queued (32 words) while a search
-runs; the next partner frame starts about 20 cycles after the last sum of the
-previous one, and the queue drains faster than a partner frame arrives.
+filling. While a search runs, the receiver passes the next frame's first
+subregion row, which only fills its row buffer, and holds the later words in 34
+places: the 32-word queue, its head register and the vertical sum register. A
+search starts 4 cycles after a frame's last sum word is at the port when no
+word waits ahead of it, and runs 37 cycles. A partner at its pace starts each
+frame about 20 cycles after the last sum of the previous one, so part of the
+next frame's second row waits, but the queue is empty again long before that
+frame ends. One frame at the full link rate after a search that started on
+time also fits: up to 34 of its words wait, and its own search starts
+35 - g cycles after its last sum word, where g is the number of cycles from the
+previous frame's last sum word to its header.
+
+A sum word that finds every place taken is dropped, and its frame counts as
+missing from its last sum word on, as a frame cut short does: no search runs
+for it, and its event uses a median of 0 and N of 0, sets ``trg_error`` and
+the partner missing flag. The frame's header has paired and aligned the counts
+as any header does. The frame's later words still pass through the array as
+room frees, ahead of the next frame, whose first sum word restarts the array's
+row and slot, so the next frame pairs and is searched normally. A frame can
+overflow only when the search before it started late because words of the
+previous frame still waited, so it takes at least two frames in a row faster
+than the pace. Of three frames sent with no idle link cycle, the third loses
+its words 40 to 68 in the reference model's receiver queue. Bench run
+``test=partner`` sends them, with the third ending in the cycle of its own
+frame's ``tow_sof`` and one cycle later, and checks that the third event's
+partner frame counts as missing and that the two paced frames after it pair
+normally.
 
 The search is a bit-serial radix select over 18 bits at two cycles a bit, with
 a register inside the 165-input population count, so it takes 36 cycles and

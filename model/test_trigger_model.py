@@ -113,3 +113,68 @@ def test_partner_frame_words():
     assert words[0] == 0xA55A1234
     assert words[1] == (1 << 16) | 0
     assert words[96] == (191 << 16) | 190
+
+
+def paced_frame(start, lag=8):
+    """Port cycles of the 96 sum words of a partner at its pace, frame words from start."""
+    return [start + 12 * (w // 6) + 11 + lag + 2 + w % 6 for w in range(96)]
+
+
+def link_rate_frame(header):
+    return list(range(header + 1, header + 97))
+
+
+def test_paced_partner_never_waits():
+    frames = [paced_frame(192 * n) for n in range(4)]
+    dropped, started = tm.receive_partner_frames(frames)
+    assert dropped == [[]] * 4
+    assert [start - frame[-1] for start, frame in zip(started, frames)] == [4] * 4
+
+
+def test_link_rate_frame_after_a_search_fits():
+    # The second frame's later rows wait behind the first frame's search, in at most 34 places
+    for gap in range(1, 26, 3):
+        first = link_rate_frame(0)
+        second = link_rate_frame(96 + gap)
+        dropped, started = tm.receive_partner_frames([first, second])
+        assert dropped == [[], []]
+        assert started[0] - first[-1] == 4
+        assert started[1] - second[-1] == 35 - gap
+
+
+def test_third_link_rate_frame_overflows():
+    # Three frames with no idle link cycle, then two at the pace: only the third loses words
+    frames = [link_rate_frame(94 + 97 * n) for n in range(3)]
+    frames += [paced_frame(576 + 192 * n) for n in range(2)]
+    dropped, started = tm.receive_partner_frames(frames)
+    assert dropped[2] == list(range(40, 69))
+    assert dropped[:2] + dropped[3:] == [[]] * 4
+    assert started[2] is None
+    assert [started[n] - frames[n][-1] for n in (0, 1, 3, 4)] == [4, 34, 4, 4]
+
+
+def test_overflowed_partner_frame_counts_missing():
+    own = tm.grid_to_words(single_tower_grid(5, 6, 1000))
+    config = tm.Config(trigger_enable=1, jet_low=600, jet_high=601, gamma_low=975, gamma_high=976)
+    status = tm.partner_status(ended=-50, dropped=29)
+    assert status == tm.PARTNER_MISSING
+    event = tm.Event(own, [100] * 192, config, status)
+    assert (event.median, event.npatches) == (0, 0)
+    assert event.error()
+    assert event.flags(stored=1) == (1 << tm.FLAG_STORED) | (1 << tm.FLAG_MISSING) | (1 << tm.FLAG_ENABLE)
+
+    # The next event pairs normally and takes its median
+    following = tm.Event(own, [100] * 192, config, tm.partner_status(ended=8))
+    assert (following.median, following.npatches) == (400, 165)
+    assert not following.error()
+    assert following.flags(stored=1) == (1 << tm.FLAG_STORED) | (1 << tm.FLAG_ENABLE)
+
+
+def test_partner_status_order():
+    assert tm.partner_status(paired=False) == tm.PARTNER_MISSING
+    assert tm.partner_status(mismatch=True, dropped=3) == tm.PARTNER_MISMATCH
+    assert tm.partner_status(ended=70) == tm.PARTNER_ON_TIME
+    assert tm.partner_status(ended=71) == tm.PARTNER_LATE
+    assert tm.partner_status(ended=71, dropped=1) == tm.PARTNER_LATE
+    assert tm.partner_status(ended=20, cut=True) == tm.PARTNER_MISSING
+    assert tm.partner_status(ended=40, wait=30) == tm.PARTNER_LATE

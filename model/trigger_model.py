@@ -28,6 +28,18 @@ FLAG_MISMATCH = 5
 FLAG_ENABLE = 6
 FLAG_OVERFLOW = 7
 
+# Partner outcomes of a complete event, with their header flags
+PARTNER_ON_TIME = 0
+PARTNER_MISSING = 1
+PARTNER_LATE = 2
+PARTNER_MISMATCH = 3
+PARTNER_FLAGS = {PARTNER_MISSING: FLAG_MISSING, PARTNER_LATE: FLAG_LATE, PARTNER_MISMATCH: FLAG_MISMATCH}
+
+# Partner receiver: places for waiting sum words (queue, head and vertical sum registers), search length
+RECEIVER_PLACES = 34
+RECEIVER_QUEUE = 32
+SEARCH_CYCLES = 37
+
 # Ring map fields: name, low bit, width, reset value
 RING_FIELDS = [
     ("trigger_enable", 0, 1, 0),
@@ -172,16 +184,17 @@ class Config:
 class Event:
     """Per-event results of the trigger path."""
 
-    def __init__(self, own_words, partner_subregions, config, partner_ok=True):
+    def __init__(self, own_words, partner_subregions, config, partner_status=PARTNER_ON_TIME):
         self.config = config
+        self.partner_status = partner_status
         self.words = list(own_words)
         self.grid = words_to_grid(own_words)
         self.subregions = subregion_sums(self.grid)
         self.jets = jet_sums(self.subregions)
         self.candidates = gamma_candidates(self.grid)
 
-        # Take the pileup density from the partner
-        if partner_ok and partner_subregions is not None:
+        # Take the pileup density from a partner frame that came on time
+        if partner_status == PARTNER_ON_TIME and partner_subregions is not None:
             partner_jets = jet_sums(partner_subregions)
             self.median, self.npatches = pileup_median(partner_jets, config.mask)
         else:
@@ -201,6 +214,20 @@ class Event:
         self.bits |= (any(self.jet_high) and enable) << 1
         self.bits |= (any(self.gamma_low) and enable) << 2
         self.bits |= (any(self.gamma_high) and enable) << 3
+
+    def flags(self, stored, long_frame=False, queue_overflow=False):
+        """Return the header flags of the complete event."""
+        value = int(stored) << FLAG_STORED
+        value |= int(long_frame) << FLAG_LONG
+        if self.partner_status in PARTNER_FLAGS:
+            value |= 1 << PARTNER_FLAGS[self.partner_status]
+        value |= self.config.trigger_enable << FLAG_ENABLE
+        value |= int(queue_overflow) << FLAG_OVERFLOW
+        return value
+
+    def error(self, long_frame=False, queue_overflow=False):
+        """Return trg_error of the complete event."""
+        return self.partner_status != PARTNER_ON_TIME or long_frame or queue_overflow
 
     def header_words(self, local_count, pair_count, flags, missing=0, unmatched=0, lost=0):
         word0 = (local_count & 0xFFFF) << 48
@@ -261,3 +288,84 @@ def partner_frame(count, subregions):
     for w in range(PARTNER_SUM_WORDS):
         words.append(subregions[2 * w] | (subregions[2 * w + 1] << 16))
     return words
+
+
+def partner_status(paired=True, mismatch=False, ended=0, cut=False, dropped=0, wait=70):
+    """Return the partner outcome of a complete event.
+
+    ended is the port cycle of the partner frame's last sum word, or of the header that cut it short, less
+    the own frame's last word. A cut frame, or one that lost words to a full receiver queue, counts as
+    missing once it ends, unless the wait ran out first.
+    """
+    if not paired:
+        return PARTNER_MISSING
+    if mismatch:
+        return PARTNER_MISMATCH
+    if ended > min(wait, 70):
+        return PARTNER_LATE
+    if cut or dropped:
+        return PARTNER_MISSING
+    return PARTNER_ON_TIME
+
+
+def receive_partner_frames(frames):
+    """Run the partner receiver's queue over consecutive paired partner frames.
+
+    frames holds, for each frame in order, the port cycles of its 96 sum words. A word reaches the queue
+    two cycles after the port, and the queue passes on one word a cycle. While a median search runs, a word
+    of subregion rows 1 to 15 waits, so that the array under search is not written. A search starts when the
+    last patch row of a frame that lost no word enters the array, and runs SEARCH_CYCLES cycles. Returns,
+    for each frame, the indices of its words dropped because every place was taken, and the cycle at which
+    its search started, or None.
+    """
+    arrivals = {}
+    for number, cycles in enumerate(frames):
+        for index, cycle in enumerate(cycles):
+            arrivals[cycle + 1] = (number, index)
+    dropped = [[] for _ in frames]
+    started = [None] * len(frames)
+    store = []
+    head = None
+    vertical = None
+    position = (0, 0)
+    busy_until = -1
+    done = False
+    last_seen = None
+    cycle = min(arrivals)
+    while cycle <= max(arrivals) + 2 * SEARCH_CYCLES + RECEIVER_PLACES:
+        # Decide the cycle's moves from the registers
+        word = arrivals.get(cycle)
+        taken = word is not None and len(store) < RECEIVER_QUEUE
+        if word is not None and not taken:
+            dropped[word[0]].append(word[1])
+        advance = vertical is not None and not (vertical[2] != 0 and cycle <= busy_until)
+        pop = head is not None and (vertical is None or advance)
+        from_store = bool(store) and (pop or head is None)
+        last_patch = advance and vertical[2] == 15 and vertical[3] == 5
+        if last_patch and done:
+            started[vertical[0]] = cycle + 1
+            busy_until = cycle + SEARCH_CYCLES
+
+        # A frame's last word marks a search due, unless the frame lost a word
+        if last_seen is not None:
+            done = not dropped[last_seen]
+        elif last_patch:
+            done = False
+        last_seen = word[0] if taken and word[1] == 95 else None
+
+        # Move the words
+        if pop:
+            row, slot = (0, 0) if head[1] == 0 else position
+            position = (row + 1, 0) if slot == 5 else (row, slot + 1)
+            vertical = (head[0], head[1], row, slot)
+        elif advance:
+            vertical = None
+        if from_store:
+            head = store.pop(0)
+        elif pop or head is None:
+            head = word if taken else None
+            taken = False
+        if taken:
+            store.append(word)
+        cycle += 1
+    return dropped, started

@@ -205,6 +205,7 @@ module trigger_summary_tb;
   bit partner_held_ptx = 0;
   int partner_held_count = 0;
   int partner_held_until = 0;
+  int partner_overflow_header = -1;
 
   // Count rule of the partner chip as a follower
   function automatic void partner_align(int ptx_count);
@@ -237,6 +238,7 @@ module trigger_summary_tb;
       end else if (plan.time_of[partner_position] <= cyc + 1) begin
         prx_valid <= 1;
         prx_sof <= plan.sof_of[partner_position];
+        if (partner_position == 0 && plan.overflow) partner_overflow_header = cyc + 1;
         if (partner_position == 0 && plan.auto_count) begin
           prx_data <= {16'ha55a, partner_count[15:0]};
           partner_header_cycle = cyc + 1;
@@ -533,6 +535,7 @@ module trigger_summary_tb;
   int partner_sums = 0;
   int partner_rx_count = 0;
   int partner_rx_last = 0;
+  bit partner_rx_overflow = 0;
   frame_data partner_rx_frame = null;
   event_c partner_event = null;
   bit partner_held = 0;
@@ -807,8 +810,13 @@ module trigger_summary_tb;
     partner_held = 0;
     partner_event = e.closed_short ? null : e;
     if (partner_sums == 96 && !e.closed_short) begin
-      e.pcomplete = 1;
-      e.plast_cycle = partner_rx_last;
+      if (partner_rx_overflow) begin
+        e.pcut = 1;
+        e.pcut_cycle = partner_rx_last;
+      end else begin
+        e.pcomplete = 1;
+        e.plast_cycle = partner_rx_last;
+      end
     end
 
     // Take the partner count as a follower
@@ -1294,6 +1302,7 @@ module trigger_summary_tb;
       partner_synced = 1;
       partner_sums = 0;
       partner_rx_count = int'(prx_data[15:0]);
+      partner_rx_overflow = at == partner_overflow_header;
       partner_rx_frame = new();
       partner_event = null;
       partner_held = 0;
@@ -1316,7 +1325,12 @@ module trigger_summary_tb;
     if (partner_sums == 96) begin
       partner_rx_frame.compute_jets();
       partner_rx_last = at;
-      if (partner_event != null) begin
+
+      // A frame that overflowed the receiver's queue counts as missing from its last word
+      if (partner_event != null && partner_rx_overflow) begin
+        partner_event.pcut = 1;
+        partner_event.pcut_cycle = at;
+      end else if (partner_event != null) begin
         partner_event.pcomplete = 1;
         partner_event.plast_cycle = at;
       end
@@ -1756,6 +1770,31 @@ module trigger_summary_tb;
     wait_until(last_time(plan) + 100);
   endtask
 
+  // Three partner frames at the full link rate with no idle link cycle, the third ending offset cycles after
+  // the tow_sof of its own frame, which pairs with its held header. The second frame's words wait behind the
+  // first frame's search, and the third's behind the second's, until the queue overflows: the third event
+  // counts its partner frame as missing, and the paced frames after it pair normally.
+  task automatic partner_flood(int offset);
+    tower_plan plan;
+    int at;
+    int header_at;
+    at = cyc + 10;
+    header_at = at + 94 + offset;
+    $display("[%0d] partner: three partner frames at the link rate, the third overflowing, %0d after its tow_sof",
+             cyc, offset);
+    for (int i = 0; i < 3; i++) begin
+      plan = plan_frame(at + 192 * i, 1600 + 10 * offset + i, KIND_CENTRAL);
+      plan_partner_at(header_at, header_at + 96, 1650 + 10 * offset + i, KIND_CENTRAL);
+      if (i == 2) partner_plans[partner_plans.size()-1].overflow = 1;
+      header_at += 97;
+    end
+    for (int i = 0; i < 2; i++) begin
+      plan = plan_frame(last_time(plan) + 1, 1603 + 10 * offset + i, KIND_CENTRAL);
+      plan_partner_follow(plan, 8, 1653 + 10 * offset + i, KIND_CENTRAL);
+    end
+    wait_until(last_time(plan) + 100);
+  endtask
+
   task automatic test_partner();
     start(standard_image(), 0);
     l1_auto = 1;
@@ -1777,6 +1816,12 @@ module trigger_summary_tb;
       partner_burst(gap);
     end
     drain();
+
+    // Drain before each flood, so that every accepted event of it is read out
+    for (int offset = 0; offset < 2; offset++) begin
+      partner_flood(offset);
+      drain();
+    end
   endtask
 
   task automatic test_slots();

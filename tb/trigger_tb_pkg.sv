@@ -313,13 +313,14 @@ package trigger_tb_pkg;
     int kind;
   endclass
 
-  // Planned partner link words
+  // Planned partner link words; overflow marks a frame sent so fast that the receiver's queue overflows
   class partner_plan;
     int time_of[$];
     bit [31:0] data_of[$];
     bit sof_of[$];
     bit auto_count;
     bit silent;
+    bit overflow;
     int count_add;
   endclass
 
