@@ -147,6 +147,13 @@ module trigger_summary_tb;
     if (errors <= 30 || verbose) $display("[%0d] ERROR %s: %s", cyc, test_name, message);
   endfunction
 
+  // Keep scan off in every run
+  // The core reset must be released through its synchronizer, two clock edges after rst_n, which scan_mode
+  // bypasses: the median unit's last_step then needs no reset of its own.
+  always @(posedge clk or posedge ring_clk or posedge rst_n or posedge ring_rst_n)
+    assert (scan_mode === 1'b0 && scan_en === 1'b0)
+    else fail($sformatf("scan_mode %b or scan_en %b not 0 in a functional run", scan_mode, scan_en));
+
   // Bench PRNG
   int unsigned rng_state = 1;
 
