@@ -201,7 +201,7 @@ it is known to be missing or mismatched by the own last word. When the partner
 frame ends later than that, the median sets the trigger, 48 cycles after the
 partner's last word, and the event belongs to the partner column: it gives
 exactly 48 when the partner ends last, and 48 - (L - P) from the own last word
-L when the partner's last word P comes up to 28 cycles before it. A partner
+L when the partner's last word P comes less than 28 cycles before it. A partner
 frame cut short by the next partner header at cycle C after the own last word
 is decided there, C - L + 9 cycles after it, which stays within the wait's
 bound.
