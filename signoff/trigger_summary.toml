@@ -99,8 +99,11 @@ from = ["u_config_ring.core_acknowledge", "u_config_ring.core_resend"]
 reason = "the acknowledge and the reload request are levels that two-flop synchronizers bring into the ring domain"
 
 # Peak workload, one accept in four: the busiest readout at which every frame is still stored
+# Average from the first frame to the last trigger, leaving out the ring write before and the drain after
 [power]
 workload = "test=workload +accept_every=4"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 
 # Supply taps on the core ring, three on each side edge, where the TopMetal2 straps cross it
 # Copied from the grid stage's power_sources.toml; make power-sources fails when the outline moves them

@@ -1536,6 +1536,8 @@ module trigger_summary_tb;
   int busy_cycles = 0;
   int busy_window_cycles = 0;
   int busy_window_high = 0;
+  realtime busy_window_from_ns = 0;
+  realtime busy_window_to_ns = 0;
 
   task automatic test_workload();
     int next_at;
@@ -1575,11 +1577,13 @@ module trigger_summary_tb;
         @(posedge clk);
         if (ro_valid) busy_cycles++;
         if (cyc >= measure_from) begin
+          if (counted == 0) busy_window_from_ns = $realtime;
           counted++;
           if (ro_valid) high++;
           if (trg_valid) begin
             busy_window_cycles = counted;
             busy_window_high = high;
+            busy_window_to_ns = $realtime;
           end
         end
       end
@@ -2218,6 +2222,8 @@ module trigger_summary_tb;
                real'(frame_read_total) / real'(readout_events), frame_read_max);
     if (busy_window_cycles > 0) begin
       $display("FIGURE readout_busy_pct %.1f", 100.0 * busy_window_high / busy_window_cycles);
+      $display("FIGURE workload_from_ns %.0f", busy_window_from_ns);
+      $display("FIGURE workload_to_ns %.0f", busy_window_to_ns);
       $display("readout: ro_valid high %0d of %0d cycles from the first frame to the last trigger, %.1f%% of the run",
                busy_window_high, busy_window_cycles, 100.0 * busy_cycles / cyc);
     end
