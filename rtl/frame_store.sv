@@ -296,6 +296,9 @@ module frame_store (
         end
     end
 
+    // Hold no ready word while no frame is read
+    assert property (@(posedge clk) disable iff (!rst_n) active || bank_ready == '0);
+
     // Bank registers
     logic [191:0]     bank_write_data;
     logic [BANKS-1:0] bank_enable;

@@ -88,6 +88,9 @@ module median_unit (
     end
   end
 
+  // Keep last_step's input low in reset, so that a clock edge in reset clears it
+  assert property (@(posedge clk) rst_n || !(busy && !search_start && phase == LAST_PHASE - 6'd1));
+
   // Decode the write position
   logic [ROWS-1:0] row_select;
   logic [5:0]      slot_select;

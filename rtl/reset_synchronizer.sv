@@ -21,6 +21,9 @@ module reset_synchronizer (
     end
   end
 
+  // Release the output only once both stages are high, outside scan mode
+  assert property (@(posedge clk) scan_mode || !rst_n_out || (first_stage && second_stage));
+
   // Bypass in test mode so scan controls the reset
   assign rst_n_out = scan_mode ? rst_n_in : second_stage;
 
