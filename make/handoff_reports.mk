@@ -10,7 +10,7 @@ HANDOFF_REPORTS_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # Sign-off run whose IR results are reported, and the name of that run
 HANDOFF_REPORTS_SIGNOFF ?= build/signoff/trigger_summary
-HANDOFF_REPORTS_RUN ?= r06
+HANDOFF_REPORTS_RUN ?= r09
 
 # Targets
 HANDOFF_IR_TARGET_MV ?= 24
