@@ -13,9 +13,9 @@ module xprop_tb;
 
   // Top ports
   logic clk = 0;
-  logic rst_n = 0;
+  logic rst_n;
   logic ring_clk = 0;
-  logic ring_rst_n = 0;
+  logic ring_rst_n;
   logic ring_din = 0;
   logic ring_update = 0;
   logic ring_dout;
@@ -191,6 +191,11 @@ module xprop_tb;
     image[39:26] = 14'd400;
     image[57:40] = 18'd3000;
     image[75:58] = 18'd1500;
+
+    // Assert both resets with an edge, as the level at power-up reaches the flops in silicon
+    #0.1;
+    rst_n = 0;
+    ring_rst_n = 0;
 
     repeat (6) @(negedge clk);
     ring_rst_n = 1;
