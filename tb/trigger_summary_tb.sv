@@ -1015,6 +1015,7 @@ module trigger_summary_tb;
   // Apply a level-1 decision. An event waits from the edge at which its trg_valid is seen; the level-1 model
   // keeps decisions at least 4 edges after that, and early ones well before it.
   function automatic void take_decision(int at, bit accept, bit [3:0] tag);
+    bit reading;
     int presented;
     int queued;
     int found;
@@ -1042,9 +1043,12 @@ module trigger_summary_tb;
     e.accepted = 1;
     e.accept_cycle = at;
 
-    // Lose the accept when the readout queue is full; whether the event on the link still counts is open
-    presented = (ro_current != null || ro_valid) ? 1 : 0;
-    queued = ro_queue.size() - ((ro_current == null && ro_valid) ? 1 : 0);
+    // Lose the accept when the readout queue is full; whether the event on the link still counts is open.
+    // The handle test is taken into a bit first because Verilator folds a null comparison joined to a logic
+    // port by && or || to the wrong value, which dropped one record from the count during every readout.
+    reading = ro_current != null;
+    presented = (reading || ro_valid) ? 1 : 0;
+    queued = ro_queue.size() - ((!reading && ro_valid) ? 1 : 0);
     if (queued >= 16) begin
       add_incident(lost_incidents, at, 1, e);
       free_slot(e, at);
