@@ -1,6 +1,13 @@
 name,figure,value
 trigger_summary,bench_frame_cycles,192
+trigger_summary,bench_latency_own_last_cycles,20
+trigger_summary,bench_latency_partner_last_cycles,48
+trigger_summary,bench_latency_partner_wait_cycles,79
+trigger_summary,bench_latency_short_cycles,63
+trigger_summary,bench_readout_busy_pct,82.8
 trigger_summary,bench_trigger_latency_cycles,48
+trigger_summary,bench_workload_from_ns,13768
+trigger_summary,bench_workload_to_ns,493286
 trigger_summary,cell_area_um2,1.35642e+06
 trigger_summary,core_area_um2,5.3767e+06
 trigger_summary,die_area_um2,5.58548e+06
@@ -9,7 +16,7 @@ trigger_summary,exceptions,16
 trigger_summary,hold_slack_ns,0.073265
 trigger_summary,max_delays_ns,48.316
 trigger_summary,period_ns,8.316
-trigger_summary,power_mw,100.459
+trigger_summary,power_mw,103.299
 trigger_summary,setup_slack_ns,0.348863
 trigger_summary,synth_cells,38244
 trigger_summary,timed_endpoints,88340
