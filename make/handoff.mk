@@ -126,7 +126,7 @@ $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	@echo "handoff: copied $< to $@"
 
 # Check the views without building them
-handoff-check: handoff-reports-check
+handoff-check:
 	$(HANDOFF_CHECK)
 
 # Show that the check fails on each kind of broken view
