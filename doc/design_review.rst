@@ -70,10 +70,11 @@ Findings
      - A silent partner with a wait of 200 gives a trigger 206 cycles late, and
        a frame cut at word 150 followed by idle time triggers much later.
      - high
-     - The wait is clamped to 70 (78 cycles), and a frame idle for 56 cycles
-       closes short (72 cycles).
+     - The wait is clamped to 70 (79 cycles), and a frame idle for 56 cycles
+       closes short (63 cycles).
      - bench run ``test=partner``: silent partner at waits of 70 and 127, and
-       ``test=frames``: a frame cut at word 150; latency at most 80 in each.
+       ``test=frames``: a frame cut at word 150; each event held to its
+       path's figure, and each run to reach it.
      - passes
    * - R6
      - In-order readout stalls once a tower word against the writes, so a frame
@@ -174,3 +175,106 @@ Findings
        configuration) and ``test=frames`` (ten cut frames while one waits for
        its partner, with the queue overflow).
      - passes
+
+Hand-off review
+---------------
+
+A reading of the repository at the first signed-off run (r06) raised the
+cases below before the release. Each was settled by a test or a run, and the
+state column gives the release run, r09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 24 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - State
+   * - H1
+     - The latency budget gave 78 cycles for a partner frame given up at the
+       wait and 72 for a frame closed short, while the bench measured 79. The
+       wait takes W + 1 cycles, since a last word at W is still on time, and
+       the short path takes 7 cycles after its 56 idle ones, not 16.
+     - medium
+     - The budget derives each path register by register: 20 with the own
+       side last, 48 with the partner last, 79 at the wait and 63 closed
+       short, each within 80.
+     - every bench run holds each event to its path's figure, and runs
+       ``test=partner``, ``test=frames`` and ``test=workload`` must reach
+       their paths' figures exactly; both checks fail with a figure one lower
+       or one higher.
+     - passes: 20, 48, 79 and 63 cycles (r09)
+   * - H2
+     - Power and IR drop were averaged over the whole workload run, with the
+       ring write before the first frame and the drain after the last, and
+       the accept pattern had not been shown to be the peak.
+     - medium
+     - The four accept patterns were measured (r08): one in four gives the
+       most power, because above it the slots fill and later frames are not
+       written. Power is averaged from the first frame to the last trigger.
+     - sign-off's power and IR checks on the workload run, which prints the
+       readout link's busy share and its window; the IR report gives the drop
+       at peak and 1.25 times it against 24 mV.
+     - passes (r09)
+   * - H3
+     - The outcome of a partner that sends faster than its pace was open, and
+       a mutant of the receiver's cut logic survived there.
+     - medium
+     - A word that finds the receiver's queue full is dropped and its frame
+       counts as missing (median 0, N 0, ``trg_error``); its header still
+       pairs, and the next frames pair normally.
+     - bench run ``test=partner``: three frames with no idle link cycle, twice;
+       the third is missing and the paced frames after it pair. The mutant is
+       caught in the sign-off mutants run with the same draw.
+     - passes (r09)
+   * - H4
+     - Two surviving mutants (``u_frame_store.active`` in ``read_valid`` and
+       ``u_median_unit.last_step`` without reset) were called equivalent by
+       reading alone.
+     - low
+     - Assertions in the RTL state the invariants: no bank holds a ready word
+       while no frame is read, ``last_step``'s input is low in reset, and the
+       reset synchronizer releases only after both stages are high.
+     - every bench run, in both simulators; each assertion fired on a faulty
+       copy of its module.
+     - passes; both mutants stay listed as equivalent by these assertions
+   * - H5
+     - 17 compare points of the median unit's counts rest on random cycles in
+       sign-off's comparison of the final netlist with the RTL.
+     - low
+     - The cause is the solver's budget on a count adder tree that synthesis
+       restructured; the registers match one to one. The project's own proof
+       of the final netlist covers them.
+     - ``make check-equivalence`` in the own checks; two netlists with one
+       count gate inverted fail it.
+     - passes (r09)
+   * - H6
+     - The run records gave slack figures but not the paths behind them.
+     - low
+     - ``make worst-paths`` lists the five worst setup and hold paths on the
+       sign-off's parasitics after every whole run.
+     - the release record.
+     - done (r09)
+   * - H7
+     - Two fills of one final DEF gave different Activ fill, so a GDS built
+       again is not the one that DRC had checked.
+     - low
+     - The box fill finds its room on one thread, takes tiles in order and
+       writes no time stamps. The hand-off copies the GDS of the run that
+       checked it.
+     - fills of one DEF compared box by box.
+     - open: two fills still differed, by 61 Activ boxes and 6 TopMetal1
+       boxes, all in the die's lower-left corner tile; the cause is not found
+   * - H8
+     - With every event accepted, the bench reported lost-accept counts that
+       the design had right: Verilator 5.046 miscompiled a test of a class
+       handle against null joined to a signal, so the bench's readout queue
+       read one record short.
+     - low
+     - The bench takes the null test into a bit of its own first.
+     - the workload run with one in one, two and three accepted, in both
+       simulators; design copies that drop or double a loss count fail it.
+     - passes (runs outside sign-off's twelve)

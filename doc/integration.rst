@@ -4,8 +4,8 @@ Integration notes
 These notes are for you if you place ``trigger_summary`` in the trigger
 summary ASIC. The block is flat, with no level below it, so its timing views
 are those of one level and no flat timing across a hierarchy applies. Figures
-named r06 come from the whole sign-off run of that name, recorded with the
-project's runs, on the layout that the views below are made from.
+named r09 come from the release run of that name, recorded with the project's
+runs, whose build the views below are made from.
 
 Views
 -----
@@ -102,32 +102,29 @@ Supply and power
 
 The block has one supply, VDD at 1.2 V, and its ground VSS. At the peak
 workload (the bench's workload run of 300 back-to-back central-collision
-frames with every fourth event read out) the block draws the power below at
-the typical corner, from activity on the final netlist and extracted
-parasitics.
+frames with every fourth event read out, averaged from the first frame to the
+last trigger) the block draws the power below at the typical corner, from
+activity on the final netlist and extracted parasitics. Accepting more events
+gives less power, because the slots then fill and later frames are not
+written (run r08).
 
 ====== ======== ============ =====================
-Rail   Voltage  Power (r06)  Current (r06)
+Rail   Voltage  Power (r09)  Current (r09)
 ====== ======== ============ =====================
-VDD    1.2 V    100.46 mW    83.7 mA into the taps
-VSS    0 V                   83.7 mA out of the taps
+VDD    1.2 V    103.30 mW    86.1 mA into the taps
+VSS    0 V                   86.1 mA out of the taps
 ====== ======== ============ =====================
 
 ================================ ==========
-Part (r06)                       mW
+Part (r09)                       mW
 ================================ ==========
-clock network                    14.14
-sequential cells                 38.63
-combinational cells              13.17
-SRAM macros                      34.52
-total                            100.46
+clock network                    14.31
+sequential cells                 39.40
+combinational cells              13.65
+SRAM macros                      35.94
+total                            103.30
 of which leakage                 0.07
 ================================ ==========
-
-The figure is the mean over the whole run (60,415 ``clk`` cycles). About 5%
-of those cycles lie before the first frame, while the ring is written, and
-after the last, while the readout drains, so the power at full rate alone is
-slightly higher.
 
 Taps
 ~~~~
@@ -135,23 +132,23 @@ Taps
 Supply enters only at six TopMetal2 taps a rail on the core ring, three on the
 east edge and three on the west, where a TopMetal2 strap meets the ring side.
 Each tap is a 5 x 2.2 um pin of the abstract. Connect your straps there only.
-The currents below are those of the r06 IR solution at the workload's power.
+The currents below are those of the r09 IR solution at the workload's power.
 
 =========== ====== ========= ========= ============
-Tap         Edge   x (um)    y (um)    r06 (mA)
+Tap         Edge   x (um)    y (um)    r09 (mA)
 =========== ====== ========= ========= ============
-VDD_tap0    east   2957.46   362.88    14.6
-VDD_tap1    east   2957.46   967.68    13.1
-VDD_tap2    east   2957.46   1572.48   13.0
-VDD_tap3    west   15.66     362.88    14.6
-VDD_tap4    west   15.66     967.68    14.3
-VDD_tap5    west   15.66     1572.48   13.9
-VSS_tap0    east   2964.46   325.08    14.0
-VSS_tap1    east   2964.46   929.88    13.0
-VSS_tap2    east   2964.46   1534.68   13.9
-VSS_tap3    west   8.66      325.08    14.1
-VSS_tap4    west   8.66      929.88    14.2
-VSS_tap5    west   8.66      1534.68   14.2
+VDD_tap0    east   2957.46   362.88    15.1
+VDD_tap1    east   2957.46   967.68    13.5
+VDD_tap2    east   2957.46   1572.48   13.4
+VDD_tap3    west   15.66     362.88    15.0
+VDD_tap4    west   15.66     967.68    14.7
+VDD_tap5    west   15.66     1572.48   14.3
+VSS_tap0    east   2964.46   325.08    14.4
+VSS_tap1    east   2964.46   929.88    13.4
+VSS_tap2    east   2964.46   1534.68   14.3
+VSS_tap3    west   8.66      325.08    14.6
+VSS_tap4    west   8.66      929.88    14.7
+VSS_tap5    west   8.66      1534.68   14.6
 =========== ====== ========= ========= ============
 
 Static IR drop
@@ -165,23 +162,23 @@ of each rail lies near the middle of the logic band under the north edge,
 farthest from the east and west taps.
 
 ====== ================== ============= ======= =====================================
-Rail   At peak (r06)      At 1.25 times Target  Worst cell pin (x, y in um, layer)
+Rail   At peak (r09)      At 1.25 times Target  Worst cell pin (x, y in um, layer)
 ====== ================== ============= ======= =====================================
-VDD    14.90 mV (1.24%)   18.63 mV      24 mV   (1287.3, 1772.4), Metal1
-VSS    15.66 mV (1.30%)   19.57 mV      24 mV   (1392.1, 1686.2), Metal1
+VDD    15.26 mV (1.27%)   19.08 mV      24 mV   (1298.5, 1772.3), Metal1
+VSS    16.07 mV (1.34%)   20.09 mV      24 mV   (1407.6, 1685.6), Metal1
 ====== ================== ============= ======= =====================================
 
 Any drop in your grid between the pads and the taps adds to these figures.
-At 1.25 times peak power the block leaves 5.4 mV of the 24 mV on VDD and
-4.4 mV on VSS.
+At 1.25 times peak power the block leaves 4.9 mV of the 24 mV on VDD and
+3.9 mV on VSS.
 
 .. figure:: images/ir_drop.png
    :width: 100%
 
-   Static drop of r06 at the workload's power, drawn by ``make
+   Static drop of r09 at the workload's power, drawn by ``make
    handoff-reports`` from the sign-off run's IR results. VDD is on the left
    and the rise of VSS on the right. Each point shows the worst cell pin
-   within 7.56 um, on a scale from 0 (dark blue) to 16 mV (red) with a tick
+   within 7.56 um, on a scale from 0 (dark blue) to 17 mV (red) with a tick
    each millivolt. White squares mark the taps, and grey areas hold no cell
    pin (the SRAMs and the die margin).
 
@@ -199,7 +196,7 @@ Clock        Functional mode                     Scan shift    Port register arr
 asynchronous, and ``ring_clk`` may have any phase. The block was timed with
 0.25 ns of setup and 0.05 ns of hold uncertainty on each clock, so the jitter
 of your clocks at the pins must fit in those. The last column is the mean
-insertion delay to the port registers at the slow corner (r06), from which
+insertion delay to the port registers at the slow corner (r09), from which
 the port budgets count.
 
 Each domain has its own active-low reset, ``rst_n`` for the core and
@@ -305,14 +302,15 @@ interface flops included. The spare flops are not on a chain. Chains never mix
 clocks, and ``scan_in[i]`` feeds chain i, which ends at ``scan_out[i]``.
 
 ======== ============ =============
-Chains   Clock        Flops (r06)
+Chains   Clock        Flops (r09)
 ======== ============ =============
 0 to 7   ``clk``      1,697 or 1,698
 8        ``ring_clk`` 732
 ======== ============ =============
 
-The flow writes the chain order, from ``scan_in`` to ``scan_out``, to
-``build/flow/scan_chains.txt``. Test as follows:
+The hand-off's ``trigger_summary_scan.txt`` gives each chain's flops in
+order from ``scan_in`` to ``scan_out``, written from the final layout. Test as
+follows:
 
 #. Hold ``rst_n`` and ``ring_rst_n`` high throughout. With ``scan_mode``
    high they reach the flops directly, without their synchronizers.
@@ -332,7 +330,7 @@ The SRAM enables come from scan flops, so the macros are read and written at
 random addresses while you shift. Model the macros as black boxes in pattern
 generation and mask the flops that capture ``A_DOUT``, whose values are then
 unknown. Only the shift has been simulated: every chain of the routed netlist
-passed 256 bits with none wrong (r06). No patterns were generated, no capture
+passed 256 bits with none wrong (r09). No patterns were generated, no capture
 was simulated, and the fault coverage is not known.
 
 SRAM test
@@ -370,8 +368,8 @@ broken inputs.
 
 After fill, every layer from Metal1 to Metal5 stays within 25 points of
 density between adjacent 100 um windows outside the SRAMs. The table covers
-the 322 windows that the check judges (r06). The kit's own density rules
-passed in r06's DRC on the filled GDS.
+the 322 windows that the check judges (r09). The kit's own density rules
+passed in r09's DRC on the filled GDS.
 
 ======== ======= ======== ======= ===========
 Layer    Min %   Mean %   Max %   Worst step
@@ -385,6 +383,6 @@ Metal5   21.5    39.5     42.6    18.4
 
 Decap is 63.0% of the standard-cell area, because rows without logic keep
 their decap in place of plain fill, and every one of the 450 windows of rows
-holds decap (r06). The 392 spare flops and 1,764 spare gates are 3.64% of the
+holds decap (r09). The 392 spare flops and 1,764 spare gates are 3.64% of the
 instances without fill and decap, and no row site is more than 131.5 um from
-a spare gate or 130.8 um from a spare flop (r06).
+a spare gate or 130.8 um from a spare flop (r09).

@@ -22,21 +22,21 @@ allowed anywhere, so one frame takes at least 192 cycles.
 
 The block computes the following quantities from each frame.
 
-================ ================================================== ===== ======
-Quantity         Definition                                         Count Width
-================ ================================================== ===== ======
-gamma patch      2 x 2 towers, anchor (eta, phi), eta 0 to 46,       2,961 14 bits
+================ ================================================== ====== ===========
+Quantity         Definition                                         Count  Width
+================ ================================================== ====== ===========
+gamma patch      2 x 2 towers, anchor (eta, phi), eta 0 to 46,       2,961  14 bits
                  phi 0 to 62
 gamma region     24 eta x 4 phi of anchors, r = 2 (phi / 4) +         32
                  eta / 24
-gamma candidate  largest gamma patch of a region; a tie goes to the     32 14 + 6 + 6
-                 anchor that comes first in stream order (lower phi,
-                 then lower eta)
-subregion        4 x 4 towers, s = 12 sp + se (se = eta / 4,           192 16 bits
+gamma candidate  largest gamma patch of a region; a tie goes to the     32  14 + 6 + 6
+                 anchor that comes first in stream order (lower
+                 phi, then lower eta)
+subregion        4 x 4 towers, s = 12 sp + se (se = eta / 4,           192  16 bits
                  sp = phi / 4)
-jet patch        2 x 2 subregions sliding by one, p = 11 jp + je,      165 18 bits
+jet patch        2 x 2 subregions sliding by one, p = 11 jp + je,      165  18 bits
                  je 0 to 10, jp 0 to 14
-================ ================================================== ===== ======
+================ ================================================== ====== ===========
 
 No sum can overflow: a jet patch of 64 towers at 4095 is 262,080, below 2^18.
 
@@ -340,13 +340,13 @@ the count is taken from the rank, and entries with bit b at 0 drop out.
 Memories
 --------
 
-=========================== ================================== ================ ==============================
-Instance                    Macro                              Use              Organisation
-=========================== ================================== ================ ==============================
-``u_frame_store.bank[0..9]`` RM_IHPSG13_1P_512x64_c2_bm_bist   raw frames       slot e at 64e to 64e + 63
-``u_result_store.jet``      RM_IHPSG13_1P_512x64_c2_bm_bist    jet patch sums   3 a word, 55 words at 64e
-``u_result_store.gamma``    RM_IHPSG13_1P_256x32_c2_bm_bist    candidates       one a word, 32 words at 32e
-=========================== ================================== ================ ==============================
+============================ ================================== ================ ==============================
+Instance                     Macro                              Use              Organisation
+============================ ================================== ================ ==============================
+``u_frame_store.bank[0..9]`` RM_IHPSG13_1P_512x64_c2_bm_bist    raw frames       slot e at 64e to 64e + 63
+``u_result_store.jet``       RM_IHPSG13_1P_512x64_c2_bm_bist    jet patch sums   3 a word, 55 words at 64e
+``u_result_store.gamma``     RM_IHPSG13_1P_256x32_c2_bm_bist    candidates       one a word, 32 words at 32e
+============================ ================================== ================ ==============================
 
 Each frame-store bank takes its write data from one fixed 64-bit slice of the
 tower word, so the write bus has no per-bank multiplexer. Slice 0
@@ -420,7 +420,8 @@ Power and static drop are signed off on the activity of the bench's workload
 run (``test=workload``) on the final netlist, which is the peak workload: 300
 back-to-back central-collision frames with their partner frames, ``ro_ready``
 held high, and one event in four accepted at level 1 (plusarg
-``accept_every``, default 4). At that rate the readout keeps up, so every
+``accept_every``, default 4), averaged from the first frame to the last
+trigger, which the run prints. At that rate the readout keeps up, so every
 frame finds a free slot and is written to the frame store, and the readout
 link is busy 82.8% of the cycles from the first frame to the last trigger
 (figure ``readout_busy_pct``, run r08). Accepting one in three, one in two or
@@ -442,12 +443,12 @@ puts at 0.79 nW a cell. Fill follows the routed design.
 Clocks, resets and modes
 ------------------------
 
-========== ========== ================================= ======= =============================
-Clock      Port       func                              shift   Domain
-========== ========== ================================= ======= =============================
-clk        ``clk``    8.316 ns (120.25 MHz)             40 ns   everything but the ring side
-ring_clk   ``ring_clk`` 50 ns                           40 ns   ``config_ring`` ring side
-========== ========== ================================= ======= =============================
+========== ============ ================================= ======= =============================
+Clock      Port         func                              shift   Domain
+========== ============ ================================= ======= =============================
+clk        ``clk``      8.316 ns (120.25 MHz)             40 ns   everything but the ring side
+ring_clk   ``ring_clk`` 50 ns                             40 ns   ``config_ring`` ring side
+========== ============ ================================= ======= =============================
 
 8.316 ns is the next period of a whole picosecond below 1 / 120.24 MHz. The two
 clocks are asynchronous. Uncertainty is 0.25 ns for setup and 0.05 ns for hold

@@ -18,6 +18,7 @@ r03, first full pass (full, 08:26)     sign-off        -0.098    -0.098    +0.03
 r04, rebuilt pass (full2, 09:37)       sign-off        +0.466    0         +0.067   44             0                             1,356,926
 r05, recorded pass (full4, 11:14)      SIGNOFF PASS    +0.245    0         +0.075   44             0                             1,357,153
 r06, clean clone (make signoff)        SIGNOFF PASS    +0.349    0         +0.073   46             0                             1,356,416
+r09, release 1.0 (make signoff)        SIGNOFF PASS    +0.349    0         +0.073   46             0                             1,356,416
 ====================================== =============== ========= ========= ======== ============== ============================= ================
 
 The synthesis slacks of r01 come from the synthesis tool's ideal-clock report,
@@ -28,4 +29,6 @@ signoff`` on a clean clone, from synthesis to the sign-off verdict. r07 proves
 the median unit's count registers on r06's final netlist and moves no figure.
 r08 compares the workload's level-1 accept patterns for power and IR drop on
 r06's layout, keeps one in four, and adds the readout link's busy share as a
-bench figure.
+bench figure. r09 is the release run: ``make signoff`` with the release bars and
+``make handoff`` on a clean clone, on the same final DEF as r06, with power
+averaged over the workload's frames.

@@ -347,7 +347,7 @@ module trigger_summary_tb;
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Stimulus helpers
+  // Stimulus tasks
   // ---------------------------------------------------------------------------------------------
 
   function automatic int gap_before(int mode, int index);
