@@ -44,7 +44,7 @@ ECO_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/
 FINAL_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/rc_rules.tcl flow/final.tcl flow/summary.tcl flow/constraints.tcl \
     $(FLOW_SDC) $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_DIR)/eco.def
 
-.PHONY: flow layout floorplan grid place stitched cts route eco final gds picture flow-checks flow-checks-fail pinorder flow-force
+.PHONY: flow layout floorplan grid place stitched cts route timing-eco final gds picture flow-checks flow-checks-fail pinorder flow-force
 
 flow: stitched picture $(DOC_PICTURE) flow-checks
 layout: gds
@@ -55,7 +55,7 @@ place: $(FLOW_DIR)/place.def
 stitched: $(FLOW_DIR)/stitched.def
 cts: $(FLOW_DIR)/cts.def
 route: $(FLOW_DIR)/route.def
-eco: $(FLOW_DIR)/eco.def
+timing-eco: $(FLOW_DIR)/eco.def
 final: $(FLOW_DIR)/$(DESIGN).final.def
 gds: $(FLOW_DIR)/$(DESIGN).final.gds
 
@@ -175,6 +175,9 @@ flow-checks-fail: $(FLOW_DIR)/stitched.def
 CHECKS_DEF ?= $(FLOW_DIR)/$(DESIGN).final.def
 CHECKS_GDS ?= $(FLOW_DIR)/$(DESIGN).final.gds
 include make/checks.mk
+
+# Release 1.1 on the database of release 1.0
+include make/eco1.mk
 
 # Continuous integration
 include make/ci.mk
