@@ -118,10 +118,12 @@ class TileReceiver(db.TileOutputReceiver):
         self.store = store
 
     def put(self, ix, iy, tile_box, value, dbu, clip):
-        # Copy a region, which the processor frees after the call
+        # Copy the tile's box and a region, which the processor frees after the call
+        # Kept without a copy, the box of the first tile was at times overwritten before use, and that
+        # tile's box fill then came out empty in some builds.
         if isinstance(value, db.Region):
             value = value.dup()
-        self.store[(ix, iy)] = (tile_box, value)
+        self.store[(ix, iy)] = (tile_box.dup(), value)
 
 
 def read_core(def_file):
