@@ -27,3 +27,45 @@ $(ECO_SOURCE)/applied: $(ECO_DIR)/source.sha256
 # Synthesize the patched RTL for the equivalence checks
 eco-synth: $(ECO_SOURCE)/applied
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
+
+# ECO layout on release 1.0's final database
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_START := $(FLOW_DIR)/final.odb
+ECO_LAYOUT_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/grid.tcl flow/settings/header_eco.tcl \
+    flow/rc_rules.tcl flow/header_eco.tcl flow/summary.tcl flow/constraints.tcl $(FLOW_SDC) $(PLATFORM_DIR)/rcx_patterns.rules \
+    $(FLOW_DIR)/$(DESIGN).final.def
+ECO_GDS_INPUTS := flow/gds.py flow/header_eco_gds.py flow/settings/header_eco.tcl $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+    $(GDS_LEFS) $(GDS_CELLS) $(FLOW_DIR)/$(DESIGN).final.gds $(ECO_FLOW_DIR)/$(DESIGN).final.def
+ECO_FILL_MARGIN = $(shell sed -n 's/^set eco_fill_margin //p' flow/settings/header_eco.tcl)
+
+.PHONY: eco eco-layout eco-gds
+
+eco: eco-gds
+
+eco-layout: $(ECO_FLOW_DIR)/$(DESIGN).final.def
+eco-gds: $(ECO_FLOW_DIR)/$(DESIGN).final.gds
+
+$(ECO_FLOW_DIR)/header_eco.sha256: flow-force $(FLOW_DIR)/$(DESIGN).final.def
+	$(call flow_stamp,$(ECO_LAYOUT_INPUTS))
+
+$(ECO_FLOW_DIR)/gds.sha256: flow-force $(FLOW_DIR)/$(DESIGN).final.gds $(ECO_FLOW_DIR)/$(DESIGN).final.def
+	$(call flow_stamp,$(ECO_GDS_INPUTS))
+
+# Rewire spare gates and route the touched nets again
+$(ECO_FLOW_DIR)/$(DESIGN).final.def: $(ECO_FLOW_DIR)/header_eco.sha256
+	@test -n "$(PNR)" || { echo "eco: tools/tools.mk names no place-and-route command (PNR_EXE)"; exit 1; }
+	@echo "eco: log in $(ECO_FLOW_DIR)/header_eco.log"
+	@FLOW_RESULTS=$(ECO_FLOW_DIR) ECO_START=$(ECO_START) /usr/bin/time -f "eco: %e s, %M kB" -o $(ECO_FLOW_DIR)/header_eco.time \
+	    $(PNR) -exit flow/header_eco.tcl > $(ECO_FLOW_DIR)/header_eco.log 2>&1 || { tail -n 30 $(ECO_FLOW_DIR)/header_eco.log; exit 1; }
+	@cat $(ECO_FLOW_DIR)/header_eco.time
+	@grep -E "^(Constraints|ECO|Router|Antenna|worst slack|tns)" $(ECO_FLOW_DIR)/header_eco.log
+
+# GDS: the release's fill carried over, metal refilled where wires changed
+$(ECO_FLOW_DIR)/$(DESIGN).final.gds: $(ECO_FLOW_DIR)/gds.sha256
+	@echo "eco gds: log in $(ECO_FLOW_DIR)/gds.log"
+	@/usr/bin/time -f "eco gds: %e s, %M kB" -o $(ECO_FLOW_DIR)/gds.time $(PYTHON) flow/header_eco_gds.py \
+	    --def $(ECO_FLOW_DIR)/$(DESIGN).final.def --release-gds $(FLOW_DIR)/$(DESIGN).final.gds --margin $(ECO_FILL_MARGIN) \
+	    --top $(DESIGN) --lyt $(PLATFORM_DIR)/sg13g2.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	    --threads $(FLOW_THREADS) --out $@ --report $(ECO_FLOW_DIR)/fill.rpt > $(ECO_FLOW_DIR)/gds.log 2>&1 || { tail -n 30 $(ECO_FLOW_DIR)/gds.log; exit 1; }
+	@cat $(ECO_FLOW_DIR)/gds.time
+	@cat $(ECO_FLOW_DIR)/fill.rpt
