@@ -134,3 +134,17 @@ def kit_lefs(settings):
     for master in settings["sram_masters"].split():
         paths.append(os.path.join(sram, "lef", master + ".lef"))
     return paths
+
+
+SPARE_OUTPUTS = ("Y", "X", "Q")
+
+
+def used_spares(design, prefix="spare_"):
+    """Names of spare cells whose output drives a net, taken by a change."""
+    used = set()
+    for connections in design["nets"].values():
+        for instance, pin in connections:
+            if instance.startswith(prefix) and pin in SPARE_OUTPUTS:
+                used.add(instance)
+    return used
+

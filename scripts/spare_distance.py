@@ -6,7 +6,7 @@ import sys
 
 import numpy
 
-from def_reader import CheckError, kit_lefs, read_def, read_lef_sizes, read_settings
+from def_reader import CheckError, kit_lefs, read_def, read_lef_sizes, read_settings, used_spares
 
 
 def main():
@@ -23,11 +23,12 @@ def main():
         sizes = read_lef_sizes(kit_lefs(settings))
         dbu = design["dbu"]
 
-        # Collect spare centres by kind
+        # Collect the centres of free spares by kind
+        used = used_spares(design)
         centres = {"flop": [], "gate": []}
         count = 0
         for name, component in design["components"].items():
-            if not name.startswith("spare_"):
+            if not name.startswith("spare_") or name in used:
                 continue
             count += 1
             if component.get("x") is None:
@@ -40,8 +41,8 @@ def main():
                 centres["gate"].append(centre)
         total = len(design["components"])
         share = 100.0 * count / total
-        print(f"  spare cells: {count} of {total} instances ({share:.2f}%), "
-              f"{len(centres['flop'])} flops, {len(centres['gate'])} gates")
+        print(f"  free spare cells: {count} of {total} instances ({share:.2f}%), "
+              f"{len(centres['flop'])} flops, {len(centres['gate'])} gates, {len(used)} taken by changes")
         for kind in centres:
             if not centres[kind]:
                 raise CheckError(f"no spare {kind} in the design")

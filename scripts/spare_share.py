@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from def_reader import CheckError, read_def, read_settings
+from def_reader import CheckError, read_def, read_settings, used_spares
 
 PHYSICAL_MASTER = re.compile(r"^sg13g2_(fill|decap)_\d+$")
 
@@ -23,8 +23,9 @@ def main():
         flop_master = settings["spare_flop"]
         gate_masters = set(settings["spare_gates"].split())
         design = read_def(args.def_path)
+        used = used_spares(design, args.prefix)
 
-        # Count spares by kind, and instances without fill and decap
+        # Count free spares by kind, and instances without fill and decap
         flops = 0
         gates = 0
         ties = 0
@@ -34,7 +35,7 @@ def main():
             if PHYSICAL_MASTER.match(master):
                 continue
             instances += 1
-            if not name.startswith(args.prefix):
+            if not name.startswith(args.prefix) or name in used:
                 continue
             if master == flop_master:
                 flops += 1
@@ -50,7 +51,8 @@ def main():
 
     share = 100.0 * (flops + gates) / instances
     every = len(design["components"])
-    print(f"  spare flops {flops}, spare gates {gates} (their {ties} tie cells not counted)")
+    print(f"  spare flops {flops}, spare gates {gates} free (their {ties} tie cells not counted, "
+          f"nor {len(used)} spares taken by changes)")
     print(f"  instances without fill and decap: {instances} ({every} with them, "
           f"where the spares would be {100.0 * (flops + gates) / every:.2f}%)")
     failed = share < args.share or flops == 0 or gates == 0
