@@ -158,18 +158,21 @@ def check_layers(design, settings):
           f"grid on {', '.join(sorted(grid_layers))} (Metal4 only at SRAM pins)")
 
 
-def trace_driver(design, drivers, net, through):
-    """Follow a net back through buffers to a register output or a port."""
+def trace_driver(design, drivers, net, through, inverters=r"sg13g2_inv_"):
+    """Follow a net back through buffers and inverter pairs to a register output or a port."""
+    inverted = False
     for _ in range(64):
         driver = drivers.get(net)
         if driver is None:
             return None
         inst, pin = driver
         if inst == "PIN":
-            return ("PIN", pin)
+            return ("PIN", pin) if not inverted else None
         master = design["components"][inst]["master"]
-        if not re.match(through, master):
-            return (inst, pin)
+        if re.match(inverters, master):
+            inverted = not inverted
+        elif not re.match(through, master):
+            return (inst, pin) if not inverted else None
         net = next((n for n, p in design["input_nets"].get(inst, {}).items() if p in ("A", "CLK")), None)
     return None
 
@@ -239,7 +242,7 @@ def check_chains(design, settings, chains_path):
         roots = set()
         for flop in chain["flops"]:
             clock_net = next((n for n, p in design["input_nets"].get(flop, {}).items() if p == "CLK"), None)
-            roots.add(trace_driver(design, drivers, clock_net, clock_through))
+            roots.add(trace_driver(design, drivers, clock_net, clock_through, inverters=r"$^"))
         if roots != {("PIN", chain["clock"])}:
             mixed += 1
     check(mixed == 0, f"{mixed} chains with flops off their own clock port")
