@@ -69,3 +69,30 @@ $(ECO_FLOW_DIR)/$(DESIGN).final.gds: $(ECO_FLOW_DIR)/gds.sha256
 	    --threads $(FLOW_THREADS) --out $@ --report $(ECO_FLOW_DIR)/fill.rpt > $(ECO_FLOW_DIR)/gds.log 2>&1 || { tail -n 30 $(ECO_FLOW_DIR)/gds.log; exit 1; }
 	@cat $(ECO_FLOW_DIR)/gds.time
 	@cat $(ECO_FLOW_DIR)/fill.rpt
+
+# Own checks of the ECO's layout, and of the release's GDS it stands on
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_DEF := $(ECO_FLOW_DIR)/$(DESIGN).final.def
+ECO_GDS := $(ECO_FLOW_DIR)/$(DESIGN).final.gds
+ECO_CHECK_VARS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_DEF=$(ECO_DEF) CHECKS_GDS=$(ECO_GDS) \
+    CHECKS_SPEF=$(ECO_FLOW_DIR)/header_eco_slow.spef CHECKS_SYNTH_NETLIST=$(ECO_DIR)/synth/trigger_summary.v \
+    CHECKS_RTL="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
+.PHONY: eco-own-checks eco-flow-checks eco-worst-paths
+
+eco-own-checks: eco-source
+	@$(MAKE) --no-print-directory eco-synth
+	@$(MAKE) --no-print-directory power-sources SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
+	@$(MAKE) --no-print-directory eco-flow-checks
+	@$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)
+	@$(MAKE) --no-print-directory check-gds-checksums
+	@$(MAKE) --no-print-directory check-base-layers BASE_LAYERS_REFERENCE=$(FLOW_DIR)/$(DESIGN).final.gds BASE_LAYERS_GDS=$(ECO_GDS)
+
+# Floorplan, scan and spare targets on the ECO's layout
+eco-flow-checks: checks-force
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_DEF) --settings flow/settings --outline $(FLOW_DIR)/outline.txt \
+	    --pinorder $(FLOW_PINORDER) --chains $(FLOW_DIR)/scan_chains.txt
+	$(PYTHON) scripts/spare_distance.py --def $(ECO_DEF) --settings flow/settings --share 0
+
+# Worst paths of the ECO on its sign-off's parasitics
+eco-worst-paths: checks-force
+	@$(MAKE) --no-print-directory worst-paths $(ECO_CHECK_VARS) PATHS_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics
