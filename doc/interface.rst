@@ -132,7 +132,9 @@ Bits    Field
 47:32   pairing count after alignment
 31:24   flags, bit 24 upward: stored, short, long, partner missing, partner
         late, count mismatch, trigger enable, queue overflow
-23:20   0
+23:21   0
+20      ``count_leader`` of the core's configuration when the word enters the
+        output stage, so 1 on the leader chip (release 1.0 sends 0)
 19:16   trigger bits {gamma_high, gamma_low, jet_high, jet_low}
 15:8    decisions for older events retired as missing since the last header,
         saturating at 255
@@ -229,6 +231,9 @@ an accept while the readout queue (16) is full  the event is dropped, its slot f
                                                 that time replaces it
 ``ring_rst_n`` during an open transfer          the core drops the transfer; its configuration is
                                                 unchanged
+header word 0 entering the output stage at the  bit 20 carries the earlier ``count_leader``; a word that
+edge where a ring transfer commits              enters at a later edge carries the new one, and a word
+                                                held in the output or skid register keeps its bit
 ``rst_n`` in mid-frame                          the frame and every event in flight are dropped; see
                                                 :doc:`specification`
 ``ring_rst_n`` in mid-shift                     the shift register clears; the core keeps its copy

@@ -145,6 +145,13 @@ readout's pass flags. A configuration change therefore never mixes fields of
 two transfers within one event, and never changes an event that has already
 started.
 
+The readout tells the two chips apart. Header word 0 bit 20 carries
+``count_leader`` of the pending copy at the edge where the word enters the
+output stage, which is the output register, or the skid register while
+``ro_ready`` is low. A word held there keeps its bit. Until the first transfer
+after a core reset the bit is 0, the field's reset value. Release 1.0 sends 0
+in this bit.
+
 After a core reset the core holds no valid pending copy. It asks the ring side
 to transfer its holding register again, and events that start before the
 transfer arrives take the reset values with the trigger enable at 0.
