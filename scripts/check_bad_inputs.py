@@ -55,8 +55,18 @@ def main():
             if not re.match(r"\s*- spare_g\d*[02468]_", line)]
     open(sparse, "w").write("".join(kept))
 
+    # Turn one buffer on a scan link into an inverter, so that the link inverts
+    inverted = os.path.join(scratch, "inverted_link.def")
+    link = re.search(r"^\s*- \S+ \( (\S+) X \) \( \S+ SCD \)", text, re.M)
+    if link is None:
+        print("check_bad_inputs: FAIL, no buffer on a scan link to turn into an inverter")
+        return 1
+    buffer = re.escape(link.group(1))
+    open(inverted, "w").write(re.sub(rf"^(\s*- {buffer}) sg13g2_buf_\w+", r"\1 sg13g2_inv_1", text, count=1, flags=re.M))
+
     cases = [
         ("check_floorplan.py", "an SRAM in R180", replace_arg(floorplan_args, "--def", turned)),
+        ("check_floorplan.py", f"the scan link buffer {link.group(1)} made an inverter", replace_arg(floorplan_args, "--def", inverted)),
         ("check_floorplan.py", "two north pins swapped", replace_arg(floorplan_args, "--pinorder", swapped)),
         ("check_floorplan.py", "no chain list", replace_arg(floorplan_args, "--chains", os.path.join(scratch, "none.txt"))),
         ("spare_distance.py", "half the spare groups removed", replace_arg(spare_args, "--def", sparse)),

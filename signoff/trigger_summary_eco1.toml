@@ -11,7 +11,7 @@ gds = "build/eco1/flow/trigger_summary.final.gds"
 
 # Metal-only change on release 1.0's final database
 [frozen]
-start = "build/flow/final.odb"
+start = "build/flow/trigger_summary.final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
 reason = "the header change is wired on spare gates in Metal1 to Metal5, so that release 1.0's base layers and supply grid are reused"
