@@ -96,3 +96,15 @@ eco-flow-checks: checks-force
 # Worst paths of the ECO on its sign-off's parasitics
 eco-worst-paths: checks-force
 	@$(MAKE) --no-print-directory worst-paths $(ECO_CHECK_VARS) PATHS_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics
+
+# Close-up of the changed area, with only the ECO's nets wired
+.PHONY: eco-picture
+eco-picture: doc/images/eco_closeup.png
+$(ECO_FLOW_DIR)/eco_closeup.png: $(ECO_DEF) flow/picture_eco.tcl flow/settings/common.tcl
+	PICTURE_DEF=$(ECO_DEF) PICTURE_NETS=$(ECO_FLOW_DIR)/header_eco_nets.rpt PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 PICTURE_MARGIN=15 \
+	    PICTURE_FRAME_NETS="eco_phase_upper_zero eco_leader_header0 eco_header_bit_n eco_header_bit" QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit flow/picture_eco.tcl > $(ECO_FLOW_DIR)/picture.log 2>&1 || { tail -n 20 $(ECO_FLOW_DIR)/picture.log; exit 1; }
+	@grep "^picture:" $(ECO_FLOW_DIR)/picture.log
+doc/images/eco_closeup.png: build/eco1/flow/eco_closeup.png
+	@mkdir -p $(@D)
+	convert $< -resize 960x -colors 64 $@
