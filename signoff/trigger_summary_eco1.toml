@@ -33,10 +33,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Nets the change needs: the header term's inputs and output, and the spares' ties
+# Nets the change needs, 14: the old word bit, the three phase bits and the leader bit, which gain loads,
+# the five new nets of the term and its repeater, and the four tie nets that the five spares leave
 [[goal]]
 figure = "nets_rerouted"
-max = 12
+max = 14
 
 # Modes
 [[mode]]
