@@ -23,6 +23,7 @@ def parse_arguments():
     parser.add_argument("--settings", required=True, help="grid settings, with the spare masters")
     parser.add_argument("--copy", nargs=2, action="append", default=[], metavar=("SOURCE", "VIEW"),
                         help="a view that must equal its source")
+    parser.add_argument("--other", action="append", default=[], help="a file beside the views that is no view")
     return parser.parse_args()
 
 
@@ -801,7 +802,8 @@ def main():
             failures.append(f"{view} is not a copy of {source}")
         else:
             print(f"handoff check: {view} equals {source}")
-    check_folder(arguments.views, set(views.values()) | set(timing_views) | {view for _, view in arguments.copy}, failures)
+    check_folder(arguments.views, set(views.values()) | set(timing_views) | {view for _, view in arguments.copy}
+                 | set(arguments.other), failures)
 
     for failure in failures:
         print(f"handoff check: FAIL, {failure}")

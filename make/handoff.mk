@@ -6,6 +6,7 @@ HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_DEF ?= $(FLOW_DIR)/$(DESIGN).final.def
 HANDOFF_GDS ?= $(FLOW_DIR)/$(DESIGN).final.gds
+HANDOFF_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 
 # Views
 HANDOFF_MODES := func shift
@@ -31,13 +32,17 @@ HANDOFF_TIMING_INPUTS := flow/settings/common.tcl flow/settings/eco.tcl flow/rc_
 # Checks of the views against the routed design and their sources
 HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --def $(HANDOFF_WORK)/$(DESIGN).named.def --final-def $(HANDOFF_DEF) \
     --design $(DESIGN) --views $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
-    --lef $(HANDOFF_KIT) --pinorder pinorder/north.txt --chains $(FLOW_DIR)/scan_chains.txt --shift-sdc constraints/shift.sdc \
+    --lef $(HANDOFF_KIT) --pinorder pinorder/north.txt --chains $(HANDOFF_CHAINS) --shift-sdc constraints/shift.sdc \
     --settings flow/settings/grid.tcl --copy $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN).gds \
-    $(foreach mode,$(HANDOFF_MODES),--copy constraints/$(mode).sdc $(HANDOFF_DIR)/$(mode).sdc)
+    $(foreach mode,$(HANDOFF_MODES),--copy constraints/$(mode).sdc $(HANDOFF_DIR)/$(mode).sdc) \
+    $(foreach name,$(HANDOFF_OTHER_FILES),--other $(HANDOFF_DIR)/$(name))
 
-.PHONY: handoff handoff-check handoff-check-fail handoff-force
+.PHONY: handoff handoff-views handoff-check handoff-check-fail handoff-force
 
-handoff: $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_TABLES) $(HANDOFF_COPIES) handoff-reports
+handoff: handoff-views
+
+# Views of one release, checked against its layout
+handoff-views: $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_TABLES) $(HANDOFF_COPIES) handoff-reports
 	@$(HANDOFF_CHECK)
 	@$(MAKE) --no-print-directory handoff-reports-check
 	@ls -l $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_TABLES) $(HANDOFF_COPIES) | sed 's/^/handoff: /'

@@ -12,6 +12,9 @@ HANDOFF_REPORTS_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 HANDOFF_REPORTS_SIGNOFF ?= build/signoff/trigger_summary
 HANDOFF_REPORTS_RUN ?= r09
 
+# Documents' copy of the drop map, left empty for a release that the documents do not show
+HANDOFF_REPORTS_DOC_PICTURE ?= doc/images/ir_drop.png
+
 # Targets
 HANDOFF_IR_TARGET_MV ?= 24
 HANDOFF_IR_SCALE ?= 1.25
@@ -36,7 +39,7 @@ HANDOFF_REPORTS_CHECK := $(HANDOFF_REPORTS_PYTHON) scripts/handoff_reports_check
 
 .PHONY: handoff-reports handoff-reports-check handoff-reports-check-fail handoff-reports-force
 
-handoff-reports: $(HANDOFF_IR_FILES) $(HANDOFF_DENSITY_FILES) doc/images/ir_drop.png
+handoff-reports: $(HANDOFF_IR_FILES) $(HANDOFF_DENSITY_FILES) $(HANDOFF_REPORTS_DOC_PICTURE)
 	@grep -h -E "^(ir_report|density_report): " $(HANDOFF_REPORTS_DIR)/ir_drop.rpt $(HANDOFF_REPORTS_DIR)/density.rpt
 
 # Renew a stamp only when its inputs' content or the targets change
@@ -64,9 +67,11 @@ $(HANDOFF_IR_FILES) &: $(HANDOFF_REPORTS_DIR)/ir_drop.sha256
 	    || { rm -f $(HANDOFF_REPORTS_DIR)/ir_drop.sha256; exit 1; }
 
 # Documents' copy of the drop map
-doc/images/ir_drop.png: $(HANDOFF_REPORTS_DIR)/ir_drop.png
+ifneq ($(HANDOFF_REPORTS_DOC_PICTURE),)
+$(HANDOFF_REPORTS_DOC_PICTURE): $(HANDOFF_REPORTS_DIR)/ir_drop.png
 	@mkdir -p $(@D)
 	convert $< -resize 960x -colors 64 -strip $@
+endif
 
 # Run the project's own density, decap and spare checks on the final layout, keeping each log
 # Each check's verdict is read by the report, so a failing check still leaves its log.
@@ -98,7 +103,7 @@ $(HANDOFF_DENSITY_FILES) &: $(HANDOFF_DENSITY_LOGS) scripts/density_report.py
 # Check the reports without building them
 handoff-reports-check:
 	$(HANDOFF_REPORTS_CHECK) --ir $(HANDOFF_REPORTS_DIR)/ir_drop.json --density $(HANDOFF_REPORTS_DIR)/density.json \
-	    --doc-picture doc/images/ir_drop.png
+	    --doc-picture $(HANDOFF_REPORTS_DOC_PICTURE)
 
 # Show that the reports and their check fail on broken inputs
 handoff-reports-check-fail:
