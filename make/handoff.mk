@@ -39,7 +39,8 @@ HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --def $(HANDOFF_WORK)/$(DESIGN).
 
 .PHONY: handoff handoff-views handoff-check handoff-check-fail handoff-force
 
-handoff: handoff-views
+# Both releases and their comparison
+handoff: handoff-views handoff-eco1 handoff-compare
 
 # Views of one release, checked against its layout
 handoff-views: $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_TABLES) $(HANDOFF_COPIES) handoff-reports
@@ -134,11 +135,14 @@ $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 handoff-check:
 	$(HANDOFF_CHECK)
 
-# Show that the check fails on each kind of broken view
-handoff-check-fail: handoff-reports-check-fail
+# Show that the checks and the comparison fail on each kind of broken view
+handoff-check-fail: handoff-reports-check-fail handoff-compare-fail
 	$(PYTHON) flow/handoff_bad_inputs.py --make "$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))" \
 	    --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) --design $(DESIGN) --corner $(firstword $(HANDOFF_CORNERS))
 
 # IR drop and density reports
 HANDOFF_REPORTS_DIR := $(HANDOFF_DIR)/reports
 include make/handoff_reports.mk
+
+# Release 1.1 and its comparison with release 1.0
+include make/handoff_eco1.mk
