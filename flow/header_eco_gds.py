@@ -39,9 +39,9 @@ def parse_arguments():
 
 def top_shapes(layout, top, number, datatype):
     # Shapes drawn in the top cell itself, which holds the routing
+    # The DEF reader may give one layer several entries, by name and by number
     region = db.Region()
-    index = layout.find_layer(number, datatype)
-    if index is not None:
+    for index in gds.layer_indexes(layout, number, datatype):
         region.insert(top.shapes(index))
     return region
 
@@ -140,8 +140,8 @@ def main():
             fill_shapes.clear()
             fill_shapes.insert(kept)
 
-            # Lay the release's piece grid over the changed area
-            window = area.bbox()
+            # Lay the release's piece grid over the changed area and the pieces taken off
+            window = (area + removed).bbox()
             grid = db.Region()
             first_x = x_start + step * max(0, (window.left - x_start) // step - 1)
             first_y = y_start + step * max(0, (window.bottom - y_start) // step - 1)
@@ -152,14 +152,16 @@ def main():
             # Fill the room clear of drawn metal and kept fill, inside the changed area
             drawn = db.Region()
             for datatype in (0, gds.PIN_DATATYPE):
-                index = layout.find_layer(number, datatype)
-                if index is not None:
+                for index in gds.layer_indexes(layout, number, datatype):
                     drawn.insert(top.begin_shapes_rec_touching(index, window))
-            room = (area & inner) - drawn.sized(keep) - kept.interacting(area.sized(space)).sized(space)
+            # Refill where pieces came off too, since a piece taken off may reach out of the changed area
+            zone = area + removed
+            zone.merge()
+            room = (zone & inner) - drawn.sized(keep) - kept.interacting(zone.sized(space)).sized(space)
             if not over_sram:
                 room -= srams.sized(keep)
             pieces = (room & grid).sized(-half).sized(half)
-            pieces = pieces.inside(area)
+            pieces = pieces.inside(zone)
             fill_shapes.insert(pieces)
             line = (f"{name}: {removed.count()} fill pieces taken off ({removed.area() * dbu * dbu:.1f} um2), "
                     f"{pieces.count()} put back ({pieces.area() * dbu * dbu:.1f} um2)")
