@@ -200,7 +200,7 @@ proc time_change {label} {
   foreach point $points {
     lassign $point kind name
     set through [expr {$kind eq "pin" ? [get_pins $name] : [get_nets $name]}]
-    foreach {corner delay} {slow max fast min} {
+    foreach {corner delay} {slow max slow min fast max fast min} {
       sta::redirect_string_begin
       report_checks -corner $corner -path_delay $delay -through $through -format full_clock_expanded -digits 3
       set text [sta::redirect_string_end]
