@@ -20,6 +20,7 @@ CI_ECO_CHECKS ?= lock,design,bench
 ci-eco:
 	@echo "ci: release 1.1 sign-off checks $(CI_ECO_CHECKS) on the patched copy"
 	$(MAKE) eco-source
+	$(PYTHON) -m pytest -q $(ECO_SOURCE)/model
 	signoff run signoff/trigger_summary_eco1.toml --only $(CI_ECO_CHECKS) --out build/signoff/ci_eco1 -j $(CI_JOBS)
 
 # Unit tests of the reference model
