@@ -119,3 +119,36 @@ checks-fail: checks-force
 	    --rtl "$(CHECKS_RTL)" --netlist $(CHECKS_NETLIST) --work $(CHECKS_DIR)/bad_inputs
 
 checks-force:
+
+# Base layers of a metal-only change, and per-layer GDS checksums
+BASE_LAYERS_REFERENCE ?=
+BASE_LAYERS_GDS ?=
+BASE_LAYERS_BAD_GDS ?= $(CHECKS_GDS)
+GDS_CHECKSUMS_GDS ?= $(CHECKS_GDS)
+GDS_CHECKSUMS_OUT ?= $(CHECKS_DIR)/gds_checksums.txt
+GDS_CHECKSUMS_TABLE ?=
+GDS_CHECKSUMS_LAYERS ?= all
+
+.PHONY: check-base-layers check-base-layers-fail gds-checksums check-gds-checksums
+
+# Compare every layer below Metal1 with the reference GDS
+check-base-layers: checks-force
+	@test -n "$(BASE_LAYERS_REFERENCE)" || { echo "check-base-layers: FAIL, set BASE_LAYERS_REFERENCE to the released GDS"; exit 1; }
+	@test -n "$(BASE_LAYERS_GDS)" || { echo "check-base-layers: FAIL, set BASE_LAYERS_GDS to the GDS to check"; exit 1; }
+	$(LAYOUT_PYTHON) scripts/base_layers.py $(BASE_LAYERS_REFERENCE) $(BASE_LAYERS_GDS) --threads $(CHECKS_THREADS)
+
+# Show that both checks fail on broken copies of a GDS
+check-base-layers-fail: checks-force
+	$(LAYOUT_PYTHON) scripts/base_layers_bad_inputs.py --gds $(BASE_LAYERS_BAD_GDS) --work $(CHECKS_DIR)/base_layers_bad_inputs \
+	    --threads $(CHECKS_THREADS)
+
+# Write the checksum table of a GDS
+gds-checksums: checks-force
+	@mkdir -p $(dir $(GDS_CHECKSUMS_OUT))
+	$(LAYOUT_PYTHON) scripts/gds_layers.py write $(GDS_CHECKSUMS_GDS) --out $(GDS_CHECKSUMS_OUT) --threads $(CHECKS_THREADS)
+
+# Compare a GDS with a committed checksum table
+check-gds-checksums: checks-force
+	@test -n "$(GDS_CHECKSUMS_TABLE)" || { echo "check-gds-checksums: FAIL, set GDS_CHECKSUMS_TABLE to the committed table"; exit 1; }
+	$(LAYOUT_PYTHON) scripts/gds_layers.py compare $(GDS_CHECKSUMS_GDS) --table $(GDS_CHECKSUMS_TABLE) \
+	    --layers $(GDS_CHECKSUMS_LAYERS) --threads $(CHECKS_THREADS)
