@@ -34,7 +34,8 @@ ECO_START := $(FLOW_DIR)/final.odb
 ECO_LAYOUT_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/grid.tcl flow/settings/header_eco.tcl \
     flow/rc_rules.tcl flow/header_eco.tcl flow/summary.tcl flow/constraints.tcl $(FLOW_SDC) $(PLATFORM_DIR)/rcx_patterns.rules \
     $(FLOW_DIR)/$(DESIGN).final.def
-ECO_GDS_INPUTS := flow/gds.py flow/header_eco_gds.py flow/settings/header_eco.tcl $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+ECO_RELEASE_GDS_TABLE := eco/release_1.0_gds_layers.txt
+ECO_GDS_INPUTS := $(ECO_RELEASE_GDS_TABLE) scripts/gds_layers.py flow/gds.py flow/header_eco_gds.py flow/settings/header_eco.tcl $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
     $(GDS_LEFS) $(GDS_CELLS) $(FLOW_DIR)/$(DESIGN).final.gds $(ECO_FLOW_DIR)/$(DESIGN).final.def
 ECO_FILL_MARGIN = $(shell sed -n 's/^set eco_fill_margin //p' flow/settings/header_eco.tcl)
 
@@ -61,7 +62,10 @@ $(ECO_FLOW_DIR)/$(DESIGN).final.def: $(ECO_FLOW_DIR)/header_eco.sha256
 	@grep -E "^(Constraints|ECO|Router|Antenna|worst slack|tns)" $(ECO_FLOW_DIR)/header_eco.log
 
 # GDS: the release's fill carried over, metal refilled where wires changed
+# Stop first unless the rebuilt release GDS is the one on record, since the change reuses its base masks.
 $(ECO_FLOW_DIR)/$(DESIGN).final.gds: $(ECO_FLOW_DIR)/gds.sha256
+	@$(PYTHON) scripts/gds_layers.py compare $(FLOW_DIR)/$(DESIGN).final.gds --table $(ECO_RELEASE_GDS_TABLE) --layers file \
+	    || { echo "eco gds: the rebuilt release GDS is not the one on record in $(ECO_RELEASE_GDS_TABLE)"; exit 1; }
 	@echo "eco gds: log in $(ECO_FLOW_DIR)/gds.log"
 	@/usr/bin/time -f "eco gds: %e s, %M kB" -o $(ECO_FLOW_DIR)/gds.time $(PYTHON) flow/header_eco_gds.py \
 	    --def $(ECO_FLOW_DIR)/$(DESIGN).final.def --release-gds $(FLOW_DIR)/$(DESIGN).final.gds --margin $(ECO_FILL_MARGIN) \
@@ -84,7 +88,8 @@ eco-own-checks: eco-source
 	@$(MAKE) --no-print-directory power-sources SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
 	@$(MAKE) --no-print-directory eco-flow-checks
 	@$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)
-	@$(MAKE) --no-print-directory check-gds-checksums
+	@$(MAKE) --no-print-directory check-gds-checksums GDS_CHECKSUMS_GDS=$(FLOW_DIR)/$(DESIGN).final.gds \
+	    GDS_CHECKSUMS_TABLE=$(ECO_RELEASE_GDS_TABLE) GDS_CHECKSUMS_LAYERS=file
 	@$(MAKE) --no-print-directory check-base-layers BASE_LAYERS_REFERENCE=$(FLOW_DIR)/$(DESIGN).final.gds BASE_LAYERS_GDS=$(ECO_GDS)
 
 # Floorplan, scan and spare targets on the ECO's layout

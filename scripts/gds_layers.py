@@ -141,6 +141,17 @@ def compare_table(arguments, kit):
     print(f"gds_layers: {arguments.gds} against {arguments.table}, layers '{arguments.layers}'")
     start = time.time()
     whole, table_top, table_rows = read_table(arguments.table)
+
+    # Take an equal file as equal on every layer, and read the layers only to show where a file differs
+    if arguments.layers == "file":
+        size = os.path.getsize(arguments.gds)
+        digest = file_sha256(arguments.gds)
+        if (size, digest) == whole:
+            print(f"  whole file {size} bytes, sha256 {digest}, same as the table")
+            print(f"gds_layers: PASS, the whole file equals the table's ({time.time() - start:.0f} s)")
+            return 0
+        print(f"  whole file {size} bytes, sha256 {digest}, the table has {whole[0]} bytes, {whole[1]}")
+        arguments.layers = "all"
     top, pairs, rows = measure(arguments.gds, arguments.top or table_top, arguments.layers, kit, arguments.threads,
                                set(table_rows))
     wanted = set(pairs) | set(select_layers(arguments.layers, set(table_rows), names))
@@ -188,7 +199,8 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("--out", help="table to write")
     parser.add_argument("--table", help="table to compare with")
-    parser.add_argument("--layers", default="all", help="all, base, or layer/datatype pairs and kit layer names")
+    parser.add_argument("--layers", default="all",
+                        help="all, base, file (the whole file, and every layer if it differs), or layer/datatype pairs and kit layer names")
     parser.add_argument("--top", help="top cell, by default the only one or the table's")
     parser.add_argument("--kit-layers", default=KIT_LAYERS, help="the kit's KLayout layer properties")
     parser.add_argument("--threads", type=int, default=4)
