@@ -195,7 +195,7 @@ OWN_CHECKS ?= power-sources flow-checks checks
 
 # Run each level's own checks and sign-off even where one failed, and fail unless every one passed
 # The sign-off commands stand on lines of their own, so that make -n prints them and does not start them.
-signoff: layout eco
+signoff: layout eco eco-synth
 	@$(MAKE) --no-print-directory -k own-checks; echo $$? > $(FLOW_DIR)/own_checks.status
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(FLOW_DIR)/signoff.status
 	@$(MAKE) --no-print-directory worst-paths PATHS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics

@@ -81,15 +81,26 @@ ECO_GDS := $(ECO_FLOW_DIR)/$(DESIGN).final.gds
 ECO_CHECK_VARS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_DEF=$(ECO_DEF) CHECKS_GDS=$(ECO_GDS) \
     CHECKS_SPEF=$(ECO_FLOW_DIR)/header_eco_slow.spef CHECKS_SYNTH_NETLIST=$(ECO_DIR)/synth/trigger_summary.v \
     CHECKS_RTL="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
-.PHONY: eco-own-checks eco-flow-checks eco-worst-paths
+.PHONY: eco-own-checks eco-power-sources eco-flow-checks eco-checks eco-release-gds eco-base-layers eco-worst-paths
 
-eco-own-checks: eco-source
-	@$(MAKE) --no-print-directory eco-synth
+eco-own-checks: eco-power-sources eco-flow-checks eco-checks eco-release-gds eco-base-layers
+
+# Check that the ECO's sign-off configuration feeds the grid at the grid stage's taps
+eco-power-sources: checks-force
 	@$(MAKE) --no-print-directory power-sources SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
-	@$(MAKE) --no-print-directory eco-flow-checks
-	@$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)
+
+# Scan, four-state, density, decap, spares, clocks and equivalence on the ECO's layout and patched RTL
+eco-checks: eco-source
+	@$(MAKE) --no-print-directory eco-synth
+	@$(MAKE) --no-print-directory -k checks $(ECO_CHECK_VARS)
+
+# The release GDS under the ECO is the one on record
+eco-release-gds: checks-force
 	@$(MAKE) --no-print-directory check-gds-checksums GDS_CHECKSUMS_GDS=$(FLOW_DIR)/$(DESIGN).final.gds \
 	    GDS_CHECKSUMS_TABLE=$(ECO_RELEASE_GDS_TABLE) GDS_CHECKSUMS_LAYERS=file
+
+# Every layer below Metal1 and every cell placement as in the release
+eco-base-layers: checks-force
 	@$(MAKE) --no-print-directory check-base-layers BASE_LAYERS_REFERENCE=$(FLOW_DIR)/$(DESIGN).final.gds BASE_LAYERS_GDS=$(ECO_GDS)
 
 # Floorplan, scan and spare targets on the ECO's layout
