@@ -150,10 +150,12 @@ def main():
                     grid.insert(db.Box(x, y, x + size, y + size))
 
             # Fill the room clear of drawn metal and kept fill, inside the changed area
+            # Read the drawn metal a keep-out beyond the area, since a wire just outside it still bars fill inside.
             drawn = db.Region()
+            reach = window.enlarged(keep + space, keep + space)
             for datatype in (0, gds.PIN_DATATYPE):
                 for index in gds.layer_indexes(layout, number, datatype):
-                    drawn.insert(top.begin_shapes_rec_touching(index, window))
+                    drawn.insert(top.begin_shapes_rec_touching(index, reach))
             # Refill where pieces came off too, since a piece taken off may reach out of the changed area
             zone = area + removed
             zone.merge()
