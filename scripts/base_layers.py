@@ -174,6 +174,13 @@ def clusters(region, dbu, limit):
     return len(flat), flat.area(), boxes[:limit], len(boxes)
 
 
+def format_text(line, dbu):
+    match = re.match(r"^\('(.*)',(\S+) (-?\d+),(-?\d+)\)", line)
+    if match is None:
+        return line
+    return f"{match.group(1)} {match.group(2)} at ({int(match.group(3)) * dbu:.3f}, {int(match.group(4)) * dbu:.3f})"
+
+
 def format_box(box, dbu):
     box = box.to_dtype(dbu)
     return f"({box.left:.3f}, {box.bottom:.3f}) to ({box.right:.3f}, {box.top:.3f})"
@@ -242,9 +249,9 @@ def compare(arguments):
             lost = collections.Counter(texts_a) - collections.Counter(texts_b)
             notes.append(f"{sum(lost.values())} texts lost and {sum(extra.values())} added")
             for line in list(lost)[:arguments.boxes]:
-                details.append(f"      lost text {line}")
+                details.append(f"      lost text {format_text(line, dbu)}")
             for line in list(extra)[:arguments.boxes]:
-                details.append(f"      added text {line}")
+                details.append(f"      added text {format_text(line, dbu)}")
         if count_a != count_b and not notes:
             notes.append("same geometry, shape counts differ")
         result = "same" if not notes else "DIFFERS, " + ", ".join(notes)

@@ -105,7 +105,8 @@ def write_table(arguments, kit):
         table.write(HEADER + "\n")
         for (number, datatype), (count, digest) in sorted(rows.items()):
             table.write(f"{number} {datatype} {count} {digest}\n")
-    print(f"gds_layers: wrote {arguments.out}, {len(rows)} layers and the whole file ({time.time() - start:.0f} s)")
+    print(f"gds_layers: wrote {arguments.out}, {len(rows)} layer{'s' if len(rows) > 1 else ''} and the whole file "
+          f"({time.time() - start:.0f} s)")
     return 0
 
 
@@ -187,7 +188,8 @@ def compare_table(arguments, kit):
             differences.append("whole file")
     seconds = time.time() - start
     if differences:
-        print(f"gds_layers: FAIL, {', '.join(differences)} differ from the table ({seconds:.0f} s)")
+        verb = "differ" if len(differences) > 1 else "differs"
+        print(f"gds_layers: FAIL, {', '.join(differences)} {verb} from the table ({seconds:.0f} s)")
         return 1
     print(f"gds_layers: PASS, {len(wanted)} layers the same as the table ({seconds:.0f} s)")
     return 0
