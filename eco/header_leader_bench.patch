@@ -374,34 +374,34 @@ diff -ru a/tb/trigger_summary_tb.sv b/tb/trigger_summary_tb.sv
 +    l1_policy = 1;
 +
 +    // Commit window inside a stream of headers, one every four edges
-+    $display("[%0d] ring: count_leader 0 to 1 while 64 short events read out", cyc);
++    $display("[%0d] ring: count_leader 1 to 0 while 64 short events read out", cyc);
 +    at = cyc + 1500;
 +    short_burst(at, 64, 4, 1250);
-+    ring_write_near(make_image(1, 1, 2, 70, 5500, 3500, 9000, 5000, '1), at + 60);
-+    partner_follower = 1;
-+    wait_until(at + 400);
-+    drain();
-+    report_commit_window("ring");
-+
-+    // The same with ro_ready high 60% of the time, so that headers also enter the skid register
-+    $display("[%0d] ring: count_leader 1 to 0 while 48 short events read out under backpressure", cyc);
-+    ready_mode = 1;
-+    ready_percent = 60;
-+    at = cyc + 1500;
-+    short_burst(at, 48, 6, 1320);
 +    ring_write_near(make_image(1, 0, 2, 70, 5500, 3500, 9000, 5000, '1), at + 60);
 +    partner_follower = 0;
 +    wait_until(at + 400);
 +    drain();
 +    report_commit_window("ring");
 +
++    // The same with ro_ready high 60% of the time, so that headers also enter the skid register
++    $display("[%0d] ring: count_leader 0 to 1 while 48 short events read out under backpressure", cyc);
++    ready_mode = 1;
++    ready_percent = 60;
++    at = cyc + 1500;
++    short_burst(at, 48, 6, 1320);
++    ring_write_near(make_image(1, 1, 2, 70, 5500, 3500, 9000, 5000, '1), at + 60);
++    partner_follower = 1;
++    wait_until(at + 400);
++    drain();
++    report_commit_window("ring");
++
 +    // A header held on the port across the commit keeps the old bit; those after it take the new one
-+    $display("[%0d] ring: count_leader 0 to 1 while a header waits with ro_ready low", cyc);
++    $display("[%0d] ring: count_leader 1 to 0 while a header waits with ro_ready low", cyc);
 +    ready_mode = 2;
 +    at = cyc + 1500;
 +    short_burst(at, 3, 4, 1370);
-+    ring_write_near(make_image(1, 1, 2, 70, 5500, 3500, 9000, 5000, '1), at + 200);
-+    partner_follower = 1;
++    ring_write_near(make_image(1, 0, 2, 70, 5500, 3500, 9000, 5000, '1), at + 200);
++    partner_follower = 0;
 +    wait_cycles(CFG_WINDOW + 20);
 +    ready_mode = 0;
 +    drain();
@@ -412,15 +412,58 @@ diff -ru a/tb/trigger_summary_tb.sv b/tb/trigger_summary_tb.sv
    task automatic test_ring();
      tower_plan plan;
      int at;
-@@ -1938,6 +2099,7 @@
-       wait_until(last_time(plan));
+@@ -1939,25 +2100,31 @@
      end
      drain();
-+    leader_flips();
  
-     // Early tow_sof while a complete event waits: A on one image, short B and C on the next
-     $display("[%0d] ring: early tow_sof while an event waits for its partner", cyc);
-@@ -2038,8 +2200,11 @@
+-    // Early tow_sof while a complete event waits: A on one image, short B and C on the next
+-    $display("[%0d] ring: early tow_sof while an event waits for its partner", cyc);
+-    base = standard_image(1);
+-    base[13:0] = '1;
+-    configure(base);
+-    at = cyc + 1500;
+-    plan = plan_frame(at, 1200, KIND_CENTRAL);
+-    last = last_time(plan);
+-    plan_partner_at(at + 10, last + 60, 1201, KIND_CENTRAL);
+-    void'(plan_frame(last + 1, 1202, KIND_CENTRAL, 20));
+-    plan = plan_frame(last + 21, 1203, KIND_CENTRAL);
+-    plan_partner_at(last + 40, last_time(plan) + 10, 1204, KIND_CENTRAL);
+-    base = standard_image(1, 60, {165{2'b01}});
+-    ring_write_near(base, at + 16);
+-    at = last_time(plan) + 1;
+-    plan = plan_frame(at, 1205, KIND_CENTRAL);
+-    plan_partner_follow(plan, 8, 1206, KIND_CENTRAL);
+-    wait_until(last_time(plan));
+-    drain();
++    // Early tow_sof while a complete event waits: A on one image, short B and C on the next. B hands its
++    // configuration entry to C, so A takes the other entry in the second round. The partner chip first counts B,
++    // which it never sent, so that the counts of the second round match.
++    for (int round = 0; round < 2; round++) begin
++      $display("[%0d] ring: early tow_sof while an event waits for its partner, round %0d", cyc, round);
++      if (round == 1) plan_partner_silent(cyc + 10);
++      base = standard_image(1);
++      base[13:0] = '1;
++      configure(base);
++      at = cyc + 1500;
++      plan = plan_frame(at, 1200, KIND_CENTRAL);
++      last = last_time(plan);
++      plan_partner_at(at + 10, last + 60, 1201, KIND_CENTRAL);
++      void'(plan_frame(last + 1, 1202, KIND_CENTRAL, 20));
++      plan = plan_frame(last + 21, 1203, KIND_CENTRAL);
++      plan_partner_at(last + 40, last_time(plan) + 10, 1204, KIND_CENTRAL);
++      base = standard_image(1, 60, {165{2'b01}});
++      ring_write_near(base, at + 16);
++      at = last_time(plan) + 1;
++      plan = plan_frame(at, 1205, KIND_CENTRAL);
++      plan_partner_follow(plan, 8, 1206, KIND_CENTRAL);
++      wait_until(last_time(plan));
++      drain();
++    end
++    leader_flips();
+   endtask
+ 
+   task automatic test_resets();
+@@ -2038,8 +2205,11 @@
        drain();
      end
  
@@ -434,7 +477,7 @@ diff -ru a/tb/trigger_summary_tb.sv b/tb/trigger_summary_tb.sv
      partner_follower = 0;
      #10 ring_rst_n = 0;
      @(posedge ring_clk);
-@@ -2056,6 +2221,10 @@
+@@ -2056,6 +2226,10 @@
        if (trg_busy !== (8 - k <= 2))
          fail($sformatf("trg_busy %b with %0d free slots before any transfer (reset busy level 2)", trg_busy, 8 - k));
      end
@@ -445,7 +488,7 @@ diff -ru a/tb/trigger_summary_tb.sv b/tb/trigger_summary_tb.sv
      wait_until(next_at + 100);
      @(negedge ring_clk);
      ring_rst_n = 1;
-@@ -2231,6 +2400,8 @@
+@@ -2231,6 +2405,8 @@
        $display("readout: ro_valid high %0d of %0d cycles from the first frame to the last trigger, %.1f%% of the run",
                 busy_window_high, busy_window_cycles, 100.0 * busy_cycles / cyc);
      end
