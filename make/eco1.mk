@@ -124,3 +124,43 @@ $(ECO_FLOW_DIR)/eco_closeup.png: $(ECO_DEF) flow/picture_eco.tcl flow/settings/c
 doc/images/eco_closeup.png: build/eco1/flow/eco_closeup.png
 	@mkdir -p $(@D)
 	convert $< -resize 960x -colors 64 $@
+
+# Show that the 1.1 bench fails on release 1.0's RTL and on two mutants of the header's leader term
+ECO_FAIL_DIR := $(ECO_DIR)/bench_fail
+ECO_FAIL_JOBS ?= 4
+ECO_LEADER_TERM := 3'd0, count_leader, bits
+ECO_FAIL_LINE := BENCH FAIL header word 0 bit 20
+
+.PHONY: eco-bench-fail
+
+# Run the bench alone on the RTL in folder $(2), and fail unless a run fails on the header's bit 20
+# The scratch design file keeps the patched bench and names the RTL in $(2).
+define eco_fail_run
+	@mkdir -p $(1)
+	@sed -e 's#"build/eco1/source/rtl/#"$(2)/#' -e 's#"build/eco1/source/#"$(ECO_SOURCE)/#' eco/design.json > $(1)/design.json
+	@test "$$(grep -c '"$(2)/[a-z_0-9]*\.sv"' $(1)/design.json)" = "$(words $(wildcard rtl/*.sv))" \
+	    || { echo "eco: $(1)/design.json does not name the RTL in $(2)"; exit 1; }
+	@sed -e 's#^design = .*#design = "$(1)/design.json"#' signoff/trigger_summary_eco1.toml > $(1)/trigger_summary_eco1.toml
+	@echo "eco: bench on $(3)"
+	-signoff run $(1)/trigger_summary_eco1.toml --only bench --out $(1)/signoff -j $(ECO_FAIL_JOBS) > $(1)/signoff.log 2>&1
+	@grep -E '^ +fail run/.*$(ECO_FAIL_LINE)' $(1)/signoff.log | sed 's/, after:.*//' | tee $(1)/failing.txt
+	@test -s $(1)/failing.txt || { echo "eco: $(3) did not fail the bench on the header's bit 20"; tail -5 $(1)/signoff.log; exit 1; }
+endef
+
+# Copy the patched RTL to $(1)/rtl with the leader term replaced by $(2)
+define eco_fail_mutant
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp -r $(ECO_SOURCE)/rtl $(1)/rtl
+	@sed -i "s/$(ECO_LEADER_TERM)/3'd0, $(2), bits/" $(1)/rtl/readout_sequencer.sv
+	@grep -q "3'd0, $(2), bits" $(1)/rtl/readout_sequencer.sv || { echo "eco: leader term not found in readout_sequencer.sv"; exit 1; }
+endef
+
+eco-bench-fail: $(ECO_SOURCE)/applied
+	@rm -rf $(ECO_FAIL_DIR)
+	$(call eco_fail_run,$(ECO_FAIL_DIR)/release_1_0,rtl,release 1.0 RTL)
+	$(call eco_fail_mutant,$(ECO_FAIL_DIR)/leader_zero,1'b0)
+	$(call eco_fail_run,$(ECO_FAIL_DIR)/leader_zero,$(ECO_FAIL_DIR)/leader_zero/rtl,leader term stuck at 0)
+	$(call eco_fail_mutant,$(ECO_FAIL_DIR)/leader_inverted,~count_leader)
+	$(call eco_fail_run,$(ECO_FAIL_DIR)/leader_inverted,$(ECO_FAIL_DIR)/leader_inverted/rtl,leader term inverted)
+	@echo "eco: the bench fails on release 1.0 and on both mutants of the leader term"
