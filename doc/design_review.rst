@@ -278,3 +278,89 @@ state column gives the release run, r09.
      - the workload run with one in one, two and three accepted, in both
        simulators; design copies that drop or double a loss count fail it.
      - passes (runs outside sign-off's twelve)
+
+Release 1.1 review
+------------------
+
+The header change was worked through before and while it was built, as a
+change to the readout and as a metal-only ECO. Each case below was settled by
+a test or a run, and the state column gives the release run, r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 24 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - State
+   * - E1
+     - The header takes ``cfg_pending[1]`` alone, without
+       ``cfg_pending_valid``, to keep the ECO to one AND term. If the bit
+       could be 1 before the first commit, a chip would claim to lead while
+       it runs on reset values.
+     - medium
+     - Both registers reset together and load together at a commit, so the
+       bit is 0 until then. The patched RTL asserts it.
+     - the assertion in every bench run, and test=resets on a leader chip
+     - passes (r11)
+   * - E2
+     - A header word 0 held in the skid or output register while
+       ``ro_ready`` is low, across the edge where a ring transfer commits,
+       could change its bit 20 while it waits.
+     - medium
+     - Bit 20 is taken when the word enters the output stage, and a held
+       word keeps it. The interface's table gives the outcome at the commit
+       edge.
+     - test=ring flips ``count_leader`` between events, and the patched bench
+       checks every header word 0 against the model
+     - passes (r11)
+   * - E3
+     - Two fills of one DEF differed in the die's lower-left tile, Activ
+       included, so a rebuilt 1.0 GDS could not stand for the masks that a
+       metal-only change reuses.
+     - high
+     - The fill copies each tile's box as it arrives. The checksums of the
+       1.0 GDS are on record, and the ECO's GDS stage stops unless the
+       rebuild equals them.
+     - four rebuilds and r11 gave the r09 GDS byte for byte;
+       ``make eco-release-gds``
+     - passes (r11)
+   * - E4
+     - Fill put back around the new wires could break the fill rules, and
+       fill taken off could lower a window's density.
+     - medium
+     - The refill reads drawn metal a keep-out beyond its area and refills
+       every place where a piece came off.
+     - the sign-off's DRC, which found M2Fil.c and M4Fil.c before the fix
+       (r10), and ``make eco-own-checks`` (density)
+     - passes: 0 DRC markers on the whole GDS (r11)
+   * - E5
+     - Repair had buffered the spares' tie nets, so a spare's input no longer
+       sits on its tie cell's net, and a query by that net finds no spare.
+     - low
+     - The stage follows a tie net back through buffers to the group's tie
+       cell.
+     - ``make eco`` (r10, first attempt)
+     - passes (r11)
+   * - E6
+     - The leader register lies 1.2 mm from the readout's registers. A long
+       branch on its output would slow its other loads and risk the slew
+       limit.
+     - low
+     - A spare buffer beside the register drives the long wire.
+     - the sign-off's electrical and slack checks on the ECO level
+     - passes (r11)
+   * - E7
+     - The patched bench changed the ring run, and two control mutants of the
+       compare unit's short-frame logic (100 and 103), caught by that run in
+       release 1.0, survived on the ECO level.
+     - medium
+     - The ring run keeps release 1.0's early ``tow_sof`` case on both
+       configuration entries and flips ``count_leader`` after it.
+     - the ECO level's mutants with the better ring run, and its bench and
+       gatesim on r11's layout, run after r11
+     - passes after r11: 96.7% and 90.0%, survivors 14, 96 and 106; r11
+       itself ran the earlier bench and gave 80.0% of the control draw

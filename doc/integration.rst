@@ -4,8 +4,64 @@ Integration notes
 These notes are for you if you place ``trigger_summary`` in the trigger
 summary ASIC. The block is flat, with no level below it, so its timing views
 are those of one level and no flat timing across a hierarchy applies. Figures
-named r09 come from the release run of that name, recorded with the project's
-runs, whose build the views below are made from.
+named r09 come from release 1.0's release run and those named r11 from
+release 1.1's, both recorded with the project's runs. The figures of the
+sections after the next one were taken from r09 and hold for release 1.1
+too, where no other figure is given.
+
+Release 1.1
+-----------
+
+Release 1.1 differs from release 1.0 in one bit of the readout. Header word 0
+bit 20 carries ``count_leader`` of the core's configuration, 1 on the leader
+chip and 0 on the follower, where release 1.0 sends 0 (:doc:`interface`,
+header word 0). No port, pin, clock, timing budget or ring bit changed. The
+change was made in metal only, on spare gates of the release 1.0 database, so
+every layer below Metal1 and every cell placement is that of release 1.0, and
+the 1.0 base-layer masks serve 1.1.
+
+======= ==================================================================== ============
+Release GDS sha256                                                           Size (bytes)
+======= ==================================================================== ============
+1.0     ``30bea6fe3acbd01ec88116103b1b7b4ff02e90a069482a166d127787df514a45`` 125,159,542
+1.1     ``f040cc1c715c5b663c24c4c0f4430c382054e1c598b5496c884d023fa11f1627`` 125,192,534
+======= ==================================================================== ============
+
+The checksums of every layer of the 1.0 GDS are in
+``eco/release_1.0_gds_layers.txt``. ``make handoff`` builds the views of both
+releases, 1.0 into ``build/handoff/`` and 1.1 into ``build/eco1/handoff/``,
+and writes the changes from one to the other to
+``build/eco1/handoff/changes.txt``. In run r11 they were:
+
+================================ ==================================================
+View                             Change from release 1.0 (run r11)
+================================ ==================================================
+GDS                              Metal1 to Metal5, their fill, and Via1 to Via4
+LEF, pin table, scan chains, SDC identical
+netlist, physical netlist        7 instances rewired, 5 nets added
+Liberty, each mode and corner    200 to 208 arcs moved by more than 0.1 ps
+SPEF, each corner                9 nets with other wires, about 1,600 with other
+                                 coupling capacitance alone, 5 nets added
+spare list                       5 spares taken into use
+IR drop report                   power 103.299 to 103.303 mW, VSS drop +0.001 mV
+density report                   highest windows up by up to 1.2 points, worst
+                                 steps unchanged
+================================ ==================================================
+
+The Liberty arcs moved because the new leader wire adds coupling capacitance
+to clock nets it passes (up to 5.8 fF), which shifts the input hold and
+output arcs by a few picoseconds; the largest was 5.3 ps, on ``l1_accept``'s
+hold at the slow corner.
+
+To take 1.1 into the chip, replace the GDS, both netlists, the SPEF files and
+the Liberty models with the 1.1 views, and keep the LEF, pin order, SDC and
+scan description. Then redo chip-level timing with the new models and
+parasitics, LVS and DRC of the chip with the new GDS (the change touches
+Metal1 to Metal5 and Via1 to Via4 only, inside (1022, 1047) to (2018, 1428)
+um of the block), and the chip's density check. The DAQ must read bit 20 of
+header word 0 to tell the two chips apart. The five spare gates that the
+change took are marked ``used`` in the 1.1 spare list, and the farthest row
+site from a free spare gate is still 131.5 um.
 
 Views
 -----

@@ -19,6 +19,9 @@ r04, rebuilt pass (full2, 09:37)       sign-off        +0.466    0         +0.06
 r05, recorded pass (full4, 11:14)      SIGNOFF PASS    +0.245    0         +0.075   44             0                             1,357,153
 r06, clean clone (make signoff)        SIGNOFF PASS    +0.349    0         +0.073   46             0                             1,356,416
 r09, release 1.0 (make signoff)        SIGNOFF PASS    +0.349    0         +0.073   46             0                             1,356,416
+r10, header ECO, ECO level (record)    sign-off        +0.349    0         +0.073   --             2 (M2Fil.c, M4Fil.c)          1,356,416
+r11, release 1.1, 1.0 level            SIGNOFF PASS    +0.349    0         +0.073   46             0                             1,356,416
+r11, release 1.1, ECO level            SIGNOFF PASS    +0.349    0         +0.073   --             0                             1,356,416
 ====================================== =============== ========= ========= ======== ============== ============================= ================
 
 The synthesis slacks of r01 come from the synthesis tool's ideal-clock report,
@@ -31,4 +34,8 @@ r08 compares the workload's level-1 accept patterns for power and IR drop on
 r06's layout, keeps one in four, and adds the readout link's busy share as a
 bench figure. r09 is the release run: ``make signoff`` with the release bars and
 ``make handoff`` on a clean clone, on the same final DEF as r06, with power
-averaged over the workload's frames.
+averaged over the workload's frames. r10 brought up the header ECO of
+release 1.1 on r09's layout and ran the ECO level's sign-off once with
+``--record``; the ECO does not route globally, so it has no overflow figure.
+r11 is the release run of 1.1: ``make signoff`` with the release bars over
+both levels and ``make handoff`` on a clean clone.
