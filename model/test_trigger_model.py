@@ -178,3 +178,81 @@ def test_partner_status_order():
     assert tm.partner_status(ended=71, dropped=1) == tm.PARTNER_LATE
     assert tm.partner_status(ended=20, cut=True) == tm.PARTNER_MISSING
     assert tm.partner_status(ended=40, wait=30) == tm.PARTNER_LATE
+
+
+def test_header_leader_bit():
+    own = tm.grid_to_words(single_tower_grid(5, 6, 1000))
+    config = tm.Config(trigger_enable=1, count_leader=1, jet_low=600, jet_high=601, gamma_low=975, gamma_high=976)
+    event = tm.Event(own, [100] * 192, config)
+    flags = 1 << tm.FLAG_STORED | 1 << tm.FLAG_ENABLE
+
+    # Bit 20 follows the leader argument alone; bits 23:21 stay 0
+    follower = event.header_words(3, 4, flags)
+    leader = event.header_words(3, 4, flags, leader=1)
+    assert follower[0] == (3 << 48) | (4 << 32) | (0x41 << 24) | (0b0101 << 16)
+    assert leader[0] == follower[0] | (1 << 20)
+    assert (leader[0] >> 21) & 0x7 == 0
+    assert leader[1] == follower[1]
+    assert event.readout(3, 4, flags, leader=1)[0] == leader[0]
+    assert event.readout(3, 4, flags, leader=1)[2:] == event.readout(3, 4, flags)[2:]
+
+
+def test_header_leader_follows_the_core_not_the_event():
+    # The event took a follower's configuration, but the core is the leader when its header leaves
+    own = tm.grid_to_words(single_tower_grid(5, 6, 1000))
+    event = tm.Event(own, [100] * 192, tm.Config(trigger_enable=1))
+    commits = [(100, tm.Config(count_leader=1))]
+    word0 = event.header_words(0, 0, event.flags(stored=0), leader=tm.header_leader(150, commits))[0]
+    assert (word0 >> 20) & 1 == 1
+    assert (word0 >> 24) & 0xFF == 1 << tm.FLAG_ENABLE
+    assert event.config.count_leader == 0
+
+
+def test_header_leader_at_the_commit_edge():
+    commits = [(100, tm.Config(count_leader=1)), (300, tm.Config(count_leader=0)), (400, tm.Config(count_leader=1))]
+
+    # Reset values until the first commit, then the earlier copy at each commit edge
+    assert tm.header_leader(0, []) == 0
+    assert tm.header_leader(100, commits) == 0
+    assert tm.header_leader(101, commits) == 1
+    assert tm.header_leader(300, commits) == 1
+    assert tm.header_leader(301, commits) == 0
+    assert tm.header_leader(400, commits) == 0
+    assert tm.header_leader(401, commits) == 1
+
+    # A transfer that keeps the bit changes nothing
+    same = [(100, tm.Config(count_leader=1)), (200, tm.Config(count_leader=1, busy_level=5))]
+    assert [tm.header_leader(edge, same) for edge in (100, 101, 200, 201)] == [0, 1, 1, 1]
+    assert tm.core_config(201, same).busy_level == 5
+
+
+def run_stage(ready, offers, commits):
+    """Clock an output stage; offers maps an edge to a header's name. Returns (edge, name, bit) as moved."""
+    stage = tm.OutputStage()
+    moved_words = []
+    pending = []
+    for edge, high in enumerate(ready):
+        if edge in offers:
+            pending.append(offers[edge])
+        offer = (pending[0], tm.header_leader(edge, commits)) if pending else None
+        moved, entered = stage.edge(high, offer)
+        if entered:
+            pending.pop(0)
+        if moved is not None:
+            moved_words.append((edge, moved[0], moved[1]))
+    return moved_words
+
+
+def test_held_header_keeps_its_leader_bit():
+    commits = [(10, tm.Config(count_leader=1))]
+
+    # A enters the output register at edge 2 and B the skid register at edge 3, both before the commit;
+    # both leave after it with the old bit, and C enters at edge 21, after the commit, with the new one
+    ready = [False] * 20 + [True] * 5
+    moved = run_stage(ready, {2: "A", 3: "B", 4: "C"}, commits)
+    assert moved == [(20, "A", 0), (21, "B", 0), (22, "C", 1)]
+
+    # With ro_ready high each header enters where it is offered: at the commit edge, and the edge after
+    ready = [True] * 14
+    moved = run_stage(ready, {10: "D", 11: "E"}, commits)
+    assert moved == [(11, "D", 0), (12, "E", 1)]

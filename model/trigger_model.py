@@ -229,10 +229,12 @@ class Event:
         """Return trg_error of the complete event."""
         return self.partner_status != PARTNER_ON_TIME or long_frame or queue_overflow
 
-    def header_words(self, local_count, pair_count, flags, missing=0, unmatched=0, lost=0):
+    def header_words(self, local_count, pair_count, flags, missing=0, unmatched=0, lost=0, leader=0):
+        """Return the two header words; leader is bit 20, from the core's configuration (header_leader)."""
         word0 = (local_count & 0xFFFF) << 48
         word0 |= (pair_count & 0xFFFF) << 32
         word0 |= (flags & 0xFF) << 24
+        word0 |= (leader & 1) << 20
         word0 |= (self.bits & 0xF) << 16
         word0 |= min(missing, 255) << 8
         word0 |= min(unmatched, 255)
@@ -272,14 +274,61 @@ class Event:
             out.append(word)
         return out
 
-    def readout(self, local_count, pair_count, flags, missing=0, unmatched=0, lost=0):
+    def readout(self, local_count, pair_count, flags, missing=0, unmatched=0, lost=0, leader=0):
         """Return the readout words of the event."""
-        words = self.header_words(local_count, pair_count, flags, missing, unmatched, lost)
+        words = self.header_words(local_count, pair_count, flags, missing, unmatched, lost, leader)
         if flags & (1 << FLAG_STORED):
             words += self.frame_readout()
             words += self.jet_readout()
             words += self.candidate_readout()
         return words
+
+
+def core_config(edge, commits):
+    """Return the core's configuration in force at a clock edge.
+
+    commits holds (edge, Config) for each ring transfer committed since the core reset, in order. A transfer
+    takes effect after its own edge, so a register loaded at that edge still takes the earlier copy. Before the
+    first commit the core has the reset values.
+    """
+    config = Config()
+    for commit_edge, image in commits:
+        if commit_edge < edge:
+            config = image
+    return config
+
+
+def header_leader(edge, commits):
+    """Return bit 20 of a header word 0 that enters the readout output stage at edge."""
+    return core_config(edge, commits).count_leader
+
+
+class OutputStage:
+    """Readout output register and skid register.
+
+    At each edge the sequencer may offer one word. A word enters the output register when the register is
+    empty or its word moves (ro_ready high), unless the skid register holds an older word, and enters the skid
+    register when the output register holds a word and ro_ready is low. A word keeps what it took on entry.
+    """
+
+    def __init__(self):
+        self.data = None
+        self.skid = None
+
+    def edge(self, ready, offer=None):
+        """Clock one edge; returns (word moved on the link or None, whether the offered word entered)."""
+        moved = self.data if ready else None
+        entered = False
+        if self.data is None or ready:
+            if self.skid is not None:
+                self.data, self.skid = self.skid, None
+            else:
+                self.data = offer
+                entered = offer is not None
+        elif self.skid is None and offer is not None:
+            self.skid = offer
+            entered = True
+        return moved, entered
 
 
 def partner_frame(count, subregions):

@@ -223,6 +223,11 @@ module config_ring (
     end
   end
 
+  // Hold the leader bit low until the first commit
+  // The readout header takes cfg_pending[1] without cfg_pending_valid, which
+  // is right only while the bit keeps its reset value (0) until then.
+  assert property (@(posedge clk) disable iff (!rst_n) cfg_pending_valid || !cfg_pending[1]);
+
   // Ask for a transfer after a core reset until one commits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -5,6 +5,9 @@ module readout_sequencer (
     input  logic        rst_n,
     input  logic        scan_en,
 
+    // core configuration
+    input  logic        count_leader,
+
     // readout queue head
     input  logic        event_valid,
     input  logic [15:0] event_local_count,
@@ -119,7 +122,7 @@ module readout_sequencer (
         case (phase)
             HEADER0: begin
                 next_valid = 1'b1;
-                next_data = {local_count, pair_count, flags, 4'd0, bits, missing, unmatched};
+                next_data = {local_count, pair_count, flags, 3'd0, count_leader, bits, missing, unmatched};
             end
             HEADER1: begin
                 next_valid = 1'b1;

@@ -409,6 +409,7 @@ module trigger_summary #(
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
+    .count_leader       (cfg_pending[1]),
     .event_valid        (event_valid),
     .event_local_count  (event_local_count),
     .event_pair_count   (event_pair_count),

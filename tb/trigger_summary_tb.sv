@@ -598,6 +598,18 @@ module trigger_summary_tb;
   int previous_header_start = -100000;
   int ptx_deadline_reported = -1;
 
+  // Output stage entry of each word: the first edge at which the word on the port waited with ro_ready low,
+  // and the same for the word before it, with the edge at which that word moved
+  int word_stall_from = -1;
+  int previous_stall_from = -1;
+  int previous_moved = -100000;
+
+  // Header leader bit checks: against a settled configuration, inside a transfer window, left open; bits at 1
+  int leader_ones = 0;
+  int leader_settled = 0;
+  int leader_narrowed = 0;
+  int leader_open = 0;
+
   // Expected partner link words from the block
   typedef struct {
     bit [31:0] data;
@@ -910,6 +922,9 @@ module trigger_summary_tb;
     lost_incidents = {};
     last_triggered = null;
     previous_header_start = -100000;
+    word_stall_from = -1;
+    previous_stall_from = -1;
+    previous_moved = -100000;
   endfunction
 
   function automatic void reset_release(int at);
@@ -921,8 +936,7 @@ module trigger_summary_tb;
     transfer = new();
     transfer.image = holding_image;
     transfer.start_cycle = at;
-    transfer.earliest = at + 8;
-    transfer.certain_cycle = at + CFG_WINDOW;
+    transfer.open_window(at + 8, at + CFG_WINDOW);
     transfers.push_back(transfer);
   endfunction
 
@@ -1085,6 +1099,75 @@ module trigger_summary_tb;
     return ro_queue[0].local_count[15:0] != ro_data[63:48];
   endfunction
 
+  // Check bits 23:20 of a header word 0 that entered the output stage between edges low and high. Bit 20 is the
+  // count_leader of the core's configuration at the entry edge, and a transfer that commits at an edge counts
+  // only for words entering after it. The ports do not show the commit edge, so a header inside a transfer's
+  // window bounds that edge, and no edge may be left that fits every header.
+  function automatic void check_leader(int low, int high, bit [3:0] got);
+    transfer_c live[$];
+    transfer_c flip;
+    int first;
+    int last;
+    int changes;
+    bit unsure;
+    bit expected;
+    bit previous;
+    if (got[3:1] !== 3'b000) fail($sformatf("header word 0 bits 23:21 %b, expected 000", got[3:1]));
+    if (got[0] === 1'b1) leader_ones++;
+
+    // Find the latest transfer surely in force from edge low, then the later ones that may be in force by edge high
+    foreach (transfers[i])
+      if (!transfers[i].dropped) live.push_back(transfers[i]);
+    expected = 0;
+    first = 0;
+    foreach (live[i])
+      if (live[i].committed || (!live[i].ambiguous && live[i].commit_high < low)) begin
+        expected = live[i].image[1];
+        first = i + 1;
+      end
+    last = first;
+    while (last < live.size() && live[last].commit_low < high) last++;
+
+    // Count the changes of the bit over the transfers that may have committed
+    changes = 0;
+    unsure = 0;
+    previous = expected;
+    for (int i = first; i < last; i++) begin
+      if (live[i].ambiguous) unsure = 1;
+      if (live[i].image[1] != previous) begin
+        changes++;
+        flip = live[i];
+        previous = live[i].image[1];
+      end
+    end
+    if (changes == 0) begin
+      leader_settled++;
+      if (got[0] !== expected)
+        fail($sformatf("header word 0 bit 20 %b, expected count_leader %b of the core's configuration (entry at edges %0d to %0d)",
+                       got[0], expected, low, high));
+      return;
+    end
+    if (changes > 1 || unsure) begin
+      leader_open++;
+      return;
+    end
+
+    // Narrow the commit edge of the one transfer that flips the bit; every later header then sees it
+    leader_narrowed++;
+    if (got[0] === flip.image[1]) begin
+      if (high - 1 < flip.commit_high) flip.commit_high = high - 1;
+      foreach (live[i]) begin
+        live[i].committed = 1;
+        if (live[i] == flip) break;
+      end
+    end else if (low > flip.commit_low) begin
+      flip.commit_low = low;
+    end
+    if (flip.commit_low > flip.commit_high)
+      fail($sformatf("header word 0 bit 20 %b entering at edges %0d to %0d leaves no commit edge for the update at edge %0d",
+                     got[0], low, high, flip.start_cycle));
+  endfunction
+
   // Check one readout word
   function automatic void check_readout(int at);
     bit [63:0] expected;
@@ -1101,12 +1184,26 @@ module trigger_summary_tb;
       if (ro_data !== 0 || ro_last !== 0) fail($sformatf("ro_data %h or ro_last %b while ro_valid is 0", ro_data, ro_last));
       ro_stalled = 0;
       ro_valid_since = at + 1;
+      word_stall_from = -1;
       return;
     end
     ro_stalled = !ro_ready;
     ro_held_data = ro_data;
     ro_held_last = ro_last;
-    if (!ro_ready) return;
+    if (!ro_ready) begin
+      if (word_stall_from < 0) word_stall_from = at;
+      return;
+    end
+
+    // Bound the edge at which a header word 0 entered the output stage. It was in the output register by the
+    // edge before it showed, and it can have entered the skid register only at an edge at which the word
+    // before it waited with ro_ready low.
+    if (ro_index == 0)
+      check_leader(previous_moved == ro_valid_since - 1 && previous_stall_from >= 0 ? previous_stall_from
+                   : ro_valid_since - 1, ro_valid_since - 1, ro_data[23:20]);
+    previous_moved = at;
+    previous_stall_from = word_stall_from;
+    word_stall_from = -1;
 
     // Identify the event by its header
     if (ro_index == 0) begin
@@ -1146,9 +1243,11 @@ module trigger_summary_tb;
     if (e != null) begin
       expected = e.readout_word(ro_index);
       mask = '1;
-      // Counters are checked by window; a short event carries no configuration, so its enable flag is open
+      // Counters are checked by window; a short event carries no configuration, so its enable flag is open.
+      // Bits 23:20 are checked against the core's configuration.
       if (ro_index == 0) begin
         mask[15:0] = '0;
+        mask[23:20] = '0;
         if (e.closed_short) mask[30] = 0;
       end
       if (ro_index == 1) begin
@@ -1455,8 +1554,7 @@ module trigger_summary_tb;
           transfer = new();
           transfer.image = ring_shift_model;
           transfer.start_cycle = cyc;
-          transfer.earliest = cyc + 1;
-          transfer.certain_cycle = cyc + CFG_WINDOW;
+          transfer.open_window(cyc + 1, cyc + CFG_WINDOW);
           transfers.push_back(transfer);
           holding_image = ring_shift_model;
         end else begin
@@ -1493,6 +1591,9 @@ module trigger_summary_tb;
     if (index == 1) mask[49:42] = '0;
     if ((ro_data & mask) !== (expected & mask))
       fail($sformatf("reference event %0d word %0d: model %h, got %h", e.reference_index, index, expected, ro_data));
+
+    // The bench takes bit 20 from the core's configuration, not from the event
+    if (index == 0) mask[20] = 0;
     if ((e.readout_word(index) & mask) != (expected & mask))
       fail($sformatf("bench: reference event %0d word %0d differs from the model", e.reference_index, index));
   endfunction
@@ -1908,6 +2009,66 @@ module trigger_summary_tb;
     drain(30000);
   endtask
 
+  // Print the commit edges of the latest transfer that the headers left open
+  function automatic void report_commit_window(string name);
+    transfer_c latest;
+    if (transfers.size() == 0) return;
+    latest = transfers[transfers.size()-1];
+    $display("[%0d] %s: headers place the commit of the update at edge %0d between edges %0d and %0d", cyc, name,
+             latest.start_cycle, latest.commit_low, latest.commit_high);
+  endfunction
+
+  // Short frames, each cut by the next tow_sof and accepted within a few cycles, so that a header enters the
+  // output stage every few edges. The partner chip counts them without sending frames.
+  task automatic short_burst(int at, int count, int words, int first_seed);
+    for (int i = 0; i < count; i++) void'(plan_frame(at + words * i, first_seed + i, KIND_SPARSE, words));
+    plan_partner_silent(at, count);
+  endtask
+
+  // Flip count_leader while headers stream out, then while a header waits on the port with ro_ready low
+  task automatic leader_flips();
+    int at;
+    int saved_latency;
+    saved_latency = l1_latency;
+    l1_latency = 12;
+    l1_policy = 1;
+
+    // Commit window inside a stream of headers, one every four edges
+    $display("[%0d] ring: count_leader 1 to 0 while 64 short events read out", cyc);
+    at = cyc + 1500;
+    short_burst(at, 64, 4, 1250);
+    ring_write_near(make_image(1, 0, 2, 70, 5500, 3500, 9000, 5000, '1), at + 60);
+    partner_follower = 0;
+    wait_until(at + 400);
+    drain();
+    report_commit_window("ring");
+
+    // The same with ro_ready high 60% of the time, so that headers also enter the skid register
+    $display("[%0d] ring: count_leader 0 to 1 while 48 short events read out under backpressure", cyc);
+    ready_mode = 1;
+    ready_percent = 60;
+    at = cyc + 1500;
+    short_burst(at, 48, 6, 1320);
+    ring_write_near(make_image(1, 1, 2, 70, 5500, 3500, 9000, 5000, '1), at + 60);
+    partner_follower = 1;
+    wait_until(at + 400);
+    drain();
+    report_commit_window("ring");
+
+    // A header held on the port across the commit keeps the old bit; those after it take the new one
+    $display("[%0d] ring: count_leader 1 to 0 while a header waits with ro_ready low", cyc);
+    ready_mode = 2;
+    at = cyc + 1500;
+    short_burst(at, 3, 4, 1370);
+    ring_write_near(make_image(1, 0, 2, 70, 5500, 3500, 9000, 5000, '1), at + 200);
+    partner_follower = 0;
+    wait_cycles(CFG_WINDOW + 20);
+    ready_mode = 0;
+    drain();
+    l1_latency = saved_latency;
+    l1_policy = 0;
+  endtask
+
   task automatic test_ring();
     tower_plan plan;
     int at;
@@ -1939,25 +2100,31 @@ module trigger_summary_tb;
     end
     drain();
 
-    // Early tow_sof while a complete event waits: A on one image, short B and C on the next
-    $display("[%0d] ring: early tow_sof while an event waits for its partner", cyc);
-    base = standard_image(1);
-    base[13:0] = '1;
-    configure(base);
-    at = cyc + 1500;
-    plan = plan_frame(at, 1200, KIND_CENTRAL);
-    last = last_time(plan);
-    plan_partner_at(at + 10, last + 60, 1201, KIND_CENTRAL);
-    void'(plan_frame(last + 1, 1202, KIND_CENTRAL, 20));
-    plan = plan_frame(last + 21, 1203, KIND_CENTRAL);
-    plan_partner_at(last + 40, last_time(plan) + 10, 1204, KIND_CENTRAL);
-    base = standard_image(1, 60, {165{2'b01}});
-    ring_write_near(base, at + 16);
-    at = last_time(plan) + 1;
-    plan = plan_frame(at, 1205, KIND_CENTRAL);
-    plan_partner_follow(plan, 8, 1206, KIND_CENTRAL);
-    wait_until(last_time(plan));
-    drain();
+    // Early tow_sof while a complete event waits: A on one image, short B and C on the next. B hands its
+    // configuration entry to C, so A takes the other entry in the second round. The partner chip first counts B,
+    // which it never sent, so that the counts of the second round match.
+    for (int round = 0; round < 2; round++) begin
+      $display("[%0d] ring: early tow_sof while an event waits for its partner, round %0d", cyc, round);
+      if (round == 1) plan_partner_silent(cyc + 10);
+      base = standard_image(1);
+      base[13:0] = '1;
+      configure(base);
+      at = cyc + 1500;
+      plan = plan_frame(at, 1200, KIND_CENTRAL);
+      last = last_time(plan);
+      plan_partner_at(at + 10, last + 60, 1201, KIND_CENTRAL);
+      void'(plan_frame(last + 1, 1202, KIND_CENTRAL, 20));
+      plan = plan_frame(last + 21, 1203, KIND_CENTRAL);
+      plan_partner_at(last + 40, last_time(plan) + 10, 1204, KIND_CENTRAL);
+      base = standard_image(1, 60, {165{2'b01}});
+      ring_write_near(base, at + 16);
+      at = last_time(plan) + 1;
+      plan = plan_frame(at, 1205, KIND_CENTRAL);
+      plan_partner_follow(plan, 8, 1206, KIND_CENTRAL);
+      wait_until(last_time(plan));
+      drain();
+    end
+    leader_flips();
   endtask
 
   task automatic test_resets();
@@ -2038,8 +2205,11 @@ module trigger_summary_tb;
       drain();
     end
 
-    // Core reset while the ring side stays in reset, so no transfer can arrive and the reset busy level holds
-    $display("[%0d] resets: core reset with the ring held in reset, seven frames without decisions", cyc);
+    // Core reset while the ring side stays in reset, so no transfer can arrive and the reset busy level holds.
+    // The block was the leader before it, and the reset configuration makes it the follower.
+    configure(standard_image(1));
+    $display("[%0d] resets: core reset of the leader with the ring held in reset, seven frames without decisions",
+             cyc);
     partner_follower = 0;
     #10 ring_rst_n = 0;
     @(posedge ring_clk);
@@ -2056,6 +2226,10 @@ module trigger_summary_tb;
       if (trg_busy !== (8 - k <= 2))
         fail($sformatf("trg_busy %b with %0d free slots before any transfer (reset busy level 2)", trg_busy, 8 - k));
     end
+
+    // Accept the seven while the ring is still in reset; their headers carry the reset count_leader
+    $display("[%0d] resets: seven accepts before any transfer", cyc);
+    for (int k = 0; k < 7; k++) schedule_decision(cyc + 10 + k, 1, 4'(k));
     wait_until(next_at + 100);
     @(negedge ring_clk);
     ring_rst_n = 1;
@@ -2231,6 +2405,8 @@ module trigger_summary_tb;
       $display("readout: ro_valid high %0d of %0d cycles from the first frame to the last trigger, %.1f%% of the run",
                busy_window_high, busy_window_cycles, 100.0 * busy_cycles / cyc);
     end
+    $display("leader: bit 20 of %0d headers checked (%0d at 1), %0d against a settled configuration, %0d inside a transfer window, %0d open",
+             leader_settled + leader_narrowed + leader_open, leader_ones, leader_settled, leader_narrowed, leader_open);
     $display("summary: %0d cycles, %0d triggers, %0d headers (%0d not stored), %0d errors", cyc, trigger_count,
              header_count, not_stored_headers, errors);
     if (errors == 0) $display("BENCH PASS");

@@ -324,7 +324,8 @@ package trigger_tb_pkg;
     int count_add;
   endclass
 
-  // Configuration transfer into the core
+  // Configuration transfer into the core. The readout headers narrow the edges at which it may have committed
+  // (commit_low to commit_high); committed marks one that a header has shown to be in force.
   class transfer_c;
     image_t image;
     int start_cycle;
@@ -332,6 +333,16 @@ package trigger_tb_pkg;
     int earliest;
     bit dropped;
     bit ambiguous;
+    int commit_low;
+    int commit_high;
+    bit committed;
+
+    function void open_window(int from, int to);
+      earliest = from;
+      certain_cycle = to;
+      commit_low = from;
+      commit_high = to;
+    endfunction
   endclass
 
   // Counted incident for the header counters

@@ -42,14 +42,14 @@ def event_record(index, case):
     partner_subregions = tm.subregion_sums(tm.frame_grid(partner_seed, partner_kind))
     event = tm.Event(own_words, partner_subregions, config)
 
-    # Read out as event number index, paired on time and stored
+    # Read out as event number index, paired on time and stored, with the case's configuration in the core
     flags = 1 << tm.FLAG_STORED
     flags |= config.trigger_enable << tm.FLAG_ENABLE
     record = [own_seed, own_kind, partner_seed, partner_kind]
     image = config.image()
     record += [(image >> (64 * part)) & ((1 << 64) - 1) for part in range(4)]
     record.append(event.bits | (event.median << 8) | (event.npatches << 32))
-    record += event.readout(index, index, flags)
+    record += event.readout(index, index, flags, leader=config.count_leader)
     assert len(record) == RECORD_WORDS
     return record, event
 
