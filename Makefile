@@ -179,6 +179,12 @@ include make/checks.mk
 # Release 1.1 on the database of release 1.0
 include make/eco1.mk
 
+# Earlier releases
+include make/releases.mk
+
+# Pending list
+include make/pending.mk
+
 # Continuous integration
 include make/ci.mk
 
