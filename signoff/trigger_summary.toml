@@ -8,6 +8,13 @@ synth = "build/synth/trigger_summary.v"
 def = "build/flow/trigger_summary.final.def"
 gds = "build/flow/trigger_summary.final.gds"
 
+# Pins, pin order and outline of release 1.1, from its abstract
+# The check leaves supply pins out, so make check-taps compares the twelve taps.
+[frozen]
+start = "signoff/release_1.1_abstract.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a low-power respin that must be a drop-in for release 1.1, so its ports, pins, pin order, die and core stay those of 1.1's final layout while the floorplan inside may change"
+
 # Modes
 [[mode]]
 name = "func"
