@@ -36,7 +36,7 @@ CHECKS_KIT_MODELS := \
 .PHONY: checks check-netlist check-scan check-xprop check-xprop-netlist check-density check-decap check-spares check-clocks \
     check-equivalence checks-fail checks-force
 
-checks: check-scan check-xprop check-density check-decap check-spares check-clocks check-equivalence
+checks: check-scan check-xprop check-density check-decap check-spares check-clocks check-equivalence check-taps
 
 # Write the final netlist from the final DEF
 # The DEF is not a prerequisite, so that a check never starts a flow stage; the netlist is renewed when it is older.
@@ -152,3 +152,18 @@ check-gds-checksums: checks-force
 	@test -n "$(GDS_CHECKSUMS_TABLE)" || { echo "check-gds-checksums: FAIL, set GDS_CHECKSUMS_TABLE to the committed table"; exit 1; }
 	$(LAYOUT_PYTHON) scripts/gds_layers.py compare $(GDS_CHECKSUMS_GDS) --table $(GDS_CHECKSUMS_TABLE) \
 	    --layers $(GDS_CHECKSUMS_LAYERS) --threads $(CHECKS_THREADS)
+
+# Supply taps of a final layout against release 1.1's abstract
+TAPS_ABSTRACT ?= signoff/release_1.1_abstract.def
+TAPS_DEF ?= $(CHECKS_DEF)
+
+.PHONY: check-taps check-taps-fail
+
+# Compare every tap in rail, layer, place and size
+# The sign-off's frozen check leaves supply pins out, so the taps of a drop-in respin are compared here.
+check-taps: checks-force
+	$(PYTHON) scripts/check_taps.py --def $(TAPS_DEF) --abstract $(TAPS_ABSTRACT)
+
+# Show that the tap check fails on copies with one tap moved, on another layer, widened, removed or added
+check-taps-fail: checks-force
+	$(PYTHON) scripts/taps_bad_inputs.py --def $(TAPS_DEF) --abstract $(TAPS_ABSTRACT) --work $(CHECKS_DIR)/taps_bad_inputs
