@@ -199,7 +199,9 @@ their versions and the step that each runs are listed in
 | `make eco-source`, `make eco-synth` | the patched copy of the RTL, model and testbench, and its synthesis |
 | `make signoff` | both levels from a clean checkout: release 1.0 to its filled GDS, its own checks, `signoff run` and worst paths, then the ECO, its own checks, `signoff run` and worst paths; passes only when both levels pass. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make checks`, `make eco-own-checks` | the project's own checks of what sign-off does not measure, on release 1.0 and on the ECO |
-| `make checks-fail`, `make check-base-layers-fail`, `make eco-bench-fail` | show that the own checks fail on broken inputs, and that the patched bench fails on release 1.0's RTL and on mutants of the new term |
+| `make checks-fail`, `make check-base-layers-fail`, `make check-taps-fail`, `make eco-bench-fail` | show that the own checks fail on broken inputs, and that the patched bench fails on release 1.0's RTL and on mutants of the new term |
+| `make abstract ABSTRACT_DEF=...` | rewrites [signoff/release_1.1_abstract.def](signoff/release_1.1_abstract.def) from release 1.1's final DEF, with the outline, rows and pins that the sign-off's frozen check holds a respin to |
+| `make check-taps` | compares the twelve supply taps of the final layout with that abstract, which the frozen check does not (part of `make checks`) |
 | `make worst-paths`, `make eco-worst-paths` | the five worst setup paths at the slow corner and hold paths at the fast corner, on each level's sign-off parasitics |
 | `make handoff` | both releases' hand-off views and reports of [doc/integration.rst](doc/integration.rst), each checked against its layout, and the changes from 1.0 to 1.1 |
 | `make handoff-check-fail` | shows that the hand-off checks and the comparison fail on broken copies |
