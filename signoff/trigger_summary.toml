@@ -131,6 +131,11 @@ sources.VSS = [
     ["TopMetal2", 8.660, 1534.680],
 ]
 
+# Power at the peak workload, 15% below release 1.1's 103.30 mW (run r11), with the workload above unchanged
+[[goal]]
+figure = "power_mw"
+max = 87.8
+
 # Decks
 [decks]
 extra_rules = false
