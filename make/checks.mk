@@ -167,3 +167,17 @@ check-taps: checks-force
 # Show that the tap check fails on copies with one tap moved, on another layer, widened, removed or added
 check-taps-fail: checks-force
 	$(PYTHON) scripts/taps_bad_inputs.py --def $(TAPS_DEF) --abstract $(TAPS_ABSTRACT) --work $(CHECKS_DIR)/taps_bad_inputs
+
+# Power breakdown of a sign-off run
+POWER_SIGNOFF ?= build/signoff/trigger_summary
+POWER_DIR ?= $(CHECKS_DIR)/power_breakdown
+
+.PHONY: power-breakdown power-breakdown-fail
+
+# Split the power of the sign-off run by cell kind, unit, clock and register group
+power-breakdown: checks-force
+	$(PYTHON) scripts/power_breakdown.py $(POWER_SIGNOFF) --out $(POWER_DIR)
+
+# Show that the breakdown fails on broken copies of the sign-off folder
+power-breakdown-fail: checks-force
+	$(PYTHON) scripts/power_breakdown_bad_inputs.py --signoff $(POWER_SIGNOFF) --work $(POWER_DIR)/bad_inputs
