@@ -205,5 +205,7 @@ their versions and the step that each runs are listed in
 | `make worst-paths`, `make eco-worst-paths` | the five worst setup paths at the slow corner and hold paths at the fast corner, on each level's sign-off parasitics |
 | `make handoff` | both releases' hand-off views and reports of [doc/integration.rst](doc/integration.rst), each checked against its layout, and the changes from 1.0 to 1.1 |
 | `make handoff-check-fail` | shows that the hand-off checks and the comparison fail on broken copies |
+| `make power-breakdown` | splits the power of a sign-off run (`POWER_SIGNOFF`, by default `build/signoff/trigger_summary`) into SRAMs, clock network, registers by unit and group, and logic and buffers by unit, as tables and CSV files in `build/checks/power_breakdown` |
+| `make power-breakdown-fail` | shows that the breakdown fails on broken copies of the sign-off folder |
 
 `build/` holds every result and can be a link to a cache folder.
