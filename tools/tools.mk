@@ -73,3 +73,15 @@ $(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha256 $(EQCHECK_NETLIST)
 # Simulator for the own checks
 SIM_EXE ?= poppy sim --threads 4
 SIM_NETLIST_EXE ?= poppy sim --threads 4 -nospecify
+
+# Simulator of the lockstep check: one command compiles and runs each bench run, or, with LOCKSTEP_SIM=verilator,
+# Verilator builds once in {work}, the check's work folder, and its binary runs each
+LOCKSTEP_SIM ?=
+LOCKSTEP_SIM_EXE ?= $(SIM_EXE)
+LOCKSTEP_BUILD_EXE ?=
+LOCKSTEP_RUN_EXE ?=
+ifeq ($(LOCKSTEP_SIM),verilator)
+LOCKSTEP_SIM_EXE :=
+LOCKSTEP_BUILD_EXE := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir {work}/verilator -o lockstep_sim
+LOCKSTEP_RUN_EXE := {work}/verilator/lockstep_sim
+endif
