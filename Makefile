@@ -176,6 +176,9 @@ CHECKS_DEF ?= $(FLOW_DIR)/$(DESIGN).final.def
 CHECKS_GDS ?= $(FLOW_DIR)/$(DESIGN).final.gds
 include make/checks.mk
 
+# Lockstep of the current RTL with release 1.1
+include make/lockstep.mk
+
 # Release 1.1 on the database of release 1.0
 include make/eco1.mk
 
