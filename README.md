@@ -207,5 +207,31 @@ their versions and the step that each runs are listed in
 | `make handoff-check-fail` | shows that the hand-off checks and the comparison fail on broken copies |
 | `make power-breakdown` | splits the power of a sign-off run (`POWER_SIGNOFF`, by default `build/signoff/trigger_summary`) into SRAMs, clock network, registers by unit and group, and logic and buffers by unit, as tables and CSV files in `build/checks/power_breakdown` |
 | `make power-breakdown-fail` | shows that the breakdown fails on broken copies of the sign-off folder |
+| `make lockstep` | every bench run on release 1.1's RTL and the current RTL side by side; fails unless every output matches at every rising clock edge |
+| `make lockstep-fail` | shows that the lockstep check fails on copies of the RTL with `trg_valid`, `ro_data` bit 17 or `trg_busy` delayed by one cycle |
+
+`make lockstep` holds the RTL in `rtl/` to release 1.1's RTL, which it reads
+from commit 04ee071 (`LOCKSTEP_REFERENCE` in [make/lockstep.mk](make/lockstep.mk)),
+so the clone needs that commit in its history. Both copies are written to
+`build/lockstep/sources` with a prefix on their module names, under a
+generated wrapper named `trigger_summary` that drives the ports from the
+current copy. The locked bench runs on the wrapper once for each of its
+twelve runs, with `+period_ns=8.316`. At every rising edge of `clk` and
+`ring_clk` the wrapper compares each output bit of the two copies, with an
+unknown bit taken as a value of its own, and the first difference is an error
+that names the port, the time and the edge. A run passes when the bench
+passes, the simulator exits 0 and the wrapper's closing line counts no
+mismatch.
+
+The check sees only what reaches a port by a rising edge, in these twelve
+runs at one clock period and one phase between the two clocks. A difference
+that stays inside the block, or a pulse that comes and goes between two
+edges, is not seen. Scan is off in every run, so `scan_out` is compared
+only at its functional value. An output that both copies hold unknown
+passes. The comparison takes the values held up to the edge, so an output
+that the edge changes in the same time step through a blocking assignment
+could race it. Every run of the bench asserts the resets at its start, and
+the reset run adds core and ring resets in mid-run at the bench's chosen
+times, but no other reset times are tried.
 
 `build/` holds every result and can be a link to a cache folder.
