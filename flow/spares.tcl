@@ -147,6 +147,7 @@ set db [ord::get_db]
 set clock_net [[$block findBTerm clk] getNet]
 set tie_master [$db findMaster $spare_tie_low]
 set flop_master [$db findMaster $spare_flop]
+set clock_gate_master [$db findMaster $spare_clock_gate]
 set group_index 0
 set spare_count 0
 foreach target $kept {
@@ -160,6 +161,19 @@ foreach target $kept {
   foreach k {0 1} {
     lappend flops [odb::dbInst_create $block $flop_master ${prefix}_flop$k]
   }
+
+  # Clock the flops through a gate that is held shut
+  # A spare flop on the free-running clock draws clock-pin power in every cycle. The gate's enable is the first
+  # flop's output, which its tied reset holds at 0; a tie cell there would stop the clock in timing too. An ECO
+  # that takes a flop moves its clock pin to a clock net.
+  set gated [odb::dbNet_create $block ${prefix}_clock]
+  set hold [odb::dbNet_create $block ${prefix}_hold]
+  set clock_gate [odb::dbInst_create $block $clock_gate_master ${prefix}_clockgate]
+  [$clock_gate findITerm CLK] connect $clock_net
+  [$clock_gate findITerm GATE] connect $hold
+  [$clock_gate findITerm SCE] connect $low
+  [$clock_gate findITerm GCLK] connect $gated
+  [[lindex $flops 0] findITerm Q] connect $hold
   set k 0
   foreach name $spare_gates {
     lappend gates [odb::dbInst_create $block [$db findMaster $name] ${prefix}_gate$k]
@@ -174,7 +188,7 @@ foreach target $kept {
         continue
       }
       if {[$mterm getName] eq "CLK"} {
-        $iterm connect $clock_net
+        $iterm connect $gated
       } else {
         $iterm connect $low
       }
@@ -182,7 +196,7 @@ foreach target $kept {
   }
 
   # Put flops and gates in two rows at the point
-  set flop_width 0
+  set flop_width [$clock_gate_master getWidth]
   foreach inst $flops {
     incr flop_width [[$inst getMaster] getWidth]
   }
@@ -200,9 +214,9 @@ foreach target $kept {
   if {$gate_row eq "" || abs([[$gate_row getBBox] yMin] - $gate_y) > 4 * $row_height} {
     error "no row for the gates of spare group $prefix"
   }
-  place_in_row $block $flop_row [expr {$x - $flop_width / 2}] $flops
+  place_in_row $block $flop_row [expr {$x - $flop_width / 2}] [linsert $flops 1 $clock_gate]
   place_in_row $block $gate_row [expr {$x - $gate_width / 2}] $gates
-  incr spare_count [expr {[llength $flops] + [llength $gates]}]
+  incr spare_count [expr {[llength $flops] + [llength $gates] + 1}]
   incr group_index
 }
 global_connect

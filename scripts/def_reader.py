@@ -139,12 +139,21 @@ def kit_lefs(settings):
 SPARE_OUTPUTS = ("Y", "X", "Q")
 
 
+def spare_group(instance):
+    """Group of a spare cell, such as spare_g12 for spare_g12_flop0."""
+    return instance.rsplit("_", 1)[0]
+
+
 def used_spares(design, prefix="spare_"):
-    """Names of spare cells whose output drives a net, taken by a change."""
+    """Names of spare cells whose output drives a net beyond their own group, taken by a change."""
     used = set()
     for connections in design["nets"].values():
         for instance, pin in connections:
-            if instance.startswith(prefix) and pin in SPARE_OUTPUTS:
+            if not instance.startswith(prefix) or pin not in SPARE_OUTPUTS:
+                continue
+            # The first flop holds its group's clock gate shut, which leaves it free
+            group = spare_group(instance)
+            if any(spare_group(other) != group for other, _ in connections if other != instance):
                 used.add(instance)
     return used
 

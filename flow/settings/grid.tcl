@@ -22,3 +22,4 @@ set spare_gates {
   sg13g2_inv_2 sg13g2_buf_1 sg13g2_and2_1 sg13g2_a21oi_1
 }
 set spare_tie_low sg13g2_tielo
+set spare_clock_gate sg13g2_slgcp_1
