@@ -1,8 +1,8 @@
 # Trigger summary synthesis
 
-# Arguments: output folder, engine columns, threads, RTL folder
-lassign $argv out_dir engine_columns threads rtl_dir
-puts "synth: ENGINE_COLUMNS=$engine_columns from $rtl_dir into $out_dir with $threads threads"
+# Arguments: output folder, engine columns, threads, RTL folder, least:most bits behind an inferred clock gate or off
+lassign $argv out_dir engine_columns threads rtl_dir gate_bits
+puts "synth: ENGINE_COLUMNS=$engine_columns from $rtl_dir into $out_dir with $threads threads, clock gates $gate_bits"
 set_thread_count $threads
 
 # Slow corner views
@@ -10,8 +10,8 @@ set ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram $ref/sg13g2_sram
 
 # Bar the cells that the flow platform excludes
-# The instantiated clock gates stay: a barred cell is only kept from new use.
-set barred {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# sg13g2_slgcp_1 stays free, because it is the cell of every clock gate, inferred ones too.
+set barred {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 read_liberty -dont_use $barred $ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # Read the macros last, since the first library sets the units
@@ -32,8 +32,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the functional constraints
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# Read the functional constraints, in their synthesis view where clock gates are inferred
+# Release 1.1's ECO synthesizes with off, as that release was built.
+if {$gate_bits eq "off"} {
+    read_sdc -read_dir /opt/signoff constraints/func.sdc
+} else {
+    read_sdc -read_dir /opt/signoff constraints/synth.sdc
+    lassign [split $gate_bits :] least_bits most_bits
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits $least_bits -max_bits $most_bits
+}
 
 # Synthesize, keeping the stages for the equivalence check
 file delete -force $out_dir/stages
@@ -53,6 +60,7 @@ set macros 0
 set buffers 0
 set ties 0
 set gates 0
+set inferred_gates 0
 set logic 0
 set total 0
 set total_area 0.0
@@ -77,6 +85,9 @@ foreach cell [get_cells *] {
         set tie_area [expr {$tie_area + $area}]
     } elseif {$name eq "sg13g2_slgcp_1"} {
         incr gates
+        if {![string match *.u_cell [get_property $cell full_name]]} {
+            incr inferred_gates
+        }
     }
 }
 set flops 0
@@ -97,6 +108,7 @@ puts $counts "buffers $buffers"
 puts $counts "ties $ties"
 puts $counts "flops $flops"
 puts $counts "clock_gates $gates"
+puts $counts "inferred_clock_gates $inferred_gates"
 puts $counts "macros $macros"
 puts $counts [format "cell_area_um2 %.1f" $total_area]
 puts $counts [format "logic_area_um2 %.1f" $logic_area]

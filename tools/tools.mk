@@ -9,6 +9,7 @@ FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 # Settings
 ENGINE_COLUMNS ?= 16
 SYNTH_THREADS ?= 4
+SYNTH_GATE_BITS ?= 4:16
 SYNTH_DIR ?= build/synth
 EQUIVALENCE_DIR ?= build/eqcheck
 EQUIVALENCE_NETLIST ?= $(SYNTH_DIR)/trigger_summary.v
@@ -28,7 +29,7 @@ SYNTH_VIEWS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
     $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
     $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl $(SYNTH_VIEWS)
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/synth.sdc /opt/signoff/sdc.tcl $(SYNTH_VIEWS)
 EQCHECK_INPUTS := $(RTL_FILES) $(EQCHECK_NETLIST) tools/eqcheck.sh tools/eqcheck.yaml tools/remove_port.py
 
 .PHONY: synth eqcheck equivalence tools-force
@@ -48,7 +49,7 @@ define content_stamp
 endef
 
 $(SYNTH_DIR)/inputs.sha256: tools-force
-	$(call content_stamp,$(SYNTH_INPUTS),ENGINE_COLUMNS=$(ENGINE_COLUMNS) $(shell gatesyn --version))
+	$(call content_stamp,$(SYNTH_INPUTS),ENGINE_COLUMNS=$(ENGINE_COLUMNS) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) $(shell gatesyn --version))
 
 $(EQCHECK_DIR)/inputs.sha256: tools-force
 	$(call content_stamp,$(EQCHECK_INPUTS),ENGINE_COLUMNS=$(ENGINE_COLUMNS) $(shell eqcheck --version))
@@ -60,9 +61,9 @@ $(SYNTH_DIR)/trigger_summary.v: $(SYNTH_DIR)/inputs.sha256
 	@rm -rf $(SYNTH_DIR)/rtl
 	@mkdir -p $(SYNTH_DIR)/rtl
 	@cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
-	@/usr/bin/time -f "synth: %e s, %M kB" gatesyn tools/synth.tcl $(SYNTH_DIR) $(ENGINE_COLUMNS) $(SYNTH_THREADS) $(SYNTH_DIR)/rtl \
+	@/usr/bin/time -f "synth: %e s, %M kB" gatesyn tools/synth.tcl $(SYNTH_DIR) $(ENGINE_COLUMNS) $(SYNTH_THREADS) $(SYNTH_DIR)/rtl $(SYNTH_GATE_BITS) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E "^(synth:|Note: \[FLOW-04|Warning)" $(SYNTH_DIR)/synth.log
+	@grep -E "^(synth:|Note: \[(FLOW-04|SEQ-011)|Warning)" $(SYNTH_DIR)/synth.log
 
 # Prove the netlist equal to the RTL
 $(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha256 $(EQCHECK_NETLIST)
