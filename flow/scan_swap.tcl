@@ -38,3 +38,21 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "Scan swap: $swapped flops on scan masters"
+
+# Put the scan enable of every clock gate on scan_en
+# Synthesis ties SCE of the gates that it infers low, so shift would clock none of the flops behind them.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_clock_gates} {
+    continue
+  }
+  set gate_enable [$inst findITerm SCE]
+  set net [$gate_enable getNet]
+  if {$net != "NULL" && [$net getName] eq [$scan_enable_net getName]} {
+    continue
+  }
+  $gate_enable disconnect
+  $gate_enable connect $scan_enable_net
+  incr gates_moved
+}
+puts "Scan swap: $gates_moved clock gates moved onto scan enable"

@@ -36,3 +36,5 @@ set scan_swap {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
+# Clock gates, whose scan enable SCE must follow scan_en
+set scan_clock_gates {sg13g2_slgcp_1}
