@@ -1,6 +1,6 @@
 # Trigger summary synthesis
 
-# Arguments: output folder, engine columns, threads, RTL folder, least:most bits behind an inferred clock gate or off
+# Arguments: output folder, engine columns, threads, RTL folder, least[:most] bits behind an inferred clock gate or off
 lassign $argv out_dir engine_columns threads rtl_dir gate_bits
 puts "synth: ENGINE_COLUMNS=$engine_columns from $rtl_dir into $out_dir with $threads threads, clock gates $gate_bits"
 set_thread_count $threads
@@ -39,7 +39,11 @@ if {$gate_bits eq "off"} {
 } else {
     read_sdc -read_dir /opt/signoff constraints/synth.sdc
     lassign [split $gate_bits :] least_bits most_bits
-    set_clock_gating -cells sg13g2_slgcp_1 -min_bits $least_bits -max_bits $most_bits
+    set gate_limits [list -min_bits $least_bits]
+    if {$most_bits ne ""} {
+        lappend gate_limits -max_bits $most_bits
+    }
+    set_clock_gating -cells sg13g2_slgcp_1 {*}$gate_limits
 }
 
 # Synthesize, keeping the stages for the equivalence check
