@@ -192,7 +192,7 @@ their versions and the step that each runs are listed in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the patched copy's lock, design and bench checks and model tests, the model's tests, synthesis and placement, equivalence of the placed netlist, early sign-off, the floorplan checks and the four-state check |
-| `make synth` | synthesis of release 1.0 at the slow corner |
+| `make synth` | synthesis at the slow corner, with inferred clock gates; `SYNTH_GATE_BITS=off` synthesizes as releases 1.0 and 1.1 were |
 | `make stitched` | floorplan, grid, spares, placement and scan stitching |
 | `make layout` | clock tree, routing, the timing ECO (`make timing-eco`), fill and release 1.0's GDS |
 | `make eco` | release 1.1: the header ECO on release 1.0's final database, then its GDS |
