@@ -179,7 +179,7 @@ include make/checks.mk
 # Lockstep of the current RTL with release 1.1
 include make/lockstep.mk
 
-# Spare search for a metal-only change
+# Spare search and refill for a metal-only change
 include make/metal_eco.mk
 
 # Release 1.1 on the database of release 1.0

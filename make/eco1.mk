@@ -35,7 +35,7 @@ ECO_LAYOUT_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tc
     flow/rc_rules.tcl flow/header_eco.tcl flow/summary.tcl flow/constraints.tcl $(FLOW_SDC) $(PLATFORM_DIR)/rcx_patterns.rules \
     $(FLOW_DIR)/$(DESIGN).final.def
 ECO_RELEASE_GDS_TABLE := eco/release_1.0_gds_layers.txt
-ECO_GDS_INPUTS := $(ECO_RELEASE_GDS_TABLE) scripts/gds_layers.py flow/gds.py flow/header_eco_gds.py flow/settings/header_eco.tcl $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+ECO_GDS_INPUTS := $(ECO_RELEASE_GDS_TABLE) scripts/gds_layers.py flow/gds.py flow/eco_gds.py flow/settings/header_eco.tcl $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
     $(GDS_LEFS) $(GDS_CELLS) $(FLOW_DIR)/$(DESIGN).final.gds $(ECO_FLOW_DIR)/$(DESIGN).final.def
 ECO_FILL_MARGIN = $(shell sed -n 's/^set eco_fill_margin //p' flow/settings/header_eco.tcl)
 
@@ -67,8 +67,8 @@ $(ECO_FLOW_DIR)/$(DESIGN).final.gds: $(ECO_FLOW_DIR)/gds.sha256
 	@$(PYTHON) scripts/gds_layers.py compare $(FLOW_DIR)/$(DESIGN).final.gds --table $(ECO_RELEASE_GDS_TABLE) --layers file \
 	    || { echo "eco gds: the rebuilt release GDS is not the one on record in $(ECO_RELEASE_GDS_TABLE)"; exit 1; }
 	@echo "eco gds: log in $(ECO_FLOW_DIR)/gds.log"
-	@/usr/bin/time -f "eco gds: %e s, %M kB" -o $(ECO_FLOW_DIR)/gds.time $(PYTHON) flow/header_eco_gds.py \
-	    --def $(ECO_FLOW_DIR)/$(DESIGN).final.def --release-gds $(FLOW_DIR)/$(DESIGN).final.gds --margin $(ECO_FILL_MARGIN) \
+	@/usr/bin/time -f "eco gds: %e s, %M kB" -o $(ECO_FLOW_DIR)/gds.time $(PYTHON) flow/eco_gds.py \
+	    --def $(ECO_FLOW_DIR)/$(DESIGN).final.def --base-gds $(FLOW_DIR)/$(DESIGN).final.gds --margin $(ECO_FILL_MARGIN) \
 	    --top $(DESIGN) --lyt $(PLATFORM_DIR)/sg13g2.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
 	    --threads $(FLOW_THREADS) --out $@ --report $(ECO_FLOW_DIR)/fill.rpt > $(ECO_FLOW_DIR)/gds.log 2>&1 || { tail -n 30 $(ECO_FLOW_DIR)/gds.log; exit 1; }
 	@cat $(ECO_FLOW_DIR)/gds.time

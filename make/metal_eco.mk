@@ -28,3 +28,28 @@ spare-search: checks-force
 # Show that the search passes over used spares and spares behind logic, and follows buffered tie nets
 spare-search-fail: checks-force
 	$(call spare_script,spare-search-fail,spare_search_bad_inputs,spare_search_bad_inputs)
+
+# Changed DEF to refill, and the filled GDS of the layout it started from
+REFILL_DEF ?= $(FLOW_DIR)/$(DESIGN).final.def
+REFILL_BASE_GDS ?= $(FLOW_DIR)/$(DESIGN).final.gds
+REFILL_GDS ?= $(ECO_TOOLS_DIR)/$(DESIGN).refilled.gds
+REFILL_MARGIN ?= 5.0
+REFILL_COMMAND = $(PYTHON) flow/eco_gds.py --top $(DESIGN) --lyt $(PLATFORM_DIR)/sg13g2.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+    $(foreach gds,$(GDS_CELLS),--gds $(gds)) --threads $(ECO_TOOLS_THREADS)
+
+.PHONY: refill refill-fail
+
+# Merge the changed DEF, carry the base GDS's fill over and refill metal within the margin of changed wires
+refill: checks-force
+	@mkdir -p $(ECO_TOOLS_DIR)
+	@echo "refill: $(REFILL_DEF) on the fill of $(REFILL_BASE_GDS), log in $(ECO_TOOLS_DIR)/refill.log"
+	@/usr/bin/time -f "refill: %e s, %M kB" -o $(ECO_TOOLS_DIR)/refill.time $(REFILL_COMMAND) --margin $(REFILL_MARGIN) \
+	    --def $(REFILL_DEF) --base-gds $(REFILL_BASE_GDS) --out $(REFILL_GDS) --report $(ECO_TOOLS_DIR)/refill.rpt \
+	    > $(ECO_TOOLS_DIR)/refill.log 2>&1 || { tail -n 30 $(ECO_TOOLS_DIR)/refill.log; exit 1; }
+	@cat $(ECO_TOOLS_DIR)/refill.time $(ECO_TOOLS_DIR)/refill.rpt
+
+# Show that the refill stops on moved cells and an unreadable base, keeps an unchanged layout's fill, and refills
+# only around an added wire
+refill-fail: checks-force
+	$(PYTHON) flow/eco_gds_bad_inputs.py --command "$(REFILL_COMMAND)" --margin $(REFILL_MARGIN) \
+	    --def $(FLOW_DIR)/$(DESIGN).final.def --base-gds $(FLOW_DIR)/$(DESIGN).final.gds --work $(ECO_TOOLS_DIR)/refill_bad_inputs

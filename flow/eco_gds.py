@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# GDS of the header ECO
+# GDS of a metal-only change
 
 import argparse
 import os
@@ -11,7 +11,7 @@ import klayout.db as db
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gds  # noqa: E402
 
-# Routing layers that the ECO may change, with their vias: name, layer, whether fill may cover an SRAM
+# Routing layers that a metal-only change may alter, with their vias: name, layer, whether fill may cover an SRAM
 ROUTED_LAYERS = [
     ("Metal1", 8, False),
     ("Metal2", 10, False),
@@ -23,9 +23,9 @@ VIA_LAYERS = [19, 29, 49, 66]
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser(description="Merge the ECO's DEF and carry over the release's fill, refilled metal only where wires changed")
+    parser = argparse.ArgumentParser(description="Merge a changed DEF and carry over the fill of the GDS it started from, refilled metal only where wires changed")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--release-gds", required=True)
+    parser.add_argument("--base-gds", required=True, help="filled GDS of the layout before the change")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lyt", required=True)
     parser.add_argument("--lef", action="append", required=True)
@@ -60,55 +60,61 @@ def via_instances(layout, top):
 def main():
     arguments = parse_arguments()
     start = time.time()
+
+    # Read the GDS before the change first, so that an unreadable one stops the run early
+    base = db.Layout()
+    try:
+        base.read(arguments.base_gds)
+    except RuntimeError as error:
+        sys.exit(f"eco gds: cannot read {arguments.base_gds}: {str(error).splitlines()[0]}")
+    base_top = base.cell(arguments.top)
+    if base_top is None:
+        sys.exit(f"eco gds: {arguments.base_gds} has no cell {arguments.top}")
+    print(f"eco gds: read {arguments.base_gds}")
     layout, top = gds.read_design(arguments)
     dbu = layout.dbu
-
-    # Read the release's GDS
-    release = db.Layout()
-    release.read(arguments.release_gds)
-    release_top = release.cell(arguments.top)
-    if release_top is None:
-        sys.exit(f"eco gds: {arguments.release_gds} has no cell {arguments.top}")
-    if abs(release.dbu - dbu) > 1e-12:
+    if abs(base.dbu - dbu) > 1e-12:
         sys.exit("eco gds: database units differ")
-    print(f"eco gds: read {arguments.release_gds}")
 
     # Fail unless the two designs hold the same cells in the same places
     def placements(source_layout, source_top):
         return sorted((source_layout.cell(instance.cell_index).name, str(instance.trans))
                       for instance in source_top.each_inst()
                       if not source_layout.cell(instance.cell_index).name.startswith("VIA_"))
-    if placements(layout, top) != placements(release, release_top):
-        sys.exit("eco gds: the ECO's cells differ from the release's in name, master or place")
+    if placements(layout, top) != placements(base, base_top):
+        sys.exit("eco gds: the changed layout's cells differ from the base GDS's in name, master or place")
 
     # Find where routing changed, from the top cell's wires and vias
     changed = db.Region()
     new_vias = via_instances(layout, top)
-    old_vias = via_instances(release, release_top)
+    old_vias = via_instances(base, base_top)
     for key in set(new_vias) ^ set(old_vias):
         changed.insert(new_vias.get(key, old_vias.get(key)))
     for name, number, over_sram in ROUTED_LAYERS:
         for datatype in (0, gds.PIN_DATATYPE):
-            changed += top_shapes(layout, top, number, datatype) ^ top_shapes(release, release_top, number, datatype)
+            changed += top_shapes(layout, top, number, datatype) ^ top_shapes(base, base_top, number, datatype)
     for number in VIA_LAYERS:
-        changed += top_shapes(layout, top, number, 0) ^ top_shapes(release, release_top, number, 0)
+        changed += top_shapes(layout, top, number, 0) ^ top_shapes(base, base_top, number, 0)
     changed.merge()
     area = changed.sized(round(arguments.margin / dbu))
     area.merge()
-    box = area.bbox().to_dtype(dbu)
-    print(f"eco gds: {changed.count()} changed routing areas within ({box.left:.2f}, {box.bottom:.2f}) to "
-          f"({box.right:.2f}, {box.top:.2f})")
+    if changed.is_empty():
+        print("eco gds: no routing changed, so the base fill is kept whole")
+    else:
+        box = area.bbox().to_dtype(dbu)
+        print(f"eco gds: {changed.count()} changed routing areas within ({box.left:.2f}, {box.bottom:.2f}) to "
+              f"({box.right:.2f}, {box.top:.2f})")
 
-    # Copy every fill shape of the release
+    # Copy every fill shape of the base GDS
     copied = 0
-    for index in release.layer_indexes():
-        info = release.get_info(index)
+    for index in base.layer_indexes():
+        info = base.get_info(index)
         if info.datatype != gds.FILL_DATATYPE:
             continue
         target = layout.layer(info.layer, info.datatype)
-        top.shapes(target).insert(release_top.shapes(index))
-        copied += release_top.shapes(index).size()
-    print(f"eco gds: copied {copied} fill shapes of the release")
+        top.shapes(target).insert(base_top.shapes(index))
+        copied += base_top.shapes(index).size()
+    print(f"eco gds: copied {copied} fill shapes of the base GDS")
 
     srams = db.Region()
     for instance in top.each_inst():
@@ -127,7 +133,7 @@ def main():
     y_start = round(core.bottom / dbu) - step * int((core.bottom - die.bottom) // pitch + 1)
 
     with open(arguments.report, "w") as report:
-        report.write(f"# Metal fill of the ECO, written by flow/header_eco_gds.py\n")
+        report.write(f"# Metal fill of a metal-only change, written by flow/eco_gds.py\n")
         report.write(f"changed routing areas {changed.count()}, refill margin {arguments.margin} um\n")
         for name, number, over_sram in ROUTED_LAYERS:
             # Take off fill within the changed area
@@ -140,7 +146,7 @@ def main():
             fill_shapes.clear()
             fill_shapes.insert(kept)
 
-            # Lay the release's piece grid over the changed area and the pieces taken off
+            # Lay the base GDS's piece grid over the changed area and the pieces taken off
             window = (area + removed).bbox()
             grid = db.Region()
             first_x = x_start + step * max(0, (window.left - x_start) // step - 1)
