@@ -3,6 +3,7 @@
 
 import argparse
 import difflib
+import gzip
 import hashlib
 import json
 import os
@@ -23,22 +24,42 @@ def parse_arguments():
     parser.add_argument("--design", required=True)
     parser.add_argument("--base", required=True, help="folder of the earlier release's views")
     parser.add_argument("--views", required=True, help="folder of the later release's views")
-    parser.add_argument("--base-name", default="1.0", help="name of the earlier release")
-    parser.add_argument("--name", default="1.1", help="name of the later release")
+    parser.add_argument("--base-name", required=True, help="name of the earlier release")
+    parser.add_argument("--name", required=True, help="name of the later release")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--layer-map", required=True, help="GDS layer map of the kit, for layer names")
     parser.add_argument("--liberty-limit-ps", type=float, default=0.1, help="smallest arc change that is listed")
     parser.add_argument("--only", nargs="+", help="compare these kinds of view alone")
+    parser.add_argument("--unchanged", nargs="+", default=[], help="kinds of view that must be identical, or the comparison fails")
     parser.add_argument("--report", required=True)
     return parser.parse_args()
 
 
+def open_view(path, mode="r"):
+    """Open a view, reading a gzipped one through gzip."""
+    if path.endswith(".gz"):
+        return gzip.open(path, mode + "t" if mode == "r" else mode)
+    return open(path, mode)
+
+
+def view_path(folder, file_name):
+    """The view in a folder, or its gzipped copy where only that is there."""
+    path = os.path.join(folder, file_name)
+    if not os.path.isfile(path) and os.path.isfile(path + ".gz"):
+        return path + ".gz"
+    return path
+
+
 def sha256(path):
+    """Digest of a view's content, after unpacking a gzipped one."""
     digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
+    try:
+        with open_view(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+    except (OSError, EOFError) as error:
+        raise ViewError(f"cannot read: {error}") from None
     return digest.hexdigest()
 
 
@@ -51,6 +72,11 @@ def listed(items, limit=LISTED):
     return lines
 
 
+def joined(names):
+    """Names in a sentence, the last after "and"."""
+    return names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
+
+
 def counted(parts):
     """Join the parts of a summary whose count is not zero."""
     return ", ".join(f"{count} {text}" for count, text in parts if count)
@@ -59,9 +85,9 @@ def counted(parts):
 def text_changes(base_path, path):
     """Differing lines of two text views, or an empty list where they are equal."""
     try:
-        base = open(base_path).read().splitlines()
-        later = open(path).read().splitlines()
-    except (OSError, UnicodeDecodeError) as error:
+        base = open_view(base_path).read().splitlines()
+        later = open_view(path).read().splitlines()
+    except (OSError, EOFError, UnicodeDecodeError) as error:
         raise ViewError(f"cannot read: {error}") from None
     if base == later:
         return []
@@ -137,8 +163,8 @@ def compare_netlist(base_path, path, name):
 
 def read_lef_macro(path, name):
     try:
-        text = open(path).read()
-    except (OSError, UnicodeDecodeError) as error:
+        text = open_view(path).read()
+    except (OSError, EOFError, UnicodeDecodeError) as error:
         raise ViewError(f"cannot read: {error}") from None
     macro = re.search(rf"^MACRO {re.escape(name)}\n(.*?)^END {re.escape(name)}", text, re.M | re.S)
     if macro is None:
@@ -200,8 +226,8 @@ TABLES = {"cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_
 def parse_liberty(path):
     """Read a Liberty file into nested groups of (kind, arguments, attributes, groups)."""
     try:
-        text = open(path).read()
-    except (OSError, UnicodeDecodeError) as error:
+        text = open_view(path).read()
+    except (OSError, EOFError, UnicodeDecodeError) as error:
         raise ViewError(f"cannot read: {error}") from None
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
     tokens = LIBERTY_TOKEN.findall(text)
@@ -820,8 +846,8 @@ def main():
           f"against release {arguments.base_name} in {arguments.base}")
 
     # Every view of both releases must be there before any is compared
-    missing = [os.path.join(folder, file_name) for _, _, file_name in views for folder in (arguments.base, arguments.views)
-               if not os.path.isfile(os.path.join(folder, file_name))]
+    missing = [view_path(folder, file_name) for _, _, file_name in views for folder in (arguments.base, arguments.views)
+               if not os.path.isfile(view_path(folder, file_name))]
     if missing:
         for path in missing:
             print(f"handoff compare: FAIL, missing {path}")
@@ -830,15 +856,18 @@ def main():
     failures = []
     sections = []
     summary_rows = []
+    changed = []
     for label, kind, file_name in views:
-        base_path = os.path.join(arguments.base, file_name)
-        path = os.path.join(arguments.views, file_name)
+        base_path = view_path(arguments.base, file_name)
+        path = view_path(arguments.views, file_name)
         try:
             summary, lines = compare_view(kind, base_path, path, arguments)
         except ViewError as error:
             failures.append(f"{label}: {error}")
             print(f"handoff compare: FAIL, {label}: {error}")
             continue
+        if kind in arguments.unchanged and summary != "identical":
+            changed.append(label)
         print(f"handoff compare: {label}: {summary}")
         summary_rows.append(f"  {label:31} {summary}")
         sections += ["", f"{label} ({file_name})", ""] + lines
@@ -846,19 +875,29 @@ def main():
         print(f"handoff compare: FAIL, {len(failures)} views could not be compared, no report written")
         return 1
 
-    inputs = [f"  {sha256(os.path.join(folder, file_name))[:16]}  {os.path.join(folder, file_name)}"
+    inputs = [f"  {sha256(view_path(folder, file_name))[:16]}  {view_path(folder, file_name)}"
               for _, _, file_name in views for folder in (arguments.base, arguments.views)]
+    kept = [label for label, kind, _ in views if kind in arguments.unchanged]
+    if kept:
+        verdict = [f"The {joined(kept)} must stay identical to release {arguments.base_name}'s; "
+                   + (f"the {joined(changed)} changed." if changed else "they are."), ""]
+    else:
+        verdict = []
     text = [f"Hand-off changes of {arguments.design} from release {arguments.base_name} to release {arguments.name}",
             f"Written by flow/handoff_compare.py from {arguments.base} (release {arguments.base_name}) and "
             f"{arguments.views} (release {arguments.name})",
             "",
             f"Liberty arcs are listed where a table value moved by more than {arguments.liberty_limit_ps:g} ps.",
-            "",
+            ""] + verdict + [
             "Summary",
-            ""] + summary_rows + sections + ["", "Inputs (first 16 digits of each file's SHA-256)", ""] + inputs
+            ""] + summary_rows + sections + ["", "Inputs (first 16 digits of each view's SHA-256, a gzipped one unpacked)", ""] + inputs
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(text) + "\n")
     print(f"handoff compare: wrote {arguments.report}")
+    if changed:
+        print(f"handoff compare: FAIL, {joined(changed)} of release {arguments.name} "
+              f"{'differs' if len(changed) == 1 else 'differ'} from release {arguments.base_name}, and must not")
+        return 1
     return 0
 
 

@@ -2,6 +2,7 @@
 """Hand-off comparison against broken and changed views"""
 
 import argparse
+import gzip
 import os
 import re
 import shlex
@@ -62,14 +63,14 @@ def main():
     args = parser.parse_args()
     design = args.design
     corner = args.corner
-    for name in (f"{design}_func_{corner}.lib", f"{design}_{corner}.spef", f"{design}.v", f"{design}_pins.txt"):
+    for name in (f"{design}_func_{corner}.lib", f"{design}_{corner}.spef", f"{design}.v", f"{design}_pins.txt", f"{design}.lef"):
         if not os.path.isfile(os.path.join(args.views, name)):
             print(f"handoff_compare_bad_inputs: FAIL, missing {os.path.join(args.views, name)}; build the views first")
             return 1
     shutil.rmtree(args.work, ignore_errors=True)
     os.makedirs(args.work)
 
-    # Each case: title, folder of the later release, kinds compared, whether the comparison must fail, and the text
+    # Each case: title, folder of the later release, options, whether the comparison must fail, and the text
     # that its output must hold
     cases = []
 
@@ -77,13 +78,13 @@ def main():
     liberty = f"{design}_shift_{corner}.lib"
     folder = os.path.join(args.work, "missing_liberty")
     view_folder(args.views, folder, liberty)
-    cases.append((f"no {liberty}", folder, None, True, f"FAIL, missing {folder}/{liberty}"))
+    cases.append((f"no {liberty}", folder, [], True, f"FAIL, missing {folder}/{liberty}"))
 
     # Timing model cut off in the middle
     folder = os.path.join(args.work, "cut_liberty")
     text = read(args.views, liberty)
     write(view_folder(args.views, folder, liberty), text[:len(text) // 2])
-    cases.append((f"{liberty} cut in half", folder, ["liberty"], True, f"FAIL, Liberty shift {corner}: {folder}/{liberty}"))
+    cases.append((f"{liberty} cut in half", folder, ["--only", "liberty"], True, f"FAIL, Liberty shift {corner}: {folder}/{liberty}"))
 
     # Parasitics naming a net that the name map lacks
     spef = f"{design}_{corner}.spef"
@@ -91,13 +92,13 @@ def main():
     text = read(args.views, spef)
     entry = re.search(r"^\*D_NET (\*\d+) ", text, re.M).group(1)
     write(view_folder(args.views, folder, spef), re.sub(rf"^{re.escape(entry)} \S+\n", "", text, count=1, flags=re.M))
-    cases.append((f"{spef} without name map entry {entry}", folder, ["spef"], True, f"name {entry} is not in the name map"))
+    cases.append((f"{spef} without name map entry {entry}", folder, ["--only", "spef"], True, f"name {entry} is not in the name map"))
 
     # Layout that is no GDS
     gds = f"{design}.gds"
     folder = os.path.join(args.work, "gds_not_a_layout")
     write(view_folder(args.views, folder, gds), "not a layout\n")
-    cases.append((f"{gds} holding text", folder, ["gds"], True, "GDS: cannot read"))
+    cases.append((f"{gds} holding text", folder, ["--only", "gds"], True, "GDS: cannot read"))
 
     # Reports folder without the IR drop report's figures
     folder = os.path.join(args.work, "ir_report_without_rails")
@@ -106,7 +107,7 @@ def main():
     os.symlink(os.path.abspath(os.path.join(args.views, "reports", "density.json")), os.path.join(folder, "reports", "density.json"))
     text = read(args.views, os.path.join("reports", "ir_drop.json"))
     write(os.path.join(folder, "reports", "ir_drop.json"), re.sub(r'"rails"', '"rail_list"', text, count=1))
-    cases.append(("IR drop report without rails", folder, ["reports"], True, "IR drop report: missing figure"))
+    cases.append(("IR drop report without rails", folder, ["--only", "reports"], True, "IR drop report: missing figure"))
 
     # Changes that the comparison must find: one arc moved by 0.2 ps and another by 0.05 ps, one instance rewired
     # and one pin table row moved
@@ -128,17 +129,48 @@ def main():
              "1 further arcs changed by 0.1 ps or less", f"{instance} (sg13g2_and2_1): A", f"+{moved} ",
              "netlist: 1 instances rewired"]
     cases.append(("an arc 0.2 ps later, another 0.05 ps later, a rewired and2 cell and a moved pin", folder,
-                  ["liberty", "netlist", "pins"], False, found))
+                  ["--only", "liberty", "netlist", "pins"], False, found))
+
+    # The same moved pin where the pin table must stay identical
+    cases.append(("the moved pin, with the pin table held identical", folder, ["--only", "pins", "--unchanged", "pins"],
+                  True, ["FAIL, pin table of release", f"+{moved} "]))
+
+    # One LEF pin shape moved by a site, where the LEF must stay identical
+    lef = f"{design}.lef"
+    folder = os.path.join(args.work, "moved_lef_pin")
+    text = read(args.views, lef)
+    rect = re.search(r"^(  PIN (\S+)\n(?:.*\n)*?\s+RECT\s+)([\d.]+)", text, re.M)
+    shifted = f"{float(rect.group(3)) + 0.48:.2f}"
+    write(view_folder(args.views, folder, lef), text[:rect.start(3)] + shifted + text[rect.end(3):])
+    cases.append((f"LEF pin {rect.group(2)} moved by 0.48 um, with the LEF held identical", folder,
+                  ["--only", "lef", "--unchanged", "lef"], True, ["FAIL, LEF of release", "Pins with another direction or other shapes (1)"]))
+
+    # Gzipped views of the earlier release against the same views unpacked, and a cut gzipped one
+    base = os.path.join(args.work, "gzipped_base")
+    view_folder(args.views, base)
+    for name in (func, liberty):
+        os.remove(os.path.join(base, name))
+        with gzip.open(os.path.join(base, name + ".gz"), "wt") as handle:
+            handle.write(read(args.views, name))
+    cases.append(("the earlier release's Liberty gzipped", args.views, ["--only", "liberty", "lef", "pins", "--unchanged", "lef", "pins"],
+                  False, f"Liberty func {corner}: identical", base))
+    base = os.path.join(args.work, "cut_gzipped_base")
+    view_folder(args.views, base, func + ".gz")
+    packed = gzip.compress(read(args.views, func).encode())
+    with open(os.path.join(base, func + ".gz"), "wb") as handle:
+        handle.write(packed[:len(packed) // 2])
+    os.remove(os.path.join(base, func))
+    cases.append(("the earlier release's gzipped Liberty cut in half", args.views, ["--only", "liberty"], True,
+                  f"FAIL, Liberty func {corner}: ", base))
 
     # Run the comparison on each case, with the built views as the earlier release
     passed = True
-    for title, folder, kinds, must_fail, expected in cases:
+    for title, folder, options, must_fail, expected, *base in cases:
         print(f"  comparing with {title}")
-        log_path = folder + ".log"
-        report = folder + ".txt"
-        command = shlex.split(args.compare) + ["--base", args.views, "--views", folder, "--report", report]
-        if kinds:
-            command += ["--only"] + kinds
+        log_path = (base[0] if base else folder) + ".log"
+        report = (base[0] if base else folder) + ".txt"
+        command = shlex.split(args.compare) + ["--base", base[0] if base else args.views, "--views", folder,
+                                               "--report", report] + options
         start = time.time()
         with open(log_path, "w") as log:
             code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode

@@ -7,6 +7,7 @@ HANDOFF_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_DEF ?= $(FLOW_DIR)/$(DESIGN).final.def
 HANDOFF_GDS ?= $(FLOW_DIR)/$(DESIGN).final.gds
 HANDOFF_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+HANDOFF_OTHER_FILES ?= changes.txt
 
 # Views
 HANDOFF_MODES := func shift
@@ -39,8 +40,10 @@ HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --def $(HANDOFF_WORK)/$(DESIGN).
 
 .PHONY: handoff handoff-views handoff-check handoff-check-fail handoff-force
 
-# Both releases and their comparison
-handoff: handoff-views handoff-eco1 handoff-compare
+# Views of this release, then their comparison with the release before
+# The comparison reads the views, so make -j takes the two in turn.
+.NOTPARALLEL: handoff
+handoff: handoff-views handoff-compare
 
 # Views of one release, checked against its layout
 handoff-views: $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_TABLES) $(HANDOFF_COPIES) handoff-reports
@@ -144,5 +147,27 @@ handoff-check-fail: handoff-reports-check-fail handoff-compare-fail
 HANDOFF_REPORTS_DIR := $(HANDOFF_DIR)/reports
 include make/handoff_reports.mk
 
-# Release 1.1 and its comparison with release 1.0
-include make/handoff_eco1.mk
+# Views of release 1.1, as committed, which this release's LEF and pin table must equal
+HANDOFF_BASE_DIR ?= releases/1.1
+HANDOFF_BASE_NAME ?= 1.1
+HANDOFF_NAME ?= 2.0
+HANDOFF_CHANGES ?= $(HANDOFF_DIR)/changes.txt
+HANDOFF_COMPARED ?= lef pins liberty
+HANDOFF_UNCHANGED ?= lef pins
+HANDOFF_COMPARE_PYTHON ?= $(PYTHON_EXE)
+HANDOFF_COMPARE = $(HANDOFF_COMPARE_PYTHON) flow/handoff_compare.py --design $(DESIGN) \
+    --base-name $(HANDOFF_BASE_NAME) --name $(HANDOFF_NAME) \
+    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --layer-map $(HANDOFF_REPORTS_LAYER_MAP)
+
+.PHONY: handoff-compare handoff-compare-fail
+
+# List the changes from the earlier release, and fail where a view that must stay identical changed
+handoff-compare:
+	$(HANDOFF_COMPARE) --base $(HANDOFF_BASE_DIR) --views $(HANDOFF_DIR) --only $(HANDOFF_COMPARED) \
+	    --unchanged $(HANDOFF_UNCHANGED) --report $(HANDOFF_CHANGES)
+
+# Show that the comparison fails on a view it cannot read or a held view that changed, and finds the changes put into a copy
+handoff-compare-fail:
+	$(HANDOFF_COMPARE_PYTHON) flow/handoff_compare_bad_inputs.py --compare "$(HANDOFF_COMPARE)" \
+	    --views $(HANDOFF_DIR) --work $(HANDOFF_WORK)/compare_bad_inputs --design $(DESIGN) \
+	    --corner $(firstword $(HANDOFF_CORNERS))
