@@ -182,9 +182,6 @@ include make/lockstep.mk
 # Spare search and refill for a metal-only change
 include make/metal_eco.mk
 
-# Release 1.1 on the database of release 1.0
-include make/eco1.mk
-
 # Earlier releases
 include make/releases.mk
 
@@ -194,27 +191,22 @@ include make/pending.mk
 # Continuous integration
 include make/ci.mk
 
-# Sign-off of both levels: release 1.0 from synthesis to GDS, then the header ECO on its database
+# Sign-off: the whole build from synthesis to GDS, the project's own checks, then the sign-off command
 SIGNOFF_CONFIG ?= signoff/trigger_summary.toml
 SIGNOFF_OUT ?= build/signoff/trigger_summary
-ECO_SIGNOFF_CONFIG ?= signoff/trigger_summary_eco1.toml
-ECO_SIGNOFF_OUT ?= build/signoff/trigger_summary_eco1
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= power-sources flow-checks checks
 .PHONY: signoff own-checks power-sources
 
-# Run each level's own checks and sign-off even where one failed, and fail unless every one passed
-# The sign-off commands stand on lines of their own, so that make -n prints them and does not start them.
-signoff: layout eco eco-synth
+# Run the own checks once the layout is built, then sign-off even where they failed, and pass only when both pass
+# The sign-off command stands on a line of its own, so that make -n prints it and does not start it.
+signoff: layout
 	@$(MAKE) --no-print-directory -k own-checks; echo $$? > $(FLOW_DIR)/own_checks.status
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(FLOW_DIR)/signoff.status
 	@$(MAKE) --no-print-directory worst-paths PATHS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
-	@$(MAKE) --no-print-directory -k eco-own-checks; echo $$? > $(ECO_FLOW_DIR)/own_checks.status
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(ECO_FLOW_DIR)/signoff.status
-	@$(MAKE) --no-print-directory eco-worst-paths
-	@$(PYTHON) scripts/signoff_verdicts.py --level 1.0 $(FLOW_DIR) $(SIGNOFF_OUT) --level 1.1 $(ECO_FLOW_DIR) $(ECO_SIGNOFF_OUT)
+	@$(PYTHON) scripts/signoff_verdicts.py $(FLOW_DIR) $(SIGNOFF_OUT)
 
 own-checks: $(OWN_CHECKS)
 

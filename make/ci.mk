@@ -5,23 +5,15 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_PLACED_DEF ?= $(FLOW_DIR)/stitched.def
 CI_PLACED_NETLIST ?= $(FLOW_DIR)/stitched.v
 
-.PHONY: ci ci-function ci-eco ci-model ci-flow ci-equivalence ci-early ci-checks
+.PHONY: ci ci-function ci-model ci-flow ci-equivalence ci-early ci-checks
 
-ci: ci-function ci-eco ci-model ci-flow ci-equivalence ci-early ci-checks
+ci: ci-function ci-model ci-flow ci-equivalence ci-early ci-checks
 	@echo "ci: all steps passed"
 
 # Bench, mutants and coverage through sign-off
 ci-function:
 	@echo "ci: sign-off checks $(CI_SIGNOFF_CHECKS)"
 	signoff run signoff/trigger_summary.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_function -j $(CI_JOBS)
-
-# Release 1.1: the patched copy's lock, design and bench checks
-CI_ECO_CHECKS ?= lock,design,bench
-ci-eco:
-	@echo "ci: release 1.1 sign-off checks $(CI_ECO_CHECKS) on the patched copy"
-	$(MAKE) eco-source
-	$(PYTHON) -m pytest -q $(ECO_SOURCE)/model
-	signoff run signoff/trigger_summary_eco1.toml --only $(CI_ECO_CHECKS) --out build/signoff/ci_eco1 -j $(CI_JOBS)
 
 # Unit tests of the reference model
 ci-model:
