@@ -60,8 +60,9 @@ proc tie_behind {net} {
   return ""
 }
 
-# Collect spare cells that drive nothing and whose inputs still reach their own group's tie
-# A spare flop's clock pin is left out, since the grid stage puts it on the clock tree.
+# Collect spare cells that drive nothing outside their group and whose inputs still reach their own group's tie
+# A spare flop's clock pin is left out, since the grid stage puts it behind the group's clock gate, which the
+# first flop's output holds shut.
 proc free_spares {block} {
   set spares [dict create]
   foreach inst [$block getInsts] {
@@ -76,7 +77,19 @@ proc free_spares {block} {
       }
       set net [$iterm getNet]
       if {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
-        set free 0
+        set loads 0
+        foreach load [$net getITerms] {
+          if {[$load getInst] eq $inst} {
+            continue
+          }
+          incr loads
+          if {![string match "${group}_*" [[$load getInst] getName]]} {
+            set free 0
+          }
+        }
+        if {$loads == 0 || [llength [$net getBTerms]] > 0} {
+          set free 0
+        }
       }
       if {[$mterm getIoType] eq "INPUT" && ($net eq "NULL" || [tie_behind $net] ne "${group}_tie")} {
         set free 0

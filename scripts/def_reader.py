@@ -153,7 +153,8 @@ def used_spares(design, prefix="spare_"):
                 continue
             # The first flop holds its group's clock gate shut, which leaves it free
             group = spare_group(instance)
-            if any(spare_group(other) != group for other, _ in connections if other != instance):
+            others = [other for other, _ in connections if other != instance]
+            if not others or any(spare_group(other) != group for other in others):
                 used.add(instance)
     return used
 
