@@ -106,7 +106,10 @@ module median_unit (
 
   // Patch array
   // Each entry shifts left by one bit in every decision cycle, so bit 17
-  // always holds the bit under test.
+  // always holds the bit under test. The D pins of an entry see the patch bus
+  // only while the patch row is its own, and its shifted value otherwise, so
+  // that they keep still while the bus moves for other rows and the entry's
+  // clock is stopped.
   for (genvar p = 0; p < PATCHES; p++) begin : gen_patch
     localparam int ROW = p / COLUMNS;
     localparam int COLUMN = p % COLUMNS;
@@ -129,7 +132,7 @@ module median_unit (
     always_ff @(posedge patch_clk or negedge rst_n) begin
       if (!rst_n) begin
         value <= '0;
-      end else if (decide) begin
+      end else if (decide || patch_row != ROW[3:0]) begin
         value <= {value[16:0], 1'b0};
       end else begin
         value <= FROM_LOW ? patch_low : patch_high;
