@@ -519,6 +519,30 @@ module partner_rx (
   assign head_load       = head_from_store | (queue_push & (queue_pop | ~head_valid));
   assign store_push      = queue_push & ~(store_empty & (queue_pop | ~head_valid));
 
+  // Hold the store's input between pushes
+  // The link word moves in every cycle, and the 32 rows would see it at their
+  // D pins while their clocks are stopped. The held copy is the last pushed word.
+  logic        store_hold_clk;
+  logic [32:0] store_hold;
+  logic [32:0] store_in;
+
+  assign store_in = store_push ? queue_in : store_hold;
+
+  clock_gate u_store_hold_gate (
+    .clk       (clk),
+    .enable    (store_push),
+    .scan_en   (scan_en),
+    .gated_clk (store_hold_clk)
+  );
+
+  always_ff @(posedge store_hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_hold <= '0;
+    end else begin
+      store_hold <= store_in;
+    end
+  end
+
   for (genvar row = 0; row < QUEUE_DEPTH; row++) begin : gen_queue
     logic        queue_clk;
     logic [32:0] stored;
@@ -534,7 +558,7 @@ module partner_rx (
       if (!rst_n) begin
         stored <= '0;
       end else begin
-        stored <= queue_in;
+        stored <= store_in;
       end
     end
 
