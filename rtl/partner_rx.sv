@@ -39,19 +39,36 @@ module partner_rx (
   localparam logic [1:0] STATUS_MISMATCH = 2'd3;
 
   // Port register
+  // The data of both stages loads only with a valid word, since nothing reads
+  // it in other cycles. The link may move in them, and the stages and the
+  // word queue behind would follow.
   logic [31:0] port_data;
   logic        port_valid;
   logic        port_sof;
+  logic        port_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_data  <= '0;
       port_valid <= 1'b0;
       port_sof   <= 1'b0;
     end else begin
-      port_data  <= prx_data;
       port_valid <= prx_valid;
       port_sof   <= prx_sof;
+    end
+  end
+
+  clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (prx_valid),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_data <= '0;
+    end else begin
+      port_data <= prx_data;
     end
   end
 
@@ -63,17 +80,31 @@ module partner_rx (
   logic        link_valid;
   logic        link_sof;
   logic [15:0] header_next;
+  logic        link_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      link_valid <= 1'b0;
+      link_sof   <= 1'b0;
+    end else begin
+      link_valid <= port_valid;
+      link_sof   <= port_sof;
+    end
+  end
+
+  clock_gate u_link_gate (
+    .clk       (clk),
+    .enable    (port_valid),
+    .scan_en   (scan_en),
+    .gated_clk (link_clk)
+  );
+
+  always_ff @(posedge link_clk or negedge rst_n) begin
+    if (!rst_n) begin
       link_data   <= '0;
-      link_valid  <= 1'b0;
-      link_sof    <= 1'b0;
       header_next <= 16'd1;
     end else begin
       link_data   <= port_data;
-      link_valid  <= port_valid;
-      link_sof    <= port_sof;
       header_next <= port_data[15:0] + 16'd1;
     end
   end
