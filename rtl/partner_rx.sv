@@ -678,6 +678,8 @@ module partner_rx (
   end
 
   // Subregion row buffer
+  // A slot's D pins see the head word only while it is the slot's own, so
+  // that they keep still through the other five pops of a row.
   logic [31:0] row_word [6];
   logic [31:0] above_word;
 
@@ -692,12 +694,15 @@ module partner_rx (
     );
 
     logic [31:0] stored;
+    logic [31:0] row_in;
+
+    assign row_in = (word_slot == slot[2:0]) ? queue_head[31:0] : stored;
 
     always_ff @(posedge row_clk or negedge rst_n) begin
       if (!rst_n) begin
         stored <= '0;
       end else begin
-        stored <= queue_head[31:0];
+        stored <= row_in;
       end
     end
 
