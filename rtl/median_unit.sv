@@ -142,6 +142,19 @@ module median_unit (
     assign top_bit[p] = value[17];
   end
 
+  // Clock of the search registers
+  // Every register on this clock changes only in a search or, for the result
+  // flag and the rank copies, in the cycle after it, so the gate opens in
+  // those cycles alone.
+  logic search_clk;
+
+  clock_gate u_search_gate (
+    .clk       (clk),
+    .enable    (busy | result_valid),
+    .scan_en   (scan_en),
+    .gated_clk (search_clk)
+  );
+
   // Count candidates in groups
   // Phase 0 counts every candidate to give N; later phases count the
   // candidates whose bit under test is 0. Pairs of groups are added before
@@ -154,7 +167,7 @@ module median_unit (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_count[0] <= '0;
       pair_count[1] <= '0;
@@ -205,11 +218,8 @@ module median_unit (
   // Step the search
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy        <= 1'b0;
-      phase       <= '0;
-      npatches    <= '0;
-      empty       <= 1'b0;
-      median_bits <= '0;
+      busy  <= 1'b0;
+      phase <= '0;
     end else begin
       if (search_start) begin
         busy  <= 1'b1;
@@ -219,7 +229,15 @@ module median_unit (
       end else if (busy) begin
         phase <= phase + 6'd1;
       end
+    end
+  end
 
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      npatches    <= '0;
+      empty       <= 1'b0;
+      median_bits <= '0;
+    end else begin
       if (load_total) begin
         npatches <= total;
         empty    <= (total == 8'd0);
@@ -247,7 +265,7 @@ module median_unit (
   // The group copies follow the rank a cycle late, which is in time because
   // decisions come every other cycle. The first decision follows load_total
   // at once, so the copies take the start value directly.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       rank <= '0;
       for (int g = 0; g < GROUPS; g++) begin
@@ -262,7 +280,7 @@ module median_unit (
   end
 
   // Result registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid    <= 1'b0;
       result_median   <= '0;
