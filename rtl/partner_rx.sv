@@ -884,16 +884,33 @@ module partner_rx (
   end
 
   // Output register
+  // The fields are zero outside a result, so they need a clock only to take
+  // one and to clear in the cycle after it.
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (resolve | presult_valid),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      presult_valid    <= 1'b0;
+      presult_valid <= 1'b0;
+    end else begin
+      presult_valid <= resolve;
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       presult_entry    <= 1'b0;
       presult_median   <= '0;
       presult_npatches <= '0;
       presult_status   <= '0;
       presult_count    <= '0;
     end else begin
-      presult_valid    <= resolve;
       presult_entry    <= resolve & head_entry;
       presult_status   <= resolve ? resolve_status : 2'd0;
       presult_count    <= resolve ? event_count[head_entry] : 16'd0;
