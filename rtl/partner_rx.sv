@@ -405,7 +405,6 @@ module partner_rx (
       event_cut        <= '0;
       for (int e = 0; e < 2; e++) begin
         event_elapsed[e] <= '0;
-        event_count[e]   <= '0;
       end
     end else begin
       event_live       <= live_next;
@@ -417,7 +416,31 @@ module partner_rx (
       event_cut        <= cut_next;
       for (int e = 0; e < 2; e++) begin
         event_elapsed[e] <= elapsed_next[e];
-        event_count[e]   <= count_next[e];
+      end
+    end
+  end
+
+  // Clock of the pairing counts
+  // The counts, the held header and the alignment change only at a header, at
+  // an own frame start or in the cycle after a pairing at frame start, so the
+  // gate opens in those cycles alone.
+  logic pairing_clk;
+
+  clock_gate u_pairing_gate (
+    .clk       (clk),
+    .enable    (header_seen | frame_start | align_pending),
+    .scan_en   (scan_en),
+    .gated_clk (pairing_clk)
+  );
+
+  always_ff @(posedge pairing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 2; e++) begin
+        event_count[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        event_count[e] <= count_next[e];
       end
     end
   end
@@ -465,7 +488,7 @@ module partner_rx (
 
   assign start_next = align_now ? align_header + 16'd2 : next_count + 16'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pairing_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_count <= '0;
     end else if (frame_start) begin
@@ -482,16 +505,20 @@ module partner_rx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       align_pending <= 1'b0;
-      align_entry   <= 1'b0;
-      align_header  <= '0;
-      align_next    <= 16'd1;
     end else begin
       align_pending <= pair_start;
-      if (pair_start) begin
-        align_entry  <= frame_entry;
-        align_header <= start_header_count;
-        align_next   <= header_seen ? header_next : held_next;
-      end
+    end
+  end
+
+  always_ff @(posedge pairing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_entry  <= 1'b0;
+      align_header <= '0;
+      align_next   <= 16'd1;
+    end else if (pair_start) begin
+      align_entry  <= frame_entry;
+      align_header <= start_header_count;
+      align_next   <= header_seen ? header_next : held_next;
     end
   end
 
@@ -507,8 +534,6 @@ module partner_rx (
       receive_drop       <= 1'b0;
       held_valid         <= 1'b0;
       held_age           <= '0;
-      held_count         <= '0;
-      held_next          <= 16'd1;
     end else if (header_seen) begin
       receive_active     <= header_good;
       receive_count      <= '0;
@@ -519,8 +544,6 @@ module partner_rx (
       receive_drop       <= pair_latest & ~latest_alive;
       held_valid         <= hold_header;
       held_age           <= 7'd1;
-      held_count         <= header_count;
-      held_next          <= header_next;
     end else begin
       if (sum_word) begin
         receive_count <= receive_count + 7'd1;
@@ -540,6 +563,16 @@ module partner_rx (
       if (held_valid && held_age <= PAIR_WINDOW) begin
         held_age <= held_age + 7'd1;
       end
+    end
+  end
+
+  always_ff @(posedge pairing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_count <= '0;
+      held_next  <= 16'd1;
+    end else if (header_seen) begin
+      held_count <= header_count;
+      held_next  <= header_next;
     end
   end
 
