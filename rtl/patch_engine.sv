@@ -227,26 +227,63 @@ module patch_engine #(
   end
 
   // Row buffer
-  // Shift one step at a time, so the last entry is the same step of the previous row.
-  logic                      row_buffer_clk;
-  logic [COLUMNS-1:0][11:0]  row_buffer [STEPS];
+  // Keep one entry per step, written in turn and read just before the write, so the entry read is
+  // the same step of the previous row. Each entry is clocked once a row instead of shifting every step.
+  logic                          patch_clk;
+  logic [GROUPS-1:0][STEPS-1:0]  row_pointer;
+  logic [COLUMNS-1:0][11:0]      row_buffer [STEPS];
+  logic [COLUMNS-1:0][11:0]      row_above;
 
-  clock_gate u_row_buffer_gate (
+  clock_gate u_patch_gate (
     .clk       (clk),
     .enable    (step_fire),
     .scan_en   (scan_en),
-    .gated_clk (row_buffer_clk)
+    .gated_clk (patch_clk)
   );
 
-  always_ff @(posedge row_buffer_clk or negedge rst_n) begin
+  // Turn one pointer copy for each group of four lanes
+  // One flop for all lanes would drive every read select through a buffer tree ahead of the adders.
+  // The pointer runs on the free clock, so that clock edges during reset also load its one-hot value.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int step = 0; step < STEPS; step++) begin
-        row_buffer[step] <= '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        row_pointer[group] <= STEPS'(1);
       end
-    end else begin
-      row_buffer[0] <= step_tower;
-      for (int step = 1; step < STEPS; step++) begin
-        row_buffer[step] <= row_buffer[step - 1];
+    end else if (step_fire) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        row_pointer[group] <= {row_pointer[group][STEPS-2:0], row_pointer[group][STEPS-1]};
+      end
+    end
+  end
+
+  for (genvar step = 0; step < STEPS; step++) begin : row_entry
+    logic                      row_clk;
+    logic [COLUMNS-1:0][11:0]  towers;
+
+    clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    (step_fire & row_pointer[0][step]),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        towers <= '0;
+      end else begin
+        towers <= step_tower;
+      end
+    end
+
+    assign row_buffer[step] = towers;
+  end
+
+  // Read the entry at the pointer
+  always_comb begin
+    for (int lane = 0; lane < COLUMNS; lane++) begin
+      row_above[lane] = '0;
+      for (int step = 0; step < STEPS; step++) begin
+        row_above[lane] = row_above[lane] | ({12{row_pointer[lane / 4][step]}} & row_buffer[step][lane]);
       end
     end
   end
@@ -256,22 +293,14 @@ module patch_engine #(
 
   always_comb begin
     for (int lane = 0; lane < COLUMNS; lane++) begin
-      vertical[lane] = {1'b0, step_tower[lane]} + {1'b0, row_buffer[STEPS - 1][lane]};
+      vertical[lane] = {1'b0, step_tower[lane]} + {1'b0, row_above[lane]};
     end
   end
 
   // Add neighbouring pairs into gamma patches
   // Lane 0 takes the last column of the step before.
-  logic                      patch_clk;
   logic [12:0]               vertical_last;
   logic [COLUMNS-1:0][13:0]  patch;
-
-  clock_gate u_patch_gate (
-    .clk       (clk),
-    .enable    (step_fire),
-    .scan_en   (scan_en),
-    .gated_clk (patch_clk)
-  );
 
   always_ff @(posedge patch_clk or negedge rst_n) begin
     if (!rst_n) begin
