@@ -383,7 +383,18 @@ module frame_store (
             );
 
             // Capture the read data beside the macro
-            always_ff @(posedge clk or negedge rst_n) begin
+            // Clock the capture only when a read's data arrive. The word is taken only while the
+            // bank is ready, and no other read of the bank is issued until then.
+            logic capture_clk;
+
+            clock_gate u_capture_gate (
+                .clk       (clk),
+                .enable    (stage2_read[index]),
+                .scan_en   (scan_en),
+                .gated_clk (capture_clk)
+            );
+
+            always_ff @(posedge capture_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     bank_capture[index] <= 64'd0;
                 end
