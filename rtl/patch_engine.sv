@@ -396,37 +396,42 @@ module patch_engine #(
       for (int step = 0; step < STEPS; step++) begin
         previous_chunk[group] = previous_chunk[group] | ({16{chunk_select[group][step]}} & subregion_row[step][group]);
       end
-      accumulated[group] = {15{upper_rows[group]}} & accumulator[STEPS - 1][group];
+      accumulated[group] = '0;
+      for (int step = 0; step < STEPS; step++) begin
+        accumulated[group] = accumulated[group] | ({15{chunk_select[group][step]}} & accumulator[step][group]);
+      end
+      accumulated[group] = {15{upper_rows[group]}} & accumulated[group];
       subregion_sum[group] = 16'(add_three({3'b0, accumulated[group]},
                                            {4'b0, patch[4 * group + 1]},
                                            {4'b0, patch[4 * group + 3]}));
     end
   end
 
-  // Shift the accumulator at both rows
-  // Like the row buffer, its last entry is then always the chunk of the current step.
-  logic accumulator_clk;
+  // Keep the accumulator by step
+  // Only the sums of rows 4 sp + 1 are read again, at the same step of row 4 sp + 3, so each entry
+  // loads at its step of those rows alone.
+  for (genvar step = 0; step < STEPS; step++) begin : partial
+    logic                    partial_clk;
+    logic [GROUPS-1:0][14:0] sums;
 
-  clock_gate u_accumulator_gate (
-    .clk       (clk),
-    .enable    (accumulate_row | finish_row),
-    .scan_en   (scan_en),
-    .gated_clk (accumulator_clk)
-  );
+    clock_gate u_partial_gate (
+      .clk       (clk),
+      .enable    (accumulate_row & (token_step[1] == STEP_BITS'(step))),
+      .scan_en   (scan_en),
+      .gated_clk (partial_clk)
+    );
 
-  always_ff @(posedge accumulator_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int step = 0; step < STEPS; step++) begin
-        accumulator[step] <= '0;
-      end
-    end else begin
-      for (int group = 0; group < GROUPS; group++) begin
-        accumulator[0][group] <= subregion_sum[group][14:0];
-      end
-      for (int step = 1; step < STEPS; step++) begin
-        accumulator[step] <= accumulator[step - 1];
+    always_ff @(posedge partial_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sums <= '0;
+      end else begin
+        for (int group = 0; group < GROUPS; group++) begin
+          sums[group] <= subregion_sum[group][14:0];
+        end
       end
     end
+
+    assign accumulator[step] = sums;
   end
 
   // Keep the finished subregion row by step
