@@ -433,7 +433,27 @@ module compare_unit (
     logic [18:0] jet_difference;
     logic [14:0] gamma_difference;
 
+    // Clock the difference only in the cycle after a result loads
+    // The results hold otherwise, so every other load would repeat the same value.
+    logic difference_load;
+    logic difference_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        difference_load <= 1'b0;
+      end else begin
+        difference_load <= result_load | presult_load;
+      end
+    end
+
+    clock_gate u_difference_gate (
+      .clk       (clk),
+      .enable    (difference_load),
+      .scan_en   (scan_en),
+      .gated_clk (difference_clk)
+    );
+
+    always_ff @(posedge difference_clk or negedge rst_n) begin
       if (!rst_n) begin
         jet_difference   <= '0;
         gamma_difference <= '0;
@@ -468,9 +488,27 @@ module compare_unit (
   end
 
   // Issue stage
+  // The fields of this stage and the next two are clocked only when an event moves into them,
+  // since every reader takes them under the stage's valid.
+  logic issue_clk;
+
+  clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid       <= 1'b0;
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
       issue_short       <= 1'b0;
       issue_entry       <= 1'b0;
       issue_local_count <= '0;
@@ -480,7 +518,6 @@ module compare_unit (
       issue_overflow    <= 1'b0;
       issue_enable      <= 1'b0;
     end else begin
-      issue_valid       <= issue;
       issue_short       <= ~head_complete;
       issue_entry       <= head_entry;
       issue_local_count <= head_local_count;
@@ -493,9 +530,25 @@ module compare_unit (
   end
 
   // Subtract stage
+  logic reduce_clk;
+
+  clock_gate u_reduce_gate (
+    .clk       (clk),
+    .enable    (issue_valid),
+    .scan_en   (scan_en),
+    .gated_clk (reduce_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reduce_valid       <= 1'b0;
+      reduce_valid <= 1'b0;
+    end else begin
+      reduce_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge reduce_clk or negedge rst_n) begin
+    if (!rst_n) begin
       reduce_short       <= 1'b0;
       reduce_entry       <= 1'b0;
       reduce_local_count <= '0;
@@ -507,7 +560,6 @@ module compare_unit (
       jet_reduced        <= '0;
       gamma_reduced      <= '0;
     end else begin
-      reduce_valid       <= issue_valid;
       reduce_short       <= issue_short;
       reduce_entry       <= issue_entry;
       reduce_local_count <= issue_local_count;
@@ -537,9 +589,25 @@ module compare_unit (
   assign status = reduce_short ? 2'd0 : entry_status[reduce_entry];
 
   // Event descriptor
+  logic desc_clk;
+
+  clock_gate u_desc_gate (
+    .clk       (clk),
+    .enable    (reduce_valid),
+    .scan_en   (scan_en),
+    .gated_clk (desc_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      desc_valid       <= 1'b0;
+      desc_valid <= 1'b0;
+    end else begin
+      desc_valid <= reduce_valid;
+    end
+  end
+
+  always_ff @(posedge desc_clk or negedge rst_n) begin
+    if (!rst_n) begin
       desc_entry       <= 1'b0;
       desc_short       <= 1'b0;
       desc_tag         <= '0;
@@ -551,7 +619,6 @@ module compare_unit (
       desc_npatches    <= '0;
       desc_thresholds  <= '0;
     end else begin
-      desc_valid       <= reduce_valid;
       desc_entry       <= reduce_entry;
       desc_short       <= reduce_short;
       desc_tag         <= reduce_tag;
