@@ -217,7 +217,28 @@ module result_store (
     );
 
     // Capture the jet read data beside the macro
+    // Clock the capture only when a read's data arrive, since the readout takes each word in the
+    // cycle after it lands.
+    logic jet_read_return;
+    logic jet_capture_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            jet_read_return <= 1'b0;
+        end
+        else begin
+            jet_read_return <= jet_enable & ~jet_write;
+        end
+    end
+
+    clock_gate u_jet_capture_gate (
+        .clk       (clk),
+        .enable    (jet_read_return),
+        .scan_en   (scan_en),
+        .gated_clk (jet_capture_clk)
+    );
+
+    always_ff @(posedge jet_capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             jet_read_data <= 64'd0;
         end
@@ -286,7 +307,26 @@ module result_store (
     );
 
     // Capture the gamma read data beside the macro
+    logic gamma_read_return;
+    logic gamma_capture_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gamma_read_return <= 1'b0;
+        end
+        else begin
+            gamma_read_return <= gamma_enable & ~gamma_write;
+        end
+    end
+
+    clock_gate u_gamma_capture_gate (
+        .clk       (clk),
+        .enable    (gamma_read_return),
+        .scan_en   (scan_en),
+        .gated_clk (gamma_capture_clk)
+    );
+
+    always_ff @(posedge gamma_capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             gamma_read_data <= 32'd0;
         end
