@@ -3,6 +3,7 @@
 module partner_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        frame_start,
   input  logic [15:0] tx_count,
   input  logic        pair_start,
@@ -38,22 +39,41 @@ module partner_tx (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < COUNT_DEPTH; i++) begin
-        count_word[i] <= '0;
-      end
       count_write <= '0;
       count_read  <= '0;
       count_fill  <= '0;
     end else begin
       if (count_push) begin
-        count_word[count_write] <= tx_count;
-        count_write             <= count_write + 3'd1;
+        count_write <= count_write + 3'd1;
       end
       if (count_pop) begin
         count_read <= count_read + 3'd1;
       end
       count_fill <= count_fill + {3'b0, count_push} - {3'b0, count_pop};
     end
+  end
+
+  // Clock each count entry only when it loads
+  for (genvar entry = 0; entry < COUNT_DEPTH; entry++) begin : count_entry
+    logic        entry_clk;
+    logic [15:0] count;
+
+    clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (count_push & (count_write == 3'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= tx_count;
+      end
+    end
+
+    assign count_word[entry] = count;
   end
 
   // Words offered in this cycle, header first
@@ -105,25 +125,45 @@ module partner_tx (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < WORD_DEPTH; i++) begin
-        queue_word[i] <= '0;
-      end
       queue_write <= '0;
       queue_read  <= '0;
       queue_fill  <= '0;
     end else begin
-      if (push_first) begin
-        queue_word[queue_write] <= push_first_word;
-      end
-      if (push_second) begin
-        queue_word[~queue_write] <= offer_second;
-      end
       queue_write <= queue_write ^ push_count[0];
       if (!queue_empty) begin
         queue_read <= ~queue_read;
       end
       queue_fill <= queue_fill + push_count - {1'b0, ~queue_empty};
     end
+  end
+
+  // Clock each queued word only when it loads
+  // The first push goes to the write entry and the second to the other, so an entry takes one of them.
+  for (genvar entry = 0; entry < WORD_DEPTH; entry++) begin : queue_entry
+    logic        first_here;
+    logic        second_here;
+    logic        entry_clk;
+    logic [32:0] word;
+
+    assign first_here  = push_first & (queue_write == 1'(entry));
+    assign second_here = push_second & (queue_write != 1'(entry));
+
+    clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (first_here | second_here),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= ({33{second_here}} & offer_second) | ({33{~second_here}} & push_first_word);
+      end
+    end
+
+    assign queue_word[entry] = word;
   end
 
   // Output register

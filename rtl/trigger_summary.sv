@@ -221,6 +221,7 @@ module trigger_summary #(
   partner_tx u_partner_tx (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .frame_start (frame_start),
     .tx_count    (tx_count),
     .pair_start  (pair_start),
