@@ -5,15 +5,26 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_PLACED_DEF ?= $(FLOW_DIR)/stitched.def
 CI_PLACED_NETLIST ?= $(FLOW_DIR)/stitched.v
 
-.PHONY: ci ci-function ci-model ci-flow ci-equivalence ci-early ci-checks
+.PHONY: ci ci-pending ci-function ci-lockstep ci-model ci-flow ci-equivalence ci-early ci-checks
 
-ci: ci-function ci-model ci-flow ci-equivalence ci-early ci-checks
+ci: ci-pending ci-function ci-lockstep ci-model ci-flow ci-equivalence ci-early ci-checks
 	@echo "ci: all steps passed"
+
+# Pending rows, of which none may stand under the checks that must pass, and the rule's bad lists
+# A row there would turn a failing --only run below into an exit 0.
+ci-pending:
+	@echo "ci: pending list"
+	$(MAKE) check-pending check-pending-fail
 
 # Bench, mutants and coverage through sign-off
 ci-function:
 	@echo "ci: sign-off checks $(CI_SIGNOFF_CHECKS)"
 	signoff run signoff/trigger_summary.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_function -j $(CI_JOBS)
+
+# Outputs equal to release 1.1's in every cycle, and the check's delayed copies
+ci-lockstep:
+	@echo "ci: lockstep with release 1.1"
+	$(MAKE) lockstep lockstep-fail
 
 # Unit tests of the reference model
 ci-model:
