@@ -171,12 +171,14 @@ check-taps-fail: checks-force
 # Power breakdown of a sign-off run
 POWER_SIGNOFF ?= build/signoff/trigger_summary
 POWER_DIR ?= $(CHECKS_DIR)/power_breakdown
+# Clock pin cost of a flop at clk's rate, from release 1.1's spare flops (run r11), which were clocked then
+POWER_CLOCK_PIN_UW ?= 5.037
 
 .PHONY: power-breakdown power-breakdown-fail
 
 # Split the power of the sign-off run by cell kind, unit, clock and register group
 power-breakdown: checks-force
-	$(PYTHON) scripts/power_breakdown.py $(POWER_SIGNOFF) --out $(POWER_DIR)
+	$(PYTHON) scripts/power_breakdown.py $(POWER_SIGNOFF) --out $(POWER_DIR) --clock-pin-uw $(POWER_CLOCK_PIN_UW)
 
 # Show that the breakdown fails on broken copies of the sign-off folder
 power-breakdown-fail: checks-force

@@ -15,7 +15,7 @@ SPLIT = ("internal_w", "switching_w", "leakage_w")
 REPORT_FIGURES = (("total_w", "power_mw"), ("internal_w", "internal_power_mw"),
                   ("switching_w", "switching_power_mw"), ("leakage_w", "leakage_power_mw"))
 TOLERANCE = 0.001
-TOTAL_ROWS = ("SRAM macros", "clock tree buffers", "clock gates", "registers", "spare flops", "logic",
+TOTAL_ROWS = ("SRAM macros", "clock tree buffers", "clock gates", "registers", "spare flops", "spare clock gates", "logic",
               "inserted rebuffer", "inserted load_slew", "inserted fanout", "inserted hold", "inserted input",
               "inserted output", "inserted max_cap", "inserted port_buffer", "inserted sram_out_buffer",
               "synthesis buffers", "tie cells", "spare gates", "fill", "decap", "tap", "antenna")
@@ -23,10 +23,11 @@ TOTAL_ROWS = ("SRAM macros", "clock tree buffers", "clock gates", "registers", "
 # Instance names
 UNIT_NAME = re.compile(r"^(u_[A-Za-z0-9_]+)((?:\.[A-Za-z_][A-Za-z0-9_]*(?:\[\d+\])*)*)(\$_[A-Z0-9]+(?:_[A-Z0-9]+)*_)?$")
 SYNTHESIS_NAME = re.compile(r"^_\d+_$")
-SPARE_NAME = re.compile(r"^spare_g\d+_(flop\d+|gate\d+|tie)$")
+SPARE_NAME = re.compile(r"^spare_g\d+_(flop\d+|gate\d+|tie|clockgate)$")
+INFERRED_GATE_NAME = re.compile(r"^clockgate\$_\d+$")
 CLOCK_TREE_NAME = re.compile(r"^(clkbuf|clkload)_[A-Za-z0-9_]+$")
 PHYSICAL_NAME = re.compile(r"^(FILLER|DECAP|ANTENNA|TAP|PHY)_\d+(_\d+)*$")
-LAYOUT_NAME = re.compile(r"^(rebuffer|load_slew|fanout|hold|input|output|max_cap|port_buffer|sram_out_buffer|remap)\d+$")
+LAYOUT_NAME = re.compile(r"^(rebuffer|load_slew|fanout|hold|input|output|max_cap|port_buffer|sram_out_buffer|remap)\d+(_\d+)*$")
 PHYSICAL_CELLS = (("fill", re.compile(r"^sg13g2_fill_\d+$")), ("decap", re.compile(r"^sg13g2_decap_\d+$")),
                   ("tap", re.compile(r"tap")), ("antenna", re.compile(r"^sg13g2_antenna")))
 
@@ -573,13 +574,22 @@ def classify(name, row, cells):
         raise BreakdownError(f"no Liberty cell {cell_name} (instance {name})")
     kind = cell["kind"]
     if SPARE_NAME.match(name):
+        if kind == "clock gate":
+            return "spare clock gates", "spares"
         return ("spare flops" if kind == "flop" else "spare gates"), "spares"
+    if INFERRED_GATE_NAME.match(name):
+        if kind != "clock gate":
+            raise BreakdownError(f"{kind} {name} has the name of an inferred clock gate")
+        return "clock gates", "inferred"
     if CLOCK_TREE_NAME.match(name):
         if kind not in ("buffer", "inverter"):
             raise BreakdownError(f"clock tree instance {name} is a {cell_name}, no buffer or inverter")
         return "clock tree buffers", None
     match = LAYOUT_NAME.match(name)
     if match:
+        # Repair copies a tie cell under the name of the buffer that it splits
+        if kind == "tie":
+            return "tie cells", None
         if kind not in ("logic", "buffer", "inverter"):
             raise BreakdownError(f"{kind} {name} has the name of a cell added by the layout")
         if match.group(1) == "remap":
@@ -746,7 +756,8 @@ def read_inputs(folder):
 class Breakdown:
     """Every instance sorted into its row, with the clock, register, SRAM and unit figures."""
 
-    def __init__(self, design, roots, reference_clock):
+    def __init__(self, design, roots, reference_clock, given_pin_cost=None):
+        self.given_pin_cost = given_pin_cost
         self.design = design
         self.power = design.power
         self.roots = roots
@@ -781,7 +792,7 @@ class Breakdown:
         self.unnamed_tree = traced - set(self.members("clock tree buffers"))
         for name in self.unnamed_tree:
             self.category[name] = "clock tree buffers"
-        gate_names = set(self.members("clock gates"))
+        gate_names = set(self.members("clock gates")) | set(self.members("spare clock gates"))
         if gate_names != set(self.gates):
             raise BreakdownError(f"{len(gate_names ^ set(self.gates))} clock gates are not on a clock path")
 
@@ -798,8 +809,12 @@ class Breakdown:
         return power_sum([self.power[name] for name in self.power if self.category[name] in row_names])
 
     def price_clock_pin(self):
-        """Take a flop's clock pin cost at the reference clock's rate from the spare flops."""
+        """Take a flop's clock pin cost at the reference clock's rate from the spare flops, or as given."""
         self.spares = self.members("spare flops")
+        if self.given_pin_cost is not None:
+            self.pin_cost = self.given_pin_cost
+            progress(f"clock pin of a flop at {self.reference_clock}'s rate: {self.pin_cost * 1e6:.3f} uW, as given")
+            return
         if not self.spares:
             raise BreakdownError("no spare flops to price a clock pin")
         costs = []
@@ -808,7 +823,7 @@ class Breakdown:
                 raise BreakdownError(f"spare flop {name} has no clock")
             rate = self.design.net_activity(self.sinks[name][2])[0]
             if rate <= 0:
-                raise BreakdownError(f"spare flop {name} has a clock that does not toggle")
+                raise BreakdownError(f"spare flop {name} has a clock that does not toggle; give --clock-pin-uw")
             costs.append(self.power[name]["internal_w"] * self.reference_rate / rate)
         self.pin_cost = sum(costs) / len(costs)
         progress(f"clock pin of a flop at {self.reference_clock}'s rate: {self.pin_cost * 1e6:.3f} uW, the mean "
@@ -1015,13 +1030,17 @@ def clock_tables(breakdown, folder):
     part = power_sum([power[name] for name in breakdown.spares])
     add("spare flops, internal", len(breakdown.spares), part["internal_w"], part["switching_w"], part["internal_w"])
     rows.append(["clock network", "", "", "", milliwatts(network)])
+    if breakdown.given_pin_cost is None:
+        pin_source = (f"the mean internal power of the {len(breakdown.spares)} spare flops (whose other inputs are "
+                      f"tied)")
+    else:
+        pin_source = "as given, since the spare flops are not clocked here"
     note = (f"Tree buffers are the instances named clkbuf or clkload and every buffer or inverter on a net reached "
             f"from a clock port ({len(breakdown.unnamed_tree)} of them without such a name). The switching power of "
             f"each clock net is charged to its driver. The clock pin of a register is priced at "
             f"{breakdown.pin_cost * 1e6:.3f} uW at the toggle rate of {breakdown.reference_clock} "
-            f"({breakdown.reference_rate:.4g}/s), the mean internal power of the {len(breakdown.spares)} spare flops "
-            f"(whose other inputs are tied), and scaled by the toggle rate of the register's own clock net. This "
-            f"estimate is part of the registers' internal power.")
+            f"({breakdown.reference_rate:.4g}/s), {pin_source}, and scaled by the toggle rate of the register's own "
+            f"clock net. This estimate is part of the registers' internal power.")
     tables = [rst_table("Clock network", ["Part", "Instances", "Internal mW", "Switching mW", "Total mW"], rows, note)]
     write_csv(folder, "clock_network.csv", ["part", "instances", "internal_w", "switching_w", "total_w"], csv_rows)
 
@@ -1186,10 +1205,13 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the CSV files and the tables")
     parser.add_argument("--clock", default="clk", help="clock whose toggle rate scales the clock pin cost")
     parser.add_argument("--groups", type=int, default=30, help="register groups in the printed table")
+    parser.add_argument("--clock-pin-uw", type=float, help="clock pin cost of a flop at the clock's rate, in uW, "
+                        "where the spare flops are not clocked")
     args = parser.parse_args()
     try:
         paths, design, roots, figures = read_inputs(args.signoff)
-        breakdown = Breakdown(design, roots, args.clock)
+        pin_cost = args.clock_pin_uw * 1e-6 if args.clock_pin_uw is not None else None
+        breakdown = Breakdown(design, roots, args.clock, pin_cost)
         progress(f"writing tables and CSV files to {args.out}")
         os.makedirs(args.out, exist_ok=True)
         tables = total_tables(breakdown, figures, paths, args.out)
