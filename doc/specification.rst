@@ -438,7 +438,14 @@ extra reads, so the power is 5 to 17% lower (r08). The static drop limit of
 24 mV (2%) a rail at 1.25 times peak power is 19.2 mV (1.6% of 1.2 V) at peak
 power, because static drop is linear in current.
 
-Spare groups of two scan flops and nine tied-off gates are placed before the
+Release 2.0 draws at most 87.8 mW at this workload, 15% below the 103.30 mW
+of release 1.1 (run r11), with the same function in every cycle at every
+port. The cut comes from clock gating and from keeping idle registers' data
+pins still; the SRAMs' writes and reads, about 35.9 mW, are set by the
+function.
+
+Spare groups of two scan flops, clocked through a gate that the first flop's
+reset holds shut, and nine tied-off gates are placed before the
 main placement on a 150 um grid in the logic band and at most 150 um apart
 along each channel and column gap. Decap of at least 5% of the standard-cell
 area is inserted before detailed routing, in every 100 um window of rows:
@@ -483,8 +490,9 @@ at which its reset input is high. The domain ignores its inputs at edges 0 and
 Scan is full: every flop is a scan flop, the SRAM interface flops included.
 Nine chains, eight on ``clk`` and one on ``ring_clk``, of about equal length,
 never mix clocks, and none ends on a synchronizer's first stage. Clock gates are
-``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable driven by
-``scan_en``. The RTL has the scan ports, with ``scan_out`` driven low until the
+``sg13g2_slgcp_1``: those of the RTL behind ``clock_gate``, those that
+synthesis infers for registers with an enable, and one in each spare group.
+Every one has its test enable driven by ``scan_en``. The RTL has the scan ports, with ``scan_out`` driven low until the
 chains are stitched after placement.
 
 Register ring

@@ -145,6 +145,7 @@ proc place_in_row {block row x0 insts} {
 # Build and place each group
 set db [ord::get_db]
 set clock_net [[$block findBTerm clk] getNet]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
 set tie_master [$db findMaster $spare_tie_low]
 set flop_master [$db findMaster $spare_flop]
 set clock_gate_master [$db findMaster $spare_clock_gate]
@@ -164,14 +165,14 @@ foreach target $kept {
 
   # Clock the flops through a gate that is held shut
   # A spare flop on the free-running clock draws clock-pin power in every cycle. The gate's enable is the first
-  # flop's output, which its tied reset holds at 0; a tie cell there would stop the clock in timing too. An ECO
-  # that takes a flop moves its clock pin to a clock net.
+  # flop's output, which its tied reset holds at 0; a tie cell there would stop the clock in timing too. Its test
+  # enable is scan_en, as on every clock gate. An ECO that takes a flop moves its clock pin to a clock net.
   set gated [odb::dbNet_create $block ${prefix}_clock]
   set hold [odb::dbNet_create $block ${prefix}_hold]
   set clock_gate [odb::dbInst_create $block $clock_gate_master ${prefix}_clockgate]
   [$clock_gate findITerm CLK] connect $clock_net
   [$clock_gate findITerm GATE] connect $hold
-  [$clock_gate findITerm SCE] connect $low
+  [$clock_gate findITerm SCE] connect $scan_enable_net
   [$clock_gate findITerm GCLK] connect $gated
   [[lindex $flops 0] findITerm Q] connect $hold
   set k 0

@@ -10,7 +10,7 @@ HANDOFF_REPORTS_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # Sign-off run whose IR results are reported, and the name of that run
 HANDOFF_REPORTS_SIGNOFF ?= build/signoff/trigger_summary
-HANDOFF_REPORTS_RUN ?= r11
+HANDOFF_REPORTS_RUN ?= r13
 
 # Documents' copy of the drop map, left empty for a release that the documents do not show
 HANDOFF_REPORTS_DOC_PICTURE ?= doc/images/ir_drop.png

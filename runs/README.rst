@@ -22,7 +22,7 @@ r09, release 1.0 (make signoff)        SIGNOFF PASS    +0.349    0         +0.07
 r10, header ECO, ECO level (record)    sign-off        +0.349    0         +0.073   --             2 (M2Fil.c, M4Fil.c)          1,356,416
 r11, release 1.1, 1.0 level            SIGNOFF PASS    +0.349    0         +0.073   46             0                             1,356,416
 r11, release 1.1, ECO level            SIGNOFF PASS    +0.349    0         +0.073   --             0                             1,356,416
-r12, inferred clock gates              sign-off, 8     +0.471    0         +0.075   67             --                            1,343,962 (route)
+r12, power levers, run F               power check     +0.750    0         +0.101   --             --                            --
 ====================================== =============== ========= ========= ======== ============== ============================= ================
 
 The synthesis slacks of r01 come from the synthesis tool's ideal-clock report,
@@ -39,7 +39,7 @@ averaged over the workload's frames. r10 brought up the header ECO of
 release 1.1 on r09's layout and ran the ECO level's sign-off once with
 ``--record``; the ECO does not route globally, so it has no overflow figure.
 r11 is the release run of 1.1: ``make signoff`` with the release bars over
-both levels and ``make handoff`` on a clean clone. r12 infers clock gates in synthesis
-and runs eight sign-off checks (power, size, equiv, rtl, structure, crossings,
-gatesim, slack) on its final layout; its area is the cell area that the route
-stage counts.
+both levels and ``make handoff`` on a clean clone. r12 breaks release 1.1's
+power down and measures the levers of release 2.0, each on a whole layout
+with the sign-off's power check alone; its slacks are the flow's own of run
+F, the last layout of the record.

@@ -21,25 +21,3 @@ trigger_summary,setup_slack_ns,0.348863
 trigger_summary,synth_cells,38244
 trigger_summary,timed_endpoints,88340
 trigger_summary,wire_length_um,4.70971e+06
-trigger_summary_eco1,bench_frame_cycles,192
-trigger_summary_eco1,bench_latency_own_last_cycles,20
-trigger_summary_eco1,bench_latency_partner_last_cycles,48
-trigger_summary_eco1,bench_latency_partner_wait_cycles,79
-trigger_summary_eco1,bench_latency_short_cycles,63
-trigger_summary_eco1,bench_readout_busy_pct,82.8
-trigger_summary_eco1,bench_trigger_latency_cycles,48
-trigger_summary_eco1,bench_workload_from_ns,13768
-trigger_summary_eco1,bench_workload_to_ns,493286
-trigger_summary_eco1,cell_area_um2,1.35642e+06
-trigger_summary_eco1,core_area_um2,5.3767e+06
-trigger_summary_eco1,die_area_um2,5.58548e+06
-trigger_summary_eco1,excepted_endpoints,29610
-trigger_summary_eco1,exceptions,16
-trigger_summary_eco1,hold_slack_ns,0.073338
-trigger_summary_eco1,max_delays_ns,48.316
-trigger_summary_eco1,period_ns,8.316
-trigger_summary_eco1,power_mw,103.303
-trigger_summary_eco1,setup_slack_ns,0.348896
-trigger_summary_eco1,synth_cells,38157
-trigger_summary_eco1,timed_endpoints,88340
-trigger_summary_eco1,wire_length_um,4.71201e+06
