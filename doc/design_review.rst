@@ -364,3 +364,88 @@ a test or a run, and the state column gives the release run, r11.
        gatesim on r11's layout, run after r11
      - passes after r11: 96.7% and 90.0%, survivors 14, 96 and 106; r11
        itself ran the earlier bench and gave 80.0% of the control draw
+
+Release 2.0 review
+------------------
+
+The low-power respin was worked through as it was built. Each case below
+was settled by a test or a run, and the state column gives the release run,
+r13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 24 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - State
+   * - P1
+     - A new clock gate that opens a cycle late, or shuts while a register
+       still has to load, changes what reaches a port some cycles later,
+       and the locked bench checks only what its model predicts.
+     - high
+     - Every change loads the same data at the same edge as release 1.1.
+       The RTL is compared with release 1.1's at every port in every cycle.
+     - ``make lockstep`` over all twelve bench runs, and
+       ``make lockstep-fail`` with an output delayed by a cycle
+     - passes (r13)
+   * - P2
+     - The frame store's capture registers now load only when a bank's read
+       data arrive. If the read multiplexer took a capture register at any
+       other time, the readout would carry a stale word.
+     - high
+     - A bank's word is taken only while its read is ready, and no other
+       read of the bank is issued until then.
+     - the bench's readout checks and ``make lockstep``
+     - passes (r13)
+   * - P3
+     - Synthesis infers no clock gate where a register's enable comes from
+       registers behind an untimed clear, and the reset synchronizer's scan
+       bypass made every core clear untimed.
+     - medium
+     - A synthesis-only view of the constraints times ``rst_n`` and
+       ``scan_mode`` from ``clk``; layout and sign-off keep the functional
+       constraints. The RTL keeps the bypass for the tester.
+     - the own equivalence proof, and the sign-off's rtl, equiv and gatesim
+     - passes (r13)
+   * - P4
+     - Synthesis ties the test enable of the gates that it infers low, so
+       scan shift would clock none of their flops.
+     - high
+     - The floorplan stage puts ``SCE`` of every clock gate on ``scan_en``.
+     - ``make check-scan``, which failed on a layout without the step
+     - passes (r13)
+   * - P5
+     - A spare flop's clock gate held shut by a tie cell makes timing see a
+       constant clock and leaves the spares unclocked, which the
+       constraint checks refuse.
+     - low
+     - The gate's enable is the first spare flop's output, which its tied
+       reset holds at 0. A spare counts as taken only when it drives a cell
+       outside its group.
+     - the sign-off's clocks and constrained checks, ``make spare-search``
+       and ``make spare-search-fail``
+     - passes (r13)
+   * - P6
+     - A stuck mutant of a new power enable changes no output, so no test can
+       catch it.
+     - low
+     - The sign-off replaces a mutant that a proof shows changes no output.
+       One mutant that a proof replaced in release 1.1
+       (``u_patch_engine.run_phi`` without reset) was not decided within
+       the proof's time limit on the 2.0 RTL and counts as a survivor.
+     - the sign-off's mutants
+     - passes the bars (r13), with that survivor listed
+   * - P7
+     - A respin that moved a pin, the outline or a supply tap would not drop
+       into the ASIC's top level.
+     - high
+     - The floorplan is free inside the outline, and pins, pin order,
+       outline and taps are held to release 1.1's.
+     - the sign-off's frozen check against release 1.1's abstract,
+       ``make check-taps``, and the hand-off comparison of the LEF and pin
+       table with release 1.1's
+     - passes (r13)
