@@ -4,10 +4,9 @@ Integration notes
 These notes are for you if you place ``trigger_summary`` in the trigger
 summary ASIC. The block is flat, with no level below it, so its timing views
 are those of one level and no flat timing across a hierarchy applies. Figures
-named r09 come from release 1.0's release run and those named r11 from
-release 1.1's, both recorded with the project's runs. The figures of the
-sections after the next one were taken from r09 and hold for release 1.1
-too, where no other figure is given.
+named r13 come from release 2.0's release run, r11 from release 1.1's and r09
+from release 1.0's, all recorded with the project's runs. The sections after
+the two on releases give release 2.0.
 
 Release 1.1
 -----------
@@ -118,6 +117,9 @@ edges from north to south. Positions are the centre of each pin shape in um,
 and the width is its extent along the edge. The spare list gives each group's
 box and, for each cell, its master, origin, orientation and whether all its
 inputs but the clock still reach a tie cell (``tied``) or not (``used``).
+Each group's clock gate is listed as ``used``: its enable is the group's
+first flop, which its tied reset holds at 0, so the gate keeps both flops'
+clock shut until a change moves their clock pins to a clock net.
 
 The scan chains file gives ``scan_mode`` and ``scan_en`` for shift (both 1)
 and capture (``scan_mode`` 1, ``scan_en`` 0), then one line for each chain

@@ -602,7 +602,7 @@ def check_spares(path, layout, masters, settings_path, failures):
         failures.append(f"{label}: {len(groups)} groups for {len(placed)} in the DEF, missing {sorted(set(placed) - set(groups))[:5]}, "
                         f"extra {sorted(set(groups) - set(placed))[:5]}")
     settings = read_settings(settings_path)
-    composition = sorted(settings["spare_gates"] + settings["spare_tie_low"])
+    composition = sorted(settings["spare_gates"] + settings["spare_tie_low"] + settings.get("spare_clock_gate", []))
     differing = []
     tied = {"tied": 0, "used": 0, "none": 0}
     for name in sorted(set(placed) & set(groups)):
