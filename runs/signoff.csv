@@ -8,16 +8,16 @@ trigger_summary,bench_readout_busy_pct,82.8
 trigger_summary,bench_trigger_latency_cycles,48
 trigger_summary,bench_workload_from_ns,13768
 trigger_summary,bench_workload_to_ns,493286
-trigger_summary,cell_area_um2,1.35642e+06
+trigger_summary,cell_area_um2,1.37106e+06
 trigger_summary,core_area_um2,5.3767e+06
 trigger_summary,die_area_um2,5.58548e+06
-trigger_summary,excepted_endpoints,29610
+trigger_summary,excepted_endpoints,29708
 trigger_summary,exceptions,16
-trigger_summary,hold_slack_ns,0.073265
+trigger_summary,hold_slack_ns,0.067123
 trigger_summary,max_delays_ns,48.316
 trigger_summary,period_ns,8.316
-trigger_summary,power_mw,103.299
-trigger_summary,setup_slack_ns,0.348863
-trigger_summary,synth_cells,38244
-trigger_summary,timed_endpoints,88340
-trigger_summary,wire_length_um,4.70971e+06
+trigger_summary,power_mw,82.7827
+trigger_summary,setup_slack_ns,0.363944
+trigger_summary,synth_cells,40661
+trigger_summary,timed_endpoints,89394
+trigger_summary,wire_length_um,4.79272e+06
