@@ -22,7 +22,7 @@ r09, release 1.0 (make signoff)        SIGNOFF PASS    +0.349    0         +0.07
 r10, header ECO, ECO level (record)    sign-off        +0.349    0         +0.073   --             2 (M2Fil.c, M4Fil.c)          1,356,416
 r11, release 1.1, 1.0 level            SIGNOFF PASS    +0.349    0         +0.073   46             0                             1,356,416
 r11, release 1.1, ECO level            SIGNOFF PASS    +0.349    0         +0.073   --             0                             1,356,416
-r12, power levers, run F               power check     +0.750    0         +0.101   --             --                            --
+r12, 2.0 sources, run H (record)       SIGNOFF PASS    +0.364    0         +0.067   136            0                             1,371,062
 ====================================== =============== ========= ========= ======== ============== ============================= ================
 
 The synthesis slacks of r01 come from the synthesis tool's ideal-clock report,
@@ -41,5 +41,5 @@ release 1.1 on r09's layout and ran the ECO level's sign-off once with
 r11 is the release run of 1.1: ``make signoff`` with the release bars over
 both levels and ``make handoff`` on a clean clone. r12 breaks release 1.1's
 power down and measures the levers of release 2.0, each on a whole layout
-with the sign-off's power check alone; its slacks are the flow's own of run
-F, the last layout of the record.
+with the sign-off's power check alone, and ends with run H, a whole ``make
+signoff`` of the 2.0 sources with ``--record``, whose figures the row gives.

@@ -112,7 +112,7 @@ D   power recovery on the slack after setup repair 1 to 2      102.19 mW no, 0.0
 E   clock gates inferred by synthesis              3.3         99.15 mW  yes, -3.04 mW
 F   first RTL changes (below)                      14.6        85.10 mW  yes, -14.05 mW
 G   placement and repair pricing power             1 to 2      85.37 mW  no, +0.27 mW
-H   second RTL changes (below), the 2.0 RTL        2.6         (r13)     yes
+H   second RTL changes (below), the 2.0 RTL        2.6         82.78 mW  yes, -2.32 mW
 === ============================================== =========== ========= ==============
 
 * B built the same tree as A (2,835 buffers against 2,819): the sign-off's
@@ -156,8 +156,26 @@ The second set, in the 2.0 RTL as well: the compare unit's issue, subtract
 and descriptor fields clocked only when an event enters each stage
 (estimate 1.4 mW), the result store's capture registers clocked only when a
 read's data arrive (0.33 mW), and the partner sender's count and word queue
-entries clocked only when each loads (0.9 mW). Their figure is that of the
-release run against run F.
+entries clocked only when each loads (0.9 mW). Run H is the whole ``make
+signoff SIGNOFF_FLAGS=--record`` of the 2.0 sources at eight threads, which
+renewed ``runs/signoff.csv`` and ended in SIGNOFF PASS with the lock check
+not applicable (no lock folder beside that clone). Its layout also puts the
+spare clock gates' test enable on ``scan_en``.
+
+=========================== ========== ==========
+Part (make power-breakdown) r11, 1.1   run H, 2.0
+=========================== ========== ==========
+SRAM macros                 35.94      35.94
+registers                   37.43      22.09
+clock tree buffers          13.57      10.36
+clock gates                 0.73       1.22
+spare flops and their gates 1.98       0.35
+synthesized logic           3.98       3.66
+buffers added by layout     9.62       9.11
+fill, decap, ties           0.05       0.05
+total                       103.30     82.78
+=========================== ========== ==========
+
 
 Not tried: moving the readout's logic into the empty north-east beside its
 pins, the hold buffers (0.32 mW in all) and the clock tree's buffer sizes.
