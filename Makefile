@@ -215,11 +215,13 @@ power-sources: $(FLOW_DIR)/grid.def
 	$(PYTHON) scripts/check_power_sources.py --built $(FLOW_DIR)/power_sources.toml --config $(SIGNOFF_CONFIG)
 
 # Outline, rows and pins of release 1.1's final layout, the start of the frozen check
-ABSTRACT_DEF ?= $(ECO_FLOW_DIR)/$(DESIGN).final.def
+# Final DEF of the release to abstract, given on the command line
+ABSTRACT_DEF ?=
 ABSTRACT_RELEASE ?= 1.1
 ABSTRACT_OUT ?= signoff/release_$(ABSTRACT_RELEASE)_abstract.def
 .PHONY: abstract
 abstract:
+	@test -n "$(ABSTRACT_DEF)" || { echo "abstract: give ABSTRACT_DEF, the final DEF of release $(ABSTRACT_RELEASE)"; exit 1; }
 	$(PYTHON) scripts/layout_abstract.py --def $(ABSTRACT_DEF) --release $(ABSTRACT_RELEASE) --out $(ABSTRACT_OUT)
 
 # Hand-off views
