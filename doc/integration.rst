@@ -8,6 +8,57 @@ named r13 come from release 2.0's release run, r11 from release 1.1's and r09
 from release 1.0's, all recorded with the project's runs. The sections after
 the two on releases give release 2.0.
 
+Release 2.0
+-----------
+
+Release 2.0 is a low-power respin of release 1.1. It has release 1.1's
+function in every cycle at every port, the same LEF and pin table, and the
+same twelve supply taps, so you can drop it in where 1.1 stood. The layout
+inside the outline is new: every mask layer changes.
+
+================================ ==================== ====================
+Figure                           Release 1.1 (r11)    Release 2.0 (r13)
+================================ ==================== ====================
+power at the peak workload       103.30 mW            82.78 mW
+VDD and VSS current              86.1 mA              69.0 mA
+current of one tap               13.4 to 15.1 mA      10.7 to 12.5 mA
+static drop VDD, VSS at peak     15.26, 16.07 mV      12.05, 12.62 mV
+same at 1.25 times peak          19.08, 20.09 mV      15.06, 15.77 mV
+setup slack, slow corner         +0.349 ns            +0.364 ns
+hold slack, fast corner          +0.073 ns            +0.067 ns
+clk insertion delay, slow        1.724 ns             2.393 ns
+================================ ==================== ====================
+
+``make handoff`` compares the 2.0 views with release 1.1's, which are kept in
+``releases/1.1/``, and writes the changes to ``build/handoff/changes.txt``.
+The LEF and the pin table must be identical, and the hand-off fails
+otherwise. In run r13:
+
+================================ ==================================================
+View                             Change from release 1.1 (run r13)
+================================ ==================================================
+LEF, pin table                   identical
+Liberty, each mode and corner    744 arcs moved by more than 0.1 ps, 318 or
+                                 319 pins with another capacitance
+GDS, netlists, SPEF, spare list, new layout
+scan chains
+================================ ==================================================
+
+The Liberty arcs moved because the clock tree is deeper: the mean insertion
+delay of ``clk`` at the port registers rose from 1.724 to 2.393 ns at the
+slow corner, with clock gates inferred by synthesis and added in the RTL, so
+the output arcs are later and the input setup and hold arcs shift by as much.
+The input pins' capacitances moved with the new wiring behind them; that of
+``clk`` fell from 28.4 to 11.2 fF at the slow corner. Redo chip-level timing
+with the 2.0 models and parasitics. The port budgets
+of the specification still hold, since they count from the mean clock
+arrival.
+
+To take 2.0 into the chip, replace every view but the LEF, the pin order and
+the SDC, and redo chip-level timing, LVS, DRC and the density check. The
+supply current is lower, so the chip's grid to the taps has more margin than
+for 1.1.
+
 Release 1.1
 -----------
 
@@ -26,11 +77,10 @@ Release GDS sha256                                                           Siz
 1.1     ``f040cc1c715c5b663c24c4c0f4430c382054e1c598b5496c884d023fa11f1627`` 125,192,534
 ======= ==================================================================== ============
 
-The checksums of every layer of the 1.0 GDS are in
-``eco/release_1.0_gds_layers.txt``. ``make handoff`` builds the views of both
-releases, 1.0 into ``build/handoff/`` and 1.1 into ``build/eco1/handoff/``,
-and writes the changes from one to the other to
-``build/eco1/handoff/changes.txt``. In run r11 they were:
+Release 1.1's LEF, pin table and Liberty models are kept in
+``releases/1.1/``, and ``make release-rebuild`` rebuilds both GDS files above
+from commit ca96839 and compares them with these checksums. Release 1.1's
+hand-off, in run r11, gave these changes from release 1.0:
 
 ================================ ==================================================
 View                             Change from release 1.0 (run r11)
@@ -167,20 +217,20 @@ gives less power, because the slots then fill and later frames are not
 written (run r08).
 
 ====== ======== ============ =====================
-Rail   Voltage  Power (r09)  Current (r09)
+Rail   Voltage  Power (r13)  Current (r13)
 ====== ======== ============ =====================
-VDD    1.2 V    103.30 mW    86.1 mA into the taps
-VSS    0 V                   86.1 mA out of the taps
+VDD    1.2 V    82.78 mW     69.0 mA into the taps
+VSS    0 V                   69.0 mA out of the taps
 ====== ======== ============ =====================
 
 ================================ ==========
-Part (r09)                       mW
+Part (r13)                       mW
 ================================ ==========
-clock network                    14.31
-sequential cells                 39.40
-combinational cells              13.65
+clock network                    11.93
+sequential cells                 22.09
+combinational cells              12.82
 SRAM macros                      35.94
-total                            103.30
+total                            82.78
 of which leakage                 0.07
 ================================ ==========
 
@@ -190,23 +240,23 @@ Taps
 Supply enters only at six TopMetal2 taps a rail on the core ring, three on the
 east edge and three on the west, where a TopMetal2 strap meets the ring side.
 Each tap is a 5 x 2.2 um pin of the abstract. Connect your straps there only.
-The currents below are those of the r09 IR solution at the workload's power.
+The currents below are those of the r13 IR solution at the workload's power.
 
 =========== ====== ========= ========= ============
-Tap         Edge   x (um)    y (um)    r09 (mA)
+Tap         Edge   x (um)    y (um)    r13 (mA)
 =========== ====== ========= ========= ============
-VDD_tap0    east   2957.46   362.88    15.1
-VDD_tap1    east   2957.46   967.68    13.5
-VDD_tap2    east   2957.46   1572.48   13.4
-VDD_tap3    west   15.66     362.88    15.0
-VDD_tap4    west   15.66     967.68    14.7
-VDD_tap5    west   15.66     1572.48   14.3
-VSS_tap0    east   2964.46   325.08    14.4
-VSS_tap1    east   2964.46   929.88    13.4
-VSS_tap2    east   2964.46   1534.68   14.3
-VSS_tap3    west   8.66      325.08    14.6
-VSS_tap4    west   8.66      929.88    14.7
-VSS_tap5    west   8.66      1534.68   14.6
+VDD_tap0    east   2957.46   362.88    12.5
+VDD_tap1    east   2957.46   967.68    10.9
+VDD_tap2    east   2957.46   1572.48   10.9
+VDD_tap3    west   15.66     362.88    12.3
+VDD_tap4    west   15.66     967.68    11.5
+VDD_tap5    west   15.66     1572.48   10.7
+VSS_tap0    east   2964.46   325.08    12.0
+VSS_tap1    east   2964.46   929.88    10.9
+VSS_tap2    east   2964.46   1534.68   11.3
+VSS_tap3    west   8.66      325.08    12.0
+VSS_tap4    west   8.66      929.88    11.6
+VSS_tap5    west   8.66      1534.68   10.9
 =========== ====== ========= ========= ============
 
 Static IR drop
@@ -216,27 +266,28 @@ The block's target is a static drop of at most 24 mV (2% of 1.2 V) on each
 rail at 1.25 times peak power, with an ideal supply at the twelve taps. Static
 drop is linear in current, so the same bar is 19.2 mV (1.6%) at peak power,
 and sign-off holds each rail to 1.6% at the workload's power. The worst drop
-of each rail lies near the middle of the logic band under the north edge,
-farthest from the east and west taps.
+of VSS lies near the middle of the logic band under the north edge, and that
+of VDD in the channel between the upper SRAM rows, both far from the east
+and west taps.
 
 ====== ================== ============= ======= =====================================
-Rail   At peak (r09)      At 1.25 times Target  Worst cell pin (x, y in um, layer)
+Rail   At peak (r13)      At 1.25 times Target  Worst cell pin (x, y in um, layer)
 ====== ================== ============= ======= =====================================
-VDD    15.26 mV (1.27%)   19.08 mV      24 mV   (1298.5, 1772.3), Metal1
-VSS    16.07 mV (1.34%)   20.09 mV      24 mV   (1407.6, 1685.6), Metal1
+VDD    12.05 mV (1.00%)   15.06 mV      24 mV   (1088.7, 578.6), Metal1
+VSS    12.62 mV (1.05%)   15.77 mV      24 mV   (1488.5, 1731.5), Metal1
 ====== ================== ============= ======= =====================================
 
 Any drop in your grid between the pads and the taps adds to these figures.
-At 1.25 times peak power the block leaves 4.9 mV of the 24 mV on VDD and
-3.9 mV on VSS.
+At 1.25 times peak power the block leaves 8.9 mV of the 24 mV on VDD and
+8.2 mV on VSS.
 
 .. figure:: images/ir_drop.png
    :width: 100%
 
-   Static drop of r09 at the workload's power, drawn by ``make
+   Static drop of r13 at the workload's power, drawn by ``make
    handoff-reports`` from the sign-off run's IR results. VDD is on the left
    and the rise of VSS on the right. Each point shows the worst cell pin
-   within 7.56 um, on a scale from 0 (dark blue) to 17 mV (red) with a tick
+   within 7.56 um, on a scale from 0 (dark blue) to 13 mV (red) with a tick
    each millivolt. White squares mark the taps, and grey areas hold no cell
    pin (the SRAMs and the die margin).
 
@@ -246,15 +297,15 @@ Clocks and resets
 ============ =================================== ============= ======================
 Clock        Functional mode                     Scan shift    Port register arrival
 ============ =================================== ============= ======================
-``clk``      120.24 MHz (timed at 8.316 ns)      up to 25 MHz  1.724 ns
-``ring_clk`` up to 20 MHz (timed at 50 ns)       up to 25 MHz  1.671 ns
+``clk``      120.24 MHz (timed at 8.316 ns)      up to 25 MHz  2.393 ns
+``ring_clk`` up to 20 MHz (timed at 50 ns)       up to 25 MHz  1.730 ns
 ============ =================================== ============= ======================
 
 ``clk`` runs at three times the bunch-crossing clock. The two clocks are
 asynchronous, and ``ring_clk`` may have any phase. The block was timed with
 0.25 ns of setup and 0.05 ns of hold uncertainty on each clock, so the jitter
 of your clocks at the pins must fit in those. The last column is the mean
-insertion delay to the port registers at the slow corner (r09), from which
+insertion delay to the port registers at the slow corner (r13), from which
 the port budgets count.
 
 Each domain has its own active-low reset, ``rst_n`` for the core and
@@ -360,9 +411,9 @@ interface flops included. The spare flops are not on a chain. Chains never mix
 clocks, and ``scan_in[i]`` feeds chain i, which ends at ``scan_out[i]``.
 
 ======== ============ =============
-Chains   Clock        Flops (r09)
+Chains   Clock        Flops (r13)
 ======== ============ =============
-0 to 7   ``clk``      1,697 or 1,698
+0 to 7   ``clk``      1,703 or 1,704
 8        ``ring_clk`` 732
 ======== ============ =============
 
@@ -388,7 +439,7 @@ The SRAM enables come from scan flops, so the macros are read and written at
 random addresses while you shift. Model the macros as black boxes in pattern
 generation and mask the flops that capture ``A_DOUT``, whose values are then
 unknown. Only the shift has been simulated: every chain of the routed netlist
-passed 256 bits with none wrong (r09). No patterns were generated, no capture
+passed 256 bits with none wrong (r13). No patterns were generated, no capture
 was simulated, and the fault coverage is not known.
 
 SRAM test
@@ -426,21 +477,21 @@ broken inputs.
 
 After fill, every layer from Metal1 to Metal5 stays within 25 points of
 density between adjacent 100 um windows outside the SRAMs. The table covers
-the 322 windows that the check judges (r09). The kit's own density rules
-passed in r09's DRC on the filled GDS.
+the 322 windows that the check judges (r13). The kit's own density rules
+passed in r13's DRC on the filled GDS.
 
 ======== ======= ======== ======= ===========
 Layer    Min %   Mean %   Max %   Worst step
 ======== ======= ======== ======= ===========
-Metal1   39.3    40.5     45.5    5.7
-Metal2   30.2    39.1     41.7    9.7
-Metal3   29.3    39.4     42.6    9.9
-Metal4   24.4    39.4     42.3    15.0
-Metal5   21.5    39.5     42.6    18.4
+Metal1   39.4    40.5     45.4    5.9
+Metal2   29.0    39.2     42.7    9.6
+Metal3   28.7    39.4     42.6    11.0
+Metal4   26.7    39.2     42.1    12.3
+Metal5   19.8    39.3     42.6    17.2
 ======== ======= ======== ======= ===========
 
-Decap is 63.0% of the standard-cell area, because rows without logic keep
+Decap is 61.7% of the standard-cell area, because rows without logic keep
 their decap in place of plain fill, and every one of the 450 windows of rows
-holds decap (r09). The 392 spare flops and 1,764 spare gates are 3.64% of the
+holds decap (r13). The 392 spare flops and 1,764 spare gates are 3.51% of the
 instances without fill and decap, and no row site is more than 131.5 um from
-a spare gate or 130.8 um from a spare flop (r09).
+a spare gate or 129.1 um from a spare flop (r13).

@@ -23,6 +23,7 @@ r10, header ECO, ECO level (record)    sign-off        +0.349    0         +0.07
 r11, release 1.1, 1.0 level            SIGNOFF PASS    +0.349    0         +0.073   46             0                             1,356,416
 r11, release 1.1, ECO level            SIGNOFF PASS    +0.349    0         +0.073   --             0                             1,356,416
 r12, 2.0 sources, run H (record)       SIGNOFF PASS    +0.364    0         +0.067   136            0                             1,371,062
+r13, release 2.0 (make signoff)        SIGNOFF PASS    +0.364    0         +0.067   136            0                             1,371,062
 ====================================== =============== ========= ========= ======== ============== ============================= ================
 
 The synthesis slacks of r01 come from the synthesis tool's ideal-clock report,
@@ -43,3 +44,6 @@ both levels and ``make handoff`` on a clean clone. r12 breaks release 1.1's
 power down and measures the levers of release 2.0, each on a whole layout
 with the sign-off's power check alone, and ends with run H, a whole ``make
 signoff`` of the 2.0 sources with ``--record``, whose figures the row gives.
+r13 is the release run of 2.0: ``make signoff`` with the release bars and
+``make handoff`` on a clean clone, whose layout equals run H's byte for
+byte.
