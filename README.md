@@ -125,7 +125,9 @@ release run's power check (the clock pin of a flop priced at release 1.1's
 
 ## State
 
-Release 2.0 is closed: it is specified, built from the RTL to its filled GDS, signed off under the release bars with the power goal met, and its hand-off views are built and compared with release 1.1's.
+Release 2.0 is closed: it is specified, built from the RTL to its filled
+GDS, signed off under the release bars with the power goal met, and its
+hand-off views are built and compared with release 1.1's.
 
 Closed in 2.0:
 
