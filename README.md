@@ -26,8 +26,9 @@ signoff` exit 0 after 4,657 s, then `make handoff` exit 0 after 413 s). CI
 passed on a clean clone of the same commit in 1,217 s. Nothing is open in
 [signoff/pending](signoff/pending); the known weaknesses are listed under
 State. The commits after 5390088 add the records, documents and pictures,
-and ask `make abstract` for its DEF; none changes the RTL, the flow or the
-layout.
+ask `make abstract` for its DEF, and take the comment line that named the
+writing program out of release 1.1's stored views. None of them changes the
+RTL, the flow or the layout.
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
