@@ -2,8 +2,25 @@
 
 include tools/tools.mk
 
+# Level: trigger_summary (release 2.0) or trigger_summary_compact (the compact derivative), both from the same
+# synthesized netlist, each with its own settings over the common ones and its own build folder
+LEVELS := trigger_summary trigger_summary_compact
+LEVEL ?= trigger_summary
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL $(LEVEL) is none of $(LEVELS))
+endif
+LEVEL_BUILD := $(if $(filter trigger_summary,$(LEVEL)),build,build/$(LEVEL))
+# A candidate of a level's field, in a folder of its own settings, for comparing floorplans
+FLOW_FIELD ?=
+LEVEL_SETTINGS_DIRS := $(wildcard flow/settings/$(LEVEL)) $(if $(FLOW_FIELD),flow/settings/$(LEVEL)/$(FLOW_FIELD))
+FLOW_SETTINGS := $(subst $(eval) ,:,$(strip flow/settings $(LEVEL_SETTINGS_DIRS)))
+LEVEL_SETTINGS_FILES := $(foreach dir,$(LEVEL_SETTINGS_DIRS),$(wildcard $(dir)/*.tcl))
+export FLOW_SETTINGS
+# Layout abstract that holds the level's supply taps: release 1.1's for trigger_summary, its own for a derivative
+LEVEL_ABSTRACT := $(if $(filter trigger_summary,$(LEVEL)),signoff/release_1.1_abstract.def,signoff/$(LEVEL)_abstract.def)
+
 # Flow settings
-FLOW_DIR ?= build/flow
+FLOW_DIR ?= $(LEVEL_BUILD)/flow
 FLOW_NETLIST ?= build/synth/trigger_summary.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_REPAIR_SDC ?= constraints/flow.sdc
@@ -28,11 +45,11 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_MASTERS:%=$(SRAM_REF)/gds/%.gds)
 
 # Stage inputs
-FLOW_COMMON := flow/settings/common.tcl flow/common.tcl $(FLOW_HOOK_FILES)
+FLOW_COMMON := flow/settings/common.tcl flow/common.tcl flow/level.tcl $(LEVEL_SETTINGS_FILES) $(FLOW_HOOK_FILES)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/settings/floorplan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
     $(FLOW_PINORDER) $(FLOW_NETLIST)
 GRID_INPUTS := $(FLOW_COMMON) flow/settings/grid.tcl flow/grid.tcl flow/spares.tcl $(FLOW_DIR)/floorplan.def
-PLACE_INPUTS := $(FLOW_COMMON) flow/settings/place.tcl flow/place.tcl flow/constraints.tcl $(FLOW_SDC) $(FLOW_DIR)/grid.def
+PLACE_INPUTS := $(FLOW_COMMON) flow/settings/place.tcl flow/place.tcl flow/select_region.tcl flow/constraints.tcl $(FLOW_SDC) $(FLOW_DIR)/grid.def
 STITCH_INPUTS := $(FLOW_COMMON) flow/settings/place.tcl flow/stitch.tcl flow/constraints.tcl $(FLOW_SDC) $(FLOW_DIR)/place.def
 CTS_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/cts.tcl flow/summary.tcl flow/constraints.tcl $(FLOW_REPAIR_SDC) \
     $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_DIR)/stitched.def
@@ -62,7 +79,7 @@ gds: $(FLOW_DIR)/$(DESIGN).final.gds
 # Renew a stage's stamp only when its inputs' content changes
 define flow_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "threads $(FLOW_THREADS)"; } > $@.new
+	@{ sha256sum $(1); echo "threads $(FLOW_THREADS)"; echo "settings $(FLOW_SETTINGS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ renewed"; fi
 endef
 
@@ -160,12 +177,22 @@ doc/images/placed.png: build/flow/placed.png
 	@mkdir -p $(@D)
 	convert $< -resize 960x -colors 64 $@
 
+# Map of global routing overflow over the SRAM field, from the stitch stage or, with CONGESTION_STAGE=route, the
+# route stage
+CONGESTION_STAGE ?= stitch
+CONGESTION_REPORT := $(FLOW_DIR)/$(if $(filter route,$(CONGESTION_STAGE)),route_congestion,congestion).rpt
+CONGESTION_DEF := $(FLOW_DIR)/$(if $(filter route,$(CONGESTION_STAGE)),cts,stitched).def
+.PHONY: congestion-map
+congestion-map:
+	$(PYTHON) scripts/congestion_map.py --def $(CONGESTION_DEF) --settings $(FLOW_SETTINGS) --congestion $(CONGESTION_REPORT) \
+	    --png $(FLOW_DIR)/congestion_$(CONGESTION_STAGE).png
+
 # Floorplan, scan and spare checks on the placed design
-FLOW_CHECK_ARGS := --def $(FLOW_DIR)/stitched.def --settings flow/settings --outline $(FLOW_DIR)/outline.txt \
+FLOW_CHECK_ARGS := --def $(FLOW_DIR)/stitched.def --settings $(FLOW_SETTINGS) --outline $(FLOW_DIR)/outline.txt \
     --pinorder $(FLOW_PINORDER) --chains $(FLOW_DIR)/scan_chains.txt
 flow-checks: $(FLOW_DIR)/stitched.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_CHECK_ARGS)
-	$(PYTHON) scripts/spare_distance.py --def $(FLOW_DIR)/stitched.def --settings flow/settings
+	$(PYTHON) scripts/spare_distance.py --def $(FLOW_DIR)/stitched.def --settings $(FLOW_SETTINGS)
 
 # Show that each check fails on a broken copy of the design
 flow-checks-fail: $(FLOW_DIR)/stitched.def
@@ -191,21 +218,39 @@ include make/pending.mk
 # Continuous integration
 include make/ci.mk
 
-# Sign-off: the whole build from synthesis to GDS, the project's own checks, then the sign-off command
-SIGNOFF_CONFIG ?= signoff/trigger_summary.toml
-SIGNOFF_OUT ?= build/signoff/trigger_summary
+# Sign-off of one level: the whole build from synthesis to GDS, the project's own checks, then the sign-off command
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-OWN_CHECKS ?= power-sources flow-checks checks
-.PHONY: signoff own-checks power-sources
+# Release 2.0's layout stays as released, so its level also holds its GDS to the checksum on record
+OWN_CHECKS ?= power-sources flow-checks checks $(if $(filter trigger_summary,$(LEVEL)),check-release-2.0)
+SIGNOFF_LEVELS ?= $(LEVELS)
+.PHONY: signoff signoff-level own-checks power-sources
+
+# Sign off every level in turn, and pass only when each passes
+signoff:
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	    echo "signoff: level $$level"; \
+	    $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    $(MAKE) --no-print-directory signoff-verdict LEVEL=$$level || status=1; \
+	done; exit $$status
 
 # Run the own checks once the layout is built, then sign-off even where they failed, and pass only when both pass
 # The sign-off command stands on a line of its own, so that make -n prints it and does not start it.
-signoff: layout
+signoff-level: layout
 	@$(MAKE) --no-print-directory -k own-checks; echo $$? > $(FLOW_DIR)/own_checks.status
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(FLOW_DIR)/signoff.status
 	@$(MAKE) --no-print-directory worst-paths PATHS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+	@$(MAKE) --no-print-directory signoff-verdict
+
+# Verdict of one level
+.PHONY: signoff-verdict
+signoff-verdict:
+	@echo "signoff: level $(LEVEL)"
 	@$(PYTHON) scripts/signoff_verdicts.py $(FLOW_DIR) $(SIGNOFF_OUT)
 
 own-checks: $(OWN_CHECKS)
@@ -218,7 +263,7 @@ power-sources: $(FLOW_DIR)/grid.def
 # Final DEF of the release to abstract, given on the command line
 ABSTRACT_DEF ?=
 ABSTRACT_RELEASE ?= 1.1
-ABSTRACT_OUT ?= signoff/release_$(ABSTRACT_RELEASE)_abstract.def
+ABSTRACT_OUT ?= $(if $(filter trigger_summary,$(LEVEL)),signoff/release_$(ABSTRACT_RELEASE)_abstract.def,$(LEVEL_ABSTRACT))
 .PHONY: abstract
 abstract:
 	@test -n "$(ABSTRACT_DEF)" || { echo "abstract: give ABSTRACT_DEF, the final DEF of release $(ABSTRACT_RELEASE)"; exit 1; }

@@ -1,7 +1,8 @@
 # Views and database loading
 
 # Read common settings
-source [file join [file dirname [info script]] settings common.tcl]
+source [file join [file dirname [info script]] level.tcl]
+source_settings common
 set_thread_count $thread_count
 
 # Inputs and results

@@ -1,6 +1,7 @@
 # Clock tree and timing repair
 
-source [file join [file dirname [info script]] settings cts.tcl]
+source [file join [file dirname [info script]] level.tcl]
+source_settings cts
 source [file join [file dirname [info script]] common.tcl]
 read_db $results/stitched.odb
 set block [ord::get_db_block]

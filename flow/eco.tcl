@@ -1,8 +1,9 @@
 # Timing ECO on the routed design
 
-source [file join [file dirname [info script]] settings cts.tcl]
-source [file join [file dirname [info script]] settings route.tcl]
-source [file join [file dirname [info script]] settings eco.tcl]
+source [file join [file dirname [info script]] level.tcl]
+source_settings cts
+source_settings route
+source_settings eco
 source [file join [file dirname [info script]] common.tcl]
 source [file join $::env(FLOW_HOOKS) routed_repair.tcl]
 source [file join [file dirname [info script]] rc_rules.tcl]

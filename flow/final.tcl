@@ -1,8 +1,9 @@
 # Fill cells and final database
 
-source [file join [file dirname [info script]] settings cts.tcl]
-source [file join [file dirname [info script]] settings route.tcl]
-source [file join [file dirname [info script]] settings eco.tcl]
+source [file join [file dirname [info script]] level.tcl]
+source_settings cts
+source_settings route
+source_settings eco
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] rc_rules.tcl]
 read_db $results/eco.odb

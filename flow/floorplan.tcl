@@ -1,7 +1,8 @@
 # Floorplan
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings floorplan.tcl]
+source [file join [file dirname [info script]] level.tcl]
+source_settings floorplan
 read_verilog $netlist
 link_design $design
 set block [ord::get_db_block]

@@ -1,7 +1,8 @@
 # Power grid and spares
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings grid.tcl]
+source [file join [file dirname [info script]] level.tcl]
+source_settings grid
 read_db $results/floorplan.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -1,7 +1,8 @@
 # Hand-off timing views of one corner and mode
 
 set flow_dir [file dirname [info script]]
-source [file join $flow_dir settings common.tcl]
+source [file join $flow_dir level.tcl]
+source_settings common
 set_thread_count $thread_count
 set views $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
@@ -18,7 +19,8 @@ set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 
 # Capacitance of each corner's extraction over the rules' nominal, as sign-off scales it: maximum at the
 # slow corner, minimum at the fast one, nominal at the typical one
-source [file join $flow_dir settings eco.tcl]
+source [file join $flow_dir level.tcl]
+source_settings eco
 source [file join $flow_dir rc_rules.tcl]
 set rc_corner_factors [dict create slow_1p08V_125C $rc_max_factor typ_1p20V_25C 1.0 fast_1p32V_m40C $rc_min_factor]
 

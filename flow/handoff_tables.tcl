@@ -1,7 +1,8 @@
 # Hand-off tables: ports, spare groups and scan chains
 
 set flow_dir [file dirname [info script]]
-source [file join $flow_dir settings common.tcl]
+source [file join $flow_dir level.tcl]
+source_settings common
 set_thread_count $thread_count
 set views $::env(HANDOFF_DIR)
 

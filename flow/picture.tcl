@@ -1,6 +1,7 @@
 # Layout picture
 
-source [file join [file dirname [info script]] settings common.tcl]
+source [file join [file dirname [info script]] level.tcl]
+source_settings common
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $sram_masters {

@@ -1,19 +1,24 @@
 # Placement
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings place.tcl]
+source [file join [file dirname [info script]] level.tcl]
+source_settings place
 read_db $results/grid.odb
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] constraints.tcl]
 check_constraints $results/place_check_setup.rpt
 
-# Find channels between SRAM rows, above the south channel
+# Find channels between SRAM rows, above the south channel, across the columns of the field
 set core_box [$block getCoreArea]
 set edges {}
+set field_x0 [$core_box xMax]
+set field_x1 [$core_box xMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     lappend edges [list [$box yMin] [$box yMax]]
+    set field_x0 [expr {min($field_x0, [$box xMin])}]
+    set field_x1 [expr {max($field_x1, [$box xMax])}]
   }
 }
 set edges [lsort -integer -index 0 $edges]
@@ -30,17 +35,21 @@ foreach edge [lrange $edges 1 end] {
 # Thin out logic there while placing, since both rows' pins need the channel's tracks
 set blockages {}
 foreach channel $channels {
-  set blockage [odb::dbBlockage_create $block [$core_box xMin] [lindex $channel 0] [$core_box xMax] [lindex $channel 1]]
+  set blockage [odb::dbBlockage_create $block $field_x0 [lindex $channel 0] $field_x1 [lindex $channel 1]]
   $blockage setMaxDensity $channel_density
   lappend blockages $blockage
 }
 puts "Channels thinned to $channel_density%: [llength $blockages]"
+
+# Keep the read select of the banks behind the first SRAM row in the channel south of that row
+source [file join [file dirname [info script]] select_region.tcl]
 
 # Place timing driven at the slow corner
 global_placement -timing_driven -density $place_density
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
+pull_select_into_region
 
 # Repair slew, load and setup, then legalize
 estimate_parasitics -placement

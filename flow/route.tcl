@@ -1,7 +1,8 @@
 # Routing
 
-source [file join [file dirname [info script]] settings cts.tcl]
-source [file join [file dirname [info script]] settings route.tcl]
+source [file join [file dirname [info script]] level.tcl]
+source_settings cts
+source_settings route
 source [file join [file dirname [info script]] common.tcl]
 source [file join $::env(FLOW_HOOKS) routed_repair.tcl]
 read_db $results/cts.odb

@@ -1,6 +1,7 @@
 # Nearest free spares of named registers and points
 
-source [file join [file dirname [info script]] settings common.tcl]
+source [file join [file dirname [info script]] level.tcl]
+source_settings common
 source [file join [file dirname [info script]] spare_search.tcl]
 set_thread_count $thread_count
 read_db $::env(SPARE_SEARCH_DB)

@@ -1,6 +1,7 @@
 # Spare search on a final database
 
-source [file join [file dirname [info script]] settings grid.tcl]
+source [file join [file dirname [info script]] level.tcl]
+source_settings grid
 
 # Index instances by their names without the DEF escapes
 proc index_instances {block} {

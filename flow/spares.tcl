@@ -62,7 +62,12 @@ foreach channel $channels {
     lappend targets [list $x $y channel]
   }
 }
+# A gap too narrow for a group's row piece is left to the fill step below
+set gap_min [expr {round($spare_gap_min * $dbu)}]
 foreach gap $column_gaps {
+  if {[lindex $gap 1] - [lindex $gap 0] < $gap_min} {
+    continue
+  }
   set x [expr {([lindex $gap 0] + [lindex $gap 1]) / 2}]
   foreach y [even_points [$core_box yMin] $field_top $pitch] {
     lappend targets [list $x $y gap]
@@ -86,30 +91,6 @@ foreach target $targets {
   }
 }
 
-# Add groups where rows are still out of reach
-set reach [expr {round($spare_reach * $dbu)}]
-set sample [expr {round(20 * $dbu)}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {([$box yMin] - [$core_box yMin]) % (5 * [$box dy]) != 0} {
-    continue
-  }
-  for {set x [expr {[$box xMin] + $sample / 2}]} {$x < [$box xMax]} {incr x $sample} {
-    set y [$box yMin]
-    set covered 0
-    foreach other $kept {
-      if {hypot([lindex $other 0] - $x, [lindex $other 1] - $y) <= $reach} {
-        set covered 1
-        break
-      }
-    }
-    if {!$covered} {
-      set x_fill [expr {min(max($x, [$box xMin] + $sample), [$box xMax] - $sample)}]
-      lappend kept [list $x_fill $y fill]
-    }
-  }
-}
-
 # Find a row piece that holds a span
 proc find_row {block x0 x1 y} {
   set best ""
@@ -126,6 +107,36 @@ proc find_row {block x0 x1 y} {
     }
   }
   return $best
+}
+
+# Add groups where rows are still out of reach
+# A point keeps the sample step from the ends of its row piece, or, where no row piece holds the group's flop
+# row there, half of that row
+set reach [expr {round($spare_reach * $dbu)}]
+set sample [expr {round(20 * $dbu)}]
+set flop_half [expr {([[[ord::get_db] findMaster $spare_clock_gate] getWidth] + 2 * [[[ord::get_db] findMaster $spare_flop] getWidth]) / 2}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {([$box yMin] - [$core_box yMin]) % (5 * [$box dy]) != 0} {
+    continue
+  }
+  for {set x [expr {[$box xMin] + $sample / 2}]} {$x < [$box xMax]} {incr x $sample} {
+    set y [$box yMin]
+    set covered 0
+    foreach other $kept {
+      if {hypot([lindex $other 0] - $x, [lindex $other 1] - $y) <= $reach} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      set x_fill [expr {min(max($x, [$box xMin] + $sample), [$box xMax] - $sample)}]
+      if {[find_row $block [expr {$x_fill - $flop_half}] [expr {$x_fill + $flop_half}] $y] eq ""} {
+        set x_fill [expr {min(max($x, [$box xMin] + $flop_half), [$box xMax] - $flop_half)}]
+      }
+      lappend kept [list $x_fill $y fill]
+    }
+  }
 }
 
 # Lay out cells left to right in a row
@@ -207,7 +218,7 @@ foreach target $kept {
   }
   set flop_row [find_row $block [expr {$x - $flop_width / 2}] [expr {$x + $flop_width / 2}] $y]
   if {$flop_row eq ""} {
-    error "no row for spare group $prefix"
+    error "no row for spare group $prefix, a $kind point at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um"
   }
   set row_height [[$flop_row getSite] getHeight]
   set gate_y [expr {[[$flop_row getBBox] yMin] + $row_height}]

@@ -1,7 +1,8 @@
 # Scan stitching, repair and reports
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings place.tcl]
+source [file join [file dirname [info script]] level.tcl]
+source_settings place
 read_db $results/place.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -2,7 +2,7 @@
 
 # Inputs: the final layout of the flow
 FLOW_DIR ?= build/flow
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(LEVEL_BUILD)/checks
 CHECKS_DEF ?= $(FLOW_DIR)/route.def
 CHECKS_GDS ?= $(FLOW_DIR)/trigger_summary.final.gds
 CHECKS_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
@@ -10,10 +10,10 @@ CHECKS_NETLIST ?= $(CHECKS_DIR)/final.v
 CHECKS_SPEF ?= $(FLOW_DIR)/final_slow.spef
 CHECKS_SYNTH_NETLIST ?= build/synth/trigger_summary.v
 CHECKS_SDC ?= constraints/func.sdc
-CHECKS_SETTINGS ?= flow/settings
+CHECKS_SETTINGS ?= $(FLOW_SETTINGS)
 CHECKS_RTL ?= $(sort $(wildcard rtl/*.sv))
 CHECKS_THREADS ?= 4
-PATHS_SPEF_DIR ?= build/signoff/trigger_summary/parasitics
+PATHS_SPEF_DIR ?= build/signoff/$(LEVEL)/parasitics
 CHECKS_TIMEOUT ?= 900
 
 # Tools; tools/tools.mk names the simulator for RTL (SIM_EXE) and netlists (SIM_NETLIST_EXE)
@@ -153,8 +153,8 @@ check-gds-checksums: checks-force
 	$(LAYOUT_PYTHON) scripts/gds_layers.py compare $(GDS_CHECKSUMS_GDS) --table $(GDS_CHECKSUMS_TABLE) \
 	    --layers $(GDS_CHECKSUMS_LAYERS) --threads $(CHECKS_THREADS)
 
-# Supply taps of a final layout against release 1.1's abstract
-TAPS_ABSTRACT ?= signoff/release_1.1_abstract.def
+# Supply taps of a final layout against the level's abstract
+TAPS_ABSTRACT ?= $(LEVEL_ABSTRACT)
 TAPS_DEF ?= $(CHECKS_DEF)
 
 .PHONY: check-taps check-taps-fail
@@ -169,7 +169,7 @@ check-taps-fail: checks-force
 	$(PYTHON) scripts/taps_bad_inputs.py --def $(TAPS_DEF) --abstract $(TAPS_ABSTRACT) --work $(CHECKS_DIR)/taps_bad_inputs
 
 # Power breakdown of a sign-off run
-POWER_SIGNOFF ?= build/signoff/trigger_summary
+POWER_SIGNOFF ?= build/signoff/$(LEVEL)
 POWER_DIR ?= $(CHECKS_DIR)/power_breakdown
 # Clock pin cost of a flop at clk's rate, from release 1.1's spare flops (run r11), which were clocked then
 POWER_CLOCK_PIN_UW ?= 5.037

@@ -1,6 +1,6 @@
 # Hand-off views for chip integration
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(LEVEL_BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

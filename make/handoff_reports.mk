@@ -1,15 +1,15 @@
 # IR drop and density reports for the hand-off
 
-HANDOFF_REPORTS_DIR ?= build/handoff/reports
+HANDOFF_REPORTS_DIR ?= $(HANDOFF_DIR)/reports
 HANDOFF_REPORTS_THREADS ?= 2
-HANDOFF_REPORTS_GDS ?= build/flow/trigger_summary.final.gds
-HANDOFF_REPORTS_DEF ?= build/flow/trigger_summary.final.def
-HANDOFF_REPORTS_SETTINGS ?= flow/settings
-HANDOFF_REPORTS_CONFIG ?= signoff/trigger_summary.toml
+HANDOFF_REPORTS_GDS ?= $(FLOW_DIR)/$(DESIGN).final.gds
+HANDOFF_REPORTS_DEF ?= $(FLOW_DIR)/$(DESIGN).final.def
+HANDOFF_REPORTS_SETTINGS ?= $(FLOW_SETTINGS)
+HANDOFF_REPORTS_CONFIG ?= $(SIGNOFF_CONFIG)
 HANDOFF_REPORTS_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # Sign-off run whose IR results are reported, and the name of that run
-HANDOFF_REPORTS_SIGNOFF ?= build/signoff/trigger_summary
+HANDOFF_REPORTS_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_REPORTS_RUN ?= r13
 
 # Documents' copy of the drop map, left empty for a release that the documents do not show

@@ -34,3 +34,25 @@ release-rebuild-check:
 	    if [ "$$sum" = "$$3" ]; then echo "release-rebuild: $$1 PASS, sha256 $$sum"; \
 	    else echo "release-rebuild: $$1 FAIL, sha256 $$sum, on record $$3"; status=1; fi; \
 	done; exit $$status
+
+# Release 2.0's GDS, rebuilt by this commit, against its checksum
+RELEASE_2_0_SHA256 ?= 38dd8a01610d87b9c44ef99f296dcc304e49ce88499ecd8276c9e2254590942f
+RELEASE_2_0_GDS ?= build/flow/$(DESIGN).final.gds
+
+.PHONY: check-release-2.0 check-release-2.0-fail
+
+check-release-2.0:
+	@test -f $(RELEASE_2_0_GDS) || { echo "check-release-2.0: FAIL, no $(RELEASE_2_0_GDS)"; exit 1; }
+	@sum=$$(sha256sum $(RELEASE_2_0_GDS) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_2_0_SHA256)" ]; then echo "check-release-2.0: PASS, $(RELEASE_2_0_GDS) sha256 $$sum"; \
+	else echo "check-release-2.0: FAIL, $(RELEASE_2_0_GDS) sha256 $$sum, release 2.0 on record $(RELEASE_2_0_SHA256)"; exit 1; fi
+
+# Show that the check fails on a copy with one byte changed, and on a missing GDS
+check-release-2.0-fail:
+	@mkdir -p build/checks/release_2_0_bad_inputs
+	@cp $(RELEASE_2_0_GDS) build/checks/release_2_0_bad_inputs/changed.gds
+	@printf '\001' | dd of=build/checks/release_2_0_bad_inputs/changed.gds bs=1 seek=4096 conv=notrunc status=none
+	@for gds in build/checks/release_2_0_bad_inputs/changed.gds build/checks/release_2_0_bad_inputs/missing.gds; do \
+	    if $(MAKE) --no-print-directory check-release-2.0 RELEASE_2_0_GDS=$$gds; then \
+	        echo "check-release-2.0-fail: FAIL, the check passed $$gds"; exit 1; fi; \
+	done; echo "check-release-2.0-fail: PASS, the check failed on a changed and on a missing GDS"

@@ -64,7 +64,17 @@ def main():
     buffer = re.escape(link.group(1))
     open(inverted, "w").write(re.sub(rf"^(\s*- {buffer}) sg13g2_buf_\w+", r"\1 sg13g2_inv_1", text, count=1, flags=re.M))
 
+    # Hold the layout to settings that it was not built with: another outline, and one column more
+    other_outline = os.path.join(scratch, "other_outline")
+    os.makedirs(other_outline, exist_ok=True)
+    open(os.path.join(other_outline, "floorplan.tcl"), "w").write("set core_size_pinned {2000.160 1250.000}\n")
+    other_columns = os.path.join(scratch, "other_columns")
+    os.makedirs(other_columns, exist_ok=True)
+    open(os.path.join(other_columns, "floorplan.tcl"), "w").write("set field_columns {west middle middle east}\n")
+
     cases = [
+        ("check_floorplan.py", "a pinned core of another size", replace_arg(floorplan_args, "--settings", f"{args.settings}:{other_outline}")),
+        ("check_floorplan.py", "four columns in the settings", replace_arg(floorplan_args, "--settings", f"{args.settings}:{other_columns}")),
         ("check_floorplan.py", "an SRAM in R180", replace_arg(floorplan_args, "--def", turned)),
         ("check_floorplan.py", f"the scan link buffer {link.group(1)} made an inverter", replace_arg(floorplan_args, "--def", inverted)),
         ("check_floorplan.py", "two north pins swapped", replace_arg(floorplan_args, "--pinorder", swapped)),

@@ -55,6 +55,10 @@ def check_outline(design, settings, outline, sizes):
     for component in design["components"].values():
         width, height = sizes[component["master"]]
         cell_area += width * height
+    pinned = settings.get("core_size_pinned", "").split()
+    if len(pinned) == 2:
+        check(abs(core_width - float(pinned[0])) < 0.48 and abs(core_height - float(pinned[1])) < 3.78,
+              f"core {core_width:.2f} x {core_height:.2f} um as pinned ({pinned[0]} x {pinned[1]}, to whole sites and rows)")
     placed = cell_area / (core_width * core_height)
     print(f"  note  placed utilization {100 * placed:.1f}% with buffers and spares")
     return core
@@ -102,11 +106,43 @@ def check_macros(design, settings, sizes, core):
             relation = f"keeps {allowed / dbu:.2f} um from"
             check(gap == allowed, f"{name} {relation} its back-to-back neighbour {neighbour}")
 
-    # Columns flush with the core edges
-    west = min(b[0] for b in boxes.values())
-    east = max(b[2] for b in boxes.values())
-    check(west == core[0], f"west column flush with the core edge ({(west - core[0]) / dbu:.3f} um)")
-    check(abs(east - core[2]) < 0.5 * dbu, f"east column flush with the core edge ({(core[2] - east) / dbu:.3f} um)")
+    # Columns of the settings, west to east: outer ones flush with the core edges, inner ones a side gap away
+    columns = settings["field_columns"].split()
+    spans = []
+    for box in sorted(boxes.values()):
+        if spans and box[0] < spans[-1][1]:
+            spans[-1][1] = max(spans[-1][1], box[2])
+        else:
+            spans.append([box[0], box[2]])
+    starts = [span[0] for span in spans]
+    ends = [span[1] for span in spans]
+    check(len(spans) == len(columns), f"{len(spans)} SRAM columns, {len(columns)} in the settings ({' '.join(columns)})")
+    if len(spans) == len(columns):
+        side_gap = float(settings["side_gap"]) * dbu
+        for index, name in enumerate(columns):
+            if name == "west":
+                check(starts[index] == core[0], f"west column flush with the core edge ({(starts[index] - core[0]) / dbu:.3f} um)")
+            elif name == "east":
+                check(abs(ends[index] - core[2]) < 0.5 * dbu, f"east column flush with the core edge ({(core[2] - ends[index]) / dbu:.3f} um)")
+            elif name == "east_inner" and index + 1 < len(columns):
+                gap = starts[index + 1] - ends[index]
+                check(gap >= side_gap, f"east_inner column {gap / dbu:.2f} um from the east column, at least {side_gap / dbu:.2f}")
+            elif name == "west_inner" and index > 0:
+                gap = starts[index] - ends[index - 1]
+                check(gap >= side_gap, f"west_inner column {gap / dbu:.2f} um from the west column, at least {side_gap / dbu:.2f}")
+            elif name != "middle":
+                check(False, f"column {name} has no rule")
+
+    # Rows of the settings, south to north, each in its orientation
+    field_rows = re.findall(r"\{(\w+) (R0|MX) \{([^}]*)\}\}", settings["field_rows"])
+    bottoms = sorted({b[1] for name, b in boxes.items() if sizes[macros[name]["master"]] == sizes[masters[0]]})
+    check(len(field_rows) >= 1 and len(bottoms) == len(field_rows),
+          f"{len(bottoms)} rows of bank-sized SRAMs, {len(field_rows)} in the settings")
+    for (row, orientation, roles), bottom in zip(field_rows, bottoms):
+        in_row = [name for name, b in boxes.items() if abs(b[1] - bottom) <= round(float(settings["unlike_macro_gap"]) * dbu)]
+        wanted = "N" if orientation == "R0" else "FS"
+        check(len(in_row) == len(roles.split()) and all(macros[n]["orient"] == wanted for n in in_row),
+              f"row {row}: {len(in_row)} SRAMs in {orientation}, {len(roles.split())} in the settings")
 
     # Keep-outs: no cell within the halo
     intruders = 0

@@ -9,18 +9,33 @@ class CheckError(Exception):
 
 
 def read_settings(path):
-    """Read plain `set NAME VALUE` lines of Tcl settings files."""
+    """Read plain `set NAME VALUE` lines of Tcl settings files.
+
+    PATH is a file, a folder of files, or folders separated by ':', as the flow's FLOW_SETTINGS, whose later
+    settings stand over the earlier ones."""
     settings = {}
-    if os.path.isdir(path):
-        names = sorted(os.listdir(path))
-        text = "".join(open(os.path.join(path, name)).read() for name in names if name.endswith(".tcl"))
-    else:
-        text = open(path).read()
-    for match in re.finditer(r"^set (\w+) (\{.*?\n?\}|\S+)", text, re.M | re.S):
-        name, value = match.groups()
-        if value.startswith("{"):
-            value = value[1:-1]
-        settings[name] = value
+    for part in path.split(":"):
+        if not os.path.exists(part):
+            raise CheckError(f"missing settings {part}")
+        if os.path.isdir(part):
+            names = sorted(os.listdir(part))
+            text = "".join(open(os.path.join(part, name)).read() for name in names if name.endswith(".tcl"))
+        else:
+            text = open(part).read()
+        for match in re.finditer(r"^set (\w+) ", text, re.M):
+            name, start = match.group(1), match.end()
+            if text.startswith("{", start):
+                # Take a braced value up to its own closing brace
+                depth, end = 0, start
+                for end in range(start, len(text)):
+                    depth += {"{": 1, "}": -1}.get(text[end], 0)
+                    if depth == 0:
+                        break
+                if depth != 0:
+                    raise CheckError(f"unbalanced braces in the value of {name} in {part}")
+                settings[name] = text[start + 1:end]
+            else:
+                settings[name] = re.match(r"\S*", text[start:]).group(0)
     return settings
 
 

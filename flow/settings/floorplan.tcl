@@ -8,7 +8,12 @@ set core_margin 20.0
 set core_size_pinned {2932.800 1833.300}
 set site_name CoreSite
 
-# SRAM field, from south to north
+# SRAM field: columns from west to east (west, middle, east, or west_inner or east_inner beside an outer
+# column at side_gap), rows as back-to-back pairs from south to north, channels at channel_min or, with
+# spread_channels, sharing the height that the pairs leave
+set field_columns {west middle east}
+set side_gap 0.0
+set spread_channels 0
 set channel_min 80.0
 set macro_halo 4.0
 # Lift an SRAM off a back-to-back neighbour of another size, whose Metal4 supply pins would short to its own

@@ -16,6 +16,8 @@ set taps_per_edge 3
 # Spares
 set spare_pitch 150.0
 set spare_reach 125.0
+# Narrowest column gap that gets spare groups of its own
+set spare_gap_min 40.0
 set spare_flop sg13g2_sdfrbpq_1
 set spare_gates {
   sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1
