@@ -28,7 +28,11 @@ def remove_port(text, port):
     body = pins.sub("()", body)
     assigns = re.compile(r"^\s*assign\s+\\?%s\b[^;]*;\s*\n" % re.escape(port), re.M)
     body = assigns.sub("", body)
-    if re.search(r"\b%s\b" % re.escape(port), body):
+    # Look for the port among plain names, and among escaped names only as the whole name, since the router
+    # names a net that it splits off a port net after the port (such as \\scan_out[8]_internal)
+    plain = re.sub(r"\\\S+", " ", body)
+    escaped = re.compile(r"\\%s(\[\d+\])?\s" % re.escape(port))
+    if re.search(r"\b%s\b" % re.escape(port), plain) or escaped.search(body):
         raise SystemExit("remove_port: %s is still read or driven" % port)
     return header + body
 
