@@ -33,8 +33,9 @@ export FLOW_RESULTS = $(FLOW_DIR)
 export FLOW_PINORDER = pinorder/north.txt
 export NUM_CORES = $(FLOW_THREADS)
 
-# Small copy of the picture for the documents, from the main flow only
-DOC_PICTURE := $(if $(filter build/flow,$(FLOW_DIR)),doc/images/placed.png)
+# Small copy of the picture for the documents, from a level's own flow folder only, named after a derivative
+DOC_PREFIX := $(if $(filter trigger_summary,$(LEVEL)),,$(LEVEL)_)
+DOC_PICTURE := $(if $(filter $(LEVEL_BUILD)/flow,$(FLOW_DIR)),doc/images/$(DOC_PREFIX)placed.png)
 
 # Views for the GDS
 DESIGN := trigger_summary
@@ -49,7 +50,7 @@ FLOW_COMMON := flow/settings/common.tcl flow/common.tcl flow/level.tcl $(LEVEL_S
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/settings/floorplan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
     $(FLOW_PINORDER) $(FLOW_NETLIST)
 GRID_INPUTS := $(FLOW_COMMON) flow/settings/grid.tcl flow/grid.tcl flow/spares.tcl $(FLOW_DIR)/floorplan.def
-PLACE_INPUTS := $(FLOW_COMMON) flow/settings/place.tcl flow/place.tcl flow/select_region.tcl flow/constraints.tcl $(FLOW_SDC) $(FLOW_DIR)/grid.def
+PLACE_INPUTS := $(FLOW_COMMON) flow/settings/place.tcl flow/place.tcl flow/select_region.tcl flow/bank_registers.tcl flow/constraints.tcl $(FLOW_SDC) $(FLOW_DIR)/grid.def
 STITCH_INPUTS := $(FLOW_COMMON) flow/settings/place.tcl flow/stitch.tcl flow/constraints.tcl $(FLOW_SDC) $(FLOW_DIR)/place.def
 CTS_INPUTS := $(FLOW_COMMON) flow/settings/cts.tcl flow/cts.tcl flow/summary.tcl flow/constraints.tcl $(FLOW_REPAIR_SDC) \
     $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_DIR)/stitched.def
@@ -173,7 +174,7 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/stitched.def flow/picture.tcl flow/settings/
 
 
 # Documents' copy of the picture
-doc/images/placed.png: build/flow/placed.png
+doc/images/$(DOC_PREFIX)placed.png: $(LEVEL_BUILD)/flow/placed.png
 	@mkdir -p $(@D)
 	convert $< -resize 960x -colors 64 $@
 
@@ -274,10 +275,10 @@ include make/handoff.mk
 
 # Picture of the routed design, and its small copy for the documents
 .PHONY: picture-routed
-picture-routed: doc/images/routed.png
+picture-routed: doc/images/$(DOC_PREFIX)routed.png
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/trigger_summary.final.def flow/picture.tcl flow/settings/common.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 || { tail -n 20 $(FLOW_DIR)/picture_routed.log; exit 1; }
-doc/images/routed.png: build/flow/routed.png
+doc/images/$(DOC_PREFIX)routed.png: $(LEVEL_BUILD)/flow/routed.png
 	@mkdir -p $(@D)
 	convert $< -resize 960x -colors 64 $@

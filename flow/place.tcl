@@ -50,6 +50,9 @@ foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
 pull_select_into_region
+source [file join [file dirname [info script]] bank_registers.tcl]
+pull_bank_registers
+pull_gate_groups
 
 # Repair slew, load and setup, then legalize
 estimate_parasitics -placement

@@ -94,11 +94,36 @@ proc free_port {block port} {
         odb::dbInst_destroy $inst
       }
     }
+    if {$::drop_scan_placeholders} {
+      drop_placeholder_buffers $net
+    }
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
       odb::dbNet_destroy $net
     }
   }
   return $bterm
+}
+
+# Remove buffers that drive nothing but a freed port's net, and tie cells left without loads
+proc drop_placeholder_buffers {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[[lindex $iterms 0] getIoType] ne "OUTPUT" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  if {$input eq "NULL"} {
+    return
+  }
+  set loads [$input getITerms]
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+    odb::dbInst_destroy [[lindex $loads 0] getInst]
+    odb::dbNet_destroy $input
+  }
 }
 
 # Stitch chains from scan_in to scan_out

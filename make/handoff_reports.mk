@@ -13,7 +13,7 @@ HANDOFF_REPORTS_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_REPORTS_RUN ?= r13
 
 # Documents' copy of the drop map, left empty for a release that the documents do not show
-HANDOFF_REPORTS_DOC_PICTURE ?= doc/images/ir_drop.png
+HANDOFF_REPORTS_DOC_PICTURE ?= doc/images/$(DOC_PREFIX)ir_drop.png
 
 # Targets
 HANDOFF_IR_TARGET_MV ?= 24

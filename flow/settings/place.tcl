@@ -7,7 +7,16 @@ set setup_target -0.42
 set channel_density 50
 # Banks whose read select is kept in a region over the northernmost channel between SRAM rows; empty for none
 set south_select_banks {}
+# Name stems of the frame store's bank registers that stay at their SRAM's pin edge; empty for none
+set bank_registers {}
+# Largest distance in um between a register and the middle of its clock gate's group after global placement;
+# empty for no limit
+set gate_group_reach {}
+set gate_group_size 16
 
 # Scan chains
+# Remove the synthesized placeholder buffers of the scan outputs, whose nets keep the ports' names; off for
+# trigger_summary, whose layout stays that of release 2.0
+set drop_scan_placeholders 0
 set chain_count_core 8
 set chain_count_ring 1
