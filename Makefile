@@ -20,7 +20,7 @@ export FLOW_SETTINGS
 LEVEL_ABSTRACT := $(if $(filter trigger_summary,$(LEVEL)),signoff/release_1.1_abstract.def,signoff/$(LEVEL)_abstract.def)
 
 # Flow settings
-FLOW_DIR ?= $(LEVEL_BUILD)/flow
+FLOW_DIR ?= $(LEVEL_BUILD)/flow$(if $(FLOW_FIELD),_$(FLOW_FIELD))
 FLOW_NETLIST ?= build/synth/trigger_summary.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_REPAIR_SDC ?= constraints/flow.sdc

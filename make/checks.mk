@@ -73,10 +73,13 @@ check-xprop-netlist: checks-force
 	    --top xprop_tb --log $(CHECKS_DIR)/xprop/netlist.log --timeout $(CHECKS_TIMEOUT)
 
 # Density steps between neighbouring windows of the filled GDS
+# Release 2.0's level keeps the 100 um grid it was released on.
+CHECKS_DENSITY_STEP ?= $(if $(filter trigger_summary,$(LEVEL)),100,20)
 check-density: checks-force
 	@mkdir -p $(CHECKS_DIR)/density
 	$(LAYOUT_PYTHON) scripts/density_gradient.py --gds $(CHECKS_GDS) --def $(CHECKS_DEF) \
-	    --layer-map $(CHECKS_LAYER_MAP) --threads $(CHECKS_THREADS) --report $(CHECKS_DIR)/density/windows.csv
+	    --layer-map $(CHECKS_LAYER_MAP) --step $(CHECKS_DENSITY_STEP) --threads $(CHECKS_THREADS) \
+	    --report $(CHECKS_DIR)/density/windows.csv
 
 # Decap share and decap in every window of rows
 check-decap: checks-force
@@ -116,7 +119,7 @@ check-equivalence: check-netlist
 checks-fail: checks-force
 	$(LAYOUT_PYTHON) scripts/checks_bad_inputs.py --make "$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))" \
 	    --def $(CHECKS_DEF) --gds $(CHECKS_GDS) --chains $(CHECKS_CHAINS) --sdc $(CHECKS_SDC) \
-	    --rtl "$(CHECKS_RTL)" --netlist $(CHECKS_NETLIST) --work $(CHECKS_DIR)/bad_inputs
+	    --rtl "$(CHECKS_RTL)" --netlist $(CHECKS_NETLIST) --density-step $(CHECKS_DENSITY_STEP) --work $(CHECKS_DIR)/bad_inputs
 
 checks-force:
 

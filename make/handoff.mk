@@ -40,10 +40,19 @@ HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --def $(HANDOFF_WORK)/$(DESIGN).
 
 .PHONY: handoff handoff-views handoff-check handoff-check-fail handoff-force
 
-# Views of this release, then their comparison with the release before
+# Views of every level in turn, trigger_summary's first, since the derivative's are compared with them
+HANDOFF_LEVELS ?= $(LEVELS)
+.PHONY: handoff-level
+handoff:
+	@status=0; for level in $(HANDOFF_LEVELS); do \
+	    echo "handoff: level $$level"; \
+	    $(MAKE) --no-print-directory handoff-level LEVEL=$$level || status=1; \
+	done; exit $$status
+
+# Views of one level, then their comparison with the views before
 # The comparison reads the views, so make -j takes the two in turn.
-.NOTPARALLEL: handoff
-handoff: handoff-views handoff-compare
+.NOTPARALLEL: handoff-level
+handoff-level: handoff-views handoff-compare
 
 # Views of one release, checked against its layout
 handoff-views: $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_TABLES) $(HANDOFF_COPIES) handoff-reports
@@ -148,12 +157,14 @@ HANDOFF_REPORTS_DIR := $(HANDOFF_DIR)/reports
 include make/handoff_reports.mk
 
 # Views of release 1.1, as committed, which this release's LEF and pin table must equal
-HANDOFF_BASE_DIR ?= releases/1.1
-HANDOFF_BASE_NAME ?= 1.1
-HANDOFF_NAME ?= 2.0
+# The derivative's views are compared with trigger_summary's, built beside them; its outline and pins differ.
+HANDOFF_MAIN := $(filter trigger_summary,$(LEVEL))
+HANDOFF_BASE_DIR ?= $(if $(HANDOFF_MAIN),releases/1.1,build/handoff)
+HANDOFF_BASE_NAME ?= $(if $(HANDOFF_MAIN),1.1,2.0)
+HANDOFF_NAME ?= $(if $(HANDOFF_MAIN),2.0,compact)
 HANDOFF_CHANGES ?= $(HANDOFF_DIR)/changes.txt
 HANDOFF_COMPARED ?= lef pins liberty
-HANDOFF_UNCHANGED ?= lef pins
+HANDOFF_UNCHANGED ?= $(if $(HANDOFF_MAIN),lef pins)
 HANDOFF_COMPARE_PYTHON ?= $(PYTHON_EXE)
 HANDOFF_COMPARE = $(HANDOFF_COMPARE_PYTHON) flow/handoff_compare.py --design $(DESIGN) \
     --base-name $(HANDOFF_BASE_NAME) --name $(HANDOFF_NAME) \
@@ -164,7 +175,7 @@ HANDOFF_COMPARE = $(HANDOFF_COMPARE_PYTHON) flow/handoff_compare.py --design $(D
 # List the changes from the earlier release, and fail where a view that must stay identical changed
 handoff-compare:
 	$(HANDOFF_COMPARE) --base $(HANDOFF_BASE_DIR) --views $(HANDOFF_DIR) --only $(HANDOFF_COMPARED) \
-	    --unchanged $(HANDOFF_UNCHANGED) --report $(HANDOFF_CHANGES)
+	    $(if $(HANDOFF_UNCHANGED),--unchanged $(HANDOFF_UNCHANGED)) --report $(HANDOFF_CHANGES)
 
 # Show that the comparison fails on a view it cannot read or a held view that changed, and finds the changes put into a copy
 handoff-compare-fail:

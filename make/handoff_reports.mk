@@ -10,7 +10,7 @@ HANDOFF_REPORTS_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # Sign-off run whose IR results are reported, and the name of that run
 HANDOFF_REPORTS_SIGNOFF ?= $(SIGNOFF_OUT)
-HANDOFF_REPORTS_RUN ?= r13
+HANDOFF_REPORTS_RUN ?= $(if $(filter trigger_summary,$(LEVEL)),r13,r14)
 
 # Documents' copy of the drop map, left empty for a release that the documents do not show
 HANDOFF_REPORTS_DOC_PICTURE ?= doc/images/$(DOC_PREFIX)ir_drop.png
@@ -31,7 +31,7 @@ HANDOFF_DENSITY_LOGS := $(addprefix $(HANDOFF_REPORTS_DIR)/density/,density_grad
     spare_distance.log spare_share.log)
 HANDOFF_IR_INPUTS := $(foreach rail,VDD VSS,$(addprefix $(HANDOFF_REPORTS_SIGNOFF)/ir/$(rail).,voltage.csv current.csv log)) \
     $(HANDOFF_REPORTS_SIGNOFF)/report.json $(HANDOFF_REPORTS_CONFIG) $(HANDOFF_REPORTS_DEF) scripts/ir_report.py
-HANDOFF_DENSITY_INPUTS := $(HANDOFF_REPORTS_GDS) $(HANDOFF_REPORTS_DEF) $(wildcard $(HANDOFF_REPORTS_SETTINGS)/*.tcl) \
+HANDOFF_DENSITY_INPUTS := $(HANDOFF_REPORTS_GDS) $(HANDOFF_REPORTS_DEF) $(foreach dir,$(subst :, ,$(HANDOFF_REPORTS_SETTINGS)),$(wildcard $(dir)/*.tcl)) \
     scripts/density_gradient.py scripts/decap_windows.py scripts/spare_distance.py scripts/spare_share.py scripts/def_reader.py
 HANDOFF_REPORTS_CHECK := $(HANDOFF_REPORTS_PYTHON) scripts/handoff_reports_check.py \
     --target-mv $(HANDOFF_IR_TARGET_MV) --scale $(HANDOFF_IR_SCALE) --step-limit $(HANDOFF_DENSITY_STEP) \
@@ -80,7 +80,8 @@ endif
 $(HANDOFF_DENSITY_LOGS) &: $(HANDOFF_REPORTS_DIR)/density/inputs.sha256
 	@echo "handoff-reports: density of $(HANDOFF_REPORTS_GDS) on $(HANDOFF_REPORTS_THREADS) threads"
 	@$(HANDOFF_REPORTS_LAYOUT_PYTHON) scripts/density_gradient.py --gds $(HANDOFF_REPORTS_GDS) --def $(HANDOFF_REPORTS_DEF) \
-	    --layer-map $(HANDOFF_REPORTS_LAYER_MAP) --limit $(HANDOFF_DENSITY_STEP) --threads $(HANDOFF_REPORTS_THREADS) \
+	    --layer-map $(HANDOFF_REPORTS_LAYER_MAP) --limit $(HANDOFF_DENSITY_STEP) --step $(CHECKS_DENSITY_STEP) \
+	    --threads $(HANDOFF_REPORTS_THREADS) \
 	    --report $(HANDOFF_REPORTS_DIR)/density/windows.csv > $(HANDOFF_REPORTS_DIR)/density/density_gradient.log 2>&1; \
 	    tail -n 1 $(HANDOFF_REPORTS_DIR)/density/density_gradient.log
 	@$(HANDOFF_REPORTS_PYTHON) scripts/decap_windows.py --def $(HANDOFF_REPORTS_DEF) --settings $(HANDOFF_REPORTS_SETTINGS) \

@@ -7,8 +7,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from congestion_map import CLASSES, classify  # noqa: E402
-from def_reader import CheckError, kit_lefs, read_def, read_lef_sizes, read_settings  # noqa: E402
+from congestion_map import CLASSES, ROW_HEIGHT, classify, read_floorplan  # noqa: E402
+from def_reader import CheckError, kit_lefs, read_lef_sizes, read_settings  # noqa: E402
 
 # Fill and decap are left out of the logic's area, and counted apart
 FILLER = re.compile(r"^sg13g2_(fill|decap)_")
@@ -23,36 +23,20 @@ def main():
         settings = read_settings(args.settings)
         sizes = read_lef_sizes(kit_lefs(settings))
         print(f"area_by_part: reading {args.def_path}")
-        design = read_def(args.def_path)
+        design, _, core, macros, field = read_floorplan(args.def_path, settings, sizes)
         dbu = design["dbu"]
         rows = design["rows"]
-        if not rows:
-            raise CheckError(f"DEF {args.def_path} has no rows")
-        row_height = 3.78
-        core = [min(row["x"] for row in rows) / dbu, min(row["y"] for row in rows) / dbu,
-                max(row["x"] + row["count"] * row["step"] for row in rows) / dbu,
-                max(row["y"] for row in rows) / dbu + row_height]
         masters = settings["sram_masters"].split()
-        macros = []
-        for component in design["components"].values():
-            if component["master"] in masters:
-                width, height = sizes[component["master"]]
-                x, y = component["x"] / dbu, component["y"] / dbu
-                macros.append((x, y, x + width, y + height))
-        if not macros:
-            raise CheckError(f"DEF {args.def_path} places no SRAM")
-        field = (min(box[0] for box in macros), min(box[1] for box in macros),
-                 max(box[2] for box in macros), max(box[3] for box in macros))
 
         # Row area by part, one site at a time along each row in steps of 1 um
         row_area = {name: 0.0 for name in CLASSES}
         for row in rows:
-            x0, y = row["x"] / dbu, row["y"] / dbu + row_height / 2
+            x0, y = row["x"] / dbu, row["y"] / dbu + ROW_HEIGHT / 2
             length = row["count"] * row["step"] / dbu
             steps = max(1, int(round(length)))
             for index in range(steps):
                 name = classify(x0 + (index + 0.5) * length / steps, y, macros, field, core)
-                row_area[name] += length / steps * row_height
+                row_area[name] += length / steps * ROW_HEIGHT
 
         # Cell area by part, at each cell's centre
         logic = {name: 0.0 for name in CLASSES}

@@ -2,6 +2,7 @@
 """Design checks against broken inputs"""
 
 import argparse
+import math
 import os
 import re
 import shlex
@@ -11,6 +12,12 @@ import sys
 import time
 
 import klayout.db as kdb
+
+from density_gradient import DEFAULT_STEP, DEFAULT_WINDOW, read_core
+
+# Metal1 to Metal5 and the fill datatype in the kit's layer map
+METAL_LAYERS = (8, 10, 30, 50, 67)
+FILL_DATATYPE = 22
 
 
 def run_target(make, target, variables, log_path):
@@ -112,7 +119,7 @@ def invert_count_gate(netlist_path, out_path, register):
 
 
 def add_metal_block(gds_path, out_path, layer, datatype, centre):
-    """Add a solid 100 um square of metal at the centre of the GDS's top cell."""
+    """Add a solid 100 um square of metal centred on a point of the GDS's top cell."""
     layout = kdb.Layout()
     layout.read(gds_path)
     top = layout.top_cells()[0]
@@ -120,6 +127,85 @@ def add_metal_block(gds_path, out_path, layer, datatype, centre):
     x, y = centre
     top.shapes(index).insert(kdb.DBox(x - 50, y - 50, x + 50, y + 50))
     layout.write(out_path)
+
+
+def holds_window(low, high, origin, step):
+    """Tell whether a window of the density grid fits between low and high (um)."""
+    start = origin + math.ceil((low - origin) / step - 1e-6) * step
+    return start + DEFAULT_WINDOW <= high + 1e-6
+
+
+def facing_boxes(layout):
+    """Give the free box between every two SRAMs that face each other, as channels (one above the other) and gaps."""
+    top = layout.top_cells()[0]
+    macros = [instance.dbbox() for instance in top.each_inst() if instance.cell.name.startswith("RM_IHPSG13_")]
+    channels = []
+    gaps = []
+    for first in macros:
+        for second in macros:
+            if first.top <= second.bottom:
+                sides = (max(first.left, second.left), first.top, min(first.right, second.right), second.bottom)
+                found = channels
+            elif first.right <= second.left:
+                sides = (first.right, max(first.bottom, second.bottom), second.left, min(first.top, second.top))
+                found = gaps
+            else:
+                continue
+            left, bottom, right, top = sides
+            if right <= left or top <= bottom:
+                continue
+            box = kdb.DBox(left, bottom, right, top)
+            if not any(box.overlaps(macro) for macro in macros):
+                found.append(box)
+    return channels, gaps
+
+
+def find_channel(layout, core, step):
+    """Find the free box between two facing SRAMs that holds a window of the density grid.
+
+    Channels between SRAM rows come first, then gaps between columns, the narrowest first."""
+    channels, gaps = facing_boxes(layout)
+    channels = [box for box in channels if holds_window(box.left, box.right, core[0], step)
+                and holds_window(box.bottom, box.top, core[1], step)]
+    gaps = [box for box in gaps if holds_window(box.left, box.right, core[0], step)
+            and holds_window(box.bottom, box.top, core[1], step)]
+    channels.sort(key=lambda box: (box.height(), box.bottom, box.left))
+    gaps.sort(key=lambda box: (box.width(), box.bottom, box.left))
+    return (channels + gaps)[0] if channels or gaps else None
+
+
+def find_column_gap(layout):
+    """Find the narrowest gap between two SRAM columns that is at least a window wide, whether on the grid or not.
+
+    Gives the boxes between the facing SRAMs along the whole gap."""
+    _, gaps = facing_boxes(layout)
+    gaps = [box for box in gaps if box.width() >= DEFAULT_WINDOW - 1e-6]
+    if not gaps:
+        return []
+    narrowest = min(gaps, key=lambda box: (box.width(), box.left))
+    return sorted((box for box in gaps if box.left == narrowest.left and box.right == narrowest.right),
+                  key=lambda box: box.bottom)
+
+
+def clear_fill(gds_path, out_path, boxes):
+    """Remove every Metal1 to Metal5 fill shape that reaches into the boxes of the GDS's top cell."""
+    layout = kdb.Layout()
+    layout.read(gds_path)
+    top = layout.top_cells()[0]
+    removed = 0
+    for box in boxes:
+        search = kdb.DBox(box).to_itype(layout.dbu)
+        for layer in METAL_LAYERS:
+            index = layout.find_layer(layer, FILL_DATATYPE)
+            if index is None:
+                continue
+            shapes = top.shapes(index)
+            doomed = list(shapes.each_overlapping(search))
+            for shape in doomed:
+                shapes.erase(shape)
+            removed += len(doomed)
+    layout.write(out_path)
+    return removed
 
 
 def main():
@@ -131,6 +217,7 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--rtl", required=True, help="RTL files, space-separated")
     parser.add_argument("--netlist", required=True, help="netlist of the final DEF")
+    parser.add_argument("--density-step", type=float, default=DEFAULT_STEP, help="um between density windows")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
@@ -156,18 +243,53 @@ def main():
         print("  FAIL  no reset found in event_manager to take out")
         cases.append(("none", "event_manager without resets could not be built", {}))
 
-    # Density: a solid Metal3 square in the middle of the logic band, and no GDS
+    # Density: a solid Metal3 square in the middle of the logic band, the fill taken out of one channel and of one
+    # column gap, and no GDS
+    density = {"CHECKS_DENSITY_STEP": f"{args.density_step:g}", "CHECKS_DIR": os.path.join(args.work, "density")}
     if os.path.exists(args.gds):
         dense = os.path.join(args.work, "metal_block.gds")
         layout = kdb.Layout()
         layout.read(args.gds)
-        box = layout.top_cells()[0].dbbox()
-        print(f"  writing {dense} with a 100 um Metal3 square")
-        add_metal_block(args.gds, dense, 30, 0, (box.center().x, box.top - 0.15 * box.height()))
-        cases.append(("check-density", "a solid 100 um Metal3 square",
-                      {"CHECKS_GDS": dense, "CHECKS_DIR": os.path.join(args.work, "density")}))
-    cases.append(("check-density", "no GDS",
-                  {"CHECKS_GDS": missing, "CHECKS_DIR": os.path.join(args.work, "density")}))
+
+        # Put the square midway between the highest SRAM and the north core edge
+        top = layout.top_cells()[0]
+        outline = kdb.DBox(*read_core(args.def_path)) if os.path.exists(args.def_path) else top.dbbox()
+        tops = [instance.dbbox().top for instance in top.each_inst() if instance.cell.name.startswith("RM_IHPSG13_")]
+        band = max(tops + [outline.bottom])
+        centre = (outline.center().x, (band + outline.top) / 2)
+        print(f"  writing {dense} with a 100 um Metal3 square centred at ({centre[0]:.2f}, {centre[1]:.2f}) um")
+        add_metal_block(args.gds, dense, 30, 0, centre)
+        cases.append(("check-density", "a solid 100 um Metal3 square", dict(density, CHECKS_GDS=dense)))
+
+        # Clear the fill between two SRAMs where the grid holds a window
+        channel = find_channel(layout, read_core(args.def_path), args.density_step) \
+            if os.path.exists(args.def_path) else None
+        if channel:
+            unfilled = os.path.join(args.work, "channel_without_fill.gds")
+            removed = clear_fill(args.gds, unfilled, [channel])
+            print(f"  writing {unfilled} without the {removed} fill shapes between two SRAMs in "
+                  f"({channel.left:.2f}, {channel.bottom:.2f}) to ({channel.right:.2f}, {channel.top:.2f}) um")
+            cases.append(("check-density", f"no fill in the {channel.width():.0f} x {channel.height():.0f} um gap "
+                                            f"between two SRAMs at ({channel.left:.0f}, {channel.bottom:.0f})",
+                          dict(density, CHECKS_GDS=unfilled)))
+        else:
+            print(f"  FAIL  no gap between two SRAMs that holds a density window found with {args.def_path}")
+            cases.append(("none", "the GDS without the fill of an SRAM gap could not be built", {}))
+
+        # Clear the fill of the narrowest column gap along its whole length
+        column = find_column_gap(layout)
+        if column:
+            unfilled = os.path.join(args.work, "column_gap_without_fill.gds")
+            removed = clear_fill(args.gds, unfilled, column)
+            print(f"  writing {unfilled} without the {removed} fill shapes of the column gap at x {column[0].left:.2f} "
+                  f"to {column[0].right:.2f} um, in {len(column)} boxes from y {column[0].bottom:.2f} "
+                  f"to {column[-1].top:.2f} um")
+            cases.append(("check-density", f"no fill in the {column[0].width():.2f} um column gap at "
+                                            f"x {column[0].left:.0f}", dict(density, CHECKS_GDS=unfilled)))
+        else:
+            print("  FAIL  no gap between two SRAM columns at least a density window wide found")
+            cases.append(("none", "the GDS without the fill of a column gap could not be built", {}))
+    cases.append(("check-density", "no GDS", dict(density, CHECKS_GDS=missing)))
 
     # Decap: none in the first window column
     no_decap = os.path.join(args.work, "no_decap_west.def")

@@ -20,6 +20,7 @@ from def_reader import CheckError, kit_lefs, read_def, read_lef_sizes, read_sett
 VIOLATION = re.compile(r"comment: capacity:(\d+) usage:(\d+) congestion:(\d+)\s*bbox = \(([\d.]+), ([\d.]+)\) - "
                        r"\(([\d.]+), ([\d.]+)\)")
 CLASSES = ["column gap", "channel", "logic area", "over SRAM", "outside core"]
+ROW_HEIGHT = 3.78
 
 
 def read_overflow(path):
@@ -53,6 +54,30 @@ def classify(x, y, macros, field, core):
     if any(box[0] <= x <= box[2] for box in macros):
         return "channel"
     return "column gap"
+
+
+def read_floorplan(def_path, settings, sizes):
+    """Read a DEF's die, core, SRAM boxes and the SRAM field's box, in um."""
+    design = read_def(def_path)
+    dbu = design["dbu"]
+    die = [value / dbu for value in design["die"]]
+    rows = design["rows"]
+    if not rows:
+        raise CheckError(f"DEF {def_path} has no rows")
+    core = [min(row["x"] for row in rows) / dbu, min(row["y"] for row in rows) / dbu,
+            max(row["x"] + row["count"] * row["step"] for row in rows) / dbu,
+            max(row["y"] for row in rows) / dbu + ROW_HEIGHT]
+    macros = []
+    for component in design["components"].values():
+        if component["master"] in settings["sram_masters"].split():
+            width, height = sizes[component["master"]]
+            x, y = component["x"] / dbu, component["y"] / dbu
+            macros.append((x, y, x + width, y + height))
+    if not macros:
+        raise CheckError(f"DEF {def_path} places no SRAM")
+    field = (min(box[0] for box in macros), min(box[1] for box in macros),
+             max(box[2] for box in macros), max(box[3] for box in macros))
+    return design, die, core, macros, field
 
 
 def write_png(path, die, core, macros, edges, width_px):
@@ -96,25 +121,7 @@ def main():
     try:
         settings = read_settings(args.settings)
         sizes = read_lef_sizes(kit_lefs(settings))
-        design = read_def(args.def_path)
-        dbu = design["dbu"]
-        die = [value / dbu for value in design["die"]]
-        rows = design["rows"]
-        if not rows:
-            raise CheckError(f"DEF {args.def_path} has no rows")
-        core = [min(row["x"] for row in rows) / dbu, min(row["y"] for row in rows) / dbu,
-                max(row["x"] + row["count"] * row["step"] for row in rows) / dbu,
-                max(row["y"] for row in rows) / dbu]
-        macros = []
-        for component in design["components"].values():
-            if component["master"] in settings["sram_masters"].split():
-                width, height = sizes[component["master"]]
-                x, y = component["x"] / dbu, component["y"] / dbu
-                macros.append((x, y, x + width, y + height))
-        if not macros:
-            raise CheckError(f"DEF {args.def_path} places no SRAM")
-        field = (min(box[0] for box in macros), min(box[1] for box in macros),
-                 max(box[2] for box in macros), max(box[3] for box in macros))
+        design, die, core, macros, field = read_floorplan(args.def_path, settings, sizes)
         edges = read_overflow(args.congestion)
     except CheckError as error:
         print(f"congestion_map: FAIL, {error}")

@@ -7,6 +7,12 @@
 # digitaler Logikchips", section 2.4.1, Metalldichten). Memory areas are masked
 # out of the window grid, as in section 3.3.5 of the same document, because the
 # SRAMs' own metal is fixed by their layout and not by the block's fill.
+#
+# On a step finer than the window, only whole windows are judged, wholly inside
+# the core and outside every SRAM. A gap or channel at least a window wide that
+# no grid window fits into gets windows of its own on its west or south edge.
+# Free space that no judged window covers is listed as not judged. A step equal
+# to the window keeps the plain grid, whose last windows the core edge clips.
 
 import argparse
 import os
@@ -17,6 +23,9 @@ import time
 import klayout.db as kdb
 
 from def_reader import CheckError, read_def
+
+DEFAULT_WINDOW = 100.0
+DEFAULT_STEP = 20.0
 
 
 def read_layer_numbers(path, names, purposes):
@@ -51,7 +60,7 @@ def read_core(def_path):
     return x0, y0, x1, y1
 
 
-class WindowAreas(kdb.TileOutputReceiver):
+class TileAreas(kdb.TileOutputReceiver):
     """Collect one number for each tile."""
 
     def __init__(self):
@@ -61,26 +70,21 @@ class WindowAreas(kdb.TileOutputReceiver):
         self.values[(ix, iy)] = obj
 
 
-def measure(layout, top, layers, core, window, threads):
-    """Measure each layer's metal area in every window with tiled processing."""
-    x0, y0, x1, y1 = core
-    columns = int((x1 - x0) // window + (1 if (x1 - x0) % window > 1e-6 else 0))
-    rows = int((y1 - y0) // window + (1 if (y1 - y0) % window > 1e-6 else 0))
+def measure(layout, top, layers, core, step, columns, rows, threads):
+    """Measure each layer's metal area in every tile of the fine grid."""
     processor = kdb.TilingProcessor()
-    processor.tile_size(window, window)
-    processor.tile_origin(x0, y0)
+    processor.tile_size(step * layout.dbu, step * layout.dbu)
+    processor.tile_origin(core.left * layout.dbu, core.bottom * layout.dbu)
     processor.tiles(columns, rows)
     processor.threads = threads
     processor.dbu = layout.dbu
-    core_box = kdb.Box(int(round(x0 / layout.dbu)), int(round(y0 / layout.dbu)),
-                       int(round(x1 / layout.dbu)), int(round(y1 / layout.dbu)))
-    core_region = kdb.Region(core_box)
+    core_region = kdb.Region(core)
     processor.var("core", core_region)
 
-    # Inputs and one output for each layer, and one for the window area
-    receivers = {"window": WindowAreas()}
-    processor.output("window", receivers["window"])
-    script = ["_output(window, (_tile & core).area);"]
+    # Inputs and one output for each layer, and one for the tile's core area
+    receivers = {"core_area": TileAreas()}
+    processor.output("core_area", receivers["core_area"])
+    script = ["_output(core_area, (_tile & core).area);"]
     for name, pairs in layers.items():
         inputs = []
         for layer, datatype in sorted(pairs):
@@ -90,7 +94,7 @@ def measure(layout, top, layers, core, window, threads):
             variable = f"{name}_{layer}_{datatype}"
             processor.input(variable, layout, top.cell_index(), index)
             inputs.append(variable)
-        receivers[name] = WindowAreas()
+        receivers[name] = TileAreas()
         processor.output(name, receivers[name])
         if inputs:
             joined = " + ".join(inputs)
@@ -100,7 +104,160 @@ def measure(layout, top, layers, core, window, threads):
     processor.queue("\n".join(script))
     processor.execute("metal density")
     del core_region
-    return columns, rows, receivers
+    return receivers
+
+
+def window_sums(values, columns, rows, span, name):
+    """Sum the tiles of the window that starts at every tile, by prefix sums."""
+    prefix = [[0] * (rows + 1) for _ in range(columns + 1)]
+    for ix in range(columns):
+        for iy in range(rows):
+            if (ix, iy) not in values:
+                raise CheckError(f"tile ({ix}, {iy}) gave no {name} result")
+            prefix[ix + 1][iy + 1] = values[(ix, iy)] + prefix[ix][iy + 1] + prefix[ix + 1][iy] - prefix[ix][iy]
+    sums = {}
+    for ix in range(columns):
+        for iy in range(rows):
+            jx = min(ix + span, columns)
+            jy = min(iy + span, rows)
+            sums[(ix, iy)] = prefix[jx][jy] - prefix[ix][jy] - prefix[jx][iy] + prefix[ix][iy]
+    return sums
+
+
+def describe(box, core, macros, dbu):
+    """Give a box's place, size and neighbours in um."""
+    edges = [side for side, touching in (("west", box.left == core.left), ("east", box.right == core.right),
+                                         ("south", box.bottom == core.bottom), ("north", box.top == core.top))
+             if touching]
+    count = sum(1 for macro in macros if box.touches(macro) and not box.overlaps(macro))
+    parts = [f"{count} SRAM{'s' if count != 1 else ''}"] if count else []
+    parts += [f"the {side} core edge" for side in edges]
+    if not parts:
+        beside = "between other gaps"
+    elif len(parts) == 1:
+        beside = f"next to {parts[0]}"
+    else:
+        beside = f"next to {', '.join(parts[:-1])} and {parts[-1]}"
+    return (f"x {box.left * dbu:.2f} to {box.right * dbu:.2f}, y {box.bottom * dbu:.2f} to {box.top * dbu:.2f} um, "
+            f"{box.width() * dbu:.2f} x {box.height() * dbu:.2f} um, {beside}")
+
+
+def describe_pair(pair, windows, density, dbu):
+    """Give the places and densities of two windows."""
+    _, first, second = pair
+    first_box = windows[first][0]
+    second_box = windows[second][0]
+    return (f"({first_box.left * dbu:.0f}, {first_box.bottom * dbu:.0f}) {density[first]:.1f}% against "
+            f"({second_box.left * dbu:.0f}, {second_box.bottom * dbu:.0f}) {density[second]:.1f}%")
+
+
+def rectangles(region):
+    """Split a region into rectangles, keeping long strips whole where it can."""
+    boxes = []
+    for polygon in region.each_merged():
+        if polygon.is_box():
+            boxes.append(polygon.bbox())
+            continue
+        pieces = [[piece.bbox() for piece in polygon.decompose_trapezoids(mode)]
+                  for mode in (kdb.Polygon.TD_htrapezoids, kdb.Polygon.TD_vtrapezoids)]
+        boxes.extend(min(pieces, key=len))
+    return sorted(boxes, key=lambda box: (box.bottom, box.left))
+
+
+def find_unjudged(core, macros, judged, window, step):
+    """Split the free space that no judged window covers into narrow gaps, room off the grid and edge strips."""
+    free = kdb.Region(core) - kdb.Region(macros)
+    covered = kdb.Region(judged)
+    covered.merge()
+
+    # Room for a whole window anywhere, on the grid or not
+    corners = kdb.Region(kdb.Box(core.left, core.bottom, core.right - window, core.top - window))
+    for macro in macros:
+        corners -= kdb.Region(kdb.Box(macro.left - window, macro.bottom - window, macro.right, macro.top))
+    room = corners.minkowski_sum(kdb.Box(0, 0, window, window)) & free
+
+    narrow = (free - room) - covered
+    rest = free - covered - narrow
+    missed = rest.sized(-(step // 2)).sized(step // 2) & rest
+    strips = rest - missed
+    return narrow, missed, strips
+
+
+def transpose(box):
+    """Swap a box's x and y."""
+    return kdb.Box(box.bottom, box.left, box.top, box.right)
+
+
+def find_gaps(core, macros, window, step):
+    """Find the gaps east of an SRAM that hold a window but no window of the grid.
+
+    Each gap is given by its west edge, the free length of the window-wide strip on that edge, and its width."""
+    gaps = {}
+    for macro in macros:
+        edge = macro.right
+        first = core.left + -(-(edge - core.left) // step) * step
+
+        # Split the SRAM's east side where other SRAMs start or end
+        cuts = sorted({macro.bottom, macro.top} | {y for other in macros for y in (other.bottom, other.top)
+                                                   if macro.bottom < y < macro.top})
+        for low, high in zip(cuts, cuts[1:]):
+            facing = [other.left for other in macros if other.left >= edge and other.bottom < high and other.top > low]
+            wall = min(facing + [core.right])
+            if wall - edge < window or first + window <= wall:
+                continue
+
+            # Follow the strip on the edge north and south to the next SRAM or the core edge
+            blocking = [other for other in macros if other.left < edge + window and other.right > edge]
+            start = max([other.top for other in blocking if other.top <= low] + [core.bottom])
+            end = min([other.bottom for other in blocking if other.bottom >= high] + [core.top])
+            key = (edge, start, end)
+            gaps[key] = min(gaps.get(key, wall - edge), wall - edge)
+    return gaps
+
+
+def gap_windows(core, macros, window, step):
+    """Place windows along the west and south edges of missed gaps, and the aligned windows beside them.
+
+    Gives the gaps found, a box for each window on a gap edge, and a box for each free window a window away across."""
+    found = []
+    on_edges = {}
+    beside = {}
+    for flip in (False, True):
+        turn = transpose if flip else (lambda box: box)
+        for (edge, start, end), width in sorted(find_gaps(turn(core), [turn(macro) for macro in macros],
+                                                          window, step).items()):
+            count = 0
+            for position in range(start, end - window + 1, step):
+                box = turn(kdb.Box(edge, position, edge + window, position + window))
+                on_edges[(box.left, box.bottom)] = box
+                count += 1
+
+                # Take the aligned windows a window away on both sides where they are free
+                for offset in (-window, window):
+                    other = turn(kdb.Box(edge + offset, position, edge + offset + window, position + window))
+                    if core.contains(other.p1) and core.contains(other.p2) and \
+                            not any(other.overlaps(macro) for macro in macros):
+                        beside[(other.left, other.bottom)] = other
+            found.append((turn(kdb.Box(edge, start, edge + width, end)), "south" if flip else "west", count))
+    for key in on_edges:
+        beside.pop(key, None)
+    return found, on_edges, beside
+
+
+def measure_boxes(layout, top, layers, boxes):
+    """Measure each layer's metal area inside each box directly, merging the layer's datatypes as the tiles do."""
+    indices = {name: [layout.find_layer(layer, datatype) for layer, datatype in sorted(pairs)]
+               for name, pairs in layers.items()}
+    areas = {name: {} for name in layers}
+    for key, box in boxes.items():
+        clip = kdb.Region(box)
+        for name, found in indices.items():
+            metal = kdb.Region()
+            for index in found:
+                if index is not None:
+                    metal.insert(top.begin_shapes_rec_touching(index, box))
+            areas[name][key] = (metal & clip).area()
+    return areas
 
 
 def main():
@@ -110,11 +267,14 @@ def main():
     parser.add_argument("--layer-map", required=True, help="the kit's LEF/DEF layer map")
     parser.add_argument("--layers", default="Metal1 Metal2 Metal3 Metal4 Metal5")
     parser.add_argument("--purposes", default="NET,FILL", help="map purposes that count as metal")
-    parser.add_argument("--macro-pattern", default=r"^RM_IHPSG13_", help="cells whose windows are left out")
-    parser.add_argument("--window", type=float, default=100.0, help="um")
+    parser.add_argument("--macro-pattern", default=r"^RM_IHPSG13_", help="cells that no window may touch")
+    parser.add_argument("--window", type=float, default=DEFAULT_WINDOW, help="um")
+    parser.add_argument("--step", type=float, default=DEFAULT_STEP,
+                        help="um between window origins, a whole fraction of the window")
     parser.add_argument("--limit", type=float, default=25.0, help="largest difference in points")
     parser.add_argument("--least-window", type=float, default=0.2, help="edge windows below this share are left out")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--list-over", type=int, default=10, help="pairs over the limit listed for each layer")
     parser.add_argument("--report", help="CSV of every window")
     args = parser.parse_args()
     start = time.time()
@@ -123,10 +283,13 @@ def main():
         layers = read_layer_numbers(args.layer_map, names, args.purposes.split(","))
         print("density_gradient: layers " + ", ".join(
             f"{name} {'+'.join(f'{l}/{d}' for l, d in sorted(pairs))}" for name, pairs in layers.items()))
+        span = round(args.window / args.step)
+        if args.step <= 0 or span < 1 or abs(span * args.step - args.window) > 1e-6:
+            raise CheckError(f"step {args.step} um is no whole fraction of the {args.window} um window")
         if not os.path.exists(args.gds):
             raise CheckError(f"missing GDS {args.gds}")
-        core = read_core(args.def_path)
-        print(f"  core ({core[0]:.2f}, {core[1]:.2f}) to ({core[2]:.2f}, {core[3]:.2f}) um")
+        core_um = read_core(args.def_path)
+        print(f"  core ({core_um[0]:.2f}, {core_um[1]:.2f}) to ({core_um[2]:.2f}, {core_um[3]:.2f}) um")
         print(f"  reading {args.gds}")
         layout = kdb.Layout()
         layout.read(args.gds)
@@ -138,82 +301,137 @@ def main():
             if all(layout.find_layer(layer, datatype) is None for layer, datatype in pairs):
                 raise CheckError(f"GDS has no shapes on {name}")
 
+        # Convert sizes to database units
+        dbu = layout.dbu
+        core = kdb.Box(*(int(round(value / dbu)) for value in core_um))
+        if core.empty() or core.width() <= 0 or core.height() <= 0:
+            raise CheckError(f"empty core {core_um}")
+        step = int(round(args.step / dbu))
+        window = step * span
+        columns = -(-core.width() // step)
+        rows = -(-core.height() // step)
+
         # Find SRAM outlines
         pattern = re.compile(args.macro_pattern)
-        macros = []
-        for instance in top.each_inst():
-            if pattern.search(instance.cell.name):
-                macros.append(instance.dbbox())
+        macros = [instance.bbox() for instance in top.each_inst() if pattern.search(instance.cell.name)]
         print(f"  {len(macros)} SRAMs masked")
 
-        # Measure every window
-        columns, rows, receivers = measure(layout, top, layers, core, args.window, args.threads)
-        print(f"  {columns} x {rows} windows of {args.window:.0f} um measured in {time.time() - start:.0f} s")
-        full = (args.window / layout.dbu) ** 2
+        # Measure every tile and sum the tiles of each window
+        print(f"  measuring {columns} x {rows} tiles of {args.step:g} um on {args.threads} threads")
+        receivers = measure(layout, top, layers, core, step, columns, rows, args.threads)
+        sums = {name: window_sums(receiver.values, columns, rows, span, name) for name, receiver in receivers.items()}
+        print(f"  {columns * rows} windows of {args.window:g} um, one at every {args.step:g} um step, "
+              f"measured in {time.time() - start:.0f} s")
+
+        # Keep grid windows outside the SRAMs, whole ones only on a fine step
+        full = window * window
         windows = {}
+        metal = {name: {} for name in names}
         masked = 0
         slivers = 0
-        for (ix, iy), area in receivers["window"].values.items():
-            box = kdb.DBox(core[0] + ix * args.window, core[1] + iy * args.window,
-                           min(core[0] + (ix + 1) * args.window, core[2]),
-                           min(core[1] + (iy + 1) * args.window, core[3]))
+        for (ix, iy), area in sums["core_area"].items():
+            origin = (core.left + ix * step, core.bottom + iy * step)
+            box = kdb.Box(origin[0], origin[1], min(origin[0] + window, core.right), min(origin[1] + window, core.top))
             if any(box.overlaps(macro) for macro in macros):
                 masked += 1
                 continue
-            if area < args.least_window * full:
+            if area < args.least_window * full or (span > 1 and area < full):
                 slivers += 1
                 continue
-            windows[(ix, iy)] = (box, area)
-        if len(windows) + masked + slivers != columns * rows:
-            raise CheckError(f"{columns * rows - len(receivers['window'].values)} windows gave no result")
-        print(f"  {len(windows)} windows judged, {masked} on SRAMs left out, {slivers} edge slivers left out")
+            windows[origin] = (box, area)
+            for name in names:
+                metal[name][origin] = sums[name][(ix, iy)]
+
+        # Add windows on the edges of gaps that the grid misses, measured one by one
+        found, on_edges, beside = [], {}, {}
+        if span > 1:
+            found, on_edges, beside = gap_windows(core, macros, window, step)
+            extra = {key: box for key, box in list(on_edges.items()) + list(beside.items()) if key not in windows}
+            beside = {key: box for key, box in beside.items() if key not in windows}
+            print(f"  measuring {len(extra)} windows on and beside the edges of {len(found)} "
+                  f"gap{'s' * (len(found) != 1)} that the grid misses")
+            for name, areas in measure_boxes(layout, top, layers, extra).items():
+                metal[name].update(areas)
+            for key, box in extra.items():
+                windows[key] = (box, full)
+        clipped = " (windows that the core edge clips)" if span > 1 else ""
+        print(f"  {len(windows)} windows judged, {masked} on SRAMs left out, {slivers} edge slivers left out{clipped}")
+        if span > 1:
+            print(f"  {len(on_edges)} of them on gap edges and {len(beside)} off the grid a window away across")
+            for box, side, count in found:
+                print(f"    {count} window{'s' * (count != 1)} on the {side} edge of gap "
+                      f"{describe(box, core, macros, dbu)}")
         if not windows:
             raise CheckError("no window to judge")
+
+        # List the free space that no window judges
+        narrow, missed, strips = find_unjudged(core, macros, [box for box, _ in windows.values()], window, step)
+        area_um2 = dbu * dbu
+        gaps = rectangles(narrow)
+        print(f"  not judged, too narrow for a {args.window:g} um window: {len(gaps)} gap{'s' * (len(gaps) != 1)}, "
+              f"{narrow.area() * area_um2:.0f} um2")
+        for box in gaps:
+            print(f"    gap {describe(box, core, macros, dbu)}")
+        rooms = rectangles(missed)
+        print(f"  not judged, room for a window off the {args.step:g} um grid: {len(rooms)} area{'s' * (len(rooms) != 1)}, "
+              f"{missed.area() * area_um2:.0f} um2")
+        for box in rooms:
+            print(f"    area {describe(box, core, macros, dbu)}")
+        print(f"  not judged, strips under {args.step:g} um wide between the grid and the SRAM and core edges: "
+              f"{strips.area() * area_um2:.0f} um2")
     except (CheckError, OSError, RuntimeError, ValueError) as error:
         print(f"density_gradient: FAIL, cannot measure: {type(error).__name__}: {error}")
         return 1
 
-    # Compare 4-neighbours on each layer
+    # Compare each window with the abutting windows east and north
     failed = False
     report_rows = []
+    over_lines = []
     print(f"  {'layer':8} {'min %':>6} {'mean %':>7} {'max %':>6} {'worst step':>11} {'pairs over':>11}  worst pair")
     for name in names:
-        values = receivers[name].values
         density = {}
         for key, (box, area) in windows.items():
-            if key not in values:
-                print(f"density_gradient: FAIL, window {key} has no {name} result")
-                return 1
-            density[key] = 100.0 * values[key] / area
+            density[key] = 100.0 * metal[name][key] / area
             report_rows.append((name, key, box, density[key]))
         worst = (0.0, None, None)
-        over = 0
-        for (ix, iy), value in density.items():
-            for neighbour in ((ix + 1, iy), (ix, iy + 1)):
+        over = []
+        pairs = 0
+        for (x, y), value in density.items():
+            for neighbour in ((x + window, y), (x, y + window)):
                 if neighbour not in density:
                     continue
-                step = abs(value - density[neighbour])
-                over += step > args.limit
-                if step > worst[0]:
-                    worst = (step, (ix, iy), neighbour)
-        failed |= over > 0
-        state = "ok" if over == 0 else "FAIL"
-        pair = ""
-        if worst[1] is not None:
-            first = windows[worst[1]][0]
-            second = windows[worst[2]][0]
-            pair = (f"({first.left:.0f}, {first.bottom:.0f}) {density[worst[1]]:.1f}% against "
-                    f"({second.left:.0f}, {second.bottom:.0f}) {density[worst[2]]:.1f}%")
+                pairs += 1
+                step_points = abs(value - density[neighbour])
+                if step_points > args.limit:
+                    over.append((step_points, (x, y), neighbour))
+                if step_points > worst[0]:
+                    worst = (step_points, (x, y), neighbour)
+        if pairs == 0:
+            print(f"density_gradient: FAIL, no two abutting windows to compare on {name}")
+            return 1
+        failed |= len(over) > 0
+        state = "ok" if not over else "FAIL"
+        pair = describe_pair(worst, windows, density, dbu) if worst[1] is not None else ""
         values_list = list(density.values())
         print(f"  {name:8} {min(values_list):6.1f} {sum(values_list) / len(values_list):7.1f} {max(values_list):6.1f} "
-              f"{worst[0]:11.1f} {over:11d}  {pair} {state}")
+              f"{worst[0]:11.1f} {len(over):11d}  {pair} {state}")
+        over_lines += [f"    {name} {describe_pair(item, windows, density, dbu)}, {item[0]:.1f} points"
+                       for item in sorted(over, reverse=True)[:args.list_over]]
+        if len(over) > args.list_over:
+            over_lines.append(f"    {name} and {len(over) - args.list_over} more pairs")
+
+    # List the pairs over the limit
+    if over_lines:
+        print(f"  pairs over {args.limit:g} points, largest first:")
+        print("\n".join(over_lines))
 
     # Write every window
     if args.report:
         with open(args.report, "w") as handle:
             handle.write("layer,x_um,y_um,width_um,height_um,density_pct\n")
             for name, key, box, value in report_rows:
-                handle.write(f"{name},{box.left:.2f},{box.bottom:.2f},{box.width():.2f},{box.height():.2f},{value:.2f}\n")
+                handle.write(f"{name},{box.left * dbu:.2f},{box.bottom * dbu:.2f},{box.width() * dbu:.2f},"
+                             f"{box.height() * dbu:.2f},{value:.2f}\n")
         print(f"  windows written to {args.report}")
     print(f"  limit {args.limit:.0f} points between 4-neighbours, {time.time() - start:.0f} s in all")
     print("density_gradient: " + ("FAIL" if failed else "PASS"))
