@@ -26,6 +26,10 @@ class ReportError(Exception):
     """An input that is missing or cannot be read"""
 
 
+# Half width and height in um of the regions whose edges the tap currents cross, tried in turn
+TAP_REGIONS = [(4.0, 1.2), (6.0, 2.0), (8.0, 3.0), (12.0, 4.0)]
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -291,11 +295,18 @@ def main():
 
             # Tap currents, held to the rail current
             rail_ma = power["power_mw"] / supply_v
-            currents, segments = read_tap_currents(current_path, taps, 4.0, 1.2)
-            tap_sum_ma = 1000.0 * sum(currents)
-            if abs(tap_sum_ma - rail_ma) > 0.01 * rail_ma:
+            # Widen the regions around the taps until no mesh segment steps over their edge, which the sum shows
+            for half_width, half_height in TAP_REGIONS:
+                currents, segments = read_tap_currents(current_path, taps, half_width, half_height)
+                tap_sum_ma = 1000.0 * sum(currents)
+                if abs(tap_sum_ma - rail_ma) <= 0.01 * rail_ma:
+                    break
+            else:
                 raise ReportError(f"{rail}: the taps carry {tap_sum_ma:.2f} mA, not the {rail_ma:.2f} mA of "
-                                  f"{power['power_mw']:.2f} mW; tap regions or {current_path} are wrong")
+                                  f"{power['power_mw']:.2f} mW, in regions up to {half_width} x {half_height} um "
+                                  f"around each; tap regions or {current_path} are wrong")
+            if (half_width, half_height) != TAP_REGIONS[0]:
+                print(f"  {rail}: tap regions widened to +-{half_width} x +-{half_height} um")
             print(f"  {rail}: {len(volts)} pins, {segments} segments, worst {worst_mv:.2f} mV, taps {tap_sum_ma:.1f} mA")
             rails.append({
                 "rail": rail, "supply_v": supply_v, "pins": len(volts), "segments": segments,
