@@ -9,6 +9,7 @@ import shlex
 import shutil
 import subprocess
 import sys
+import tomllib
 
 
 def run(command, log_path):
@@ -95,16 +96,35 @@ def main():
     cases.append(("ir report, VDD.voltage.csv line 1001 with a spoiled number", ir_report("bad_voltage", folder)))
 
     # Voltage file cut short, with the worst pins still in it
+    # The cut falls at 200,000 pins, or at nine tenths of a smaller file, which 200,000 would leave whole.
+    with open(os.path.join(args.signoff, "ir", "VDD.voltage.csv")) as handle:
+        pins = sum(1 for _ in handle) - 1
+    cut = min(200000, pins * 9 // 10)
     folder = os.path.join(args.work, "cut_voltage")
     signoff_copy(args.signoff, folder, ("VDD.voltage.csv", lambda source, target: open(target, "w").writelines(
-        line for number, line in zip(range(200001), open(source)))))
-    cases.append(("ir report, VDD.voltage.csv cut after 200,000 pins", ir_report("cut_voltage", folder)))
+        line for number, line in zip(range(cut + 1), open(source)))))
+    cases.append((f"ir report, VDD.voltage.csv cut after {cut:,} of {pins:,} pins", ir_report("cut_voltage", folder)))
 
     # Solver log without its summary
     folder = os.path.join(args.work, "bad_log")
     signoff_copy(args.signoff, folder, ("VSS.log", lambda source, target: open(target, "w").write(
         "".join(line for line in open(source) if not line.startswith("Worstcase IR drop")))))
     cases.append(("ir report, VSS.log without its worst-case line", ir_report("bad_log", folder)))
+
+    # Current file without the segments around one VDD tap, so no tap region carries the rail current
+    def drop_tap_segments(source, target):
+        with open(args.config, "rb") as handle:
+            tap = tomllib.load(handle)["power"]["sources"]["VDD"][0]
+        with open(source) as reader, open(target, "w") as writer:
+            for number, line in enumerate(reader):
+                fields = line.split(",")
+                near = number > 0 and any(abs(float(fields[i]) - tap[1]) <= 12.0 and abs(float(fields[i + 1]) - tap[2]) <= 12.0
+                                          for i in (1, 4))
+                if not near:
+                    writer.write(line)
+    folder = os.path.join(args.work, "tap_current")
+    signoff_copy(args.signoff, folder, ("VDD.current.csv", drop_tap_segments))
+    cases.append(("ir report, VDD.current.csv without the segments around VDD_tap0", ir_report("tap_current", folder)))
 
     # IR report without the VSS rail
     target = os.path.join(args.work, "ir_without_vss.json")
