@@ -449,3 +449,77 @@ r13.
        ``make check-taps``, and the hand-off comparison of the LEF and pin
        table with release 1.1's
      - passes (r13)
+
+Release 2.1 review
+------------------
+
+The plan of the compact derivative was read against release 2.0, the compact
+limits, the SRAM views and the sign-off's documentation before the layout was
+built. Each case below has the test or run that covers it, and the state
+column gives the latest run that judged it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 24 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - State
+   * - C1
+     - The SRAMs block Metal1 to Metal4 and Metal5 runs east and west, so
+       every north-south net to the banks behind the first macro row uses a
+       column gap. Three columns leave two gaps of 105.36 um, about 816
+       tracks, against 822 to 876 nets if each bank behind row A sends its
+       whole read bus north.
+     - high
+     - Two columns against the east core edge with a logic strip of about
+       895 um, chosen over three columns by the track count and the global
+       routes of the candidates. The gap between the two columns is 100 um,
+       because buffer trees that reach banks in two channels cross there.
+     - r14: track count, stitch-stage overflow maps and placed timing of
+       three candidates, then the route stage's overflow of the chosen field
+     - passes (r14): 1 gcell edge short at the stitch stage, 13 at the
+       route stage, 0 router violations, SIGNOFF PASS
+   * - C2
+     - The planned core rounds up to whole sites and rows past the 4.30 mm2
+       die.
+     - high
+     - Core pinned at 2564.16 x 1602.72 um, die 2604.48 x 1648.08 um,
+       4,292,391 um2.
+     - the sign-off's goal on ``die_area_um2`` and ``make flow-checks
+       LEVEL=trigger_summary_compact`` (pinned core, 1.6:1, utilization
+       against 70%)
+     - passes (r14): 4,292,391 um2, 69.5%
+   * - C3
+     - The IR run and the tap check would use release 2.0's taps, whose east
+       taps lie beyond the derivative's east edge.
+     - medium
+     - The derivative's ``[power]`` sources come from its own grid, and its
+       own abstract, written by ``scripts/layout_abstract.py``, holds its
+       taps for the tap check.
+     - ``make power-sources``, ``make check-taps`` and ``make
+       check-taps-fail`` with ``LEVEL=trigger_summary_compact``, and the
+       sign-off's grid and ir checks
+     - passes (r14): 12 taps equal, 5 broken copies failed, 13.24 mV
+   * - C4
+     - The density script lays 100 um windows from the core origin and drops
+       every window that touches an SRAM, so no gap or channel is judged.
+     - medium
+     - Windows wholly outside the SRAMs on a finer step, with the gaps and
+       channels too narrow for a window reported as not judged.
+     - ``make check-density`` on both levels, and the bad inputs with a
+       channel and the column gap cleared of fill in ``make checks-fail``
+     - passes (r14): 23.1 points, both cleared copies fail; 2.0 keeps its
+       100 um grid and its figures
+   * - C5
+     - A second level's layout steps push continuous integration further
+       past its aim.
+     - low
+     - The derivative's placement, placed-netlist proof, early sign-off and
+       floorplan checks run beside the function checks.
+     - the CI run's time, in r14
+     - passes (r14): the derivative's steps and the function checks took
+       743 s together, and CI 1,271 s against 2.0's 1,217 s

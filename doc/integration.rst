@@ -8,6 +8,57 @@ named r13 come from release 2.0's release run, r11 from release 1.1's and r09
 from release 1.0's, all recorded with the project's runs. The sections after
 the two on releases give release 2.0.
 
+Compact derivative
+------------------
+
+``trigger_summary_compact`` is a second layout of release 2.0's netlist, for
+a chip that budgets this block at 4.30 mm2. Its function, ports, port order,
+sides and layers, constraints and modes are those of ``trigger_summary``, so
+the same SDC and the same connections serve; its outline, pin positions,
+taps and every layer of its layout are its own. Its views are built with
+``make handoff-level LEVEL=trigger_summary_compact`` into
+``build/trigger_summary_compact/handoff/`` and compared with those of
+``trigger_summary``. The figures below come from run r14, which is not a
+release run; release 2.1 will repeat them on a clean clone.
+
+================================ ==================== ====================
+Figure                           2.0 (r13)            compact (r14)
+================================ ==================== ====================
+die                              2973.12 x 1878.66 um 2604.48 x 1648.08 um
+die area                         5,585,482 um2        4,292,391 um2
+power at the peak workload       82.78 mW             82.03 mW
+VDD and VSS current              69.0 mA              68.3 mA
+current of one tap               10.7 to 12.5 mA      9.7 to 13.2 mA
+static drop VDD, VSS at peak     12.05, 12.62 mV      12.76, 13.24 mV
+same at 1.25 times peak          15.06, 15.77 mV      15.95, 16.56 mV
+setup slack, slow corner         +0.364 ns            +0.668 ns
+hold slack, fast corner          +0.067 ns            +0.103 ns
+clk insertion delay, slow        2.393 ns             2.071 ns
+================================ ==================== ====================
+
+The 329 north ports sit on Metal2 at the north die edge (y = 1647.72 um) from
+x = 24.00 to 2580.48 um, at about 7.8 um pitch, in the order of
+``pinorder/north.txt``. The 44 west ports sit on Metal3 at 12 um pitch from
+y = 1613.22 down to 1097.46 um. Each rail has six TopMetal2 taps on the core
+ring, three at each side edge:
+
+======= ====================== ====================== ===========
+Rail    east taps (x, y um)    west taps (x, y um)    current mA
+======= ====================== ====================== ===========
+VDD     2588.82; 287.28,       15.66; 287.28,         11.82, 12.28, 13.18;
+        816.48, 1345.68        816.48, 1345.68        9.69, 10.07, 11.30
+VSS     2595.82; 325.08,       8.66; 325.08,          11.93, 12.07, 12.74;
+        854.28, 1383.48        854.28, 1383.48        9.98, 10.25, 11.23
+======= ====================== ====================== ===========
+
+Against 2.0's views, every pin of the LEF moved with the outline, except the
+west VSS tap at y = 325.08 um, and the pin table differs in every port's
+position. The Liberty models differ in 744 arcs at each mode and corner by
+more than 0.1 ps and in the capacitance of 371 or 372 pins, since the clock
+tree, the port buffers and the wiring behind every port are new. Use the
+derivative's own LEF, pin table, Liberty, netlists, SPEF and GDS, and the
+SDC of ``trigger_summary``.
+
 Release 2.0
 -----------
 

@@ -454,6 +454,50 @@ rows without logic are filled with decap rather than plain fill, for supply
 capacitance and device-layer density at a leakage that the cells' library
 puts at 0.79 nW a cell. Fill follows the routed design.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+``trigger_summary_compact`` is a second layout of the same synthesized
+netlist, constraints and bench, for a chip that budgets this block at
+4.30 mm2. Its die must not exceed 4,300,000 um2, and every other target holds
+at the bars of ``trigger_summary``. The core is pinned at 2564.16 x 1602.72 um
+(5,342 sites and 424 rows, 1.6:1) in
+``flow/settings/trigger_summary_compact/floorplan.tcl``, so the die is
+2604.48 x 1648.08 um, 4,292,391 um2, at a starting utilization of
+(1.157 + 1.701) / 4.110 = 69.5% by the count above.
+
+Three columns would leave two gaps of 105.36 um, through which every net
+between the logic and the nine banks behind the first macro row must pass on
+Metal2 or Metal4. The derivative instead stands two columns against the east
+core edge, with three back-to-back pairs over the full height and a gap of
+100.16 um between the columns, and keeps the logic in a strip of about
+895 um along the west edge, beside the west ports. Run r14 gives the track
+count and the global routes behind this choice.
+
+::
+
+    north: ptx | prx | tow (194) | ro
+    +-----------------------------------------------------+
+    |                 north channel, 109 um               |
+    |  logic   [gamma]        gap   [jet sums]            |  row A, MX, pins up
+    |  strip,  [frame 0]      gap   [frame 1]            |  row B, R0, pins down
+    |  about                channel, 112 um               |
+    |  895 um  [frame 2]      gap   [frame 3]            |  row C, MX
+    |  wide    [frame 4]      gap   [frame 5]            |  row D, R0
+    |                       channel, 112 um               |
+    |          [frame 6]      gap   [frame 7]            |  row E, MX
+    |          [frame 8]      gap   [frame 9]            |  row F, R0
+    |                 south channel, 110 um               |
+    +-----------------------------------------------------+
+    west: trg, l1, clk, rst_n, scan, ring (upper half)
+
+The ports keep their sides, layers and order: the 329 north ports sit at
+about 7.8 um pitch on Metal2, and the west ports at 12 um pitch on Metal3
+from 1613.4 um down to 1097.4 um. The grid follows the same rules on the
+smaller outline, with six TopMetal2 taps a rail, three on the east edge and
+three on the west, at its own positions (VDD at y = 287.28, 816.48 and
+1345.68 um, VSS at 325.08, 854.28 and 1383.48 um).
+
 Clocks, resets and modes
 ------------------------
 

@@ -24,6 +24,11 @@ r11, release 1.1, 1.0 level            SIGNOFF PASS    +0.349    0         +0.07
 r11, release 1.1, ECO level            SIGNOFF PASS    +0.349    0         +0.073   --             0                             1,356,416
 r12, 2.0 sources, run H (record)       SIGNOFF PASS    +0.364    0         +0.067   136            0                             1,371,062
 r13, release 2.0 (make signoff)        SIGNOFF PASS    +0.364    0         +0.067   136            0                             1,371,062
+r14, compact, three columns, region    scan stitched   -3.448    -170.926  --       10,079         --                            2,996,969 (design)
+r14, compact, three columns            scan stitched   +0.769    0         --       342            --                            2,976,410 (design)
+r14, compact, two columns 5.12 um      route (failed)  +0.300    0         --       7, 2,299       --                            2,977,702 (design)
+r14, compact, first pass               sign-off        +0.606    0         +0.106   1, 13          0                             1,373,644
+r14, compact, recorded pass            SIGNOFF PASS    +0.668    0         +0.103   1, 24          0                             1,383,266
 ====================================== =============== ========= ========= ======== ============== ============================= ================
 
 The synthesis slacks of r01 come from the synthesis tool's ideal-clock report,
@@ -46,4 +51,9 @@ with the sign-off's power check alone, and ends with run H, a whole ``make
 signoff`` of the 2.0 sources with ``--record``, whose figures the row gives.
 r13 is the release run of 2.0: ``make signoff`` with the release bars and
 ``make handoff`` on a clean clone, whose layout equals run H's byte for
-byte.
+byte. r14 lays out the compact derivative: its three field candidates reached
+the stitch stage (the 5.12 um two-column one also the route stage's global
+routing, where it failed), with their WNS from the stitch stage; for the
+derivative's runs the overflow gives the stitch stage's, then the route
+stage's gcell edges short of tracks. Its first pass and its recorded pass
+ran the whole sign-off, the latter with ``--record``.

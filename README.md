@@ -16,6 +16,16 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout](doc/images/routed.png)
 
+The same netlist has a second layout, `trigger_summary_compact`, for a chip
+that budgets this block at 4.30 mm2: a die of 2604.48 x 1648.08 um
+(4,292,391 um2, against 5,585,482 um2), with the SRAMs in two columns against
+the east edge and the logic in a strip along the west edge. It keeps the
+ports, their sides, layers and order, the constraints and the bench. Each
+layout is a level with its own settings in `flow/settings/LEVEL/` and its own
+build folder, built by the same flow (`make ... LEVEL=trigger_summary_compact`).
+
+![Routed layout of trigger_summary_compact](doc/images/trigger_summary_compact_routed.png)
+
 This is release 2.0, commit 5390088, built and signed off by the release run
 r13: `make signoff SIGNOFF_FLAGS=--release` and then `make handoff` on a
 clean clone of that commit with an empty build folder. The layout ended in
@@ -25,16 +35,21 @@ compared with release 1.1's, whose LEF and pin table they equal (`make
 signoff` exit 0 after 4,657 s, then `make handoff` exit 0 after 413 s). CI
 passed on a clean clone of the same commit in 1,217 s. Nothing is open in
 [signoff/pending](signoff/pending); the known weaknesses are listed under
-State. The commits after 5390088 add the records, documents and pictures,
-ask `make abstract` for its DEF, and take the comment line that named the
-writing program out of release 1.1's stored views. None of them changes the
-RTL, the flow or the layout.
+State. The commits from 5390088 to c5c34a6 add the records, documents and
+pictures, ask `make abstract` for its DEF, and take the comment line that
+named the writing program out of release 1.1's stored views, and change
+neither the RTL, the flow nor the layout. The commits of release 2.1 after
+them change the flow and add the derivative's level, checks and records; the
+layout of `trigger_summary` that they build is still release 2.0's, since its
+GDS rebuilt from them equals the released one (`make check-release-2.0`, run
+r14).
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
 | 1.0 | cbb53b6 (built from bcaa036) | r09 | the first release; GDS sha256 `30bea6fe...7df514a45` |
 | 1.1 | ca96839 | r11 | 1.0 with header word 0 bit 20 set on the leader chip, a metal-only ECO on spare gates; GDS sha256 `f040cc1c...fa11f1627` |
 | 2.0 | 5390088 | r13 | a low-power respin of 1.1, with the same function in every cycle, pins, outline and supply taps; GDS sha256 `38dd8a01...54590942f` |
+| 2.1 | not yet released | r14 | release 2.0 unchanged, and `trigger_summary_compact`, the same netlist in at most 4.30 mm2 of die |
 
 A tag may name a release too, but the commit and the run above are what
 identify it.
@@ -80,49 +95,52 @@ The RTL was frozen for 2.0 at commit 798c367.
 
 ## Targets
 
-Figures for 2.0 come from run r13 on commit 5390088, those for 1.1 from
-run r11 on commit ca96839. The sign-off figures are in `runs/signoff.csv`.
+Figures for 2.0 come from run r13 on commit 5390088, those for the compact
+derivative from the recorded pass of run r14 (layout at commit f1012be, own
+density check at 06dad58), and those for 1.1 from run r11 on commit ca96839.
+The sign-off figures are in `runs/signoff.csv`.
 
-| Target | Limit | 2.0 (r13) | 1.1 (r11) |
-|---|---|---|---|
-| power at the peak workload (one accept in four, over the frames) | at most 87.8 mW (goal) | 82.78 mW (65.47 internal, 17.24 switching, 0.07 leakage), 19.9% below 1.1 | 103.30 mW (83.57 internal, 19.66 switching, 0.07 leakage) |
-| outputs against release 1.1's RTL, every port and cycle, twelve bench runs | equal | equal, 0 mismatches (`make lockstep`) | |
-| pins, pin order, outline against 1.1 (sign-off's frozen check); supply taps (own check) | the same | the same: 0 changes; 12 taps equal | |
-| setup at 120.24 MHz (8.316 ns), slow corner, 5% OCV, 0.25 ns uncertainty | slack >= 0 | +0.364 ns | +0.349 ns |
-| hold at every corner, 0.05 ns uncertainty | slack >= 0 | +0.067 ns (fast) | +0.073 ns (fast) |
-| scan shift at 25 MHz | slack >= 0 | setup +27.43 ns, hold +0.067 ns | setup +27.15 ns, hold +0.073 ns |
-| level-1 latency, each path against its own figure | at most 80 cycles | 79, 63, 48, 20 | 79 (partner given up at the wait), 63 (frame closed short), 48 (partner last), 20 (own side last) |
-| frame throughput | at most 192 cycles | 192 | 192 |
-| static IR drop at peak power, six taps a rail | at most 1.6% (19.2 mV), the 24 mV (2%) target at 1.25 times peak power | VSS 12.62 mV (1.05%), VDD 12.05 mV (1.00%); at 1.25 times 15.77 and 15.06 mV against 24 mV | VSS 16.07 mV (1.34%), VDD 15.26 mV (1.27%); at 1.25 times 20.09 and 19.08 mV |
-| antenna, DRC, LVS on the filled GDS | clean | clean: 0 DRC markers, 0 router violations, LVS clean | clean: 0 DRC markers, 0 router violations, LVS clean |
-| density step between adjacent 100 um windows, Metal1 to Metal5 | at most 25 points | 17.2 points (Metal5) | 18.4 points (Metal5) |
-| decap | at least 5% of cell area, in every 100 um window | 61.7%, every window | 63.0%, every window |
-| spares | at least 1% of instances, within 150 um | 3.51% free, 131.5 um | 3.63% free (5 taken), 131.5 um |
-| cells | at most 62,000 | 40,661 synthesized, 61,388 placed with buffers, tree, spares and decap | 38,157 synthesized, 59,185 placed |
-| die area (outline frozen) | 5,585,000 to 5,586,000 um2 | 5,585,482 um2 | 5,585,482 um2 |
-| scan | nine chains | 9 chains of 14,358 flops, 256 bits through every one | 9 chains of 14,309 flops, 256 bits through every one |
-| no unknown control output after reset (four-state) | none | none | none |
-| final netlist against the RTL, proved | exit 0 | exit 0 | exit 0 (patched RTL) |
-| coverage, lines and branches | at least 90% | 98.5%, 98.3% | 98.3%, 98.0% |
-| mutants, all and control | 85%, 70% | 93.3% (28 of 30), 90.0% (18 of 20) | 96.7% (29 of 30), 80.0% (16 of 20) in r11; 96.7%, 90.0% with commit 46d8f44 |
-| clock skew of clk at the slow corner, extracted (project's bar) | at most 0.300 ns | 0.252 ns | 0.191 ns |
-| port registers' clock arrival (sign-off's clocks check) | within 2% of the period or 300 ps of the mean | port skew 0.063 ns, clock skew figure 0.255 ns | port skew 0.069 ns, clock skew figure 0.262 ns |
+| Target | Limit | 2.0 (r13) | compact (r14) | 1.1 (r11) |
+|---|---|---|---|---|
+| power at the peak workload (one accept in four, over the frames) | at most 87.8 mW (goal) | 82.78 mW (65.47 internal, 17.24 switching, 0.07 leakage), 19.9% below 1.1 | 82.03 mW (65.41 internal, 16.58 switching, 0.03 leakage) | 103.30 mW (83.57 internal, 19.66 switching, 0.07 leakage) |
+| outputs against release 1.1's RTL, every port and cycle, twelve bench runs | equal | equal, 0 mismatches (`make lockstep`) | the same RTL and synthesized netlist as 2.0 | |
+| pins, pin order, outline against 1.1 (sign-off's frozen check); supply taps (own check) | the same | the same: 0 changes; 12 taps equal | ports and pin order the same (frozen check); pins and outline its own; 12 taps equal to its own abstract | |
+| setup at 120.24 MHz (8.316 ns), slow corner, 5% OCV, 0.25 ns uncertainty | slack >= 0 | +0.364 ns | +0.668 ns | +0.349 ns |
+| hold at every corner, 0.05 ns uncertainty | slack >= 0 | +0.067 ns (fast) | +0.103 ns (fast) | +0.073 ns (fast) |
+| scan shift at 25 MHz | slack >= 0 | setup +27.43 ns, hold +0.067 ns | setup +27.48 ns, hold +0.103 ns | setup +27.15 ns, hold +0.073 ns |
+| level-1 latency, each path against its own figure | at most 80 cycles | 79, 63, 48, 20 | 79, 63, 48, 20 | 79 (partner given up at the wait), 63 (frame closed short), 48 (partner last), 20 (own side last) |
+| frame throughput | at most 192 cycles | 192 | 192 | 192 |
+| static IR drop at peak power, six taps a rail | at most 1.6% (19.2 mV), the 24 mV (2%) target at 1.25 times peak power | VSS 12.62 mV (1.05%), VDD 12.05 mV (1.00%); at 1.25 times 15.77 and 15.06 mV against 24 mV | VSS 13.24 mV (1.10%), VDD 12.76 mV (1.06%); at 1.25 times 16.56 and 15.95 mV against 24 mV | VSS 16.07 mV (1.34%), VDD 15.26 mV (1.27%); at 1.25 times 20.09 and 19.08 mV |
+| antenna, DRC, LVS on the filled GDS | clean | clean: 0 DRC markers, 0 router violations, LVS clean | clean: 0 DRC markers, 0 router violations, LVS clean | clean: 0 DRC markers, 0 router violations, LVS clean |
+| density step between adjacent 100 um windows, Metal1 to Metal5 | at most 25 points | 17.2 points (Metal5) | 23.1 points (Metal5), on a 20 um step with the column gap judged | 18.4 points (Metal5) |
+| decap | at least 5% of cell area, in every 100 um window | 61.7%, every window | 13.45%, every window | 63.0%, every window |
+| spares | at least 1% of instances, within 150 um | 3.51% free, 131.5 um | 3.01% free, 132.2 um | 3.63% free (5 taken), 131.5 um |
+| cells | at most 62,000 | 40,661 synthesized, 61,388 placed with buffers, tree, spares and decap | 40,661 synthesized, 63,160 placed | 38,157 synthesized, 59,185 placed |
+| die area (2.0: outline frozen; compact: its own goal) | 5,585,000 to 5,586,000 um2; compact at most 4,300,000 um2 | 5,585,482 um2 | 4,292,391 um2, against at most 4,300,000 um2 (goal) | 5,585,482 um2 |
+| scan | nine chains | 9 chains of 14,358 flops, 256 bits through every one | 9 chains of 14,358 flops, 256 bits through every one | 9 chains of 14,309 flops, 256 bits through every one |
+| no unknown control output after reset (four-state) | none | none | none | none |
+| final netlist against the RTL, proved | exit 0 | exit 0 | exit 0 | exit 0 (patched RTL) |
+| coverage, lines and branches | at least 90% | 98.5%, 98.3% | 98.5%, 98.3% | 98.3%, 98.0% |
+| mutants, all and control | 85%, 70% | 93.3% (28 of 30), 90.0% (18 of 20) | 93.3% (28 of 30), 90.0% (18 of 20) | 96.7% (29 of 30), 80.0% (16 of 20) in r11; 96.7%, 90.0% with commit 46d8f44 |
+| clock skew of clk at the slow corner, extracted (project's bar) | at most 0.300 ns | 0.252 ns | 0.227 ns | 0.191 ns |
+| port registers' clock arrival (sign-off's clocks check) | within 2% of the period or 300 ps of the mean | port skew 0.063 ns, clock skew figure 0.255 ns | port skew 0.057 ns, clock skew figure 0.279 ns | port skew 0.069 ns, clock skew figure 0.262 ns |
 
 Power at the peak workload by part, from `make power-breakdown` on each
-release run's power check (the clock pin of a flop priced at release 1.1's
-5.037 uW):
+run's power check, with the clock pin of a flop priced at release 1.1's
+5.037 uW (for the derivative, `LEVEL=trigger_summary_compact` on run r14's
+recorded pass):
 
-| Part | 2.0 (r13) | 1.1 (r11) |
-|---|---|---|
-| SRAM macros: 3.45 writes and 0.85 reads a cycle | 35.94 mW | 35.94 mW |
-| registers (clock pins and data) | 22.09 mW | 37.43 mW |
-| clock tree buffers | 10.36 mW | 13.57 mW |
-| clock gates | 1.22 mW (464) | 0.73 mW (279) |
-| spare flops and their clock gates | 0.35 mW | 1.98 mW |
-| synthesized logic | 3.66 mW | 3.98 mW |
-| buffers added by the layout (rebuffering, slew, hold, ports) | 9.11 mW | 9.62 mW |
-| fill, decap, ties | 0.05 mW | 0.05 mW |
-| total | 82.78 mW | 103.30 mW |
+| Part | 2.0 (r13) | compact (r14) | 1.1 (r11) |
+|---|---|---|---|
+| SRAM macros: 3.45 writes and 0.85 reads a cycle | 35.94 mW | 35.94 mW | 35.94 mW |
+| registers (clock pins and data) | 22.09 mW | 22.22 mW | 37.43 mW |
+| clock tree buffers | 10.36 mW | 10.36 mW | 13.57 mW |
+| clock gates | 1.22 mW (464) | 1.23 mW (464) | 0.73 mW (279) |
+| spare flops and their clock gates | 0.35 mW | 0.31 mW | 1.98 mW |
+| synthesized logic | 3.66 mW | 4.12 mW | 3.98 mW |
+| buffers added by the layout (rebuffering, slew, hold, ports) | 9.11 mW | 7.84 mW | 9.62 mW |
+| fill, decap, ties | 0.05 mW | 0.01 mW | 0.05 mW |
+| total | 82.78 mW | 82.03 mW | 103.30 mW |
 
 ## State
 
@@ -154,9 +172,40 @@ Closed in 2.0:
   46d8f44), which the locked bench keeps, so the control mutants that release
   1.1's run r11 let survive are caught again.
 
-Open: nothing in [signoff/pending](signoff/pending).
+Open: nothing in [signoff/pending](signoff/pending). Release 2.1 is open:
+its derivative `trigger_summary_compact` is laid out and closed by run r14
+([runs/r14_compact_derivative.rst](runs/r14_compact_derivative.rst)), but
+its release run, a `make signoff SIGNOFF_FLAGS=--release` and `make handoff`
+of both levels on a clean clone, has not been made.
+
+Closed for 2.1 so far:
+
+- one flow for both levels, each with its own settings over the common ones
+  and its own build folder; release 2.0's level rebuilds to the released GDS
+  byte for byte, checked on every `make signoff` (`make check-release-2.0`);
+- the derivative's outline (die 2604.48 x 1648.08 um, 4,292,391 um2, goal at
+  most 4,300,000 um2), its field of two SRAM columns chosen over three by a
+  track count and the global routes of the candidates, its pins and its own
+  taps, held by its own abstract;
+- the density check judges every 100 um window wholly outside the SRAMs on a
+  20 um step, with windows of their own along column gaps that the grid
+  misses, and names the gaps and channels too narrow for a window;
+- the derivative's placement, placed-netlist proof, early sign-off and
+  floorplan checks in `make ci`, beside the function checks.
 
 Known weaknesses, each listed with its reason:
+
+- release 2.0's level keeps the density check's 100 um grid, on which it was
+  released. On the derivative's 20 um step, 2.0's GDS has 13 pairs of
+  windows over 25 points on Metal3 (up to 33.6, where channel 1 crosses the
+  column gaps) and one on Metal2 (26.2); its layout stays as released.
+- the derivative's density check aligns the column gap's own windows with
+  its west edge only, and compares them only with windows one whole window
+  along or across the gap, not with the grid windows offset beside them.
+- the sign-off's extraction gives much more resistance than the flow's on
+  clock nets with many vias (177.6 ps of slew against the flow's 96.5 ps on
+  one pin of run r14's first pass), so the flow's clock slew figures only
+  rank pins.
 
 - synthesis infers clock gates only from a view of the constraints that
   times `rst_n` and `scan_mode` from `clk`
@@ -227,12 +276,15 @@ their versions and the step that each runs are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the pending-list rule, sign-off's lock, design, bench, mutants and coverage checks, the lockstep check with release 1.1, the model's tests, synthesis and placement, equivalence of the placed netlist, early sign-off, the floorplan checks and the four-state check |
+| `make ci` | the test command: the pending-list rule, sign-off's lock, design, bench, mutants and coverage checks with the derivative's placement, placed-netlist proof, early sign-off and floorplan checks beside them, the lockstep check with release 1.1, the model's tests, and for `trigger_summary` synthesis and placement, equivalence of the placed netlist, early sign-off, the floorplan checks and the four-state check |
 | `make synth` | synthesis at the slow corner, with inferred clock gates; `SYNTH_GATE_BITS=off` synthesizes without them, as releases 1.0 and 1.1 were |
 | `make stitched` | floorplan, grid, spares, placement and scan stitching |
 | `make layout` | clock tree, routing, the timing ECO (`make timing-eco`), fill and the GDS |
-| `make signoff` | from a clean checkout: the layout, the own checks, `signoff run` and the worst paths; passes only on SIGNOFF PASS with every own check passed. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | from a clean checkout, for each level in turn (`trigger_summary`, then `trigger_summary_compact`): the layout, the own checks, `signoff run` and the worst paths; passes only on SIGNOFF PASS at every level with every own check passed. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_LEVELS=...` picks levels, and `make signoff-level LEVEL=...` runs one |
+| `make check-release-2.0`, `make check-release-2.0-fail` | holds the rebuilt GDS of `trigger_summary` to release 2.0's sha256 (part of that level's own checks), and shows the check failing on a changed and on a missing GDS |
+| `make congestion-map` | the stitch stage's global-routing overflow (`CONGESTION_STAGE=route` for the route stage) as a picture over the SRAM field, summed by column gaps, channels, logic and SRAMs |
 | `make checks` | the project's own checks of what sign-off does not measure, on the final layout |
+| any of the above with `LEVEL=trigger_summary_compact` | the same step on the derivative, in `build/trigger_summary_compact/`; `FLOW_FIELD=three` builds the three-column candidate of run r14 |
 | `make checks-fail`, `make check-taps-fail` | show that the own checks fail on broken inputs |
 | `make lockstep` | every bench run on release 1.1's RTL and the current RTL side by side; fails unless every output matches at every rising clock edge |
 | `make lockstep-fail` | shows that the lockstep check fails on copies of the RTL with `trg_valid`, `ro_data` bit 17 or `trg_busy` delayed by one cycle |
@@ -242,7 +294,7 @@ their versions and the step that each runs are listed in
 | `make abstract ABSTRACT_DEF=...` | rewrites [signoff/release_1.1_abstract.def](signoff/release_1.1_abstract.def) from release 1.1's final DEF, with the outline, rows and pins that the sign-off's frozen check holds 2.0 to |
 | `make check-taps` | compares the twelve supply taps of the final layout with that abstract, which the frozen check does not (part of `make checks`) |
 | `make worst-paths` | the five worst setup paths at the slow corner and hold paths at the fast corner, on the sign-off's parasitics |
-| `make handoff` | the hand-off views and reports of [doc/integration.rst](doc/integration.rst), each checked against its layout, and their changes from release 1.1's views in [releases/1.1](releases/1.1) |
+| `make handoff` | for each level in turn, the hand-off views and reports of [doc/integration.rst](doc/integration.rst), each checked against its layout, and their changes: `trigger_summary`'s from release 1.1's views in [releases/1.1](releases/1.1), which its LEF and pin table must equal, and the derivative's from `trigger_summary`'s; `make handoff-level LEVEL=...` builds one level |
 | `make handoff-check-fail`, `make handoff-compare-fail` | show that the hand-off checks and the comparison fail on broken copies |
 | `make spare-search`, `make spare-search-fail` | the nearest free spare group of each kind for named registers or points, on the final database, for a metal-only change; and its broken copies |
 | `make refill`, `make refill-fail` | the fill of a metal-only change, taken off and put back only near changed wires; and its broken inputs |
