@@ -1,6 +1,6 @@
 # Tools for a metal-only change on the final database
 
-ECO_TOOLS_DIR ?= build/eco
+ECO_TOOLS_DIR ?= $(LEVEL_BUILD)/eco
 ECO_TOOLS_THREADS ?= 4
 
 # Final database, and the registers or points (x,y in um) whose nearest free spares are reported
