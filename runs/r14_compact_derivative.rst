@@ -351,6 +351,11 @@ in steps until the taps' sum meets the rail current.
 The drop is worst north of the field's west column, farthest from the taps,
 where the logic is densest, at 12.76 mV on VDD and 13.24 mV on VSS.
 
+The metal-only tools ran on the same layout with their broken inputs, and
+all passed: ``make spare-search spare-search-fail refill-fail gds-checksums
+check-base-layers-fail LEVEL=trigger_summary_compact`` (the checksums of the
+44 layers of the GDS took 592 s on 4 threads).
+
 Continuous integration
 ----------------------
 

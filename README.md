@@ -191,7 +191,12 @@ Closed for 2.1 so far:
   20 um step, with windows of their own along column gaps that the grid
   misses, and names the gaps and channels too narrow for a window;
 - the derivative's placement, placed-netlist proof, early sign-off and
-  floorplan checks in `make ci`, beside the function checks.
+  floorplan checks in `make ci`, beside the function checks;
+- the metal-only tools on the derivative's database and GDS: the spare
+  search, the refill, the per-layer checksums and the base-layer comparison,
+  each with its broken inputs (`make spare-search spare-search-fail
+  refill-fail gds-checksums check-base-layers-fail
+  LEVEL=trigger_summary_compact`, all passed on run r14's recorded pass).
 
 Known weaknesses, each listed with its reason:
 
