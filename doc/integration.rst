@@ -5,8 +5,9 @@ These notes are for you if you place ``trigger_summary`` in the trigger
 summary ASIC. The block is flat, with no level below it, so its timing views
 are those of one level and no flat timing across a hierarchy applies. Figures
 named r13 come from release 2.0's release run, r11 from release 1.1's and r09
-from release 1.0's, all recorded with the project's runs. The sections after
-the two on releases give release 2.0.
+from release 1.0's, and r14 from the derivative's closing run, all recorded
+with the project's runs. The sections after
+those on the derivative and the releases give release 2.0.
 
 Compact derivative
 ------------------
@@ -18,8 +19,8 @@ the same SDC and the same connections serve; its outline, pin positions,
 taps and every layer of its layout are its own. Its views are built with
 ``make handoff-level LEVEL=trigger_summary_compact`` into
 ``build/trigger_summary_compact/handoff/`` and compared with those of
-``trigger_summary``. The figures below come from run r14, which is not a
-release run; release 2.1 will repeat them on a clean clone.
+``trigger_summary``. The figures below come from run r14, whose GDS the
+release run r15 rebuilt byte for byte on a clean clone.
 
 ================================ ==================== ====================
 Figure                           2.0 (r13)            compact (r14)

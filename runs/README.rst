@@ -29,6 +29,8 @@ r14, compact, three columns            scan stitched   +0.769    0         --   
 r14, compact, two columns 5.12 um      route (failed)  +0.300    0         --       7, 2,299       --                            2,977,702 (design)
 r14, compact, first pass               sign-off        +0.606    0         +0.106   1, 13          0                             1,373,644
 r14, compact, recorded pass            SIGNOFF PASS    +0.668    0         +0.103   1, 24          0                             1,383,266
+r15, release 2.1, trigger_summary      SIGNOFF PASS    +0.364    0         +0.067   136            0                             1,371,062
+r15, release 2.1, compact              SIGNOFF PASS    +0.668    0         +0.103   1, 24          0                             1,383,266
 ====================================== =============== ========= ========= ======== ============== ============================= ================
 
 The synthesis slacks of r01 come from the synthesis tool's ideal-clock report,
@@ -56,4 +58,7 @@ the stitch stage (the 5.12 um two-column one also the route stage's global
 routing, where it failed), with their WNS from the stitch stage; for the
 derivative's runs the overflow gives the stitch stage's, then the route
 stage's gcell edges short of tracks. Its first pass and its recorded pass
-ran the whole sign-off, the latter with ``--record``.
+ran the whole sign-off, the latter with ``--record``. r15 is the release run
+of 2.1: ``make signoff`` with the release bars over both levels and ``make
+handoff`` on a clean clone, whose layouts equal r13's and r14's byte for
+byte.

@@ -26,30 +26,28 @@ build folder, built by the same flow (`make ... LEVEL=trigger_summary_compact`).
 
 ![Routed layout of trigger_summary_compact](doc/images/trigger_summary_compact_routed.png)
 
-This is release 2.0, commit 5390088, built and signed off by the release run
-r13: `make signoff SIGNOFF_FLAGS=--release` and then `make handoff` on a
-clean clone of that commit with an empty build folder. The layout ended in
-SIGNOFF PASS under the release bars with the power goal met, every one of the
-project's own checks passed, and the hand-off views were built, checked and
-compared with release 1.1's, whose LEF and pin table they equal (`make
-signoff` exit 0 after 4,657 s, then `make handoff` exit 0 after 413 s). CI
-passed on a clean clone of the same commit in 1,217 s. Nothing is open in
-[signoff/pending](signoff/pending); the known weaknesses are listed under
-State. The commits from 5390088 to c5c34a6 add the records, documents and
-pictures, ask `make abstract` for its DEF, and take the comment line that
-named the writing program out of release 1.1's stored views, and change
-neither the RTL, the flow nor the layout. The commits of release 2.1 after
-them change the flow and add the derivative's level, checks and records; the
-layout of `trigger_summary` that they build is still release 2.0's, since its
-GDS rebuilt from them equals the released one (`make check-release-2.0`, run
-r14).
+This is release 2.1, commit 2654083, built and signed off by the release run
+r15: `make signoff SIGNOFF_FLAGS=--release` and then `make handoff` on a
+clean clone of that commit with an empty build folder, over both levels.
+`trigger_summary` rebuilt to release 2.0's GDS byte for byte, and
+`trigger_summary_compact` ended, like it, in SIGNOFF PASS under the release
+bars with its goals met and every one of the project's own checks passed;
+the hand-off views of both were built, checked and compared, 2.0's with
+release 1.1's and the derivative's with 2.0's (`make signoff` exit 0 after
+8,340 s, then `make handoff` exit 0 after 809 s). CI passed in 1,271 s on a
+clean clone of commit 06dad58, whose sources differ from the release
+commit's only in the IR report's tap regions, one of its broken inputs and
+the records. Nothing is open in [signoff/pending](signoff/pending); the
+known weaknesses are listed under State. The commits after 2654083 keep the
+metal-only tools' work in each level's build folder and add the records and
+documents of r15; none changes the RTL, the flow's stages or a layout.
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
 | 1.0 | cbb53b6 (built from bcaa036) | r09 | the first release; GDS sha256 `30bea6fe...7df514a45` |
 | 1.1 | ca96839 | r11 | 1.0 with header word 0 bit 20 set on the leader chip, a metal-only ECO on spare gates; GDS sha256 `f040cc1c...fa11f1627` |
 | 2.0 | 5390088 | r13 | a low-power respin of 1.1, with the same function in every cycle, pins, outline and supply taps; GDS sha256 `38dd8a01...54590942f` |
-| 2.1 | not yet released | r14 | release 2.0 unchanged, and `trigger_summary_compact`, the same netlist in at most 4.30 mm2 of die |
+| 2.1 | 2654083 | r15 | release 2.0 unchanged, and `trigger_summary_compact`, the same netlist in at most 4.30 mm2 of die; its GDS sha256 `e6320dbc...aec46115` |
 
 A tag may name a release too, but the commit and the run above are what
 identify it.
@@ -97,7 +95,8 @@ The RTL was frozen for 2.0 at commit 798c367.
 
 Figures for 2.0 come from run r13 on commit 5390088, those for the compact
 derivative from the recorded pass of run r14 (layout at commit f1012be, own
-density check at 06dad58), and those for 1.1 from run r11 on commit ca96839.
+density check at 06dad58), which the release run r15 repeated on the same
+GDS, and those for 1.1 from run r11 on commit ca96839.
 The sign-off figures are in `runs/signoff.csv`.
 
 | Target | Limit | 2.0 (r13) | compact (r14) | 1.1 (r11) |
@@ -172,13 +171,15 @@ Closed in 2.0:
   46d8f44), which the locked bench keeps, so the control mutants that release
   1.1's run r11 let survive are caught again.
 
-Open: nothing in [signoff/pending](signoff/pending). Release 2.1 is open:
-its derivative `trigger_summary_compact` is laid out and closed by run r14
-([runs/r14_compact_derivative.rst](runs/r14_compact_derivative.rst)), but
-its release run, a `make signoff SIGNOFF_FLAGS=--release` and `make handoff`
-of both levels on a clean clone, has not been made.
+Open: nothing in [signoff/pending](signoff/pending).
 
-Closed for 2.1 so far:
+Release 2.1 is closed: the derivative `trigger_summary_compact` was laid out
+and closed by run r14
+([runs/r14_compact_derivative.rst](runs/r14_compact_derivative.rst)) and
+released with 2.0's level by run r15
+([runs/r15_release_2_1.rst](runs/r15_release_2_1.rst)).
+
+Closed in 2.1:
 
 - one flow for both levels, each with its own settings over the common ones
   and its own build folder; release 2.0's level rebuilds to the released GDS
