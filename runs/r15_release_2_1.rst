@@ -87,3 +87,32 @@ made in r15.
 Not run in this record: CI on the release commit. It passed on commit
 06dad58 (r14), whose sources differ from 2654083 only in the IR report's tap
 regions, one of its broken inputs, and the records.
+
+After the release
+-----------------
+
+CI (``.ci/run``) passed in 1,251 s on a clean clone of commit 2c433f3, the
+commit that adds this record; its sources differ from 2654083 in the
+metal-only tools' build folder per level and in documents and records.
+
+A shared-lines finder (runs of six or more equal or same-shape lines) was run
+on ``flow/`` and ``scripts/`` at commit 2c433f3, after the release run and not
+before it. It listed 11 pairs in ``flow/`` and 19 in ``scripts/``. The list
+was read, and the lines of the pairs between stage scripts and of the pair in
+the settings; none is a copied stage script. Between the Tcl stage scripts the
+pairs are their six-line heads, which source the common settings and the
+level's and read the stage's database; the GDS merge and the refill share
+their last eight lines, which write the file. The pair in the settings is
+``flow/settings/floorplan.tcl`` against the derivative's three-column
+candidate, which both list the same macro rows, in the same order. The other
+pairs lie within or between check, report and bad-input scripts; the longest
+are eleven equal lines shared by the hand-off's two bad-input scripts and a
+fourteen-line shape within the power breakdown's script.
+
+A probe, not a project check: the kit's antenna deck changed to count a
+driver's diffusion only where the metal being judged already joins it (the
+stricter copy that the sign-off tool's notes on closing give) ran once on each
+final GDS of this record, on 4 threads: 0 markers in each of its 31 rules, in
+2,052 s for the derivative and 2,471 s for ``trigger_summary``. The copy is
+not committed and was not run on a bad input, so its zero is no verdict; it
+found nothing that the sign-off's antenna check passes over.

@@ -37,10 +37,13 @@ release 1.1's and the derivative's with 2.0's (`make signoff` exit 0 after
 8,340 s, then `make handoff` exit 0 after 809 s). CI passed in 1,271 s on a
 clean clone of commit 06dad58, whose sources differ from the release
 commit's only in the IR report's tap regions, one of its broken inputs and
-the records. Nothing is open in [signoff/pending](signoff/pending); the
+the records, and in 1,251 s on a clean clone of commit 2c433f3, which adds
+r15's record. Nothing is open in [signoff/pending](signoff/pending); the
 known weaknesses are listed under State. The commits after 2654083 keep the
 metal-only tools' work in each level's build folder and add the records and
-documents of r15; none changes the RTL, the flow's stages or a layout.
+documents of r15, and a shared-lines count and an antenna probe after it
+([runs/r15_release_2_1.rst](runs/r15_release_2_1.rst), After the release);
+none changes the RTL, the flow's stages or a layout.
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
