@@ -303,7 +303,7 @@ their versions and the step that each runs are listed in
 | `make abstract ABSTRACT_DEF=...` | rewrites [signoff/release_1.1_abstract.def](signoff/release_1.1_abstract.def) from release 1.1's final DEF, with the outline, rows and pins that the sign-off's frozen check holds 2.0 to |
 | `make check-taps` | compares the twelve supply taps of the final layout with that abstract, which the frozen check does not (part of `make checks`) |
 | `make worst-paths` | the five worst setup paths at the slow corner and hold paths at the fast corner, on the sign-off's parasitics |
-| `make handoff` | for each level in turn, the hand-off views and reports of [doc/integration.rst](doc/integration.rst), each checked against its layout, and their changes: `trigger_summary`'s from release 1.1's views in [releases/1.1](releases/1.1), which its LEF and pin table must equal, and the derivative's from `trigger_summary`'s; `make handoff-level LEVEL=...` builds one level |
+| `make handoff` | for each level in turn, the hand-off views and reports of [doc/integration.rst](doc/integration.rst), each checked against its layout, and their changes: `trigger_summary`'s from release 1.1's views in [releases/1.1](releases/1.1), which its LEF and pin table must equal, and the derivative's from `trigger_summary`'s; `make handoff-level LEVEL=...` builds one level; the IR and density reports name in their headers the run of `HANDOFF_REPORTS_RUN`, by default r13 and r14, whose layouts the releases keep |
 | `make handoff-check-fail`, `make handoff-compare-fail` | show that the hand-off checks and the comparison fail on broken copies |
 | `make spare-search`, `make spare-search-fail` | the nearest free spare group of each kind for named registers or points, on the final database, for a metal-only change; and its broken copies |
 | `make refill`, `make refill-fail` | the fill of a metal-only change, taken off and put back only near changed wires; and its broken inputs |
