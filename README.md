@@ -215,6 +215,11 @@ Known weaknesses, each listed with its reason:
   clock nets with many vias (177.6 ps of slew against the flow's 96.5 ps on
   one pin of run r14's first pass), so the flow's clock slew figures only
   rank pins.
+- the count of shared lines over `flow/` and `scripts/`, which found no
+  copied stage script, ran after release run r15 and not before it; the
+  hand-off reports of r15 name in their headers runs r13 and r14, whose
+  layouts they repeat byte for byte
+  ([runs/r15_release_2_1.rst](runs/r15_release_2_1.rst), After the release).
 
 - synthesis infers clock gates only from a view of the constraints that
   times `rst_n` and `scan_mode` from `clk`
