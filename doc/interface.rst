@@ -35,7 +35,8 @@ Port                          Width Dir Edge   Meaning
 ``trg_gamma_low``             1     out west
 ``trg_gamma_high``            1     out west
 ``trg_error``                 1     out west   see Errors
-``trg_busy``                  1     out west   level, free slots at or below the busy level
+``trg_busy``                  1     out west   level, free slots at or below the busy level,
+                                                 or the datapath held for a memory test
 ``l1_valid``                  1     in  west   pulse, one for each decision
 ``l1_accept``                 1     in  west   1 accept, 0 reject
 ``l1_event``                  4     in  west   tag of the decided event
@@ -181,25 +182,49 @@ queue; a reject frees its slot.
 Register ring map
 -----------------
 
-Bit 0 is shifted in first and leaves first on ``ring_dout``.
+Bit 0 is shifted in first and leaves first on ``ring_dout``. An image is 381
+bits, 19.05 us a shift at 20 MHz. Bits 110:0 are status: at each
+``ring_update`` edge they load the memory test's status as the ring side
+holds it, and the next shift carries them out, so you read the status while
+you shift in the next image. What you shift into them is ignored. Bits 380:111
+are control, and a ring transfer takes them to the core.
 
-======== ================ ========= ====================================
-Bits     Field            Reset     Meaning
-======== ================ ========= ====================================
-0        trigger_enable   0         1 lets the trigger bits out
-1        count_leader     0         1 makes this chip the count leader
-4:2      busy_level       2         ``trg_busy`` when free slots <= this
-11:5     partner_wait     70        W in cycles, values above 70 act as 70
-25:12    gamma_high       16383     high gamma threshold
-39:26    gamma_low        16383     low gamma threshold
-57:40    jet_high         262143    high jet threshold
-75:58    jet_low          262143    low jet threshold
-240:76   mask             all ones  bit 76 + p enables partner jet patch p
-======== ================ ========= ====================================
+======== ==================== ========= ==========================================
+Bits     Field                Reset     Meaning
+======== ==================== ========= ==========================================
+0        test_done            0         status: the last test ran to its end
+12:1     test_fail            0         status: bit 1 + m, macro m failed
+28:13    test_fail_count      0         status: failing reads
+29       test_record_valid    0         status: a failing read was recorded
+33:30    test_record_macro    0         status: its macro
+42:34    test_record_address  0         status: its address
+46:43    test_record_element  0         status: its element, background in bit 46
+110:47   test_record_bits     0         status: expected XOR read, bit 47 + b for bit b
+111      test_run             0         1 starts a test and holds the datapath
+127:112  test_skip            0         failing reads passed over before the record
+139:128  test_select          all ones  bit 128 + m: macro m is tested
+140      trigger_enable       0         1 lets the trigger bits out
+141      count_leader         0         1 makes this chip the count leader
+144:142  busy_level           2         ``trg_busy`` when free slots <= this
+151:145  partner_wait         70        W in cycles, values above 70 act as 70
+165:152  gamma_high           16383     high gamma threshold
+179:166  gamma_low            16383     low gamma threshold
+197:180  jet_high             262143    high jet threshold
+215:198  jet_low              262143    low jet threshold
+380:216  mask                 all ones  bit 216 + p enables partner jet patch p
+======== ==================== ========= ==========================================
 
-The reset values are those that a ring reset loads into the capture and
-holding registers, and those that an event takes while the core has no valid
-pending copy.
+The reset values of the control fields are those that a ring reset loads into
+the capture and holding registers, and those that an event takes while the
+core has no valid pending copy. The core's own copy of ``test_run`` is 0 after
+a core reset until a transfer arrives. The status fields read 0 after a ring
+reset until the ring side's copy is renewed from the core, within 10
+``ring_clk`` cycles. Macro numbers, the test's timing and the meaning of each
+status field are given under Memory test in :doc:`specification`.
+
+Bits 380:140 are release 2.0's map, moved up by 140 bits. Release 2.0's ring
+is 241 bits long, so a whole 381-bit image shifted into it leaves those bits
+in its register.
 
 Errors
 ------
@@ -248,4 +273,21 @@ a partner header 96 cycles or less from two     it pairs with the earlier frame 
 own frame starts                                partner yet
 an early ``tow_sof`` while a complete event     the cut frame waits as a short event in a queue of
 waits for its partner                           eight and triggers after it
+``test_run`` set in mid-traffic                 as a core reset of the datapath in mid-frame, from edge
+                                                C + 1 of its transfer: the frame and every event in flight
+                                                are dropped, and the test starts
+``rst_n`` during a test                         the test stops and its status clears; the core asks for the
+                                                holding register again, and that transfer starts a new
+                                                test if its ``test_run`` is 1
+``ring_rst_n`` during a test                    the test goes on; the ring side's status copy reads 0 until
+                                                the core renews it, within 10 ``ring_clk`` cycles
+``test_run`` cleared during a test              the test stops at edge C + 1; the status keeps what it
+                                                found with ``test_done`` 0, and the datapath is released
+an image with ``test_run`` 1 during a test      the test goes on; its ``test_skip`` and ``test_select``
+                                                apply from the next start
+first edge after the datapath is released       a ``tow_sof`` word there starts a frame; a partner header
+(edge C + 2, the first edge after ``trg_busy``  there is taken; a decision there finds no event
+falls)
+a test read and a function access on one macro  cannot occur: the datapath is in reset from edge C + 1, and
+                                                the test's select owns the interface registers while it runs
 =============================================== =========================================================

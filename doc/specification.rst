@@ -268,7 +268,11 @@ event_manager       eight slots, level-1 matching, readout queue, busy
 readout_sequencer   header, frame reads with a look-ahead of three, jet sums
                     and candidates with pass flags, ``ro_`` link
 config_ring         ring shift register, capture and holding registers,
-                    handshake into the core, pending copy
+                    handshake into the core, pending copy, status crossing
+                    back to the ring side
+memory_test         March C- over the selected SRAMs, compare, failing
+                    read count and record
+datapath_reset      holds the datapath in reset while ``test_run`` is 1
 clock_gate          ``sg13g2_slgcp_1`` wrapper
 synchronizer        two-flop synchronizer wrapper
 reset_synchronizer  asynchronous assert, synchronous release, scan bypass
@@ -375,6 +379,174 @@ missing decision or the end of its readout, and freed then. A short frame frees
 its slot when it closes. When no slot is free the frame is still triggered but
 not stored. ``trg_busy`` is high while the free slots are at or below the
 ring's busy level.
+
+Memory test
+-----------
+
+The memory test writes and reads every bit of the twelve SRAMs through the
+same interface registers, macro pins and capture flops that the function uses,
+so a production tester covers the macros and the paths beside them with two
+ring shifts and a wait of about a millisecond. You start it and read its
+result over the register ring; it has no port of its own. While the test runs
+the datapath is held as in a core reset, so you run it outside data taking, on
+both chips together.
+
+Algorithm
+~~~~~~~~~
+
+``memory_test`` runs March C- over each selected macro in turn, in macro
+number order, first with a solid and then with a checkerboard background:
+
+========= ========= ====================== ===========
+Element   Order     Operations on a word   Reads
+========= ========= ====================== ===========
+0         up        w0                     none
+1         up        r0, w1                 0
+2         up        r1, w0                 1
+3         down      r0, w1                 0
+4         down      r1, w0                 1
+5         up        r0                     0
+========= ========= ====================== ===========
+
+Up runs from address 0 to the last word, down from the last word to 0. The
+element number in the status is 4 bits, ``{background, element}``, with
+background 0 for solid and 1 for checkerboard. With the solid background the
+word written as 0 is all zeros. With the checkerboard background it is
+``64'hAAAA_AAAA_AAAA_AAAA`` at an even address and ``64'h5555_5555_5555_5555``
+at an odd one, so neighbouring bits and neighbouring words hold opposite
+values. The word written as 1 is the complement. A 32-bit macro takes bits 31:0
+of the same pattern.
+
+=========== ============================ ======= =====
+Macro       Instance                     Words   Bits
+=========== ============================ ======= =====
+0 to 9      ``u_frame_store.bank[0..9]`` 512     64
+10          ``u_result_store.jet``       512     64
+11          ``u_result_store.gamma``     256     32
+=========== ============================ ======= =====
+
+Each word takes 20 operations, one a cycle, with no gap between elements or
+macros. A test of all twelve macros issues 11 x 512 x 20 + 256 x 20 = 117,760
+operations and ends at most 8 cycles after the last one, 0.979 ms at 8.316 ns.
+A test of the candidate SRAM alone takes 5,120 cycles, and of any other macro
+10,240. Every word is written and read, including the words and bits that the
+function never uses.
+
+Access and compare
+~~~~~~~~~~~~~~~~~~
+
+The test drives the macros through a two-input select ahead of the D pins of
+the interface registers (enable, write, address and write data) in
+``frame_store`` and ``result_store``. The select, the registers' load
+conditions and their clock gate enables take the test's accesses while a test
+runs, and the function's otherwise. The BIST pins stay tied inactive. A read's
+data is captured in the macro's capture flop as for a function read, then the
+test selects that capture output by macro number and compares it with the
+expected word in a register. Bits 63:32 are not compared for macro 11. A read
+is failing when any compared bit differs.
+
+The macros are tested one at a time with at most one access a cycle, against
+3.45 writes and 0.85 reads a cycle at the peak workload, so the test draws
+less SRAM power than the peak workload and the IR sign-off at that workload
+bounds it. The test's registers are clocked through a ``clock_gate`` that is
+open only while a test runs.
+
+Status
+~~~~~~
+
+Every status field clears when a test starts and at a core reset, and keeps
+its value when a test ends or stops.
+
+======================= ===== ==================================================
+Field                   Width Meaning
+======================= ===== ==================================================
+test_done               1     the last test ran to its end
+test_fail               12    bit m: macro m gave at least one failing read
+test_fail_count         16    failing reads of the test so far
+test_record_valid       1     a failing read was recorded
+test_record_macro       4     the recorded read's macro
+test_record_address     9     the recorded read's address
+test_record_element     4     the recorded read's element, background in bit 3
+test_record_bits        64    expected XOR read word of the recorded read
+======================= ===== ==================================================
+
+The recorded read is the failing read whose number, counted from 0 in the
+order of the test, equals ``test_skip``; the failing reads before it are only
+counted. With fewer failing reads than ``test_skip`` + 1, ``test_record_valid``
+stays 0. Each word is read five times a background, so a test has at most
+10 x (11 x 512 + 256) = 58,880 failing reads and the 16-bit count never wraps.
+``test_record_bits`` 63:32 are 0 for macro 11.
+
+Control and modes
+~~~~~~~~~~~~~~~~~
+
+``test_run``, ``test_skip`` and ``test_select`` act from the core's pending
+copy at the edge where a transfer commits, not at the next ``tow_sof``. Let C
+be that edge.
+
+* ``test_run`` 1, where the pending copy held 0, starts a test at edge C + 1
+  with the transfer's ``test_skip`` and ``test_select``. The test covers the
+  macros whose ``test_select`` bit is 1. With ``test_select`` 0 it ends at once
+  with a fault-free status.
+* ``test_run`` 1 in the pending copy holds the datapath from edge C + 1 until
+  edge C + 1 of the transfer that clears it. While it is held, every unit of
+  the datapath is in reset: tower words, partner words and decisions are
+  ignored, events in flight are dropped, ``trg_valid``, ``ptx_valid`` and
+  ``ro_valid`` are 0, and ``trg_busy`` is 1. The datapath stays held after the
+  test ends, until you clear ``test_run``.
+* ``test_run`` 0 where the pending copy held 1 stops a running test at edge
+  C + 1. The status keeps what the test found, with ``test_done`` 0. Reads
+  issued in the last 8 cycles before the stop may or may not be counted. The
+  datapath is released at edge C + 1 and starts as after a core reset:
+  ``trg_busy`` falls after edge C + 1, and the datapath accepts transfers from
+  edge C + 2.
+* A transfer with ``test_run`` 1 during a test leaves the test running. Its
+  ``test_skip`` and ``test_select`` apply from the next start.
+
+The configuration copies, ``memory_test`` and its status, and the SRAM
+interface registers and capture flops that the test drives are on the core
+reset alone, so a core reset stops a test and clears its status. The core then
+asks the ring side for its holding register again, and that transfer starts a
+new test if its ``test_run`` is 1. A ring reset leaves the test running and
+clears the ring side's copy of the status, which the core renews.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+The status crosses from ``clk`` to ``ring_clk`` as a held bus with a four-phase
+handshake of the ring's own kind in the opposite direction. The core loads a
+status holding register while both handshake levels are low and raises a
+request. A two-flop ``synchronizer`` brings the request into the ring domain,
+where the ring side copies the holding register through a clock gate enabled
+by the synchronized request and raises an acknowledge, which another
+``synchronizer`` brings back to the core. The core drops its request, the ring
+side its acknowledge, and the core loads the next status. The holding register
+is stable while a request is open, and the ring side's copy is at most 10
+``ring_clk`` cycles old at an update edge.
+
+At each ``ring_update`` edge the 111 status bits of the shift register (bits
+110:0) load the ring side's copy, while bits 380:111 hold and the capture
+register takes them. The next shift carries the status out first on
+``ring_dout``. What is shifted into the status bits is ignored.
+
+What it detects
+~~~~~~~~~~~~~~~
+
+March C- detects every stuck-at cell and bit line, every transition fault,
+every address decoder fault in which an address reaches no word, another word
+or several words, and the unlinked inversion, idempotent and state coupling
+faults between cells of different words. The checkerboard background adds
+coupling faults between neighbouring bits of one word and between
+neighbouring words in the pattern's sense. Stuck-at faults on the paths from
+the interface registers through the macro pins to the capture flops are found
+with the cells.
+
+It does not detect data retention faults (the test has no pause), linked or
+neighbourhood pattern sensitive coupling faults, most intra-word coupling
+faults beyond the two backgrounds, faults on the bit mask (tied to all ones),
+on ``A_DLY`` or on the BIST pins, which stay tied, and delay faults beyond the
+functional clock at which the test runs. The function's own logic ahead of the
+select and behind the capture flops is left to scan.
 
 Floorplan and power
 -------------------
@@ -525,6 +697,9 @@ at which its reset input is high. The domain ignores its inputs at edges 0 and
   ignores words until the next ``tow_sof``, and the partner port until the next
   partner header. The core asks the ring side for its holding register again,
   and triggers stay disabled until that transfer arrives.
+* ``test_run`` 1 in the pending copy holds every unit of the datapath in
+  reset, as described under Memory test. The configuration copies, the memory
+  test and the SRAM interface registers stay on the core reset alone.
 * A ring reset clears the shift register and the handshake, and loads the
   capture and holding registers with the reset values (trigger enable 0). It
   leaves the core's configuration unchanged: the core takes a transfer only if
@@ -542,12 +717,18 @@ chains are stitched after placement.
 Register ring
 ~~~~~~~~~~~~~
 
-The ring is a shift register of 241 bits clocked by ``ring_clk`` from
+The ring is a shift register of 381 bits clocked by ``ring_clk`` from
 ``ring_din`` to ``ring_dout``. At each rising edge of ``ring_clk`` with
 ``ring_update`` low it shifts one place toward bit 0, taking ``ring_din`` into
-bit 240; ``ring_dout`` is bit 0. At an edge with ``ring_update`` high it holds,
-and the capture register takes its value. You shift the LSB of the map first,
-241 bits, then pulse ``ring_update`` for one ``ring_clk`` cycle.
+bit 380; ``ring_dout`` is bit 0. At an edge with ``ring_update`` high the
+control bits (380:111) hold and the capture register takes them, and the
+status bits (110:0) load the memory test's status. You shift the LSB of the
+map first, 381 bits, then pulse ``ring_update`` for one ``ring_clk`` cycle, and
+the next shift brings the status out on ``ring_dout``, bit 0 first.
+
+Release 2.0's 241-bit map sits in bits 380:140 unchanged, so a whole 381-bit
+image shifted into release 2.0's ring leaves the same 241 bits in its
+register.
 
 A captured image moves into the holding register when the handshake is idle,
 and a request that a two-flop ``synchronizer`` brings into the core is raised.
