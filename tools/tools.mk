@@ -86,3 +86,6 @@ LOCKSTEP_SIM_EXE :=
 LOCKSTEP_BUILD_EXE := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir {work}/verilator -o lockstep_sim
 LOCKSTEP_RUN_EXE := {work}/verilator/lockstep_sim
 endif
+
+# Simulator of the SRAM model check
+SRAM_MODELS_SIM_EXE ?= $(SIM_EXE)
