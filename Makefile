@@ -207,6 +207,9 @@ include make/checks.mk
 # Lockstep of the current RTL with release 1.1
 include make/lockstep.mk
 
+# SRAM models against the kit's
+include make/sram_models.mk
+
 # Spare search and refill for a metal-only change
 include make/metal_eco.mk
 

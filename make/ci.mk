@@ -8,11 +8,11 @@ CI_PLACED_NETLIST ?= $(FLOW_DIR)/stitched.v
 CI_DERIVATIVE ?= trigger_summary_compact
 CI_DERIVATIVE_LOG ?= build/ci_$(CI_DERIVATIVE).log
 
-.PHONY: ci ci-pending ci-function ci-lockstep ci-model ci-flow ci-equivalence ci-early ci-checks ci-level ci-function-derivative
+.PHONY: ci ci-pending ci-function ci-lockstep ci-sram-models ci-model ci-flow ci-equivalence ci-early ci-checks ci-level ci-function-derivative
 
 # The derivative's layout steps run beside the function checks, and release 2.0's level after them
 .NOTPARALLEL: ci
-ci: ci-pending ci-function-derivative ci-lockstep ci-model ci-flow ci-equivalence ci-early ci-checks
+ci: ci-pending ci-function-derivative ci-lockstep ci-sram-models ci-model ci-flow ci-equivalence ci-early ci-checks
 	@echo "ci: all steps passed"
 
 # Function checks, with the derivative's placement, proof, early sign-off and floorplan checks in the background
@@ -46,8 +46,13 @@ ci-function:
 
 # Outputs equal to release 1.1's in every cycle, and the check's delayed copies
 ci-lockstep:
-	@echo "ci: lockstep with release 1.1"
+	@echo "ci: lockstep with release 2.0"
 	$(MAKE) lockstep lockstep-fail
+
+# SRAM models against the kit's, and the check's changed copies
+ci-sram-models:
+	@echo "ci: SRAM models against the kit's"
+	$(MAKE) sram-models sram-models-fail
 
 # Unit tests of the reference model
 ci-model:
