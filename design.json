@@ -4,9 +4,11 @@
     "rtl/clock_gate.sv",
     "rtl/compare_unit.sv",
     "rtl/config_ring.sv",
+    "rtl/datapath_reset.sv",
     "rtl/event_manager.sv",
     "rtl/frame_store.sv",
     "rtl/median_unit.sv",
+    "rtl/memory_test.sv",
     "rtl/partner_rx.sv",
     "rtl/partner_tx.sv",
     "rtl/patch_engine.sv",

@@ -218,7 +218,7 @@ The reset values of the control fields are those that a ring reset loads into
 the capture and holding registers, and those that an event takes while the
 core has no valid pending copy. The core's own copy of ``test_run`` is 0 after
 a core reset until a transfer arrives. The status fields read 0 after a ring
-reset until the ring side's copy is renewed from the core, within 10
+reset until the ring side's copy is renewed from the core, within 12
 ``ring_clk`` cycles. Macro numbers, the test's timing and the meaning of each
 status field are given under Memory test in :doc:`specification`.
 
@@ -280,7 +280,7 @@ waits for its partner                           eight and triggers after it
                                                 holding register again, and that transfer starts a new
                                                 test if its ``test_run`` is 1
 ``ring_rst_n`` during a test                    the test goes on; the ring side's status copy reads 0 until
-                                                the core renews it, within 10 ``ring_clk`` cycles
+                                                the core renews it, within 12 ``ring_clk`` cycles
 ``test_run`` cleared during a test              the test stops at edge C + 1; the status keeps what it
                                                 found with ``test_done`` 0, and the datapath is released
 an image with ``test_run`` 1 during a test      the test goes on; its ``test_skip`` and ``test_select``

@@ -521,7 +521,7 @@ where the ring side copies the holding register through a clock gate enabled
 by the synchronized request and raises an acknowledge, which another
 ``synchronizer`` brings back to the core. The core drops its request, the ring
 side its acknowledge, and the core loads the next status. The holding register
-is stable while a request is open, and the ring side's copy is at most 10
+is stable while a request is open, and the ring side's copy is at most 12
 ``ring_clk`` cycles old at an update edge.
 
 At each ``ring_update`` edge the 111 status bits of the shift register (bits

@@ -10,16 +10,21 @@ module config_ring (
   input  logic         ring_update,
   output logic         ring_dout,
   output logic [240:0] cfg_pending,
-  output logic         cfg_pending_valid
+  output logic         cfg_pending_valid,
+  output logic         test_run,
+  output logic [15:0]  test_skip,
+  output logic [11:0]  test_select,
+  input  logic [110:0] test_status
 );
 
-  // Ring map reset values: mask and thresholds all ones, wait 70, busy level 2
-  localparam logic [240:0] RESET_VALUES = {{229{1'b1}}, 7'd70, 3'd2, 1'b0, 1'b0};
+  // Control reset values: mask and thresholds all ones, wait 70, busy level 2, every macro selected
+  localparam logic [269:0] RESET_VALUES = {{229{1'b1}}, 7'd70, 3'd2, 1'b0, 1'b0, {12{1'b1}}, 16'd0, 1'b0};
 
   // Ring side
-  logic [240:0] ring_shift;
-  logic [240:0] ring_capture;
-  logic [240:0] ring_holding;
+  logic [269:0] ring_shift;
+  logic [110:0] ring_shift_status;
+  logic [269:0] ring_capture;
+  logic [269:0] ring_holding;
   logic         capture_full;
   logic         ring_request;
   logic         ring_running;
@@ -30,7 +35,7 @@ module config_ring (
   logic         transfer_resend;
 
   // Core side
-  logic [240:0] core_staging;
+  logic [269:0] core_staging;
   logic         core_acknowledge;
   logic         core_resend;
   logic         request_synced;
@@ -47,7 +52,21 @@ module config_ring (
   logic staging_clk;
   logic pending_clk;
 
-  // Shift toward bit 0 except at an update edge
+  // Status crossing, ring side
+  logic [110:0] status_copy;
+  logic         status_acknowledge;
+  logic         status_request_synced;
+  logic         status_copy_load;
+  logic         status_copy_clk;
+
+  // Status crossing, core side
+  logic [110:0] status_holding;
+  logic         status_request;
+  logic         status_acknowledge_synced;
+  logic         status_holding_load;
+  logic         status_holding_clk;
+
+  // Shift the control bits toward bit 0 except at an update edge
   clock_gate u_shift_gate (
     .clk       (ring_clk),
     .enable    (~ring_update),
@@ -59,11 +78,22 @@ module config_ring (
     if (!ring_rst_n) begin
       ring_shift <= '0;
     end else begin
-      ring_shift <= {ring_din, ring_shift[240:1]};
+      ring_shift <= {ring_din, ring_shift[269:1]};
     end
   end
 
-  assign ring_dout = ring_shift[0];
+  // Shift the status bits below them, or load the status copy at an update edge
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_shift_status <= '0;
+    end else if (ring_update) begin
+      ring_shift_status <= status_copy;
+    end else begin
+      ring_shift_status <= {ring_shift[0], ring_shift_status[110:1]};
+    end
+  end
+
+  assign ring_dout = ring_shift_status[0];
 
   // Capture the image at an update edge
   clock_gate u_capture_gate (
@@ -218,8 +248,14 @@ module config_ring (
   always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_pending <= '0;
+      test_select <= '0;
+      test_skip <= '0;
+      test_run <= 1'b0;
     end else begin
-      cfg_pending <= core_staging;
+      cfg_pending <= core_staging[269:29];
+      test_select <= core_staging[28:17];
+      test_skip <= core_staging[16:1];
+      test_run <= core_staging[0];
     end
   end
 
@@ -238,5 +274,77 @@ module config_ring (
       core_resend       <= 1'b0;
     end
   end
+
+  // Load the status holding register while both handshake levels are low
+  assign status_holding_load = ~status_request & ~status_acknowledge_synced;
+
+  clock_gate u_status_holding_gate (
+    .clk       (clk),
+    .enable    (status_holding_load),
+    .scan_en   (scan_en),
+    .gated_clk (status_holding_clk)
+  );
+
+  always_ff @(posedge status_holding_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_holding <= '0;
+    end else begin
+      status_holding <= test_status;
+    end
+  end
+
+  // Raise the status request with each load, drop it on the acknowledge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_request <= 1'b0;
+    end else if (status_holding_load) begin
+      status_request <= 1'b1;
+    end else if (status_acknowledge_synced) begin
+      status_request <= 1'b0;
+    end
+  end
+
+  // Bring the status request into the ring domain
+  synchronizer u_status_request_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (status_request),
+    .q     (status_request_synced)
+  );
+
+  // Copy the status holding register on a new request
+  assign status_copy_load = status_request_synced & ~status_acknowledge;
+
+  clock_gate u_status_copy_gate (
+    .clk       (ring_clk),
+    .enable    (status_copy_load),
+    .scan_en   (scan_en),
+    .gated_clk (status_copy_clk)
+  );
+
+  always_ff @(posedge status_copy_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      status_copy <= '0;
+    end else begin
+      status_copy <= status_holding;
+    end
+  end
+
+  // Acknowledge follows the request
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      status_acknowledge <= 1'b0;
+    end else begin
+      status_acknowledge <= status_request_synced;
+    end
+  end
+
+  // Bring the acknowledge back into the core
+  synchronizer u_status_acknowledge_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (status_acknowledge),
+    .q     (status_acknowledge_synced)
+  );
 
 endmodule

@@ -3,6 +3,7 @@
 module frame_store (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         core_rst_n,
     input  logic         scan_en,
 
     // tower word stream
@@ -16,7 +17,16 @@ module frame_store (
     input  logic [2:0]   read_slot,
     input  logic         read_take,
     output logic         read_valid,
-    output logic [63:0]  read_data
+    output logic [63:0]  read_data,
+
+    // memory test accesses
+    input  logic              test_active,
+    input  logic [9:0]        test_enable,
+    input  logic              test_write,
+    input  logic [8:0]        test_address,
+    input  logic [63:0]       test_data,
+    input  logic [9:0]        test_capture,
+    output logic [9:0][63:0]  bank_capture
 );
 
     localparam int BANKS = 10;
@@ -305,35 +315,42 @@ module frame_store (
     logic [BANKS-1:0] bank_write;
     logic [8:0]       bank_address [BANKS];
     logic [63:0]      bank_read_data [BANKS];
-    logic [63:0]      bank_capture [BANKS];
     logic [8:0]       read_address;
 
     assign read_address = {slot, issue_row};
 
-    // Clock the write data only when a word arrives
+    // Clock the write data only when a word arrives or the test writes a bank
+    logic test_write_bank;
     logic write_clk;
+
+    assign test_write_bank = test_write & |test_enable;
 
     clock_gate u_write_gate (
         .clk       (clk),
-        .enable    (word_valid),
+        .enable    (word_valid | test_write_bank),
         .scan_en   (scan_en),
         .gated_clk (write_clk)
     );
 
-    always_ff @(posedge write_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge write_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             bank_write_data <= '0;
         end
         else begin
-            bank_write_data <= word_data;
+            bank_write_data <= test_active ? {3{test_data}} : word_data;
         end
     end
+
+    // Check that the function leaves the banks to the test while it runs
+    assert property (@(posedge clk) disable iff (!core_rst_n) !test_active || (write_banks == '0 && issue_mask == '0));
 
     genvar index;
     generate
         for (index = 0; index < BANKS; index = index + 1) begin : bank
             logic       write_here;
             logic       read_here;
+            logic       test_here;
+            logic       access_here;
             logic [8:0] write_address;
             logic [63:0] write_slice;
 
@@ -353,22 +370,29 @@ module frame_store (
 
             assign write_here = write_banks[index];
             assign read_here = issue_mask[index];
+            assign test_here = test_enable[index];
+            assign access_here = test_active ? test_here : write_here | read_here;
 
-            // Register the bank controls, a write ahead of a read
-            always_ff @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
+            // Register the bank controls, the test's while it runs, else a write ahead of a read
+            always_ff @(posedge clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
                     bank_enable[index] <= 1'b0;
                     bank_write[index] <= 1'b0;
                     bank_address[index] <= 9'd0;
                 end
                 else begin
-                    bank_enable[index] <= write_here | read_here;
-                    bank_write[index] <= write_here;
-                    if (write_here) begin
-                        bank_address[index] <= write_address;
-                    end
-                    else if (read_here) begin
-                        bank_address[index] <= read_address;
+                    bank_enable[index] <= access_here;
+                    bank_write[index] <= test_active ? test_here & test_write : write_here;
+                    if (access_here) begin
+                        if (test_active) begin
+                            bank_address[index] <= test_address;
+                        end
+                        else if (write_here) begin
+                            bank_address[index] <= write_address;
+                        end
+                        else begin
+                            bank_address[index] <= read_address;
+                        end
                     end
                 end
             end
@@ -383,19 +407,19 @@ module frame_store (
             );
 
             // Capture the read data beside the macro
-            // Clock the capture only when a read's data arrive. The word is taken only while the
-            // bank is ready, and no other read of the bank is issued until then.
+            // Clock the capture only when a read's data arrive, the test's too. The word is taken
+            // only while the bank is ready, and no other read of the bank is issued until then.
             logic capture_clk;
 
             clock_gate u_capture_gate (
                 .clk       (clk),
-                .enable    (stage2_read[index]),
+                .enable    (stage2_read[index] | test_capture[index]),
                 .scan_en   (scan_en),
                 .gated_clk (capture_clk)
             );
 
-            always_ff @(posedge capture_clk or negedge rst_n) begin
-                if (!rst_n) begin
+            always_ff @(posedge capture_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
                     bank_capture[index] <= 64'd0;
                 end
                 else begin

@@ -3,6 +3,7 @@
 module result_store (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        core_rst_n,
     input  logic        scan_en,
 
     // engine results
@@ -30,7 +31,15 @@ module result_store (
     input  logic        gamma_read_request,
     input  logic [7:0]  gamma_read_address,
     output logic        gamma_read_grant,
-    output logic [31:0] gamma_read_data
+    output logic [31:0] gamma_read_data,
+
+    // memory test accesses
+    input  logic        test_active,
+    input  logic        test_jet_enable,
+    input  logic        test_gamma_enable,
+    input  logic        test_write,
+    input  logic [8:0]  test_address,
+    input  logic [63:0] test_data
 );
 
     // Word 55 of each jet slot keeps the event's thresholds
@@ -154,23 +163,33 @@ module result_store (
     // Grant a read only when no write wants the port
     assign jet_read_grant = jet_read_request & ~jet_write_now & ~threshold_pending;
 
-    // Register the jet port
+    // Register the jet port, the test's accesses while it runs
     logic        jet_enable;
     logic        jet_write;
     logic [8:0]  jet_address;
     logic [63:0] jet_write_data;
     logic [63:0] jet_macro_data;
+    logic        jet_data_load;
+    logic        jet_access;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    assign jet_data_load = test_active ? test_jet_enable & test_write : jet_write_now | threshold_write_now;
+    assign jet_access = test_active ? test_jet_enable : jet_data_load | jet_read_grant;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             jet_enable <= 1'b0;
             jet_write <= 1'b0;
             jet_address <= 9'd0;
         end
         else begin
-            jet_enable <= jet_write_now | threshold_write_now | jet_read_grant;
-            jet_write <= jet_write_now | threshold_write_now;
-            if (jet_write_now) begin
+            jet_enable <= jet_access;
+            jet_write <= jet_data_load;
+            if (test_active) begin
+                if (test_jet_enable) begin
+                    jet_address <= test_address;
+                end
+            end
+            else if (jet_write_now) begin
                 jet_address <= {jet_tag[2:0], jet_row};
             end
             else if (threshold_write_now) begin
@@ -183,10 +202,7 @@ module result_store (
     end
 
     // Clock the jet write data only on a write
-    logic jet_data_load;
     logic jet_data_clk;
-
-    assign jet_data_load = jet_write_now | threshold_write_now;
 
     clock_gate u_jet_data_gate (
         .clk       (clk),
@@ -195,9 +211,12 @@ module result_store (
         .gated_clk (jet_data_clk)
     );
 
-    always_ff @(posedge jet_data_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge jet_data_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             jet_write_data <= 64'd0;
+        end
+        else if (test_active) begin
+            jet_write_data <= test_data;
         end
         else if (jet_write_now) begin
             jet_write_data <= {10'd0, jet_sum, held_sum1, held_sum0};
@@ -222,8 +241,8 @@ module result_store (
     logic jet_read_return;
     logic jet_capture_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             jet_read_return <= 1'b0;
         end
         else begin
@@ -238,8 +257,8 @@ module result_store (
         .gated_clk (jet_capture_clk)
     );
 
-    always_ff @(posedge jet_capture_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge jet_capture_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             jet_read_data <= 64'd0;
         end
         else begin
@@ -253,23 +272,37 @@ module result_store (
     assign gamma_write_now = cand_valid & cand_tag[3];
     assign gamma_read_grant = gamma_read_request & ~gamma_write_now;
 
-    // Register the gamma port
+    // Check that the function leaves both ports to the test while it runs
+    assert property (@(posedge clk) disable iff (!core_rst_n)
+        !test_active || !(jet_write_now | threshold_write_now | jet_read_grant | gamma_write_now | gamma_read_grant));
+
+    // Register the gamma port, the test's accesses while it runs
     logic        gamma_enable;
     logic        gamma_write;
     logic [7:0]  gamma_address;
     logic [31:0] gamma_write_data;
     logic [31:0] gamma_macro_data;
+    logic        gamma_data_load;
+    logic        gamma_access;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    assign gamma_data_load = test_active ? test_gamma_enable & test_write : gamma_write_now;
+    assign gamma_access = test_active ? test_gamma_enable : gamma_write_now | gamma_read_grant;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             gamma_enable <= 1'b0;
             gamma_write <= 1'b0;
             gamma_address <= 8'd0;
         end
         else begin
-            gamma_enable <= gamma_write_now | gamma_read_grant;
-            gamma_write <= gamma_write_now;
-            if (gamma_write_now) begin
+            gamma_enable <= gamma_access;
+            gamma_write <= gamma_data_load;
+            if (test_active) begin
+                if (test_gamma_enable) begin
+                    gamma_address <= test_address[7:0];
+                end
+            end
+            else if (gamma_write_now) begin
                 gamma_address <= {cand_tag[2:0], cand_region};
             end
             else if (gamma_read_grant) begin
@@ -283,14 +316,17 @@ module result_store (
 
     clock_gate u_gamma_data_gate (
         .clk       (clk),
-        .enable    (gamma_write_now),
+        .enable    (gamma_data_load),
         .scan_en   (scan_en),
         .gated_clk (gamma_data_clk)
     );
 
-    always_ff @(posedge gamma_data_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge gamma_data_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             gamma_write_data <= 32'd0;
+        end
+        else if (test_active) begin
+            gamma_write_data <= test_data[31:0];
         end
         else begin
             gamma_write_data <= {6'd0, cand_phi, cand_eta, cand_energy};
@@ -310,8 +346,8 @@ module result_store (
     logic gamma_read_return;
     logic gamma_capture_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             gamma_read_return <= 1'b0;
         end
         else begin
@@ -326,8 +362,8 @@ module result_store (
         .gated_clk (gamma_capture_clk)
     );
 
-    always_ff @(posedge gamma_capture_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge gamma_capture_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             gamma_read_data <= 32'd0;
         end
         else begin

@@ -46,6 +46,9 @@ module trigger_summary #(
   // Synchronized resets
   logic core_rst_n;
   logic ring_domain_rst_n;
+  logic datapath_rst_n;
+  logic datapath_held;
+  logic event_busy;
 
   // Tower word stream
   logic         word_valid;
@@ -143,6 +146,27 @@ module trigger_summary #(
   logic         gamma_read_grant;
   logic [31:0]  gamma_read_data;
 
+  // Memory test
+  logic             test_run;
+  logic [15:0]      test_skip;
+  logic [11:0]      test_select;
+  logic             test_active;
+  logic [11:0]      test_enable;
+  logic             test_write;
+  logic [8:0]       test_address;
+  logic [63:0]      test_data;
+  logic [9:0]       test_capture;
+  logic [9:0][63:0] bank_capture;
+  logic             test_done;
+  logic [11:0]      test_fail;
+  logic [15:0]      test_fail_count;
+  logic             test_record_valid;
+  logic [3:0]       test_record_macro;
+  logic [8:0]       test_record_address;
+  logic [3:0]       test_record_element;
+  logic [63:0]      test_record_bits;
+  logic [110:0]     test_status;
+
   // Scan chains are stitched after placement
   logic unused_scan_in;
 
@@ -164,10 +188,23 @@ module trigger_summary #(
     .rst_n_out (ring_domain_rst_n)
   );
 
+  // Hold the datapath in reset while the pending test_run is 1
+  datapath_reset u_datapath_reset (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_mode      (scan_mode),
+    .test_run       (test_run),
+    .datapath_rst_n (datapath_rst_n),
+    .held           (datapath_held)
+  );
+
+  // Check that the test drives the SRAMs only while the datapath is held
+  assert property (@(posedge clk) disable iff (!core_rst_n) !test_active || datapath_held);
+
   // Tower input
   tower_input u_tower_input (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (datapath_rst_n),
     .tow_data     (tow_data),
     .tow_valid    (tow_valid),
     .tow_sof      (tow_sof),
@@ -189,7 +226,7 @@ module trigger_summary #(
     .ENGINE_COLUMNS (ENGINE_COLUMNS)
   ) u_patch_engine (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (datapath_rst_n),
     .scan_en          (scan_en),
     .word_valid       (word_valid),
     .word_data        (word_data),
@@ -220,7 +257,7 @@ module trigger_summary #(
   // Partner link out
   partner_tx u_partner_tx (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (datapath_rst_n),
     .scan_en     (scan_en),
     .frame_start (frame_start),
     .tx_count    (tx_count),
@@ -235,7 +272,7 @@ module trigger_summary #(
   // Partner link in and median
   partner_rx u_partner_rx (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (datapath_rst_n),
     .scan_en          (scan_en),
     .prx_data         (prx_data),
     .prx_valid        (prx_valid),
@@ -258,7 +295,7 @@ module trigger_summary #(
   // Compare unit
   compare_unit u_compare_unit (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (datapath_rst_n),
     .scan_en           (scan_en),
     .frame_start       (frame_start),
     .frame_end         (frame_end),
@@ -311,7 +348,11 @@ module trigger_summary #(
     .ring_update       (ring_update),
     .ring_dout         (ring_dout),
     .cfg_pending       (cfg_pending),
-    .cfg_pending_valid (cfg_pending_valid)
+    .cfg_pending_valid (cfg_pending_valid),
+    .test_run          (test_run),
+    .test_skip         (test_skip),
+    .test_select       (test_select),
+    .test_status       (test_status)
   );
 
   // Use the ring's busy level once a transfer has arrived
@@ -320,7 +361,7 @@ module trigger_summary #(
   // Event manager
   event_manager u_event_manager (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (datapath_rst_n),
     .scan_en           (scan_en),
     .frame_start       (frame_start),
     .frame_end         (frame_end),
@@ -341,7 +382,7 @@ module trigger_summary #(
     .l1_accept         (l1_accept),
     .l1_event          (l1_event),
     .busy_level        (busy_level),
-    .trg_busy          (trg_busy),
+    .trg_busy          (event_busy),
     .threshold_valid   (threshold_valid),
     .threshold_slot    (threshold_slot),
     .threshold_data    (threshold_data),
@@ -361,26 +402,38 @@ module trigger_summary #(
     .release_slot      (release_slot)
   );
 
+  // Report busy while the datapath is held
+  assign trg_busy = event_busy | datapath_held;
+
   // Frame store
   frame_store u_frame_store (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .word_valid (word_valid),
-    .word_data  (word_data),
-    .word_index (word_index),
-    .word_tag   (word_tag),
-    .read_start (read_start),
-    .read_slot  (read_slot),
-    .read_take  (read_take),
-    .read_valid (read_valid),
-    .read_data  (read_data)
+    .clk          (clk),
+    .rst_n        (datapath_rst_n),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .word_valid   (word_valid),
+    .word_data    (word_data),
+    .word_index   (word_index),
+    .word_tag     (word_tag),
+    .read_start   (read_start),
+    .read_slot    (read_slot),
+    .read_take    (read_take),
+    .read_valid   (read_valid),
+    .read_data    (read_data),
+    .test_active  (test_active),
+    .test_enable  (test_enable[9:0]),
+    .test_write   (test_write),
+    .test_address (test_address),
+    .test_data    (test_data),
+    .test_capture (test_capture),
+    .bank_capture (bank_capture)
   );
 
   // Result store
   result_store u_result_store (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (datapath_rst_n),
+    .core_rst_n         (core_rst_n),
     .scan_en            (scan_en),
     .jet_valid          (jet_valid),
     .jet_index          (jet_index),
@@ -402,13 +455,50 @@ module trigger_summary #(
     .gamma_read_request (gamma_read_request),
     .gamma_read_address (gamma_read_address),
     .gamma_read_grant   (gamma_read_grant),
-    .gamma_read_data    (gamma_read_data)
+    .gamma_read_data    (gamma_read_data),
+    .test_active        (test_active),
+    .test_jet_enable    (test_enable[10]),
+    .test_gamma_enable  (test_enable[11]),
+    .test_write         (test_write),
+    .test_address       (test_address),
+    .test_data          (test_data)
   );
+
+  // Memory test
+  memory_test u_memory_test (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .test_run            (test_run),
+    .test_skip           (test_skip),
+    .test_select         (test_select),
+    .test_active         (test_active),
+    .test_enable         (test_enable),
+    .test_write          (test_write),
+    .test_address        (test_address),
+    .test_data           (test_data),
+    .test_capture        (test_capture),
+    .bank_capture        (bank_capture),
+    .jet_capture         (jet_read_data),
+    .gamma_capture       (gamma_read_data),
+    .test_done           (test_done),
+    .test_fail           (test_fail),
+    .test_fail_count     (test_fail_count),
+    .test_record_valid   (test_record_valid),
+    .test_record_macro   (test_record_macro),
+    .test_record_address (test_record_address),
+    .test_record_element (test_record_element),
+    .test_record_bits    (test_record_bits)
+  );
+
+  // Status in ring order from bit 0
+  assign test_status = {test_record_bits, test_record_element, test_record_address, test_record_macro,
+                        test_record_valid, test_fail_count, test_fail, test_done};
 
   // Readout sequencer
   readout_sequencer u_readout_sequencer (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (datapath_rst_n),
     .scan_en            (scan_en),
     .count_leader       (cfg_pending[1]),
     .event_valid        (event_valid),

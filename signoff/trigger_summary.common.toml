@@ -44,9 +44,11 @@ output_ns = [0.0, 10.0]
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/macros/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
 
 # Scan
 [[inserted]]
@@ -90,6 +92,23 @@ reason = "the ring side's running flag is a level, set once the ring reset is re
 scheme = "synchroniser"
 from = ["u_config_ring.core_acknowledge", "u_config_ring.core_resend"]
 reason = "the acknowledge and the reload request are levels that two-flop synchronizers bring into the ring domain"
+
+# Memory test status to the ring side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.status_request"]
+reason = "the status request is a level that a two-flop synchronizer brings into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.status_holding"]
+reason = "the status holding register loads only while both handshake levels are low, so it is stable while the request is open, and the ring side copies it through a clock gate enabled by the synchronized request"
+
+# Status acknowledge back to the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.status_acknowledge"]
+reason = "the status acknowledge is a level that a two-flop synchronizer brings back into the core"
 
 # Power at the peak workload, 15% below release 1.1's 103.30 mW (run r11), with the workload above unchanged
 [[goal]]
