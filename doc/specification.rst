@@ -440,10 +440,15 @@ the interface registers (enable, write, address and write data) in
 ``frame_store`` and ``result_store``. The select, the registers' load
 conditions and their clock gate enables take the test's accesses while a test
 runs, and the function's otherwise. The BIST pins stay tied inactive. A read's
-data is captured in the macro's capture flop as for a function read, then the
-test selects that capture output by macro number and compares it with the
-expected word in a register. Bits 63:32 are not compared for macro 11. A read
-is failing when any compared bit differs.
+data is captured in the macro's capture flop as for a function read. For a
+frame bank, the test's own bank select then steers the frame store's merge of
+the ten capture registers in place of the readout's ``take_select``, which is
+held in reset. The test takes that merge, the jet capture register or the
+candidate capture register by macro number into a word register, and compares
+the word with the expected one in the next register. Bits 63:32 are not
+compared for macro 11. A read is failing when any compared bit differs. The
+frame banks share the merge with the function so that the 640 capture bits
+cross the SRAM field once, to one place.
 
 The macros are tested one at a time with at most one access a cycle, against
 3.45 writes and 0.85 reads a cycle at the peak workload, so the test draws

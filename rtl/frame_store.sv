@@ -26,7 +26,7 @@ module frame_store (
     input  logic [8:0]        test_address,
     input  logic [63:0]       test_data,
     input  logic [9:0]        test_capture,
-    output logic [9:0][63:0]  bank_capture
+    input  logic [9:0]        test_bank_select
 );
 
     localparam int BANKS = 10;
@@ -315,6 +315,7 @@ module frame_store (
     logic [BANKS-1:0] bank_write;
     logic [8:0]       bank_address [BANKS];
     logic [63:0]      bank_read_data [BANKS];
+    logic [63:0]      bank_capture [BANKS];
     logic [8:0]       read_address;
 
     assign read_address = {slot, issue_row};
@@ -429,11 +430,16 @@ module frame_store (
         end
     endgenerate
 
-    // Select the captured word of the bank in order
+    // Select the captured word of the bank in order, or the bank that the memory test reads
+    // The test takes the same merge, so the capture words cross the field once.
+    logic [BANKS-1:0] merge_select;
+
+    assign merge_select = test_active ? test_bank_select : take_select;
+
     always_comb begin
         read_data = 64'd0;
         for (int number = 0; number < BANKS; number = number + 1) begin
-            if (take_select[number]) begin
+            if (merge_select[number]) begin
                 read_data = read_data | bank_capture[number];
             end
         end

@@ -17,9 +17,10 @@ module memory_test (
   output logic [8:0]        test_address,
   output logic [63:0]       test_data,
   output logic [9:0]        test_capture,
+  output logic [9:0]        test_select_bank,
 
-  // capture registers beside the macros
-  input  logic [9:0][63:0]  bank_capture,
+  // capture registers beside the macros, the frame banks' through the frame store's merge
+  input  logic [63:0]       frame_capture,
   input  logic [63:0]       jet_capture,
   input  logic [31:0]       gamma_capture,
 
@@ -189,6 +190,7 @@ module memory_test (
   logic [3:0] element1;
   logic [3:0] element2;
   logic [3:0] element3;
+  logic [9:0] bank3;
 
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -204,11 +206,13 @@ module memory_test (
       element1 <= 4'd0;
       element2 <= 4'd0;
       element3 <= 4'd0;
+      bank3 <= 10'd0;
     end
     else if (start | ~test_run) begin
       read1 <= 1'b0;
       read2 <= 1'b0;
       read3 <= 1'b0;
+      bank3 <= 10'd0;
     end
     else begin
       read1 <= issuing & ~operation_write;
@@ -223,6 +227,9 @@ module memory_test (
       element1 <= {background, element};
       element2 <= element1;
       element3 <= element2;
+      for (int number = 0; number < 10; number = number + 1) begin
+        bank3[number] <= read2 & (macro2 == 4'(number));
+      end
     end
   end
 
@@ -234,28 +241,57 @@ module memory_test (
   end
 
   // Select the captured word by macro number
+  // A frame bank's word comes through the frame store's merge, which bank3 steers while the read's data
+  // sit in its capture register.
+  assign test_select_bank = bank3;
+
   logic [63:0] captured;
-  logic [63:0] expected;
-  logic [63:0] compared;
 
   always_comb begin
-    captured = 64'd0;
-    for (int number = 0; number < 10; number = number + 1) begin
-      if (macro3 == 4'(number)) begin
-        captured = captured | bank_capture[number];
-      end
-    end
     if (macro3 == JET_MACRO) begin
-      captured = captured | jet_capture;
+      captured = jet_capture;
     end
-    if (macro3 == GAMMA_MACRO) begin
-      captured = captured | {32'd0, gamma_capture};
+    else if (macro3 == GAMMA_MACRO) begin
+      captured = {32'd0, gamma_capture};
+    end
+    else begin
+      captured = frame_capture;
+    end
+  end
+
+  // Register the selected word ahead of the compare
+  logic        word_valid;
+  logic [63:0] word;
+  logic [3:0]  macro4;
+  logic [8:0]  address4;
+  logic [3:0]  element4;
+
+  always_ff @(posedge test_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word <= 64'd0;
+      macro4 <= 4'd0;
+      address4 <= 9'd0;
+      element4 <= 4'd0;
+    end
+    else if (start | ~test_run) begin
+      word_valid <= 1'b0;
+    end
+    else begin
+      word_valid <= read3;
+      word <= captured;
+      macro4 <= macro3;
+      address4 <= address3;
+      element4 <= element3;
     end
   end
 
   // Compare with the expected word, leaving out the upper half of the candidate SRAM's
-  assign expected = pattern(element3[3], (element3[2:0] == 3'd2) | (element3[2:0] == 3'd4), address3[0]);
-  assign compared = (macro3 == GAMMA_MACRO) ? {32'd0, expected[31:0]} : expected;
+  logic [63:0] expected;
+  logic [63:0] compared;
+
+  assign expected = pattern(element4[3], (element4[2:0] == 3'd2) | (element4[2:0] == 3'd4), address4[0]);
+  assign compared = (macro4 == GAMMA_MACRO) ? {32'd0, expected[31:0]} : expected;
 
   logic        compare_valid;
   logic [63:0] compare_bits;
@@ -275,11 +311,11 @@ module memory_test (
       compare_valid <= 1'b0;
     end
     else begin
-      compare_valid <= read3;
-      compare_bits <= compared ^ captured;
-      compare_macro <= macro3;
-      compare_address <= address3;
-      compare_element <= element3;
+      compare_valid <= word_valid;
+      compare_bits <= compared ^ word;
+      compare_macro <= macro4;
+      compare_address <= address4;
+      compare_element <= element4;
     end
   end
 
@@ -291,7 +327,7 @@ module memory_test (
   logic drained;
 
   assign failing = compare_valid & |compare_bits;
-  assign drained = ~issuing & ~read1 & ~read2 & ~read3;
+  assign drained = ~issuing & ~read1 & ~read2 & ~read3 & ~word_valid;
 
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -156,7 +156,7 @@ module trigger_summary #(
   logic [8:0]       test_address;
   logic [63:0]      test_data;
   logic [9:0]       test_capture;
-  logic [9:0][63:0] bank_capture;
+  logic [9:0]       test_select_bank;
   logic             test_done;
   logic [11:0]      test_fail;
   logic [15:0]      test_fail_count;
@@ -426,7 +426,7 @@ module trigger_summary #(
     .test_address (test_address),
     .test_data    (test_data),
     .test_capture (test_capture),
-    .bank_capture (bank_capture)
+    .test_bank_select (test_select_bank)
   );
 
   // Result store
@@ -478,7 +478,8 @@ module trigger_summary #(
     .test_address        (test_address),
     .test_data           (test_data),
     .test_capture        (test_capture),
-    .bank_capture        (bank_capture),
+    .test_select_bank    (test_select_bank),
+    .frame_capture       (read_data),
     .jet_capture         (jet_read_data),
     .gamma_capture       (gamma_read_data),
     .test_done           (test_done),
