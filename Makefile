@@ -228,8 +228,7 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-# Release 2.0's layout stays as released, so its level also holds its GDS to the checksum on record
-OWN_CHECKS ?= power-sources flow-checks checks $(if $(filter trigger_summary,$(LEVEL)),check-release-2.0)
+OWN_CHECKS ?= power-sources flow-checks checks
 SIGNOFF_LEVELS ?= $(LEVELS)
 .PHONY: signoff signoff-level own-checks power-sources
 

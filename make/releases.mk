@@ -1,16 +1,20 @@
 # Earlier releases, rebuilt from their commits
 
-# Release 1.1's commit builds release 1.0 (with the fill fix) and then the header ECO on its database.
-RELEASE_COMMIT ?= ca96839
-RELEASE_1_0_SHA256 ?= 30bea6fe3acbd01ec88116103b1b7b4ff02e90a069482a166d127787df514a45
-RELEASE_1_1_SHA256 ?= f040cc1c715c5b663c24c4c0f4430c382054e1c598b5496c884d023fa11f1627
+# Release 2.1's commit builds both levels: release 2.0's trigger_summary and the compact derivative
+RELEASE_COMMIT ?= 2654083
+RELEASE_2_0_SHA256 ?= 38dd8a01610d87b9c44ef99f296dcc304e49ce88499ecd8276c9e2254590942f
+RELEASE_2_1_SHA256 ?= e6320dbc37adc6be2990e3c6653b8de2a830fe349c6aec4bd22f9c84aec46115
 RELEASE_TREE ?= build/releases/$(RELEASE_COMMIT)
+RELEASE_LEVELS ?= trigger_summary trigger_summary_compact
 RELEASE_GOAL ?= signoff
 RELEASE_JOBS ?= 8
 
+# The commit's signoff goal goes over every level itself, and any other goal (gds) is run once for each level
+RELEASE_RUNS := $(if $(filter signoff,$(RELEASE_GOAL)),all,$(RELEASE_LEVELS))
+
 .PHONY: release-rebuild release-rebuild-check
 
-# Check the commit out beside the build and run its own sign-off there
+# Check the commit out beside the build and run its own goal there
 # The worktree has no lock folder beside it, so its lock check reads N/A.
 release-rebuild:
 	@git cat-file -e $(RELEASE_COMMIT)^{commit} || { echo "release-rebuild: commit $(RELEASE_COMMIT) is not in this clone"; exit 1; }
@@ -18,26 +22,33 @@ release-rebuild:
 	@if [ ! -e $(RELEASE_TREE)/.git ]; then git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT); fi
 	@test "$$(git -C $(RELEASE_TREE) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_COMMIT)^{commit})" || \
 	    { echo "release-rebuild: $(RELEASE_TREE) is not at $(RELEASE_COMMIT)"; exit 1; }
-	@echo "release-rebuild: make $(RELEASE_GOAL) in $(RELEASE_TREE), log in $(RELEASE_TREE).log"
-	@$(MAKE) -C $(RELEASE_TREE) --no-print-directory $(RELEASE_GOAL) SIGNOFF_JOBS=$(RELEASE_JOBS) > $(RELEASE_TREE).log 2>&1; \
-	    status=$$?; echo "release-rebuild: make $(RELEASE_GOAL) exit $$status"; \
-	    $(MAKE) --no-print-directory release-rebuild-check && exit $$status
+	@echo "release-rebuild: log in $(RELEASE_TREE).log"
+	@: > $(RELEASE_TREE).log; status=0; \
+	for run in $(RELEASE_RUNS); do \
+	    level=$$(test $$run = all || echo LEVEL=$$run); \
+	    echo "release-rebuild: make $(RELEASE_GOAL) $$level in $(RELEASE_TREE)" | tee -a $(RELEASE_TREE).log; \
+	    $(MAKE) -C $(RELEASE_TREE) --no-print-directory $(RELEASE_GOAL) $$level FLOW_THREADS=$(FLOW_THREADS) \
+	        SIGNOFF_JOBS=$(RELEASE_JOBS) >> $(RELEASE_TREE).log 2>&1; \
+	    code=$$?; echo "release-rebuild: make $(RELEASE_GOAL) $$level exit $$code"; \
+	    test $$code -eq 0 || status=$$code; \
+	done; \
+	$(MAKE) --no-print-directory release-rebuild-check && exit $$status
 
 # Compare both rebuilt GDS files with the ones on record
 release-rebuild-check:
 	@status=0; \
-	for pair in "1.0 $(RELEASE_TREE)/build/flow/$(DESIGN).final.gds $(RELEASE_1_0_SHA256)" \
-	            "1.1 $(RELEASE_TREE)/build/eco1/flow/$(DESIGN).final.gds $(RELEASE_1_1_SHA256)"; do \
-	    set -- $$pair; \
-	    if [ ! -f $$2 ]; then echo "release-rebuild: $$1 FAIL, no $$2"; status=1; continue; fi; \
-	    sum=$$(sha256sum $$2 | cut -d' ' -f1); \
-	    if [ "$$sum" = "$$3" ]; then echo "release-rebuild: $$1 PASS, sha256 $$sum"; \
-	    else echo "release-rebuild: $$1 FAIL, sha256 $$sum, on record $$3"; status=1; fi; \
+	for entry in "2.0 trigger_summary $(RELEASE_TREE)/build/flow/$(DESIGN).final.gds $(RELEASE_2_0_SHA256)" \
+	             "2.1 trigger_summary_compact $(RELEASE_TREE)/build/trigger_summary_compact/flow/$(DESIGN).final.gds $(RELEASE_2_1_SHA256)"; do \
+	    set -- $$entry; \
+	    if [ ! -f $$3 ]; then echo "release-rebuild: $$1 $$2 FAIL, no $$3"; status=1; continue; fi; \
+	    sum=$$(sha256sum $$3 | cut -d' ' -f1); \
+	    if [ "$$sum" = "$$4" ]; then echo "release-rebuild: $$1 $$2 PASS, sha256 $$sum"; \
+	    else echo "release-rebuild: $$1 $$2 FAIL, sha256 $$sum, on record $$4"; status=1; fi; \
 	done; exit $$status
 
-# Release 2.0's GDS, rebuilt by this commit, against its checksum
-RELEASE_2_0_SHA256 ?= 38dd8a01610d87b9c44ef99f296dcc304e49ce88499ecd8276c9e2254590942f
-RELEASE_2_0_GDS ?= build/flow/$(DESIGN).final.gds
+# Release 2.0's GDS in the rebuilt worktree against its checksum, a goal of its own
+# The level's own checks leave it out, since release 3.0 lays trigger_summary out afresh.
+RELEASE_2_0_GDS ?= $(RELEASE_TREE)/build/flow/$(DESIGN).final.gds
 
 .PHONY: check-release-2.0 check-release-2.0-fail
 
