@@ -72,9 +72,8 @@ check-xprop-netlist: checks-force
 	$(PYTHON) scripts/run_bench.py --simulator "$(SIM_NETLIST_EXE)" --files $(CHECKS_DIR)/xprop/netlist.f \
 	    --top xprop_tb --log $(CHECKS_DIR)/xprop/netlist.log --timeout $(CHECKS_TIMEOUT)
 
-# Density steps between neighbouring windows of the filled GDS
-# Release 2.0's level keeps the 100 um grid it was released on.
-CHECKS_DENSITY_STEP ?= $(if $(filter trigger_summary,$(LEVEL)),100,20)
+# Density steps between neighbouring windows of the filled GDS, on a 20 um step on every level
+CHECKS_DENSITY_STEP ?= 20
 check-density: checks-force
 	@mkdir -p $(CHECKS_DIR)/density
 	$(LAYOUT_PYTHON) scripts/density_gradient.py --gds $(CHECKS_GDS) --def $(CHECKS_DEF) \

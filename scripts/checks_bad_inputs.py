@@ -208,6 +208,55 @@ def clear_fill(gds_path, out_path, boxes):
     return removed
 
 
+def write_offset_case(work, broken):
+    """Write a small layout whose only density step over the limit lies where the grid meets a column gap off its edge.
+
+    Two SRAM outlines leave a 140 um gap whose west edge lies 10 um short of a grid column. Every metal layer has
+    42% density below y = 200 um and 18% above, a step of 24 points. The broken copy makes the 10 um strip on the
+    gap's west edge solid Metal3 from y = 100 to 200 um and clears it from 200 to 300 um, which only the windows
+    on the gap's own grid see. Gives the GDS and the DEF."""
+    rows = 106
+    width = 600.0
+    height = rows * 3.78
+    gap = (210.0, 350.0)
+    def_path = os.path.join(work, "offset_case.def")
+    with open(def_path, "w") as handle:
+        handle.write("VERSION 5.8 ;\nDESIGN offset_case ;\nUNITS DISTANCE MICRONS 1000 ;\n")
+        handle.write(f"DIEAREA ( 0 0 ) ( {round(width * 1000)} {round(height * 1000)} ) ;\n")
+        for row in range(rows):
+            handle.write(f"ROW ROW_{row} CoreSite 0 {row * 3780} N DO {round(width / 0.48)} BY 1 STEP 480 0 ;\n")
+        handle.write("END DESIGN\n")
+
+    # Two SRAM outlines over the full height, west and east of the gap
+    layout = kdb.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("offset_case")
+    for name, left, right in (("RM_IHPSG13_case_west", 0.0, gap[0]), ("RM_IHPSG13_case_east", gap[1], width)):
+        macro = layout.create_cell(name)
+        macro.shapes(layout.layer(189, 0)).insert(kdb.DBox(0, 0, right - left, height))
+        top.insert(kdb.DCellInstArray(macro.cell_index(), kdb.DTrans(left, 0)))
+
+    # Horizontal wires at a 5 um pitch in the gap, 2.1 um wide below y = 200 um and 0.9 um wide above
+    for layer in METAL_LAYERS:
+        shapes = top.shapes(layout.layer(layer, 0))
+        for row in range(int(height // 5)):
+            wire = 2.1 if row * 5 < 200 else 0.9
+            if row * 5 + wire <= height:
+                shapes.insert(kdb.DBox(gap[0], row * 5, gap[1], row * 5 + wire))
+
+    # Make the strip west of the first grid column solid, then clear it one window further north
+    if broken:
+        metal = kdb.Region(top.begin_shapes_rec(layout.layer(30, 0)))
+        strip = kdb.DBox(gap[0], 100, gap[0] + 10, 200).to_itype(layout.dbu)
+        cleared = kdb.DBox(gap[0], 200, gap[0] + 10, 300).to_itype(layout.dbu)
+        metal = (metal - kdb.Region(cleared)) + kdb.Region(strip)
+        top.shapes(layout.layer(30, 0)).clear()
+        top.shapes(layout.layer(30, 0)).insert(metal.merged())
+    gds_path = os.path.join(work, f"offset_case{'_broken' if broken else ''}.gds")
+    layout.write(gds_path)
+    return gds_path, def_path
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--make", required=True, help="make command that knows the check targets")
@@ -291,6 +340,16 @@ def main():
             cases.append(("none", "the GDS without the fill of a column gap could not be built", {}))
     cases.append(("check-density", "no GDS", dict(density, CHECKS_GDS=missing)))
 
+    # Density: a step that only a column gap's own windows see, on a small layout that passes unbroken
+    controls = []
+    offset_gds, offset_def = write_offset_case(args.work, False)
+    broken_gds, _ = write_offset_case(args.work, True)
+    print(f"  writing {offset_gds} and {broken_gds}, a 140 um column gap 10 um off the grid")
+    offset = dict(density, CHECKS_DEF=offset_def, CHECKS_DIR=os.path.join(args.work, "density_offset"))
+    controls.append(("check-density", "the small column gap layout unbroken", dict(offset, CHECKS_GDS=offset_gds)))
+    cases.append(("check-density", "a step in the small column gap off the grid",
+                  dict(offset, CHECKS_GDS=broken_gds)))
+
     # Decap: none in the first window column
     no_decap = os.path.join(args.work, "no_decap_west.def")
     if os.path.exists(args.def_path):
@@ -337,8 +396,18 @@ def main():
             print(f"  FAIL  no netlist with an XOR gate before {register} could be written from {args.netlist}")
             cases.append(("none", f"the netlist for {register} could not be built", {}))
 
-    # Run every case; each must fail
+    # Run the unbroken layouts first; each must pass, or a failing case proves nothing
     passed = True
+    for target, title, variables in controls:
+        name = re.sub(r"\W+", "_", title).strip("_")
+        log_path = os.path.join(args.work, f"{target}_{name}.log")
+        print(f"  running {target} with {title}")
+        code, last, seconds = run_target(args.make, target, variables, log_path)
+        state = "ok" if code == 0 else "FAIL"
+        passed &= code == 0
+        print(f"  {state:5} {target} with {title}: exit {code} after {seconds:.0f} s, '{last}'")
+
+    # Run every case; each must fail
     for target, title, variables in cases:
         if target == "none":
             passed = False
@@ -350,7 +419,8 @@ def main():
         state = "ok" if code != 0 else "FAIL"
         passed &= code != 0
         print(f"  {state:5} {target} with {title}: exit {code} after {seconds:.0f} s, '{last}'")
-    print("checks_bad_inputs: " + ("PASS, every broken input failed" if passed else "FAIL, a broken input passed"))
+    print("checks_bad_inputs: " + ("PASS, every unbroken layout passed and every broken input failed" if passed
+                                   else "FAIL, an unbroken layout failed or a broken input passed"))
     return 0 if passed else 1
 
 

@@ -9,10 +9,13 @@
 # SRAMs' own metal is fixed by their layout and not by the block's fill.
 #
 # On a step finer than the window, only whole windows are judged, wholly inside
-# the core and outside every SRAM. A gap or channel at least a window wide that
-# no grid window fits into gets windows of its own on its west or south edge.
-# Free space that no judged window covers is listed as not judged. A step equal
-# to the window keeps the plain grid, whose last windows the core edge clips.
+# the core and outside every SRAM. A column gap or channel between two SRAMs
+# that holds a window gets windows of its own at every step across and along it
+# from its west or south edge, since the grid meets it at an offset of its own;
+# a gap between an SRAM and the core edge gets them only where the grid misses
+# it. Free space that no judged window covers is listed as not judged. A step
+# equal to the window keeps the plain grid, whose last windows the core edge
+# clips.
 
 import argparse
 import os
@@ -70,11 +73,11 @@ class TileAreas(kdb.TileOutputReceiver):
         self.values[(ix, iy)] = obj
 
 
-def measure(layout, top, layers, core, step, columns, rows, threads):
-    """Measure each layer's metal area in every tile of the fine grid."""
+def measure(layout, top, layers, core, step, origin, columns, rows, threads):
+    """Measure each layer's metal area in every tile of a fine grid that starts at origin."""
     processor = kdb.TilingProcessor()
     processor.tile_size(step * layout.dbu, step * layout.dbu)
-    processor.tile_origin(core.left * layout.dbu, core.bottom * layout.dbu)
+    processor.tile_origin(origin[0] * layout.dbu, origin[1] * layout.dbu)
     processor.tiles(columns, rows)
     processor.threads = threads
     processor.dbu = layout.dbu
@@ -189,7 +192,8 @@ def transpose(box):
 
 
 def find_gaps(core, macros, window, step):
-    """Find the gaps east of an SRAM that hold a window but no window of the grid.
+    """Find the gaps east of an SRAM that hold a window, between two SRAMs or, where the grid misses them, between an
+    SRAM and the core edge.
 
     Each gap is given by its west edge, the free length of the window-wide strip on that edge, and its width."""
     gaps = {}
@@ -203,7 +207,7 @@ def find_gaps(core, macros, window, step):
         for low, high in zip(cuts, cuts[1:]):
             facing = [other.left for other in macros if other.left >= edge and other.bottom < high and other.top > low]
             wall = min(facing + [core.right])
-            if wall - edge < window or first + window <= wall:
+            if wall - edge < window or (not facing and first + window <= wall):
                 continue
 
             # Follow the strip on the edge north and south to the next SRAM or the core edge
@@ -215,49 +219,55 @@ def find_gaps(core, macros, window, step):
     return gaps
 
 
-def gap_windows(core, macros, window, step):
-    """Place windows along the west and south edges of missed gaps, and the aligned windows beside them.
+def gap_grids(core, macros, window, step):
+    """Lay a grid of the step on each gap from its west and south corner, a window wider than the gap on every side.
 
-    Gives the gaps found, a box for each window on a gap edge, and a box for each free window a window away across."""
-    found = []
-    on_edges = {}
-    beside = {}
+    Gives each gap's box, the side it was found on, and its grid as an origin with a count of columns and rows."""
+    grids = []
     for flip in (False, True):
         turn = transpose if flip else (lambda box: box)
         for (edge, start, end), width in sorted(find_gaps(turn(core), [turn(macro) for macro in macros],
                                                           window, step).items()):
-            count = 0
-            for position in range(start, end - window + 1, step):
-                box = turn(kdb.Box(edge, position, edge + window, position + window))
-                on_edges[(box.left, box.bottom)] = box
-                count += 1
+            box = turn(kdb.Box(edge, start, edge + width, end))
+            origin = (box.left - window, box.bottom - window)
+            columns = -(-(box.width() + 2 * window) // step)
+            rows = -(-(box.height() + 2 * window) // step)
+            grids.append((box, "south" if flip else "west", origin, columns, rows))
+    return grids
 
-                # Take the aligned windows a window away on both sides where they are free
-                for offset in (-window, window):
-                    other = turn(kdb.Box(edge + offset, position, edge + offset + window, position + window))
-                    if core.contains(other.p1) and core.contains(other.p2) and \
-                            not any(other.overlaps(macro) for macro in macros):
-                        beside[(other.left, other.bottom)] = other
-            found.append((turn(kdb.Box(edge, start, edge + width, end)), "south" if flip else "west", count))
-    for key in on_edges:
+
+def gap_windows(box, origin, step, window, sums, full, macros):
+    """Take the whole free windows of a gap's grid that lie in the gap, and those a window away from them.
+
+    Gives the windows in the gap and the windows beside them, each by its origin with its box and its tile index."""
+    def free(ix, iy):
+        key = (ix, iy)
+        if key not in sums["core_area"] or sums["core_area"][key] < full:
+            return None
+        corner = (origin[0] + ix * step, origin[1] + iy * step)
+        other = kdb.Box(corner[0], corner[1], corner[0] + window, corner[1] + window)
+        if any(other.overlaps(macro) for macro in macros):
+            return None
+        return corner, other
+
+    span = window // step
+    inside = {}
+    beside = {}
+    first_x = (box.left - origin[0]) // step
+    first_y = (box.bottom - origin[1]) // step
+    for ix in range(first_x, first_x + (box.width() - window) // step + 1):
+        for iy in range(first_y, first_y + (box.height() - window) // step + 1):
+            found = free(ix, iy)
+            if found is None:
+                continue
+            inside[found[0]] = (found[1], (ix, iy))
+            for jx, jy in ((ix - span, iy), (ix + span, iy), (ix, iy - span), (ix, iy + span)):
+                other = free(jx, jy)
+                if other is not None:
+                    beside[other[0]] = (other[1], (jx, jy))
+    for key in inside:
         beside.pop(key, None)
-    return found, on_edges, beside
-
-
-def measure_boxes(layout, top, layers, boxes):
-    """Measure each layer's metal area inside each box directly, merging the layer's datatypes as the tiles do."""
-    indices = {name: [layout.find_layer(layer, datatype) for layer, datatype in sorted(pairs)]
-               for name, pairs in layers.items()}
-    areas = {name: {} for name in layers}
-    for key, box in boxes.items():
-        clip = kdb.Region(box)
-        for name, found in indices.items():
-            metal = kdb.Region()
-            for index in found:
-                if index is not None:
-                    metal.insert(top.begin_shapes_rec_touching(index, box))
-            areas[name][key] = (metal & clip).area()
-    return areas
+    return inside, beside
 
 
 def main():
@@ -318,7 +328,7 @@ def main():
 
         # Measure every tile and sum the tiles of each window
         print(f"  measuring {columns} x {rows} tiles of {args.step:g} um on {args.threads} threads")
-        receivers = measure(layout, top, layers, core, step, columns, rows, args.threads)
+        receivers = measure(layout, top, layers, core, step, (core.left, core.bottom), columns, rows, args.threads)
         sums = {name: window_sums(receiver.values, columns, rows, span, name) for name, receiver in receivers.items()}
         print(f"  {columns * rows} windows of {args.window:g} um, one at every {args.step:g} um step, "
               f"measured in {time.time() - start:.0f} s")
@@ -342,24 +352,34 @@ def main():
             for name in names:
                 metal[name][origin] = sums[name][(ix, iy)]
 
-        # Add windows on the edges of gaps that the grid misses, measured one by one
-        found, on_edges, beside = [], {}, {}
+        # Add each gap's own windows at every step across and along it, and the windows a window away from them
+        found = []
+        on_gaps = {}
+        beside = {}
         if span > 1:
-            found, on_edges, beside = gap_windows(core, macros, window, step)
-            extra = {key: box for key, box in list(on_edges.items()) + list(beside.items()) if key not in windows}
-            beside = {key: box for key, box in beside.items() if key not in windows}
-            print(f"  measuring {len(extra)} windows on and beside the edges of {len(found)} "
-                  f"gap{'s' * (len(found) != 1)} that the grid misses")
-            for name, areas in measure_boxes(layout, top, layers, extra).items():
-                metal[name].update(areas)
-            for key, box in extra.items():
-                windows[key] = (box, full)
+            grids = gap_grids(core, macros, window, step)
+            print(f"  measuring the own grids of {len(grids)} gap{'s' * (len(grids) != 1)} beside SRAMs")
+            for box, side, origin, grid_columns, grid_rows in grids:
+                gap_receivers = measure(layout, top, layers, core, step, origin, grid_columns, grid_rows, args.threads)
+                gap_sums = {name: window_sums(receiver.values, grid_columns, grid_rows, span, name)
+                            for name, receiver in gap_receivers.items()}
+                inside, near = gap_windows(box, origin, step, window, gap_sums, full, macros)
+                found.append((box, side, len(inside)))
+                for group, target in ((inside, on_gaps), (near, beside)):
+                    for key, (window_box, tile) in group.items():
+                        if key in windows:
+                            continue
+                        target[key] = window_box
+                        windows[key] = (window_box, full)
+                        for name in names:
+                            metal[name][key] = gap_sums[name][tile]
+            beside = {key: box for key, box in beside.items() if key not in on_gaps}
         clipped = " (windows that the core edge clips)" if span > 1 else ""
         print(f"  {len(windows)} windows judged, {masked} on SRAMs left out, {slivers} edge slivers left out{clipped}")
         if span > 1:
-            print(f"  {len(on_edges)} of them on gap edges and {len(beside)} off the grid a window away across")
+            print(f"  {len(on_gaps)} of them off the grid in gaps and {len(beside)} off the grid a window away from them")
             for box, side, count in found:
-                print(f"    {count} window{'s' * (count != 1)} on the {side} edge of gap "
+                print(f"    {count} window{'s' * (count != 1)} from the {side} edge of gap "
                       f"{describe(box, core, macros, dbu)}")
         if not windows:
             raise CheckError("no window to judge")
