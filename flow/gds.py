@@ -42,6 +42,7 @@ PIECE_KEEP = 0.45
 # Zusammenhänge zwischen kritischen Designgrößen und Ausfällen bei der Produktion digitaler Logikchips",
 # section 2.4.1)
 WINDOW = 100.0
+FILL_TILE = 20.0
 STEP_AIM = 0.20
 
 
@@ -205,11 +206,13 @@ def shaped_fill(layout, top, name, number, core, blocked, skip_cells, sram_outli
     dbu = layout.dbu
     die = top.dbbox()
 
-    # Tile in the density check's windows, from one window below and left of the core
+    # Tile on the density check's 20 um step, from one window below and left of the core
+    # Each tile aims at its area outside the SRAMs, since 100 um tiles that straddled an SRAM or channel edge
+    # piled their fill into the free strip beside it (Metal3 33.6 points at release 2.0's column gaps).
     origin_x = core.left - WINDOW
     origin_y = core.bottom - WINDOW
-    columns = int((die.right - origin_x) // WINDOW) + 1
-    rows = int((die.top - origin_y) // WINDOW) + 1
+    columns = int((die.right - origin_x) // FILL_TILE) + 1
+    rows = int((die.top - origin_y) // FILL_TILE) + 1
 
     # Lay the grid of largest pieces over the die, from the core's corner
     pitch = PIECE_LARGEST + PIECE_SPACE
@@ -236,7 +239,7 @@ def shaped_fill(layout, top, name, number, core, blocked, skip_cells, sram_outli
     processor.input("inner", inner)
     processor.input("core", core_region)
     processor.input("grid", grid)
-    processor.tile_size(WINDOW, WINDOW)
+    processor.tile_size(FILL_TILE, FILL_TILE)
     processor.tile_origin(origin_x, origin_y)
     processor.tiles(columns, rows)
     processor.tile_border(PIECE_KEEP + 1.0, PIECE_KEEP + 1.0)
@@ -257,12 +260,12 @@ def shaped_fill(layout, top, name, number, core, blocked, skip_cells, sram_outli
         var cut = (room & grid).sized(-{half}).sized({half});
         _output(pieces, cut);
         _output(drawn, (metal & _tile & core).area);
-        _output(window, (_tile & core).area);
+        _output(window, ((_tile & core) - extra).area);
     """)
     processor.execute(f"fill pieces on layer {number}")
 
     # Density of each window now, and with every piece
-    full = (WINDOW / dbu) ** 2
+    full = (FILL_TILE / dbu) ** 2
     present = {}
     reach = {}
     judged = set()
