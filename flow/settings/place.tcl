@@ -15,8 +15,9 @@ set gate_group_reach {}
 set gate_group_size 16
 
 # Scan chains
-# Remove the synthesized placeholder buffers of the scan outputs, whose nets keep the ports' names; off for
-# trigger_summary, whose layout stays that of release 2.0
-set drop_scan_placeholders 0
+# Remove the synthesized placeholder buffers of the scan outputs, whose nets keep the ports' names
+# Repair once joined constant loads to such a buffer's net, named after its port, and the sign-off's
+# comparison then took those loads as driven by the port.
+set drop_scan_placeholders 1
 set chain_count_core 8
 set chain_count_ring 1

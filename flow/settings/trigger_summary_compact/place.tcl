@@ -7,7 +7,3 @@ set bank_registers {u_frame_store.bank_address u_frame_store.bank_enable u_frame
 # crosses the field
 set gate_group_reach 200
 
-# Remove the scan outputs' placeholder buffers
-# Repair once joined constant loads to such a buffer's net, named after its port, and the sign-off's
-# comparison then took those loads as driven by the port.
-set drop_scan_placeholders 1
