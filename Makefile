@@ -204,7 +204,7 @@ CHECKS_DEF ?= $(FLOW_DIR)/$(DESIGN).final.def
 CHECKS_GDS ?= $(FLOW_DIR)/$(DESIGN).final.gds
 include make/checks.mk
 
-# Lockstep of the current RTL with release 1.1
+# Lockstep of the current RTL with release 2.0
 include make/lockstep.mk
 
 # SRAM models against the kit's

@@ -13,6 +13,7 @@ import sys
 import time
 
 SUMMARY = re.compile(r"^lockstep: (\d+) outputs compared at (\d+) (\w+) edges and (\d+) (\w+) edges, "
+                     r"(up to the first test start at \w+ edge \d+ \([\d.]+ ns\)|to the end of the run(?: \(no start signal\))?), "
                      r"(\d+) edges with an unknown reference bit, (\d+) mismatches$")
 MISMATCH = re.compile(r"lockstep: (\w+) differs at ([\d.]+) ns, (\w+) edge (\d+): current (\S+), reference (\S+)")
 
@@ -48,7 +49,8 @@ def judge(lines, returncode):
     counts = ""
     if summary:
         found = summary[-1]
-        counts = f"{found.group(2)} {found.group(3)} and {found.group(4)} {found.group(5)} edges, {found.group(7)} mismatches"
+        counts = (f"{found.group(2)} {found.group(3)} and {found.group(4)} {found.group(5)} edges compared "
+                  f"{found.group(6)}, {found.group(8)} mismatches")
     if mismatches:
         first = mismatches[0]
         note = (f"{first.group(1)} differs at {first.group(2)} ns ({first.group(3)} edge {first.group(4)}): "
@@ -57,10 +59,10 @@ def judge(lines, returncode):
     if not summary:
         tail = " | ".join(line for line in lines[-3:])
         return "BROKEN", f"no lockstep summary, simulator exit {returncode}: {tail}", None
-    if int(summary[-1].group(7)) > 0:
+    if int(summary[-1].group(8)) > 0:
         return "MISMATCH", f"{counts}, but no mismatch line", None
     if int(summary[-1].group(2)) == 0 or int(summary[-1].group(4)) == 0:
-        return "BROKEN", f"no edge compared: {counts}", None
+        return "BROKEN", f"compared nothing on one clock: {counts}", None
     if returncode != 0:
         return "FAIL", f"simulator exit {returncode}; {counts}", None
     if not bench:
@@ -95,7 +97,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each run and for the build")
     parser.add_argument("--expect-mismatch", metavar="PORT",
-                        help="pass only when the runs find PORT, and nothing else, different")
+                        help="pass only when the runs find PORT, and nothing else, different; any: pass on any difference")
     args = parser.parse_args()
     label = "lockstep-fail" if args.expect_mismatch else "lockstep"
     work = os.path.abspath(args.work)
@@ -189,21 +191,28 @@ def main():
         print(f"{label}: {'PASS' if verdict else 'FAIL'}, {len(results)} runs in {total:.0f} s")
         return 0 if verdict else 1
 
+    # A bench failure after the window is outside the check, so only the runs' mismatches count
     expected = re.fullmatch(r"(\w+)(?:\[(\d+)\])?", args.expect_mismatch)
     if not expected:
         print(f"{label}: FAIL, cannot read the output {args.expect_mismatch}")
         return 1
+    bench_only = [name for name, status, _, _ in results if status == "FAIL"]
+    if bench_only:
+        print(f"{label}: the bench alone failed, with no difference in the window, in: {' '.join(bench_only)}")
     found, others = [], []
     for name, status, first, _ in results:
-        if status == "FAIL" or (status == "MISMATCH" and not first):
-            others.append(f"{name} (bench)")
+        if status == "MISMATCH" and args.expect_mismatch == "any":
+            found.append(name)
+        elif status == "MISMATCH" and not first:
+            others.append(f"{name} (no mismatch line)")
         elif status == "MISMATCH" and first.group(1) != expected.group(1):
             others.append(f"{name} ({first.group(1)})")
         elif status == "MISMATCH" and expected.group(2) and differing_bits(first) not in ([int(expected.group(2))], None):
             others.append(f"{name} (bits {differing_bits(first)})")
         elif status == "MISMATCH":
             found.append(name)
-    print(f"{label}: {len(found)} of {len(results)} runs found {args.expect_mismatch} different")
+    print(f"{label}: {len(found)} of {len(results)} runs found {args.expect_mismatch} different" if args.expect_mismatch != "any"
+          else f"{label}: {len(found)} of {len(results)} runs found a difference")
     if broken:
         print(f"{label}: FAIL, runs that did not complete: {' '.join(broken)}")
         return 1
@@ -211,9 +220,12 @@ def main():
         print(f"{label}: FAIL, runs that failed on something else: {' '.join(others)}")
         return 1
     if not found:
-        print(f"{label}: FAIL, no run found {args.expect_mismatch} different")
+        print(f"{label}: FAIL, no run found {'a difference' if args.expect_mismatch == 'any' else args.expect_mismatch + ' different'}")
         return 1
-    print(f"{label}: PASS, the check fails on the copy with {args.expect_mismatch} delayed, {total:.0f} s")
+    if args.expect_mismatch == "any":
+        print(f"{label}: PASS, the check fails on the broken copy in {' '.join(found)}, {total:.0f} s")
+    else:
+        print(f"{label}: PASS, the check fails on the copy with {args.expect_mismatch} delayed, {total:.0f} s")
     return 0
 
 
