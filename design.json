@@ -54,21 +54,22 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/reference_events.hex"
+      "tests/cases/reference_events.hex",
+      "tests/cases/memory_test_cases.hex"
     ],
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=3",
       "+test=gaps +seed=5",
-      "+test=frames",
+      "+test=frames +sram_fault=stuck1 +sram_fault_macro=.gamma. +sram_fault_address=200 +sram_fault_bit=31",
       "+test=partner",
-      "+test=slots",
-      "+test=level1",
+      "+test=slots +sram_fault=address +sram_fault_macro=.jet. +sram_fault_address=60 +sram_fault_other=253",
+      "+test=level1 +sram_fault=bitline +sram_fault_macro=.gamma. +sram_fault_bit=27 +sram_fault_value=1",
       "+test=ring +seed=7",
-      "+test=resets",
+      "+test=resets +sram_fault=stuck0 +sram_fault_macro=.gamma. +sram_fault_address=37 +sram_fault_bit=29",
       "+test=pairing",
       "+test=powerup",
-      "+test=reference"
+      "+test=memory"
     ]
   },
   "spec": "doc/specification.rst",

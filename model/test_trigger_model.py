@@ -256,3 +256,124 @@ def test_held_header_keeps_its_leader_bit():
     ready = [True] * 14
     moved = run_stage(ready, {10: "D", 11: "E"}, commits)
     assert moved == [(11, "D", 0), (12, "E", 1)]
+
+
+def operations(test):
+    return [(fail.operation, fail.element) for fail in test.fails]
+
+
+def test_memory_test_lengths():
+    assert tm.MemoryTest((1 << 12) - 1, []).operations == 11 * 512 * 20 + 256 * 20 == 117760
+    assert tm.MemoryTest(1 << 11, []).operations == 5120
+    assert tm.MemoryTest(1 << 3, []).operations == 10240
+    assert tm.MemoryTest(1 << 10, []).fails == []
+
+    # With test_select 0 the test ends at once with a fault-free status
+    empty = tm.MemoryTest(0, [tm.Fault("stuck0", 11, 5, 3)])
+    assert empty.operations == 0
+    assert empty.status() == 1
+
+
+def test_stuck0_hand_worked():
+    # Word 37, bit 29 of the candidate SRAM: the checkerboard writes 0 there as 0 (odd word, odd bit), so only
+    # the r1 reads of elements 2 and 4 fail under both backgrounds. Element 2 reads word a at 3W + 2a, element 4
+    # at 7W + 2(W - 1 - a), and the checkerboard starts at 10W.
+    test = tm.MemoryTest(1 << 11, [tm.Fault("stuck0", 11, 37, 29)])
+    assert operations(test) == [(842, 2), (2228, 4), (2560 + 842, 8 + 2), (2560 + 2228, 8 + 4)]
+    assert all(fail.bits == 1 << 29 and fail.address == 37 and fail.macro == 11 for fail in test.fails)
+
+
+def test_stuck1_hand_worked():
+    # Word 200, bit 31: solid r0 reads of elements 1, 3 and 5 fail; the checkerboard writes 0 there as 1
+    # (even word, odd bit), so its r1 reads of elements 2 and 4 fail
+    test = tm.MemoryTest(1 << 11, [tm.Fault("stuck1", 11, 200, 31)])
+    assert operations(test) == [(656, 1), (1390, 3), (2504, 5), (3728, 10), (4462, 12)]
+
+
+def test_bitline_counts_every_read():
+    # Bit 27 of every word reads 1: every solid r0 read fails, and under the checkerboard the r1 reads of even
+    # words and the r0 reads of odd words
+    test = tm.MemoryTest(1 << 11, [tm.Fault("bitline", 11, 0, 27, 1)])
+    assert len(test.fails) == 256 * 3 + 128 * 2 + 128 * 3 == 1408
+    assert operations(test)[0] == (256, 1)
+    assert test.fails[0].bits == 1 << 27
+
+
+def test_address_fault_hand_worked():
+    # Writes to jet word 60 also reach word 253. Solid: elements 1 and 2 read 253 after 60's write. The
+    # checkerboard writes 0 as 0xAAAA... at 60 and 0x5555... at 253, so only the down elements leave 253 wrong.
+    test = tm.MemoryTest(1 << 10, [tm.Fault("address", 10, 60, other=253)])
+    assert operations(test) == [(1018, 1), (2042, 2), (9220, 12), (9981, 13)]
+    assert all(fail.address == 253 and fail.bits == (1 << 64) - 1 for fail in test.fails)
+
+
+def test_macros_in_number_order():
+    faults = [tm.Fault("stuck1", 11, 200, 31), tm.Fault("stuck0", 10, 5, 0)]
+    test = tm.MemoryTest((1 << 10) | (1 << 11), faults)
+    assert [fail.macro for fail in test.fails] == [10] * 5 + [11] * 5
+    assert test.fails[5].operation == 10240 + 656
+    assert (test.status() >> 1) & 0xFFF == (1 << 10) | (1 << 11)
+
+
+def test_status_fields_and_skip():
+    test = tm.MemoryTest(1 << 11, [tm.Fault("stuck1", 11, 200, 31)], skip=3)
+    fields = tm.status_fields(test.status())
+    assert fields == {"test_done": 1, "test_fail": 1 << 11, "test_fail_count": 5, "test_record_valid": 1,
+                      "test_record_macro": 11, "test_record_address": 200, "test_record_element": 10,
+                      "test_record_bits": 1 << 31}
+
+    # The reads before the recorded one are only counted; with too few the record stays empty
+    assert tm.status_fields(test.status(3, done=False))["test_record_valid"] == 0
+    assert tm.status_fields(test.status(4, done=False))["test_record_valid"] == 1
+    assert tm.MemoryTest(1 << 11, [tm.Fault("stuck1", 11, 200, 31)], skip=5).status() == 1 | (1 << 12) | (5 << 13)
+
+    # Bits 63:32 of a candidate record are 0
+    assert test.status() >> (47 + 32) == 0
+
+
+def test_stopped_status():
+    test = tm.MemoryTest(1 << 11, [tm.Fault("stuck1", 11, 200, 31)])
+    assert tm.status_fields(test.stopped_status(2504))["test_fail_count"] == 2
+    assert tm.status_fields(test.stopped_status(2505))["test_fail_count"] == 3
+    assert tm.status_fields(test.stopped_status(3000))["test_done"] == 0
+    assert test.stopped_status(5120) == test.status()
+
+
+def test_test_image_fields():
+    config = tm.Config(trigger_enable=1, jet_low=5)
+    image = tm.test_image(config, run=1, skip=0x1234, select=0x801)
+    assert image >> tm.CONFIG_LOW == config.image()
+    assert (image >> tm.TEST_RUN_BIT) & 1 == 1
+    assert (image >> 112) & 0xFFFF == 0x1234
+    assert (image >> 128) & 0xFFF == 0x801
+    assert image & ((1 << tm.STATUS_BITS) - 1) == 0
+    assert image < 1 << tm.IMAGE_BITS
+
+
+def test_fault_plusargs():
+    faults = tm.faults_from_plusargs("+test=x +sram_fault=address +sram_fault_macro=.jet. +sram_fault_address=60 "
+                                     "+sram_fault_other=253 +sram_fault2=stuck1 +sram_fault_macro2=bank[3] "
+                                     "+sram_fault_bit2=7")
+    assert [fault.key() for fault in faults] == [("address", 10, 60, 0, 0, 253), ("stuck1", 3, 0, 7, 0, -1)]
+    assert [fault.macro for fault in tm.faults_from_plusargs("+sram_fault=stuck0 +sram_fault_macro=.gamma.")] == [11]
+    assert len(tm.faults_from_plusargs("+sram_fault=stuck0 +sram_fault_macro=bank[")) == 10
+
+
+def test_memory_cases_file_is_current():
+    # The bench holds its own failing reads to this file; regenerate it with tests/gen_cases.py
+    import os
+    import sys
+    sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "tests"))
+    import gen_cases
+    words = []
+    with open(os.path.join(os.path.dirname(__file__), "..", "tests", "cases", "memory_test_cases.hex")) as handle:
+        for line in handle:
+            line = line.split("//")[0].strip()
+            if line:
+                words.append(int(line, 16))
+    expected = []
+    for faults in gen_cases.fault_sets():
+        for select in gen_cases.SELECTS:
+            expected += gen_cases.memory_case(select, faults)[0]
+    assert words[0] == len(expected) // gen_cases.CASE_WORDS
+    assert words[1:] == expected

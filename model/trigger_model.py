@@ -418,3 +418,209 @@ def receive_partner_frames(frames):
             store.append(word)
         cycle += 1
     return dropped, started
+
+
+# Memory test: macros 0 to 9 are the frame banks, 10 the jet SRAM, 11 the candidate SRAM
+MACROS = 12
+MACRO_NAMES = ["u_frame_store.bank[%d].u_sram.u_macro" % number for number in range(10)]
+MACRO_NAMES += ["u_result_store.jet.u_macro", "u_result_store.gamma.u_macro"]
+FAULT_KINDS = ("stuck0", "stuck1", "bitline", "address")
+STATUS_BITS = 111
+TEST_RUN_BIT = 111
+CONFIG_LOW = 140
+IMAGE_BITS = 381
+
+
+def macro_words(macro):
+    return 256 if macro == 11 else 512
+
+
+def macro_width(macro):
+    return 32 if macro == 11 else 64
+
+
+def background_word(background, address, width):
+    """Word written as 0: all zeros, or the checkerboard by address parity."""
+    if background == 0:
+        word = 0
+    else:
+        word = 0xAAAAAAAAAAAAAAAA if address % 2 == 0 else 0x5555555555555555
+    return word & ((1 << width) - 1)
+
+
+class Fault:
+    """Fault of one macro model, as its plusargs give it."""
+
+    def __init__(self, kind, macro, address=0, bit=0, value=0, other=-1):
+        if kind not in FAULT_KINDS:
+            raise ValueError("unknown fault kind %s" % kind)
+        self.kind = kind
+        self.macro = macro
+        self.address = address
+        self.bit = bit
+        self.value = value
+        self.other = other
+
+    def key(self):
+        return (self.kind, self.macro, self.address, self.bit, self.value,
+                self.other if self.kind == "address" else -1)
+
+
+def faults_from_plusargs(plusargs):
+    """Read the faults of a run's plusargs: one for each macro whose instance name holds the macro text."""
+    values = {}
+    for word in plusargs.split():
+        name, _, value = word.lstrip("+").partition("=")
+        values[name] = value
+    faults = []
+    for slot in range(4):
+        suffix = "" if slot == 0 else str(slot)
+        kind = values.get("sram_fault" + suffix)
+        if kind is None:
+            continue
+        text = values.get("sram_fault_macro" + suffix, "")
+        macros = [number for number, name in enumerate(MACRO_NAMES) if text and text in name]
+        if not macros:
+            raise ValueError("fault macro text %r names no macro" % text)
+        for macro in macros:
+            faults.append(Fault(kind, macro,
+                                int(values.get("sram_fault_address" + suffix, 0)),
+                                int(values.get("sram_fault_bit" + suffix, 0)),
+                                int(values.get("sram_fault_value" + suffix, 0)),
+                                int(values.get("sram_fault_other" + suffix, -1))))
+    return faults
+
+
+class FailingRead:
+    """One failing read: operation number from the test's first operation, place and expected XOR read."""
+
+    def __init__(self, operation, macro, address, element, bits):
+        self.operation = operation
+        self.macro = macro
+        self.address = address
+        self.element = element
+        self.bits = bits
+
+    def key(self):
+        return (self.operation, self.macro, self.address, self.element, self.bits)
+
+
+def march_macro(macro, base, faults):
+    """Run March C- under both backgrounds on a model of one faulty macro; returns its failing reads.
+
+    A stuck cell and a stuck bit line change what a read senses; an address fault's writes also reach its other
+    word. Every word is written by element 0 before it is read, so the start contents do not matter.
+    """
+    words = macro_words(macro)
+    width = macro_width(macro)
+    mask = (1 << width) - 1
+    memory = [0] * words
+    fails = []
+
+    def write(address, data):
+        memory[address] = data
+        for fault in faults:
+            if fault.kind == "address" and fault.address == address:
+                memory[fault.other] = data
+
+    def read(operation, address, element, expected):
+        sensed = memory[address]
+        for fault in faults:
+            stuck = fault.kind == "bitline" and fault.value
+            stuck = stuck or (fault.kind == "stuck1" and fault.address == address)
+            cleared = fault.kind == "bitline" and not fault.value
+            cleared = cleared or (fault.kind == "stuck0" and fault.address == address)
+            if stuck:
+                sensed |= 1 << fault.bit
+            if cleared:
+                sensed &= ~(1 << fault.bit)
+        difference = (sensed ^ expected) & mask
+        if difference:
+            fails.append(FailingRead(operation, macro, address, element, difference))
+
+    operation = base
+    for background in range(2):
+        for element in range(6):
+            for step in range(words):
+                address = words - 1 - step if element in (3, 4) else step
+                zero = background_word(background, address, width)
+                one = ~zero & mask
+                code = 8 * background + element
+                if element == 0:
+                    write(address, zero)
+                    operation += 1
+                elif element in (1, 3):
+                    read(operation, address, code, zero)
+                    write(address, one)
+                    operation += 2
+                elif element in (2, 4):
+                    read(operation, address, code, one)
+                    write(address, zero)
+                    operation += 2
+                else:
+                    read(operation, address, code, zero)
+                    operation += 1
+    return fails
+
+
+class MemoryTest:
+    """A test of the selected macros: its operation count and failing reads in test order."""
+
+    def __init__(self, select, faults, skip=0):
+        self.select = select
+        self.skip = skip
+        self.fails = []
+        base = 0
+        for macro in range(MACROS):
+            if not (select >> macro) & 1:
+                continue
+            own = [fault for fault in faults if fault.macro == macro]
+            if own:
+                self.fails += march_macro(macro, base, own)
+            base += 20 * macro_words(macro)
+        self.operations = base
+
+    def status(self, counted=None, done=True):
+        """Status after the first counted failing reads (all by default), as the ring's bits 110:0."""
+        if counted is None:
+            counted = len(self.fails)
+        value = int(done)
+        for fail in self.fails[:counted]:
+            value |= 1 << (1 + fail.macro)
+        value |= counted << 13
+        if counted > self.skip:
+            record = self.fails[self.skip]
+            value |= 1 << 29
+            value |= record.macro << 30
+            value |= record.address << 34
+            value |= record.element << 43
+            value |= record.bits << 47
+        return value
+
+    def stopped_status(self, stop_operation):
+        """Status of a test stopped before operation stop_operation, with every read before it counted."""
+        counted = sum(1 for fail in self.fails if fail.operation < stop_operation)
+        return self.status(counted, done=stop_operation >= self.operations)
+
+
+def status_fields(value):
+    """Split a status into its named fields."""
+    return {
+        "test_done": value & 1,
+        "test_fail": (value >> 1) & 0xFFF,
+        "test_fail_count": (value >> 13) & 0xFFFF,
+        "test_record_valid": (value >> 29) & 1,
+        "test_record_macro": (value >> 30) & 0xF,
+        "test_record_address": (value >> 34) & 0x1FF,
+        "test_record_element": (value >> 43) & 0xF,
+        "test_record_bits": (value >> 47) & ((1 << 64) - 1),
+    }
+
+
+def test_image(config, run=0, skip=0, select=(1 << MACROS) - 1):
+    """Ring image of a configuration with the memory test's control fields."""
+    image = config.image() << CONFIG_LOW
+    image |= (select & 0xFFF) << 128
+    image |= (skip & 0xFFFF) << 112
+    image |= (run & 1) << TEST_RUN_BIT
+    return image

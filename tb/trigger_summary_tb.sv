@@ -178,7 +178,22 @@ module trigger_summary_tb;
     tower_plan plan;
     bit drive;
     drive = 0;
-    if (tower_plans.size() > 0) begin
+
+    // Hold word 0 of a release frame until trg_busy falls
+    if (tower_plans.size() > 0 && tower_position == 0 && tower_plans[0].at_release) begin
+      plan = tower_plans[0];
+      if (trg_busy === 1'b0) begin
+        for (int i = plan.time_of.size() - 1; i >= 0; i--) plan.time_of[i] = cyc + plan.time_of[i] - plan.time_of[0];
+        plan.at_release = 0;
+        tower_position = 1;
+      end else begin
+        tow_valid <= 1;
+        tow_sof <= 1;
+        tow_data <= frame_word(plan.seed, plan.kind, plan.index_of[0]);
+        drive = 1;
+      end
+    end
+    if (!drive && tower_plans.size() > 0) begin
       plan = tower_plans[0];
       if (plan.time_of[tower_position] < cyc + 1) begin
         fail($sformatf("bench: tower plan word %0d fell behind", tower_position));
@@ -214,6 +229,16 @@ module trigger_summary_tb;
   int partner_held_until = 0;
   int partner_overflow_header = -1;
 
+  // Partner chip after its own reset, for a test that follows another in one run
+  function automatic void partner_chip_reset();
+    partner_count = 0;
+    partner_follower = 0;
+    partner_header_cycle = -100000;
+    partner_header_count = 0;
+    partner_paired = 0;
+    partner_held_ptx = 0;
+  endfunction
+
   // Count rule of the partner chip as a follower
   function automatic void partner_align(int ptx_count);
     if (partner_follower && ptx_count != partner_header_count) partner_count = (ptx_count + 1) & 16'hffff;
@@ -236,8 +261,29 @@ module trigger_summary_tb;
       end
     end
 
+    // Hold a release frame's header until trg_busy falls
+    if (partner_plans.size() > 0 && partner_position == 0 && partner_plans[0].at_release) begin
+      plan = partner_plans[0];
+      if (trg_busy === 1'b0) begin
+        for (int i = plan.time_of.size() - 1; i >= 0; i--) plan.time_of[i] = cyc + plan.time_of[i] - plan.time_of[0];
+        plan.at_release = 0;
+        partner_header_cycle = cyc;
+        partner_header_count = partner_count & 16'hffff;
+        partner_paired = 0;
+        partner_count = (partner_count + 1) & 16'hffff;
+        if (partner_held_ptx && cyc <= partner_held_until) partner_align(partner_held_count);
+        partner_held_ptx = 0;
+        partner_position = 1;
+      end else begin
+        prx_valid <= 1;
+        prx_sof <= 1;
+        prx_data <= {16'ha55a, partner_count[15:0]};
+        drive = 1;
+      end
+    end
+
     // Send each word at its planned edge, or as soon after as the link is free
-    if (partner_plans.size() > 0) begin
+    if (!drive && partner_plans.size() > 0) begin
       plan = partner_plans[0];
       if (plan.silent && plan.time_of[0] <= cyc + 1) begin
         partner_count = (partner_count + plan.count_add) & 16'hffff;
@@ -314,6 +360,10 @@ module trigger_summary_tb;
     endcase
   endfunction
 
+  // Release decision, held until trg_busy falls
+  bit release_decision = 0;
+  bit [3:0] release_tag = '0;
+
   always @(posedge clk) begin
     bit skip;
     if (l1_auto && trg_valid) begin
@@ -321,7 +371,12 @@ module trigger_summary_tb;
       if (!skip) schedule_decision(cyc + l1_latency, policy_accept(l1_seen), trg_event);
       l1_seen++;
     end
-    if (decisions.size() > 0 && decisions[0].at == cyc + 1) begin
+    if (release_decision && trg_busy === 1'b0) release_decision = 0;
+    if (release_decision) begin
+      l1_valid <= 1;
+      l1_accept <= 1;
+      l1_event <= release_tag;
+    end else if (decisions.size() > 0 && decisions[0].at == cyc + 1) begin
       l1_valid <= 1;
       l1_accept <= decisions[0].accept;
       l1_event <= decisions[0].tag;
@@ -472,8 +527,18 @@ module trigger_summary_tb;
   endtask
 
   // Shift an image into the ring, LSB first
-  task automatic ring_shift(image_t image, int count = 241);
+  task automatic ring_shift(image_t image, int count = IMAGE_BITS);
     for (int i = 0; i < count; i++) begin
+      @(negedge ring_clk);
+      ring_din = image[i];
+      ring_update = 0;
+    end
+  endtask
+
+  // Shift the control bits alone. The status bits load at the update whatever they hold, so the bits that the
+  // last image leaves below bit 111 must be ignored; this also saves 111 ring cycles a write.
+  task automatic ring_shift_control(image_t image);
+    for (int i = STATUS_BITS; i < IMAGE_BITS; i++) begin
       @(negedge ring_clk);
       ring_din = image[i];
       ring_update = 0;
@@ -488,6 +553,17 @@ module trigger_summary_tb;
     ring_din = 0;
   endtask
 
+  // Wait until the shift register holds only shifted-in zeros from test_run up, so that an update of what it
+  // holds cannot start a memory test
+  task automatic wait_ring_clear();
+    while (ring_idle_shifts < IMAGE_BITS - TEST_RUN_BIT) @(posedge ring_clk);
+  endtask
+
+  // Edges of one control shift and its update
+  function automatic int shift_edges();
+    return int'((IMAGE_BITS - STATUS_BITS + 2) * 50.0 / period_ns) + 40;
+  endfunction
+
   // Write an image and wait until the core holds it
   task automatic configure(image_t image);
     ring_shift(image);
@@ -499,10 +575,10 @@ module trigger_summary_tb;
   // update, so the shift must end at the update.
   task automatic ring_write_near(image_t image, int at);
     realtime start;
-    start = $realtime + (at - cyc) * period_ns - 243 * 50.0;
+    start = $realtime + (at - cyc) * period_ns - (IMAGE_BITS - STATUS_BITS + 2) * 50.0;
     if (start < $realtime) fail("bench: ring write planned too late");
     else #(start - $realtime);
-    ring_shift(image);
+    ring_shift_control(image);
     ring_pulse();
   endtask
 
@@ -548,10 +624,40 @@ module trigger_summary_tb;
   bit partner_held = 0;
   int partner_hold_until = 0;
 
-  // Ring model
+  // Ring model; the status bits after an update are read rather than predicted
   image_t ring_shift_model = '0;
+  image_t ring_known = '1;
   image_t holding_image;
   int ring_edge = -1;
+  status_t status_read;
+  int status_position = -1;
+  int status_edge = 0;
+  int status_reads = 0;
+  int ring_zero_until = -1;
+  int ring_idle_shifts = 0;
+
+  // The ring side's status copy is at most 10 ring_clk cycles old at an update (61 clk edges), and a failing
+  // read reaches the status at most 8 edges after it is issued
+  localparam int STATUS_AGE = 62;
+  localparam int STATUS_LAG = 8;
+
+  // Memory test state
+  // A transfer that changes test_run shows its commit edge on trg_busy.
+  sram_fault faults[$];
+  test_epoch epochs[$];
+  bit core_test_run = 0;
+  bit expected_test_run = 0;
+  transfer_c test_transfer = null;
+  bit datapath_held = 0;
+  bit busy_before = 0;
+  int hold_edge = -1;
+  int hold_readout_word = 0;
+  int hold_frame_words = 0;
+  int hold_in_flight = 0;
+  int release_edge = -1;
+  int tests_started = 0;
+  int first_test_edge = -1;
+  logic [63:0] case_memory[0:8191];
 
   // Figures
   int max_latency = 0;
@@ -670,19 +776,19 @@ module trigger_summary_tb;
   endfunction
 
   // Configuration that a frame starting at edge start takes
-  function automatic image_t config_at(int start, output bit ambiguous);
-    image_t pending;
-    pending = reset_image();
+  function automatic config_t config_at(int start, output bit ambiguous);
+    config_t pending;
+    pending = config_of(reset_image());
     ambiguous = 0;
     foreach (transfers[i]) begin
       if (transfers[i].dropped) continue;
-      if (transfers[i].certain_cycle <= start && !transfers[i].ambiguous) pending = transfers[i].image;
-      else if (start >= transfers[i].earliest && transfers[i].image != pending) ambiguous = 1;
+      if (transfers[i].certain_cycle <= start && !transfers[i].ambiguous) pending = config_of(transfers[i].image);
+      else if (start >= transfers[i].earliest && config_of(transfers[i].image) != pending) ambiguous = 1;
     end
     return pending;
   endfunction
 
-  function automatic image_t current_config();
+  function automatic config_t current_config();
     bit ambiguous;
     return config_at(cyc, ambiguous);
   endfunction
@@ -938,6 +1044,263 @@ module trigger_summary_tb;
     transfer.start_cycle = at;
     transfer.open_window(at + 8, at + CFG_WINDOW);
     transfers.push_back(transfer);
+    note_transfer(transfer);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Memory test model
+  // ---------------------------------------------------------------------------------------------
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return 1;
+    return 0;
+  endfunction
+
+  // Read the macro models' faults, one for each macro whose name holds the text
+  function automatic void read_faults();
+    string suffix;
+    string kind;
+    string text;
+    int matched;
+    for (int slot = 0; slot < 4; slot++) begin
+      sram_fault fault;
+      suffix = slot == 0 ? "" : $sformatf("%0d", slot);
+      kind = "";
+      text = "";
+      if (!$value$plusargs({"sram_fault", suffix, "=%s"}, kind)) continue;
+      void'($value$plusargs({"sram_fault_macro", suffix, "=%s"}, text));
+      matched = 0;
+      for (int macro = 0; macro < MACROS; macro++) begin
+        if (text == "" || !contains(macro_name(macro), text)) continue;
+        fault = new();
+        fault.macro = macro;
+        fault.address = 0;
+        fault.bit_index = 0;
+        fault.value = 0;
+        fault.other = -1;
+        void'($value$plusargs({"sram_fault_address", suffix, "=%d"}, fault.address));
+        void'($value$plusargs({"sram_fault_bit", suffix, "=%d"}, fault.bit_index));
+        void'($value$plusargs({"sram_fault_value", suffix, "=%d"}, fault.value));
+        void'($value$plusargs({"sram_fault_other", suffix, "=%d"}, fault.other));
+        case (kind)
+          "stuck0": fault.kind = FAULT_STUCK0;
+          "stuck1": fault.kind = FAULT_STUCK1;
+          "bitline": fault.kind = FAULT_BITLINE;
+          "address": fault.kind = FAULT_ADDRESS;
+          default: begin
+            fail($sformatf("bench: unknown fault kind %s", kind));
+            continue;
+          end
+        endcase
+        if (fault.address < 0 || fault.address >= macro_words(macro) || fault.bit_index < 0
+            || fault.bit_index >= macro_width(macro)
+            || (fault.kind == FAULT_ADDRESS && (fault.other < 0 || fault.other >= macro_words(macro))))
+          fail($sformatf("bench: fault %s lies outside macro %0d", fault.text(), macro));
+        faults.push_back(fault);
+        matched++;
+        $display("[0] fault: %s", fault.text());
+      end
+      if (matched == 0) fail($sformatf("bench: fault macro text '%s' names no macro", text));
+    end
+  endfunction
+
+  // Compare a test with the model's case
+  function automatic void check_plan_against_model(march_plan plan);
+    int count;
+    int record;
+    int listed;
+    bit same;
+    logic [63:0] word;
+    count = $isunknown(case_memory[0]) ? 0 : int'(case_memory[0]);
+    for (int index = 0; index < count; index++) begin
+      record = 1 + index * 26;
+      word = case_memory[record];
+      if (word[63:52] != plan.select || int'(word[51:48]) != faults.size()) continue;
+      same = 1;
+      foreach (faults[i]) begin
+        logic [63:0] fault_word;
+        fault_word = case_memory[record + 2 + i];
+        if (int'(fault_word[63:60]) != faults[i].kind + 1 || int'(fault_word[59:56]) != faults[i].macro
+            || int'(fault_word[55:40]) != faults[i].address || int'(fault_word[39:32]) != faults[i].bit_index
+            || int'(fault_word[31:24]) != faults[i].value
+            || (faults[i].kind == FAULT_ADDRESS && int'(fault_word[23:0]) != faults[i].other))
+          same = 0;
+      end
+      if (!same) continue;
+
+      // Compare the counts and the first listed failing reads
+      if (int'(word[31:0]) != plan.fails.size() || int'(case_memory[record + 1]) != plan.operations) begin
+        fail($sformatf("bench: memory test of select %03h: %0d failing reads in %0d operations, the model %0d in %0d",
+                       plan.select, plan.fails.size(), plan.operations, word[31:0], case_memory[record + 1]));
+        return;
+      end
+      listed = int'(word[47:40]);
+      for (int i = 0; i < listed; i++) begin
+        logic [63:0] place;
+        place = case_memory[record + 6 + 2 * i];
+        if (int'(place[63:32]) != plan.fails[i].operation || int'(place[31:28]) != plan.fails[i].macro
+            || int'(place[27:16]) != plan.fails[i].address || int'(place[15:12]) != plan.fails[i].element
+            || case_memory[record + 7 + 2 * i] != plan.fails[i].bits)
+          fail($sformatf("bench: failing read %0d of select %03h differs from the model", i, plan.select));
+      end
+      for (int skip = 0; skip < 2; skip++)
+        if (plan.status_with_skip(plan.fails.size(), 1, skip)
+            != {case_memory[record + 23 + 2 * skip][46:0], case_memory[record + 22 + 2 * skip]})
+          fail($sformatf("bench: status of select %03h with test_skip %0d differs from the model", plan.select, skip));
+      $display("[%0d] memory test: select %03h matches the model, %0d failing reads in %0d operations", cyc,
+               plan.select, plan.fails.size(), plan.operations);
+      return;
+    end
+    fail($sformatf("bench: no model case for select %03h with this run's faults (run tests/gen_cases.py)", plan.select));
+  endfunction
+
+  // Follow test_run changes
+  function automatic void note_transfer(transfer_c transfer);
+    if (transfer.image[TEST_RUN_BIT] == expected_test_run) return;
+    if (test_transfer != null) fail("bench: a second test_run change before the first was seen on trg_busy");
+    test_transfer = transfer;
+    expected_test_run = transfer.image[TEST_RUN_BIT];
+    if (expected_test_run && first_test_edge < 0) begin
+      first_test_edge = transfer.start_cycle;
+      $display("[%0d] memory test: first transfer with test_run 1 at edge %0d", cyc, first_test_edge);
+    end
+  endfunction
+
+  function automatic void push_epoch(int begin_edge, march_plan plan);
+    test_epoch epoch;
+    if (epochs.size() > 0)
+      if (epochs[epochs.size()-1].stop_edge > begin_edge) epochs[epochs.size()-1].stop_edge = begin_edge;
+    epoch = new();
+    epoch.begin_edge = begin_edge;
+    epoch.stop_edge = 1 << 30;
+    epoch.plan = plan;
+    epochs.push_back(epoch);
+  endfunction
+
+  // trg_busy rose at edge at, after edge C + 1 of the transfer: the datapath is held as in a core reset and
+  // the test starts at C + 1
+  function automatic void hold_datapath(int at);
+    march_plan plan;
+    int commit;
+    commit = at - 2;
+    test_transfer.earliest = commit + 1;
+    test_transfer.certain_cycle = commit + 1;
+    hold_readout_word = ro_index;
+    hold_frame_words = 0;
+    if (open_event != null) hold_frame_words = open_event.nwords;
+    hold_in_flight = trg_order.size();
+    core_reset_model();
+    datapath_held = 1;
+    hold_edge = at;
+    core_test_run = 1;
+    plan = new();
+    plan.build(image_select(test_transfer.image), image_skip(test_transfer.image), faults);
+    push_epoch(commit + 1, plan);
+    tests_started++;
+    $display("[%0d] memory test: datapath held from edge %0d; select %03h, skip %0d, %0d operations, %0d failing reads",
+             at, commit + 1, plan.select, plan.skip, plan.operations, plan.fails.size());
+    check_plan_against_model(plan);
+    test_transfer = null;
+    last_slot_change = at;
+  endfunction
+
+  // trg_busy fell at edge at: the datapath was released at C + 1 and takes inputs from this edge
+  function automatic void release_datapath(int at);
+    int commit;
+    commit = at - 2;
+    test_transfer.earliest = commit + 1;
+    test_transfer.certain_cycle = commit + 1;
+    datapath_held = 0;
+    release_edge = at;
+    core_test_run = 0;
+    if (epochs[epochs.size()-1].stop_edge > commit + 1) epochs[epochs.size()-1].stop_edge = commit + 1;
+    $display("[%0d] memory test: datapath released at edge %0d, inputs taken from edge %0d", at, commit + 1, at);
+    test_transfer = null;
+    last_slot_change = at;
+  endfunction
+
+  // Watch trg_busy for the commit of a transfer that changes test_run
+  function automatic void watch_test_transfer(int at);
+    bit none;
+    none = test_transfer == null;
+    if (none) return;
+    if (at < test_transfer.earliest) return;
+    if (test_transfer.image[TEST_RUN_BIT]) begin
+      if (at == test_transfer.earliest && busy_before)
+        fail("bench: trg_busy already high when a test_run transfer opens");
+      if (trg_busy === 1'b1 && !busy_before) hold_datapath(at);
+    end else if (trg_busy === 1'b0 && datapath_held) begin
+      release_datapath(at);
+    end
+    none = test_transfer == null;
+    if (!none && at > test_transfer.certain_cycle + 4) begin
+      fail($sformatf("test_run %b from the update at edge %0d: trg_busy did not %s by edge %0d",
+                     test_transfer.image[TEST_RUN_BIT], test_transfer.start_cycle,
+                     test_transfer.image[TEST_RUN_BIT] ? "rise" : "fall", at));
+      expected_test_run = core_test_run;
+      test_transfer = null;
+    end
+  endfunction
+
+  // Statuses that one epoch can show anywhere from edge low to edge high. Operation k is issued at edge
+  // begin + k; a failing read counts from 1 to STATUS_LAG edges after it, and a stop may lose the reads of its
+  // last STATUS_LAG edges. The test ends at most 8 edges after its last operation.
+  function automatic bit epoch_allows(test_epoch epoch, status_t got, int low, int high);
+    march_plan plan;
+    bit cleared;
+    int first;
+    int stop;
+    int lowest;
+    int highest;
+    int counted;
+    plan = epoch.plan;
+    cleared = plan == null;
+    if (cleared) return got == '0;
+    first = epoch.begin_edge;
+    stop = epoch.stop_edge;
+    lowest = plan.fails_through((low < stop - 1 ? low : stop - 1) - STATUS_LAG - first);
+    highest = plan.fails_through((high - 1 < stop - 1 ? high - 1 : stop - 1) - first);
+    counted = int'(got[28:13]);
+    if (got[0]) return stop >= first + plan.operations && high >= first + plan.operations
+                       && got == plan.status(plan.fails.size(), 1);
+    if (stop > first + plan.operations + 8 && low >= first + plan.operations + 8) return 0;
+    if (counted < lowest || counted > highest) return 0;
+    return got == plan.status(counted, 0);
+  endfunction
+
+  function automatic string epoch_text(test_epoch epoch);
+    march_plan plan;
+    bit cleared;
+    plan = epoch.plan;
+    cleared = plan == null;
+    if (cleared) return " | cleared";
+    return $sformatf(" | test from edge %0d: at the end %s", epoch.begin_edge,
+                     status_text(plan.status(plan.fails.size(), 1)));
+  endfunction
+
+  // Judge a status read against every epoch in the update's window
+  function automatic void check_status(status_t got, int update_edge);
+    int low;
+    int high;
+    int last;
+    bit allowed;
+    string expected;
+    low = update_edge - STATUS_AGE;
+    high = update_edge;
+    status_reads++;
+    allowed = low <= ring_zero_until && got == '0;
+    expected = "";
+    foreach (epochs[i]) begin
+      last = i + 1 < epochs.size() ? epochs[i+1].begin_edge - 1 : 1 << 30;
+      if (last < low || epochs[i].begin_edge > high) continue;
+      if (epoch_allows(epochs[i], got, low > epochs[i].begin_edge ? low : epochs[i].begin_edge, high < last ? high : last))
+        allowed = 1;
+      expected = {expected, epoch_text(epochs[i])};
+    end
+    $display("[%0d] ring: status loaded at edge %0d: %s", cyc, update_edge, status_text(got));
+    if (!allowed) fail($sformatf("status loaded at edge %0d: %s; expected from edges %0d to %0d%s", update_edge,
+                                 status_text(got), low, high, expected));
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -1122,7 +1485,7 @@ module trigger_summary_tb;
     first = 0;
     foreach (live[i])
       if (live[i].committed || (!live[i].ambiguous && live[i].commit_high < low)) begin
-        expected = live[i].image[1];
+        expected = live[i].image[CONFIG_LOW+1];
         first = i + 1;
       end
     last = first;
@@ -1134,10 +1497,10 @@ module trigger_summary_tb;
     previous = expected;
     for (int i = first; i < last; i++) begin
       if (live[i].ambiguous) unsure = 1;
-      if (live[i].image[1] != previous) begin
+      if (live[i].image[CONFIG_LOW+1] != previous) begin
         changes++;
         flip = live[i];
-        previous = live[i].image[1];
+        previous = live[i].image[CONFIG_LOW+1];
       end
     end
     if (changes == 0) begin
@@ -1154,7 +1517,7 @@ module trigger_summary_tb;
 
     // Narrow the commit edge of the one transfer that flips the bit; every later header then sees it
     leader_narrowed++;
-    if (got[0] === flip.image[1]) begin
+    if (got[0] === flip.image[CONFIG_LOW+1]) begin
       if (high - 1 < flip.commit_high) flip.commit_high = high - 1;
       foreach (live[i]) begin
         live[i].committed = 1;
@@ -1468,7 +1831,7 @@ module trigger_summary_tb;
 
   // Check trg_busy while the slot count is settled
   function automatic void check_busy(int at);
-    image_t active;
+    config_t active;
     int held;
     bit unsure;
     if (at - last_slot_change < 12 || alloc_pending.size() > 0 || last_triggered == null) return;
@@ -1497,6 +1860,13 @@ module trigger_summary_tb;
         core_reset_model();
         core_edge = 0;
         $display("[%0d] core reset", at);
+
+        // A core reset stops a test and clears its status
+        push_epoch(at, null);
+        datapath_held = 0;
+        core_test_run = 0;
+        expected_test_run = 0;
+        test_transfer = null;
       end
       in_reset = 1;
       core_edge--;
@@ -1515,16 +1885,23 @@ module trigger_summary_tb;
       if ($isunknown({trg_valid, trg_event, trg_jet_low, trg_jet_high, trg_gamma_low, trg_gamma_high, trg_error,
                       trg_busy, ro_valid, ro_last, ptx_valid, ptx_sof}))
         fail("control output unknown after the reset");
+      watch_test_transfer(at);
+
+      // While the datapath is held for the memory test
+      if (datapath_held && (trg_valid !== 0 || ptx_valid !== 0 || ro_valid !== 0 || trg_busy !== 1))
+        fail($sformatf("datapath held for the memory test: trg_valid %b ptx_valid %b ro_valid %b trg_busy %b, expected 0 0 0 1",
+                       trg_valid, ptx_valid, ro_valid, trg_busy));
       check_trigger(at);
       check_readout(at);
       check_ptx(at);
-      if (core_edge >= 2) begin
+      if (core_edge >= 2 && !datapath_held) begin
         take_tower(at);
         take_partner(at);
         if (l1_valid) take_decision(at, l1_accept, l1_event);
       end
       run_timers(at);
-      check_busy(at);
+      if (!datapath_held) check_busy(at);
+      busy_before = trg_busy === 1'b1;
     end
   end
 
@@ -1534,6 +1911,11 @@ module trigger_summary_tb;
       if (transfers[i].dropped || transfers[i].certain_cycle <= cyc) continue;
       if (cyc - transfers[i].start_cycle <= 2) transfers[i].dropped = 1;
       else transfers[i].ambiguous = 1;
+      if (transfers[i] == test_transfer) begin
+        if (transfers[i].ambiguous) fail("bench: ring reset while a test_run transfer may be open");
+        test_transfer = null;
+        expected_test_run = core_test_run;
+      end
     end
   end
 
@@ -1541,24 +1923,50 @@ module trigger_summary_tb;
     transfer_c transfer;
     if (!ring_rst_n) begin
       ring_shift_model = '0;
+      ring_known = '1;
+      status_position = -1;
+      ring_idle_shifts = IMAGE_BITS;
       holding_image = reset_image();
       if (ring_edge >= 0) ring_edge = -1;
       else ring_edge--;
       if (ring_edge < -2 && ring_dout !== 0) fail("ring_dout not 0 during the ring reset");
     end else begin
       ring_edge = ring_edge < 0 ? 0 : ring_edge + 1;
-      if (ring_dout !== ring_shift_model[0])
-        fail($sformatf("ring_dout %b, expected %b", ring_dout, ring_shift_model[0]));
+
+      // The ring side's status copy reads 0 after a ring reset until the core renews it
+      if (ring_edge == 0) ring_zero_until = cyc + STATUS_AGE;
+
+      // Compare ring_dout with the shift register, or read the status that the last update loaded
+      if (ring_known[0]) begin
+        if (ring_dout !== ring_shift_model[0])
+          fail($sformatf("ring_dout %b, expected %b", ring_dout, ring_shift_model[0]));
+      end else if (status_position >= 0) begin
+        status_read[status_position] = ring_dout;
+        status_position++;
+        if (status_position == STATUS_BITS) begin
+          check_status(status_read, status_edge);
+          status_position = -1;
+        end
+      end
       if (ring_edge >= 2) begin
         if (ring_update) begin
           transfer = new();
-          transfer.image = ring_shift_model;
+          transfer.image = {ring_shift_model[IMAGE_BITS-1:STATUS_BITS], {STATUS_BITS{1'b0}}};
           transfer.start_cycle = cyc;
           transfer.open_window(cyc + 1, cyc + CFG_WINDOW);
           transfers.push_back(transfer);
-          holding_image = ring_shift_model;
+          note_transfer(transfer);
+          holding_image = transfer.image;
+
+          // The status bits load the ring side's copy, which the next shift carries out
+          ring_known[STATUS_BITS-1:0] = '0;
+          status_position = 0;
+          status_edge = cyc;
+          ring_idle_shifts = 0;
         end else begin
-          ring_shift_model = {ring_din, ring_shift_model[240:1]};
+          ring_shift_model = {ring_din, ring_shift_model[IMAGE_BITS-1:1]};
+          ring_known = {1'b1, ring_known[IMAGE_BITS-1:1]};
+          ring_idle_shifts = ring_din === 1'b0 ? ring_idle_shifts + 1 : 0;
         end
       end
     end
@@ -1817,6 +2225,9 @@ module trigger_summary_tb;
     plan_partner_follow(plan, 8, 641, KIND_FULL);
     wait_until(last_time(plan));
     drain();
+
+    // Candidate SRAM test, stray words at the release
+    memory_test_alone(12'h800, 0, RELEASE_STRAY, 2400);
   endtask
 
   // Partner cases at one wait setting
@@ -1958,6 +2369,9 @@ module trigger_summary_tb;
     frames(cyc + 10, 6, 830, KIND_CENTRAL, 8, 0, 0, next_at);
     wait_until(next_at);
     drain(20000);
+
+    // Jet SRAM test, accesses at the first edge after it
+    memory_test_alone(12'h400, 0, RELEASE_FIRST_EDGE, 2500);
   endtask
 
   task automatic test_level1();
@@ -2007,6 +2421,9 @@ module trigger_summary_tb;
     frames(cyc + 10, 4, 940, KIND_CENTRAL, 8, 0, 0, next_at);
     wait_until(next_at);
     drain(30000);
+
+    // Candidate SRAM test in mid-traffic
+    memory_test_in_traffic(12'h800, 3, 2600);
   endtask
 
   // Print the commit edges of the latest transfer that the headers left open
@@ -2035,7 +2452,7 @@ module trigger_summary_tb;
 
     // Commit window inside a stream of headers, one every four edges
     $display("[%0d] ring: count_leader 1 to 0 while 64 short events read out", cyc);
-    at = cyc + 1500;
+    at = cyc + shift_edges();
     short_burst(at, 64, 4, 1250);
     ring_write_near(make_image(1, 0, 2, 70, 5500, 3500, 9000, 5000, '1), at + 60);
     partner_follower = 0;
@@ -2047,7 +2464,7 @@ module trigger_summary_tb;
     $display("[%0d] ring: count_leader 0 to 1 while 48 short events read out under backpressure", cyc);
     ready_mode = 1;
     ready_percent = 60;
-    at = cyc + 1500;
+    at = cyc + shift_edges();
     short_burst(at, 48, 6, 1320);
     ring_write_near(make_image(1, 1, 2, 70, 5500, 3500, 9000, 5000, '1), at + 60);
     partner_follower = 1;
@@ -2058,7 +2475,7 @@ module trigger_summary_tb;
     // A header held on the port across the commit keeps the old bit; those after it take the new one
     $display("[%0d] ring: count_leader 1 to 0 while a header waits with ro_ready low", cyc);
     ready_mode = 2;
-    at = cyc + 1500;
+    at = cyc + shift_edges();
     short_burst(at, 3, 4, 1370);
     ring_write_near(make_image(1, 0, 2, 70, 5500, 3500, 9000, 5000, '1), at + 200);
     partner_follower = 0;
@@ -2080,13 +2497,15 @@ module trigger_summary_tb;
     ready_mode = 0;
 
     // Shift each image while frames run, then update right after the start of the frame ahead
+    // Shift each image during the frames of the offset before
     $display("[%0d] ring: next frame at offsets 0 to 70 after the last word, update within the frame ahead", cyc);
+    last = cyc;
     for (int offset = 0; offset <= 70; offset++) begin
       bit [164:0] mask;
       int start_at;
       for (int p = 0; p < 165; p++) mask[p] = (rand_next() % 4) < (offset % 2 ? 1 : 2);
-      frames(cyc + 10, 6, 1000 + 10 * offset, KIND_CENTRAL, 8, 0, 0, at);
-      start_at = at > cyc + 1500 ? at : cyc + 1500;
+      frames(last + 10, 6, 1000 + 10 * offset, KIND_CENTRAL, 8, 0, 0, at);
+      start_at = at > cyc + shift_edges() ? at : cyc + shift_edges();
       plan = plan_frame(start_at, 1007 + 10 * offset, KIND_CENTRAL);
       last = last_time(plan);
       plan_partner_follow(plan, 8, 1008 + 10 * offset, KIND_CENTRAL);
@@ -2096,8 +2515,9 @@ module trigger_summary_tb;
       if (offset % 2) ring_write_near(make_image(1, 0, 2, 70, 7000, 4500, 12000, 7000, mask), start_at + 16);
       else ring_write_near(make_image(1, 0, 2, 70, 5500, 3500, 9000, 5000, mask), start_at + 16);
       if (offset % 10 == 0) $display("[%0d] ring: offset %0d", cyc, offset);
-      wait_until(last_time(plan));
+      last = last_time(plan);
     end
+    wait_until(last);
     drain();
 
     // Early tow_sof while a complete event waits: A on one image, short B and C on the next. B hands its
@@ -2107,9 +2527,9 @@ module trigger_summary_tb;
       $display("[%0d] ring: early tow_sof while an event waits for its partner, round %0d", cyc, round);
       if (round == 1) plan_partner_silent(cyc + 10);
       base = standard_image(1);
-      base[13:0] = '1;
+      base[CONFIG_LOW+:14] = '1;
       configure(base);
-      at = cyc + 1500;
+      at = cyc + shift_edges();
       plan = plan_frame(at, 1200, KIND_CENTRAL);
       last = last_time(plan);
       plan_partner_at(at + 10, last + 60, 1201, KIND_CENTRAL);
@@ -2195,6 +2615,7 @@ module trigger_summary_tb;
     partner_follower = 1;
     for (int delay = 1; delay <= 4; delay++) begin
       $display("[%0d] resets: ring_update %0d ring clocks after a core reset", cyc, delay);
+      wait_ring_clear();
       ring_shift(rand_next(), 1);
       core_reset(cyc + 5, 3, edge0);
       repeat (delay) @(posedge ring_clk);
@@ -2238,6 +2659,9 @@ module trigger_summary_tb;
     frames(cyc + 10, 3, 1380, KIND_CENTRAL, 8, 0, 0, next_at);
     wait_until(next_at);
     drain();
+
+    // Skip walk with resets during tests
+    memory_test_walk(2700);
   endtask
 
   task automatic test_pairing();
@@ -2328,7 +2752,7 @@ module trigger_summary_tb;
 
     // Two updates 20 us apart, each shortly after a frame start
     $display("[%0d] powerup: two updates 20 us apart", cyc);
-    at = cyc + 1500;
+    at = cyc + shift_edges();
     frames(at, 16, 1510, KIND_CENTRAL, 8, 0, 0, next_at);
     ring_write_near(make_image(1, 0, 1, 70, 5000, 3500, 12000, 7000, '1), at + 16);
     ring_write_near(make_image(1, 0, 4, 40, 7000, 2500, 9000, 3000, {165{1'b1}} >> 80), at + 13 * 192 + 16);
@@ -2341,6 +2765,7 @@ module trigger_summary_tb;
     image_t image;
     int record;
     int count;
+    partner_chip_reset();
     start(standard_image(), 0);
     l1_auto = 1;
     l1_policy = 1;
@@ -2355,9 +2780,9 @@ module trigger_summary_tb;
     count = int'(reference_memory[0]);
     for (int i = 0; i < count; i++) begin
       record = reference_record(i);
-      image = {reference_memory[record + 7][48:0], reference_memory[record + 6], reference_memory[record + 5],
-               reference_memory[record + 4]};
-      $display("[%0d] reference: event %0d, mask of %0d patches", cyc, i, $countones(image[240:76]));
+      image = test_image({reference_memory[record + 7][48:0], reference_memory[record + 6],
+                          reference_memory[record + 5], reference_memory[record + 4]}, 0, 0, '1);
+      $display("[%0d] reference: event %0d, mask of %0d patches", cyc, i, $countones(image[IMAGE_BITS-1:CONFIG_LOW+76]));
       configure(image);
       plan = plan_frame(cyc + 10, int'(reference_memory[record]), int'(reference_memory[record + 1]));
       plan_partner_follow(plan, 8, int'(reference_memory[record + 2]), int'(reference_memory[record + 3]));
@@ -2365,6 +2790,287 @@ module trigger_summary_tb;
     end
     drain();
     if (reference_count != count) fail("reference events not all sent");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Memory test cases
+  // ---------------------------------------------------------------------------------------------
+
+  // Accesses at the release of the datapath: a tow_sof, a partner header and a decision at the first edge after
+  // it; tower words without tow_sof across it, then a frame; or a partner header and a decision at the first
+  // edge, with the frame's tow_sof 20 edges later
+  localparam int RELEASE_FIRST_EDGE = 0;
+  localparam int RELEASE_STRAY = 1;
+  localparam int RELEASE_HEADER = 2;
+
+  int stray_end = 0;
+
+  // Wait for test_run on trg_busy
+  task automatic wait_test_run(bit run, int limit);
+    int deadline;
+    bit waiting_transfer;
+    deadline = cyc + limit;
+    waiting_transfer = test_transfer != null;
+    while ((core_test_run != run || waiting_transfer) && cyc < deadline) begin
+      @(posedge clk);
+      waiting_transfer = test_transfer != null;
+    end
+    if (core_test_run != run) fail($sformatf("memory: test_run %b not in force after %0d edges", run, limit));
+    @(posedge clk);
+  endtask
+
+  function automatic int test_start();
+    return epochs[epochs.size()-1].begin_edge;
+  endfunction
+
+  // Edge by which the latest test has ended
+  function automatic int test_end();
+    test_epoch epoch;
+    bit cleared;
+    epoch = epochs[epochs.size()-1];
+    cleared = epoch.plan == null;
+    if (cleared) return cyc;
+    return epoch.begin_edge + epoch.plan.operations + 8;
+  endfunction
+
+  task automatic ring_write(image_t image);
+    ring_shift_control(image);
+    ring_pulse();
+  endtask
+
+  // Shift an image so that its update lands at edge at or later
+  task automatic ring_write_after(image_t image, int at);
+    realtime begin_at;
+    begin_at = $realtime + (at - cyc) * period_ns - (IMAGE_BITS - STATUS_BITS + 2) * 50.0;
+    if (begin_at > $realtime) #(begin_at - $realtime);
+    ring_shift_control(image);
+    ring_pulse();
+  endtask
+
+  // Wait until the loaded status is read
+  task automatic wait_status();
+    @(posedge ring_clk);
+    while (status_position >= 0) @(posedge ring_clk);
+  endtask
+
+  // Plan the accesses of the coming release while the datapath is held; update_at is the planned update
+  function automatic void arm_release(int kind, int seed, int update_at);
+    tower_plan plan;
+    partner_plan partner;
+    if (!datapath_held) fail("bench: release accesses planned while the datapath runs");
+    if (kind == RELEASE_FIRST_EDGE) begin
+      plan = plan_frame(1 << 29, seed, KIND_CENTRAL);
+      plan.at_release = 1;
+    end
+    if (kind == RELEASE_FIRST_EDGE || kind == RELEASE_HEADER) begin
+      plan_partner_at(1 << 29, (1 << 29) + 200, seed + 1, KIND_CENTRAL);
+      partner_plans[partner_plans.size()-1].at_release = 1;
+      release_decision = 1;
+      release_tag = 4'(seed + 9);
+    end
+    if (kind == RELEASE_STRAY) begin
+      plan = new();
+      plan.seed = seed;
+      plan.kind = KIND_CENTRAL;
+      for (int i = 0; i < 200; i++) begin
+        plan.time_of.push_back(update_at - 40 + i);
+        plan.index_of.push_back((i + 37) % 192);
+        plan.sof_of.push_back(0);
+      end
+      tower_plans.push_back(plan);
+      stray_end = update_at + 159;
+
+      // Partner sum words without a header across the release too
+      partner = new();
+      for (int i = 0; i < 120; i++) begin
+        partner.time_of.push_back(update_at - 20 + i);
+        partner.data_of.push_back(hash32(seed + i));
+        partner.sof_of.push_back(0);
+      end
+      partner_plans.push_back(partner);
+    end
+  endfunction
+
+  // Frames after the release
+  task automatic after_release(int kind, int seed, output int next_at);
+    tower_plan plan;
+    @(posedge clk);
+    if (kind == RELEASE_FIRST_EDGE) begin
+      next_at = release_edge + 202;
+      $display("[%0d] memory: tow_sof, partner header and decision at edge %0d, the first after the release", cyc,
+               release_edge);
+    end else if (kind == RELEASE_STRAY) begin
+      next_at = stray_end + 5;
+      $display("[%0d] memory: tower and partner words without tow_sof or header until edge %0d, then frames", cyc,
+               stray_end);
+    end else begin
+      plan = plan_frame(release_edge + 20, seed, KIND_CENTRAL);
+      next_at = last_time(plan) + 10;
+      $display("[%0d] memory: partner header and decision at edge %0d, the first after the release; tow_sof at %0d",
+               cyc, release_edge, release_edge + 20);
+    end
+    frames(next_at, 2, seed + 1, KIND_CENTRAL, 8, 0, 0, next_at);
+  endtask
+
+  // One test of the selected macros at the end of a run: start it over the ring, load its status after its
+  // end with test_run 0, which releases the datapath, and read the status out
+  task automatic memory_test_alone(bit [11:0] select, int skip, int release_kind, int seed);
+    config_t config_bits;
+    int reads;
+    int update_at;
+    int next_at;
+    config_bits = current_config();
+    reads = status_reads;
+    $display("[%0d] memory: test of select %03h with test_skip %0d", cyc, select, skip);
+    ring_write(test_image(config_bits, 1, skip, select));
+    wait_test_run(1, CFG_WINDOW + 10);
+    update_at = test_end() + STATUS_AGE + 10;
+    arm_release(release_kind, seed, update_at);
+    ring_write_after(test_image(config_bits, 0, skip, select), update_at);
+    wait_test_run(0, CFG_WINDOW + 10);
+    after_release(release_kind, seed + 2, next_at);
+    wait_status();
+    wait_until(next_at);
+    drain();
+    if (status_reads < reads + 2) fail("memory: the test's status was not read");
+  endtask
+
+  // test_run set in mid-frame with a readout running, then cleared in mid-test
+  task automatic memory_test_in_traffic(bit [11:0] select, int skip, int seed);
+    config_t config_bits;
+    int at;
+    int next_at;
+    int reads;
+    config_bits = current_config();
+    reads = status_reads;
+    at = cyc + shift_edges() + 60 - 4 * 192;
+    $display("[%0d] memory: test_run set at word 60 of the fifth of eight frames", cyc);
+    frames(at, 8, seed, KIND_CENTRAL, 8, 0, 0, next_at);
+    ring_write_near(test_image(config_bits, 1, skip, select), at + 4 * 192 + 60);
+    wait_test_run(1, CFG_WINDOW + 10);
+    $display("[%0d] memory: held at word %0d of a frame, %0d events in flight, readout at word %0d of an event", cyc,
+             hold_frame_words, hold_in_flight, hold_readout_word);
+    if (hold_frame_words == 0 || hold_readout_word == 0)
+      fail("bench: the hold came outside a frame or a readout");
+
+    // Clear test_run in mid-test; the status keeps what the test found
+    $display("[%0d] memory: test_run cleared 3000 edges into the test", cyc);
+    arm_release(RELEASE_FIRST_EDGE, seed + 50, 0);
+    ring_write_near(test_image(config_bits, 0, skip, select), test_start() + 3000);
+    wait_test_run(0, CFG_WINDOW + 10);
+    after_release(RELEASE_FIRST_EDGE, seed + 60, next_at);
+    ring_write(test_image(config_bits, 0, skip, select));
+    wait_status();
+    wait_until(next_at);
+    drain();
+    if (status_reads < reads + 3) fail("memory: the stopped test's status was not read");
+  endtask
+
+  // Repeat the test with test_skip 0, 1, 2, ... until no read is recorded. A core reset restarts each test from
+  // the holding register. Within the walk: an image with test_run 1 during a test, a core reset during a test in
+  // mid-traffic, and a ring reset during a test.
+  task automatic memory_test_walk(int seed);
+    config_t config_bits;
+    bit [11:0] select;
+    image_t next;
+    int total;
+    int edge0;
+    int next_at;
+    int reads;
+    config_bits = current_config();
+    select = 12'h800;
+    reads = status_reads;
+    $display("[%0d] memory: test_skip walk over the failing reads of the candidate SRAM", cyc);
+    ring_write(test_image(config_bits, 1, 0, select));
+    wait_test_run(1, CFG_WINDOW + 10);
+    total = epochs[epochs.size()-1].plan.fails.size();
+    if (total == 0 || total > 8) fail($sformatf("bench: %0d failing reads for the walk", total));
+    for (int skip = 0; skip <= total && skip <= 8; skip++) begin
+      $display("[%0d] memory: test with test_skip %0d from edge %0d", cyc, skip, test_start());
+      if (skip == 1) begin
+        $display("[%0d] memory: image with test_run 1, test_skip 2 and every macro selected during the test", cyc);
+        ring_write_near(test_image(config_bits, 1, 2, '1), test_start() + 2500);
+      end
+      if (skip == 3) begin
+        wait_status();
+        $display("[%0d] memory: ring reset during the test", cyc);
+        #10 ring_rst_n = 0;
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        #10 ring_rst_n = 1;
+      end
+
+      // Load the status after the end; the last image clears test_run
+      if (skip < total) begin
+        next = test_image(config_bits, 1, skip + 1, select);
+      end else begin
+        next = test_image(config_bits, 0, 0, select);
+        arm_release(RELEASE_HEADER, seed, 0);
+      end
+      ring_write_after(next, test_end() + STATUS_AGE + 10);
+      if (skip == total) break;
+
+      // A core reset makes the core take the holding register again, which starts the next test
+      core_reset(cyc + 40, 3, edge0);
+      wait_test_run(1, CFG_WINDOW + 20);
+      if (skip == 1) begin
+        $display("[%0d] memory: core reset 1500 edges into the test, in mid-frame", cyc);
+        frames(test_start() + 600, 6, seed + 10, KIND_CENTRAL, 8, 0, 0, next_at);
+        wait_until(test_start() + 1500);
+        core_reset(cyc, 3, edge0);
+        wait_test_run(1, CFG_WINDOW + 20);
+      end
+    end
+    wait_test_run(0, CFG_WINDOW + 10);
+    after_release(RELEASE_HEADER, seed + 20, next_at);
+    wait_status();
+    wait_until(next_at);
+    drain();
+
+    // A core reset clears the status; the holding register keeps test_run 0, so no test starts
+    $display("[%0d] memory: core reset after the walk, which clears the status", cyc);
+    core_reset(cyc + 10, 3, edge0);
+    wait_cycles(CFG_WINDOW + 10);
+    ring_write(test_image(config_bits, 0, 0, select));
+    wait_status();
+    if (status_reads < reads + total + 4) fail("memory: the walk's status was not read");
+  endtask
+
+  // Whole test of the twelve macros, after a test with test_select 0
+  task automatic test_memory();
+    config_t config_bits;
+    int next_at;
+    int reads;
+    start(standard_image(), 0);
+    l1_auto = 1;
+    l1_policy = 1;
+    ready_mode = 0;
+    config_bits = config_of(standard_image());
+    reads = status_reads;
+    $display("[%0d] memory: test with test_select 0, which ends at once", cyc);
+    ring_write(test_image(config_bits, 1, 0, '0));
+    wait_test_run(1, CFG_WINDOW + 10);
+    ring_write(test_image(config_bits, 0, 0, '1));
+    wait_test_run(0, CFG_WINDOW + 10);
+
+    $display("[%0d] memory: whole test of the twelve macros", cyc);
+    ring_write(test_image(config_bits, 1, 0, '1));
+    wait_test_run(1, CFG_WINDOW + 10);
+    $display("FIGURE memory_test_from_ns %0d", longint'($realtime));
+    fork
+      begin
+        wait_until(test_end());
+        $display("FIGURE memory_test_to_ns %0d", longint'($realtime));
+      end
+    join_none
+    arm_release(RELEASE_FIRST_EDGE, 2210, 0);
+    ring_write_after(test_image(config_bits, 0, 0, '1), test_end() + STATUS_AGE + 10);
+    wait_test_run(0, CFG_WINDOW + 10);
+    after_release(RELEASE_FIRST_EDGE, 2220, next_at);
+    wait_status();
+    wait_until(next_at);
+    drain();
+    if (status_reads < reads + 4) fail("memory: the whole test's status was not read");
   endtask
 
   // Watchdog
@@ -2425,6 +3131,9 @@ module trigger_summary_tb;
     rng_state = seed;
     holding_image = reset_image();
     $readmemh("tests/cases/reference_events.hex", reference_memory);
+    $readmemh("tests/cases/memory_test_cases.hex", case_memory);
+    push_epoch(0, null);
+    read_faults();
     $display("[0] test %s, seed %0d", test_name, seed);
     case (test_name)
       "workload": test_workload();
@@ -2437,8 +3146,12 @@ module trigger_summary_tb;
       "ring": test_ring();
       "resets": test_resets();
       "pairing": test_pairing();
-      "powerup": test_powerup();
+      "powerup": begin
+        test_powerup();
+        test_reference();
+      end
       "reference": test_reference();
+      "memory": test_memory();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (trg_order.size() > 0) fail($sformatf("%0d events never gave trg_valid", trg_order.size()));

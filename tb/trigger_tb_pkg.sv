@@ -5,7 +5,15 @@
 package trigger_tb_pkg;
 
   typedef bit [191:0] tower_word_t;
-  typedef bit [240:0] image_t;
+  typedef bit [240:0] config_t;
+  typedef bit [380:0] image_t;
+  typedef bit [110:0] status_t;
+
+  // Ring image: status in bits 110:0, memory test control in 139:111, release 2.0's configuration above
+  localparam int IMAGE_BITS = 381;
+  localparam int STATUS_BITS = 111;
+  localparam int TEST_RUN_BIT = 111;
+  localparam int CONFIG_LOW = 140;
 
   // Frame kinds, as in the reference model
   localparam int KIND_CENTRAL = 0;
@@ -65,26 +73,43 @@ package trigger_tb_pkg;
   // Ring image fields
   function automatic image_t make_image(bit enable, bit leader, int busy, int wait_cycles, int gamma_high,
                                         int gamma_low, int jet_high, int jet_low, bit [164:0] mask);
-    image_t image;
-    image = '0;
-    image[0] = enable;
-    image[1] = leader;
-    image[4:2] = busy[2:0];
-    image[11:5] = wait_cycles[6:0];
-    image[25:12] = gamma_high[13:0];
-    image[39:26] = gamma_low[13:0];
-    image[57:40] = jet_high[17:0];
-    image[75:58] = jet_low[17:0];
-    image[240:76] = mask;
-    return image;
+    config_t config_bits;
+    config_bits = '0;
+    config_bits[0] = enable;
+    config_bits[1] = leader;
+    config_bits[4:2] = busy[2:0];
+    config_bits[11:5] = wait_cycles[6:0];
+    config_bits[25:12] = gamma_high[13:0];
+    config_bits[39:26] = gamma_low[13:0];
+    config_bits[57:40] = jet_high[17:0];
+    config_bits[75:58] = jet_low[17:0];
+    config_bits[240:76] = mask;
+    return test_image(config_bits, 0, 0, '1);
+  endfunction
+
+  // Image of a configuration with the memory test's control fields
+  function automatic image_t test_image(config_t config_bits, bit run, int skip, bit [11:0] select);
+    return {config_bits, select, skip[15:0], run, {STATUS_BITS{1'b0}}};
+  endfunction
+
+  function automatic config_t config_of(image_t image);
+    return image[IMAGE_BITS-1:CONFIG_LOW];
+  endfunction
+
+  function automatic int image_skip(image_t image);
+    return int'(image[127:112]);
+  endfunction
+
+  function automatic bit [11:0] image_select(image_t image);
+    return image[139:128];
   endfunction
 
   function automatic image_t reset_image();
     return make_image(0, 0, 2, 70, 16383, 16383, 262143, 262143, '1);
   endfunction
 
-  function automatic int image_wait(image_t image);
-    return image[11:5] > 70 ? 70 : int'(image[11:5]);
+  function automatic int image_wait(config_t config_bits);
+    return config_bits[11:5] > 70 ? 70 : int'(config_bits[11:5]);
   endfunction
 
   // Frame and its derived sums
@@ -156,7 +181,7 @@ package trigger_tb_pkg;
     int local_count;
     int tx_count;
     int pair_count;
-    image_t cfg;
+    config_t cfg;
     bit cfg_ambiguous;
     int sof_cycle;
     int nwords;
@@ -304,13 +329,15 @@ package trigger_tb_pkg;
     endfunction
   endclass
 
-  // Planned tower stream of one frame
+  // Planned tower stream of one frame; a frame planned for a release waits with word 0 on the port until the
+  // first edge after the datapath is released
   class tower_plan;
     int time_of[$];
     int index_of[$];
     bit sof_of[$];
     int seed;
     int kind;
+    bit at_release;
   endclass
 
   // Planned partner link words; overflow marks a frame sent so fast that the receiver's queue overflows
@@ -321,6 +348,7 @@ package trigger_tb_pkg;
     bit auto_count;
     bit silent;
     bit overflow;
+    bit at_release;
     int count_add;
   endclass
 
@@ -351,5 +379,204 @@ package trigger_tb_pkg;
     bit certain;
     event_c source;
   endclass
+
+  // Memory test: macros 0 to 9 are the frame banks, 10 the jet SRAM, 11 the candidate SRAM
+  localparam int MACROS = 12;
+  localparam int FAULT_STUCK0 = 0;
+  localparam int FAULT_STUCK1 = 1;
+  localparam int FAULT_BITLINE = 2;
+  localparam int FAULT_ADDRESS = 3;
+
+  function automatic int macro_words(int macro);
+    return macro == 11 ? 256 : 512;
+  endfunction
+
+  function automatic int macro_width(int macro);
+    return macro == 11 ? 32 : 64;
+  endfunction
+
+  // Instance names of the macros, which the fault plusargs name by a part
+  function automatic string macro_name(int macro);
+    if (macro == 11) return "u_result_store.gamma.u_macro";
+    if (macro == 10) return "u_result_store.jet.u_macro";
+    return $sformatf("u_frame_store.bank[%0d].u_sram.u_macro", macro);
+  endfunction
+
+  // Fault of one macro model, as its plusargs give it
+  class sram_fault;
+    int kind;
+    int macro;
+    int address;
+    int bit_index;
+    int value;
+    int other;
+
+    function string text();
+      case (kind)
+        FAULT_STUCK0: return $sformatf("stuck0 in macro %0d at address %0d bit %0d", macro, address, bit_index);
+        FAULT_STUCK1: return $sformatf("stuck1 in macro %0d at address %0d bit %0d", macro, address, bit_index);
+        FAULT_BITLINE: return $sformatf("bit line %0d of macro %0d at %0d", bit_index, macro, value);
+        default: return $sformatf("address %0d of macro %0d also reaching %0d", address, macro, other);
+      endcase
+    endfunction
+  endclass
+
+  // Word written as 0 under a background: all zeros, or the checkerboard
+  function automatic bit [63:0] background_word(int background, int address, int width);
+    bit [63:0] word;
+    word = background == 0 ? 64'h0 : (address % 2 == 0 ? 64'hAAAA_AAAA_AAAA_AAAA : 64'h5555_5555_5555_5555);
+    if (width == 32) word[63:32] = '0;
+    return word;
+  endfunction
+
+  function automatic bit [63:0] width_mask(int width);
+    return width == 32 ? 64'h0000_0000_FFFF_FFFF : '1;
+  endfunction
+
+  // One failing read: operation number from the test's first operation, place and expected XOR read
+  class failing_read;
+    int operation;
+    int macro;
+    int address;
+    int element;
+    bit [63:0] bits;
+  endclass
+
+  // March C- over the selected macros with their faults; the failing reads in test order
+  class march_plan;
+    bit [11:0] select;
+    int skip;
+    int operations;
+    failing_read fails[$];
+
+    function void build(bit [11:0] selected, int skip_count, sram_fault faults[$]);
+      int base;
+      select = selected;
+      skip = skip_count;
+      fails = {};
+      base = 0;
+      for (int macro = 0; macro < MACROS; macro++) begin
+        sram_fault own[$];
+        if (!select[macro]) continue;
+        foreach (faults[i])
+          if (faults[i].macro == macro) own.push_back(faults[i]);
+        if (own.size() > 0) run_macro(macro, base, own);
+        base += 20 * macro_words(macro);
+      end
+      operations = base;
+    endfunction
+
+    // Run the six elements under both backgrounds on a model of the faulty macro
+    function void run_macro(int macro, int base, sram_fault own[$]);
+      bit [63:0] memory[];
+      bit [63:0] mask;
+      int words;
+      int width;
+      int operation;
+      int address;
+      words = macro_words(macro);
+      width = macro_width(macro);
+      mask = width_mask(width);
+      memory = new[words];
+      operation = base;
+      for (int background = 0; background < 2; background++)
+        for (int element = 0; element < 6; element++)
+          for (int step = 0; step < words; step++) begin
+            bit [63:0] zero;
+            address = (element == 3 || element == 4) ? words - 1 - step : step;
+            zero = background_word(background, address, width);
+            case (element)
+              0: begin
+                write(memory, own, address, zero);
+                operation++;
+              end
+              1, 3: begin
+                read(memory, own, macro, operation, address, 8 * background + element, zero, mask);
+                write(memory, own, address, ~zero & mask);
+                operation += 2;
+              end
+              2, 4: begin
+                read(memory, own, macro, operation, address, 8 * background + element, ~zero & mask, mask);
+                write(memory, own, address, zero);
+                operation += 2;
+              end
+              default: begin
+                read(memory, own, macro, operation, address, 8 * background + element, zero, mask);
+                operation++;
+              end
+            endcase
+          end
+    endfunction
+
+    // A write also reaches the other word of an address fault
+    function void write(ref bit [63:0] memory[], input sram_fault own[$], input int address, input bit [63:0] data);
+      memory[address] = data;
+      foreach (own[i])
+        if (own[i].kind == FAULT_ADDRESS && own[i].address == address) memory[own[i].other] = data;
+    endfunction
+
+    // A read senses stuck cells and stuck bit lines
+    function void read(ref bit [63:0] memory[], input sram_fault own[$], input int macro, input int operation,
+                       input int address, input int element, input bit [63:0] expected, input bit [63:0] mask);
+      bit [63:0] sensed;
+      failing_read item;
+      sensed = memory[address];
+      foreach (own[i]) begin
+        if (own[i].kind == FAULT_BITLINE) sensed[own[i].bit_index] = own[i].value[0];
+        if ((own[i].kind == FAULT_STUCK0 || own[i].kind == FAULT_STUCK1) && own[i].address == address)
+          sensed[own[i].bit_index] = own[i].kind == FAULT_STUCK1;
+      end
+      if (((sensed ^ expected) & mask) == 0) return;
+      item = new();
+      item.operation = operation;
+      item.macro = macro;
+      item.address = address;
+      item.element = element;
+      item.bits = (sensed ^ expected) & mask;
+      fails.push_back(item);
+    endfunction
+
+    // Status after the first counted failing reads
+    function status_t status(int counted, bit done);
+      return status_with_skip(counted, done, skip);
+    endfunction
+
+    function status_t status_with_skip(int counted, bit done, int recorded);
+      status_t value;
+      value = '0;
+      value[0] = done;
+      for (int i = 0; i < counted; i++) value[1 + fails[i].macro] = 1;
+      value[28:13] = counted[15:0];
+      if (counted > recorded) begin
+        value[29] = 1;
+        value[33:30] = fails[recorded].macro[3:0];
+        value[42:34] = fails[recorded].address[8:0];
+        value[46:43] = fails[recorded].element[3:0];
+        value[110:47] = fails[recorded].bits;
+      end
+      return value;
+    endfunction
+
+    // Failing reads issued at or before an operation number
+    function int fails_through(int operation);
+      int count;
+      count = 0;
+      foreach (fails[i])
+        if (fails[i].operation <= operation) count++;
+      return count;
+    endfunction
+  endclass
+
+  // Status history: a test from its first operation, or the cleared status of a core reset
+  class test_epoch;
+    int begin_edge;
+    int stop_edge;
+    march_plan plan;
+  endclass
+
+  function automatic string status_text(status_t value);
+    return $sformatf("done %b fail %03h count %0d record %b macro %0d address %0d element %0d bits %016h", value[0],
+                     value[12:1], value[28:13], value[29], value[33:30], value[42:34], value[46:43], value[110:47]);
+  endfunction
 
 endpackage
