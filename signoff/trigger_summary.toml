@@ -17,10 +17,17 @@ reason = "release 2.0 is a low-power respin that must be a drop-in for release 1
 
 # Peak workload, one accept in four: the busiest readout at which every frame is still stored
 # Average from the first frame to the last trigger, leaving out the ring write before and the drain after
+# The memory test's power is measured on the same layout with -D power_run=test=memory -D power_from=memory_test_from_ns
+# -D power_to=memory_test_to_ns, over the whole test of all twelve SRAMs.
+[vars]
+power_run = "test=workload +accept_every=4"
+power_from = "workload_from_ns"
+power_to = "workload_to_ns"
+
 [power]
-workload = "test=workload +accept_every=4"
-from_ns = "workload_from_ns"
-to_ns = "workload_to_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # Supply taps on the core ring, three on each side edge, where the TopMetal2 straps cross it
 # Copied from the grid stage's power_sources.toml; make power-sources fails when the outline moves them

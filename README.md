@@ -295,13 +295,14 @@ their versions and the step that each runs are listed in
 | `make stitched` | floorplan, grid, spares, placement and scan stitching |
 | `make layout` | clock tree, routing, the timing ECO (`make timing-eco`), fill and the GDS |
 | `make signoff` | from a clean checkout, for each level in turn (`trigger_summary`, then `trigger_summary_compact`): the layout, the own checks, `signoff run` and the worst paths; passes only on SIGNOFF PASS at every level with every own check passed. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_LEVELS=...` picks levels, and `make signoff-level LEVEL=...` runs one |
-| `make check-release-2.0`, `make check-release-2.0-fail` | holds the rebuilt GDS of `trigger_summary` to release 2.0's sha256 (part of that level's own checks), and shows the check failing on a changed and on a missing GDS |
+| `make check-release-2.0`, `make check-release-2.0-fail` | holds the GDS of `trigger_summary` rebuilt by `make release-rebuild` to release 2.0's sha256, and shows the check failing on a changed and on a missing GDS |
 | `make congestion-map` | the stitch stage's global-routing overflow (`CONGESTION_STAGE=route` for the route stage) as a picture over the SRAM field, summed by column gaps, channels, logic and SRAMs |
 | `make checks` | the project's own checks of what sign-off does not measure, on the final layout |
 | any of the above with `LEVEL=trigger_summary_compact` | the same step on the derivative, in `build/trigger_summary_compact/`; `FLOW_FIELD=three` builds the three-column candidate of run r14 |
 | `make checks-fail`, `make check-taps-fail` | show that the own checks fail on broken inputs |
-| `make lockstep` | every bench run on release 1.1's RTL and the current RTL side by side; fails unless every output matches at every rising clock edge |
-| `make lockstep-fail` | shows that the lockstep check fails on copies of the RTL with `trg_valid`, `ro_data` bit 17 or `trg_busy` delayed by one cycle |
+| `make lockstep` | every bench run on release 2.0's RTL and the current RTL side by side; fails unless every output but `ring_dout` matches at every rising clock edge up to the run's first test start |
+| `make lockstep-fail` | shows that the lockstep check fails on copies of the RTL with `trg_valid`, `ro_data` bit 17, `trg_busy` or `ptx_valid` delayed by one cycle, and on a copy that releases the datapath a cycle late after a core reset |
+| `make sram-models`, `make sram-models-fail` | holds the project's SRAM models ([tb/macros](tb/macros/README.rst)), which the sign-off uses in place of the kit's, to the kit's model at every output and edge over random operations, and shows the check failing on changed copies |
 | `make check-pending`, `make check-pending-fail` | fails on a pending row under lock, design, bench, gatesim, coverage, mutants, rtl or equiv, or on two lists; and shows it failing on such lists |
 | `make power-breakdown` | splits the power of a sign-off run (`POWER_SIGNOFF`, by default `build/signoff/trigger_summary`) into SRAMs, clock network, registers by unit and group, and logic and buffers by unit, as tables and CSV files in `build/checks/power_breakdown` |
 | `make power-breakdown-fail` | shows that the breakdown fails on broken copies of the sign-off folder |
@@ -313,20 +314,24 @@ their versions and the step that each runs are listed in
 | `make spare-search`, `make spare-search-fail` | the nearest free spare group of each kind for named registers or points, on the final database, for a metal-only change; and its broken copies |
 | `make refill`, `make refill-fail` | the fill of a metal-only change, taken off and put back only near changed wires; and its broken inputs |
 | `make gds-checksums`, `make check-gds-checksums`, `make check-base-layers-fail` | whole-file and per-layer checksums of the final GDS, the check of a GDS against them, and the base-layer comparison's broken copies |
-| `make release-rebuild` | rebuilds releases 1.0 and 1.1 from commit ca96839 and compares both GDS files with the ones on record |
+| `make release-rebuild` | rebuilds releases 2.0 and 2.1 from release 2.1's commit 2654083 in a worktree under `build/releases/` and compares both GDS files with the ones on record; `RELEASE_GOAL=gds` builds the GDS files alone, the default runs that commit's `make signoff` |
 
-`make lockstep` holds the RTL in `rtl/` to release 1.1's RTL, which it reads
-from commit 04ee071 (`LOCKSTEP_REFERENCE` in [make/lockstep.mk](make/lockstep.mk)),
+`make lockstep` holds the RTL in `rtl/` to release 2.0's RTL, which it reads
+from commit 798c367 (`LOCKSTEP_REFERENCE` in [make/lockstep.mk](make/lockstep.mk)),
 so the clone needs that commit in its history. Both copies are written to
 `build/lockstep/sources` with a prefix on their module names, under a
 generated wrapper named `trigger_summary` that drives the ports from the
-current copy. The locked bench runs on the wrapper once for each of its
-twelve runs, with `+period_ns=8.316`. At every rising edge of `clk` and
-`ring_clk` the wrapper compares each output bit of the two copies, with an
+current copy. The bench runs on the wrapper once for each of its twelve runs,
+with `+period_ns=8.316` and the project's SRAM models. At every rising edge of
+`clk` and `ring_clk` the wrapper compares each output bit of the two copies
+but `ring_dout`, whose image now starts with the memory test's status, with an
 unknown bit taken as a value of its own, and the first difference is an error
-that names the port, the time and the edge. A run passes when the bench
-passes, the simulator exits 0 and the wrapper's closing line counts no
-mismatch.
+that names the port, the time and the edge. The comparison stops at the `clk`
+edge where the current copy's pending `test_run` first rises, since the
+datapath is held from the next edge on. Each run reports how many edges it
+compared and where it stopped, and a run that compares none fails. A run
+passes when the bench passes, the simulator exits 0 and the wrapper's closing
+line counts no mismatch.
 
 The check sees only what reaches a port by a rising edge, in these twelve
 runs at one clock period and one phase between the two clocks. A difference
@@ -339,8 +344,7 @@ could race it. Every run of the bench asserts the resets at its start, and
 the reset run adds core and ring resets in mid-run at the bench's chosen
 times, but no other reset times are tried.
 
-The testbench in `tb/` is locked: it must equal the locked copy, which
-`signoff lock` compares. The project keeps one pending list,
+The project keeps one pending list,
 [signoff/pending](signoff/pending).
 
 `build/` holds every result and can be a link to a cache folder.
