@@ -185,3 +185,13 @@ power-breakdown: checks-force
 # Show that the breakdown fails on broken copies of the sign-off folder
 power-breakdown-fail: checks-force
 	$(PYTHON) scripts/power_breakdown_bad_inputs.py --signoff $(POWER_SIGNOFF) --work $(POWER_DIR)/bad_inputs
+
+# Setup slack into the SRAM interface registers at placement, by group
+.PHONY: bank-register-slack
+bank-register-slack: checks-force
+	@mkdir -p $(CHECKS_DIR)/paths
+	SLACK_DEF=$(FLOW_DIR)/place.def SLACK_SDC=$(CHECKS_SDC) \
+	    $(OPENROAD) -no_init -threads $(CHECKS_THREADS) -exit scripts/bank_register_slack.tcl \
+	    > $(CHECKS_DIR)/paths/bank_register_slack.log 2>&1; status=$$?; \
+	    grep -E "^(bank_register_slack|  )" $(CHECKS_DIR)/paths/bank_register_slack.log; \
+	    grep -q "^bank_register_slack: PASS" $(CHECKS_DIR)/paths/bank_register_slack.log && test $$status -eq 0
