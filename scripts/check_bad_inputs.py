@@ -68,12 +68,16 @@ def main():
     other_outline = os.path.join(scratch, "other_outline")
     os.makedirs(other_outline, exist_ok=True)
     open(os.path.join(other_outline, "floorplan.tcl"), "w").write("set core_size_pinned {2000.160 1250.000}\n")
+    fuller = os.path.join(scratch, "fuller_outline")
+    os.makedirs(fuller, exist_ok=True)
+    open(os.path.join(fuller, "floorplan.tcl"), "w").write("set utilization 0.80\n")
     other_columns = os.path.join(scratch, "other_columns")
     os.makedirs(other_columns, exist_ok=True)
     open(os.path.join(other_columns, "floorplan.tcl"), "w").write("set field_columns {west middle middle east}\n")
 
     cases = [
         ("check_floorplan.py", "a pinned core of another size", replace_arg(floorplan_args, "--settings", f"{args.settings}:{other_outline}")),
+        ("check_floorplan.py", "a pinned core sized for 80% utilization", replace_arg(floorplan_args, "--settings", f"{args.settings}:{fuller}")),
         ("check_floorplan.py", "four columns in the settings", replace_arg(floorplan_args, "--settings", f"{args.settings}:{other_columns}")),
         ("check_floorplan.py", "an SRAM in R180", replace_arg(floorplan_args, "--def", turned)),
         ("check_floorplan.py", f"the scan link buffer {link.group(1)} made an inverter", replace_arg(floorplan_args, "--def", inverted)),

@@ -41,8 +41,15 @@ def check_outline(design, settings, outline, sizes):
     core_height = (core[3] - core[1]) / dbu
     target = float(settings["utilization"])
     aspect = float(settings["aspect_ratio"])
-    check(abs(outline["utilization"] - target) <= 0.005,
-          f"outline utilization {100 * outline['utilization']:.2f}% against {100 * target:.0f}% (synthesized cells with scan and macros)")
+    pinned = settings.get("core_size_pinned", "").split()
+    if len(pinned) == 2:
+        # A pinned core was sized at the target when it was pinned, and later releases' cells only add to it
+        check(outline["utilization"] >= target - 0.005,
+              f"outline utilization {100 * outline['utilization']:.2f}% on a core pinned at {100 * target:.0f}% "
+              f"(synthesized cells with scan and macros), not below it")
+    else:
+        check(abs(outline["utilization"] - target) <= 0.005,
+              f"outline utilization {100 * outline['utilization']:.2f}% against {100 * target:.0f}% (synthesized cells with scan and macros)")
     check(abs(core_width / core_height - aspect) <= 0.01 * aspect,
           f"core aspect {core_width / core_height:.3f} against {aspect}")
     check(abs(core_width - outline["core_width_um"]) < 0.5 and abs(core_height - outline["core_height_um"]) < 0.5,
@@ -55,7 +62,6 @@ def check_outline(design, settings, outline, sizes):
     for component in design["components"].values():
         width, height = sizes[component["master"]]
         cell_area += width * height
-    pinned = settings.get("core_size_pinned", "").split()
     if len(pinned) == 2:
         check(abs(core_width - float(pinned[0])) < 0.48 and abs(core_height - float(pinned[1])) < 3.78,
               f"core {core_width:.2f} x {core_height:.2f} um as pinned ({pinned[0]} x {pinned[1]}, to whole sites and rows)")
