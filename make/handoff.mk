@@ -40,7 +40,7 @@ HANDOFF_CHECK = $(PYTHON) flow/handoff_check.py --def $(HANDOFF_WORK)/$(DESIGN).
 
 .PHONY: handoff handoff-views handoff-check handoff-check-fail handoff-force
 
-# Views of every level in turn, trigger_summary's first, since the derivative's are compared with them
+# Views of every level in turn
 HANDOFF_LEVELS ?= $(LEVELS)
 .PHONY: handoff-level
 handoff:
@@ -156,15 +156,14 @@ handoff-check-fail: handoff-reports-check-fail handoff-compare-fail
 HANDOFF_REPORTS_DIR := $(HANDOFF_DIR)/reports
 include make/handoff_reports.mk
 
-# Views of release 1.1, as committed, which this release's LEF and pin table must equal
-# The derivative's views are compared with trigger_summary's, built beside them; its outline and pins differ.
-HANDOFF_MAIN := $(filter trigger_summary,$(LEVEL))
-HANDOFF_BASE_DIR ?= $(if $(HANDOFF_MAIN),releases/1.1,build/handoff)
-HANDOFF_BASE_NAME ?= $(if $(HANDOFF_MAIN),1.1,2.0)
-HANDOFF_NAME ?= $(if $(HANDOFF_MAIN),2.0,compact)
+# Views of release 2.1 of the same level, as committed, which this release's LEF and pin table must equal
+# Both levels keep their outline, pins and supply taps, so neither abstract may change.
+HANDOFF_BASE_DIR ?= releases/2.1/$(LEVEL)
+HANDOFF_BASE_NAME ?= 2.1
+HANDOFF_NAME ?= 3.0
 HANDOFF_CHANGES ?= $(HANDOFF_DIR)/changes.txt
 HANDOFF_COMPARED ?= lef pins liberty
-HANDOFF_UNCHANGED ?= $(if $(HANDOFF_MAIN),lef pins)
+HANDOFF_UNCHANGED ?= lef pins
 HANDOFF_COMPARE_PYTHON ?= $(PYTHON_EXE)
 HANDOFF_COMPARE = $(HANDOFF_COMPARE_PYTHON) flow/handoff_compare.py --design $(DESIGN) \
     --base-name $(HANDOFF_BASE_NAME) --name $(HANDOFF_NAME) \
