@@ -2,7 +2,7 @@ Trigger summary processor
 =========================
 
 ``trigger_summary`` is the core of the barrel calorimeter trigger summary ASIC.
-It is one flat IHP SG13G2 block clocked at 120.24 MHz, with about 38,000
+It is one flat IHP SG13G2 block clocked at 120.24 MHz, with about 44,000
 standard cells and 12 SRAM macros. Two chips run side by side, one for each
 calorimeter, and exchange subregion sums so that each can subtract the pileup
 density of the opposite side. This document is the specification that the RTL,
@@ -296,7 +296,9 @@ units (38,244 at RTL freeze). The difference from the plan lies outside the
 engine: the median unit's 165-entry array is 2,970 flops with their shift
 multiplexers, the partner receiver queues 32 words, and the event manager
 keeps 24 header records in flops. The limits' ceiling of 62,000 cells still
-holds.
+holds. Release 3.0's memory test adds about 3,700 cells (44,333 synthesized,
+against 40,661 for release 2.0), most of them in its status crossing, the
+wider ring and the test unit's pipeline.
 
 A row buffer keeps the previous phi row. Vertical pair sums of 13 bits form
 the gamma patches, whose maxima are kept per region row with their anchor. A
@@ -565,6 +567,12 @@ the core needs 2.92 / 0.53 = 5.50 mm2, which at 1.6:1 gives about
 2966 x 1856 um, and a die of about 3007 x 1901 um with a 20 um margin for the
 supply ring.
 
+The core stays pinned from release to release, so that the block drops into
+the chip where the earlier release stood. Release 3.0's cells (1.24 mm2 after
+the scan swap) fill the pinned core to 54.6% at the start, and the compact
+layout's to 71.5% against the 70% it was pinned at. The floorplan check holds
+a pinned core's starting utilization to at least the figure it was pinned at.
+
 ::
 
     north: ptx | prx | tow (194) | ro
@@ -629,7 +637,17 @@ area is inserted before detailed routing, in every 100 um window of rows:
 windows that hold logic get 6% of their cell area, spread over their rows, and
 rows without logic are filled with decap rather than plain fill, for supply
 capacitance and device-layer density at a leakage that the cells' library
-puts at 0.79 nW a cell. Fill follows the routed design.
+puts at 0.79 nW a cell. Fill follows the routed design, on 20 um tiles that
+each aim at the metal density of their area outside the SRAMs, so that the
+steps between neighbouring windows stay small along column gaps and channels.
+
+The memory test is placed by its connections, with no region of its own. Its
+word register sits between the frame store's merge and the result SRAMs'
+capture registers, and its state and the selects ahead of the interface
+registers by the banks they drive. Placing the test's own 640-input select
+beside the stores instead doubled the capture bus through the column gaps and
+left 1,023 gcell edges short of tracks in the compact layout's first global
+route, so the frame banks share the function's merge.
 
 Compact derivative
 ~~~~~~~~~~~~~~~~~~
