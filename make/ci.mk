@@ -44,7 +44,7 @@ ci-function:
 	@echo "ci: sign-off checks $(CI_SIGNOFF_CHECKS)"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_function -j $(CI_JOBS)
 
-# Outputs equal to release 1.1's in every cycle, and the check's delayed copies
+# Outputs equal to release 2.0's in every cycle up to each run's first test start, and the check's broken copies
 ci-lockstep:
 	@echo "ci: lockstep with release 2.0"
 	$(MAKE) lockstep lockstep-fail

@@ -290,7 +290,7 @@ their versions and the step that each runs are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the pending-list rule, sign-off's lock, design, bench, mutants and coverage checks with the derivative's placement, placed-netlist proof, early sign-off and floorplan checks beside them, the lockstep check with release 1.1, the model's tests, and for `trigger_summary` synthesis and placement, equivalence of the placed netlist, early sign-off, the floorplan checks and the four-state check |
+| `make ci` | the test command: the pending-list rule, sign-off's lock, design, bench, mutants and coverage checks with the derivative's placement, placed-netlist proof, early sign-off and floorplan checks beside them, the lockstep check with release 2.0, the SRAM models against the kit's, the model's tests, and for `trigger_summary` synthesis and placement, equivalence of the placed netlist, early sign-off, the floorplan checks and the four-state check |
 | `make synth` | synthesis at the slow corner, with inferred clock gates; `SYNTH_GATE_BITS=off` synthesizes without them, as releases 1.0 and 1.1 were |
 | `make stitched` | floorplan, grid, spares, placement and scan stitching |
 | `make layout` | clock tree, routing, the timing ECO (`make timing-eco`), fill and the GDS |
