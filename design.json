@@ -63,7 +63,7 @@
       "+test=gaps +seed=5",
       "+test=frames +sram_fault=stuck1 +sram_fault_macro=.gamma. +sram_fault_address=200 +sram_fault_bit=31",
       "+test=partner",
-      "+test=slots +sram_fault=address +sram_fault_macro=.jet. +sram_fault_address=60 +sram_fault_other=253",
+      "+test=slots +sram_fault=address +sram_fault_macro=.jet. +sram_fault_address=60 +sram_fault_other=253 +sram_fault1=stuck0 +sram_fault_macro1=.jet. +sram_fault_address1=61 +sram_fault_bit1=35",
       "+test=level1 +sram_fault=bitline +sram_fault_macro=.gamma. +sram_fault_bit=27 +sram_fault_value=1",
       "+test=ring +seed=7",
       "+test=resets +sram_fault=stuck0 +sram_fault_macro=.gamma. +sram_fault_address=37 +sram_fault_bit=29",
