@@ -44,19 +44,27 @@ lockstep: checks-force
 # The last copy releases the datapath a cycle late after each core reset, which only a window that stays open past
 # the resets can see.
 lockstep-fail: checks-force
-	@set -f; for output in $(LOCKSTEP_FAIL_OUTPUTS); do \
+	@mkdir -p $(LOCKSTEP_DIR); set -f; pids=""; for output in $(LOCKSTEP_FAIL_OUTPUTS); do \
 	    folder=$(LOCKSTEP_DIR)/fail_$$(echo "$$output" | tr -c 'a-z0-9_\n' '_'); \
-	    echo "lockstep-fail: $$output delayed, in $$folder"; \
+	    echo "lockstep-fail: $$output delayed, in $$folder, log in $$folder.log"; \
 	    rm -rf $$folder/rtl $$folder/sources; \
-	    $(PYTHON) tests/lockstep/delay_output.py --output "$$output" --out $$folder/rtl || exit 1; \
-	    $(LOCKSTEP_SOURCES) --start $(LOCKSTEP_DELAYED_START) --current $$folder/rtl --out $$folder/sources || exit 1; \
-	    $(LOCKSTEP_RUNS) --sources $$folder/sources/design.f --work $$folder/runs --expect-mismatch "$$output" || exit 1; \
-	done
-	@echo "lockstep-fail: datapath released a cycle late after each core reset, in $(LOCKSTEP_DIR)/fail_late_release"
-	@rm -rf $(LOCKSTEP_DIR)/fail_late_release/rtl $(LOCKSTEP_DIR)/fail_late_release/sources
-	$(PYTHON) tests/lockstep/late_release.py --net $(LOCKSTEP_DATAPATH_RESET) --core-reset $(LOCKSTEP_CORE_RESET) \
-	    $(addprefix --keep ,$(LOCKSTEP_RESET_KEEP)) --out $(LOCKSTEP_DIR)/fail_late_release/rtl
-	$(LOCKSTEP_SOURCES) --start $(LOCKSTEP_START) --current $(LOCKSTEP_DIR)/fail_late_release/rtl \
-	    --out $(LOCKSTEP_DIR)/fail_late_release/sources
-	$(LOCKSTEP_RUNS) --sources $(LOCKSTEP_DIR)/fail_late_release/sources/design.f \
-	    --work $(LOCKSTEP_DIR)/fail_late_release/runs --expect-mismatch any
+	    ( $(PYTHON) tests/lockstep/delay_output.py --output "$$output" --out $$folder/rtl && \
+	      $(LOCKSTEP_SOURCES) --start $(LOCKSTEP_DELAYED_START) --current $$folder/rtl --out $$folder/sources && \
+	      $(LOCKSTEP_RUNS) --sources $$folder/sources/design.f --work $$folder/runs --expect-mismatch "$$output" \
+	    ) > $$folder.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	folder=$(LOCKSTEP_DIR)/fail_late_release; \
+	echo "lockstep-fail: datapath released a cycle late after each core reset, in $$folder, log in $$folder.log"; \
+	rm -rf $$folder/rtl $$folder/sources; \
+	( $(PYTHON) tests/lockstep/late_release.py --net $(LOCKSTEP_DATAPATH_RESET) --core-reset $(LOCKSTEP_CORE_RESET) \
+	      $(addprefix --keep ,$(LOCKSTEP_RESET_KEEP)) --out $$folder/rtl && \
+	  $(LOCKSTEP_SOURCES) --start $(LOCKSTEP_START) --current $$folder/rtl --out $$folder/sources && \
+	  $(LOCKSTEP_RUNS) --sources $$folder/sources/design.f --work $$folder/runs --expect-mismatch any \
+	) > $$folder.log 2>&1 & pids="$$pids $$!"; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for output in $(LOCKSTEP_FAIL_OUTPUTS) late_release; do \
+	    log=$(LOCKSTEP_DIR)/fail_$$(echo "$$output" | tr -c 'a-z0-9_\n' '_').log; \
+	    grep -E "^lockstep" $$log | tail -n 14; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "lockstep-fail: FAIL, a broken copy was not caught or could not run"; exit 1; fi; \
+	echo "lockstep-fail: PASS, every broken copy caught"
