@@ -523,3 +523,92 @@ column gives the latest run that judged it.
      - the CI run's time, in r14
      - passes (r14): the derivative's steps and the function checks took
        743 s together, and CI 1,271 s against 2.0's 1,217 s
+
+Release 3.0 review
+------------------
+
+The plan of the memory test was read against release 2.1, the SRAM views and
+the sign-off's documentation before the RTL was written. Each case below has
+the test or run that covers it, and the state column gives the latest run
+that judged it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 24 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - State
+   * - B1
+     - The sign-off's bench reaches nothing inside the design, and the kit's
+       SRAM model keeps its array at a different path in the RTL and in the
+       flat netlists, so no run can inject a fault and the fail, record and
+       skip logic is never checked.
+     - high
+     - The project's own behavioural models of both macros, named as the
+       sign-off's macro models, take a fault from plusargs. An own check
+       holds each model with no fault to the kit's model.
+     - the fault and skip runs of the bench on the RTL and both netlists;
+       ``make sram-models`` and ``make sram-models-fail``
+     - passes (r16): the four fault runs and the skip walk on the RTL and both netlists; the models equal the kit's, and both changed copies fail
+   * - B2
+     - The bench already has the sign-off's twelve runs, and a whole test of
+       117,760 cycles is twice the workload run, so folding every case into
+       runs would push the bench past 40 s and take runs out of the lockstep
+       comparison.
+     - medium
+     - ``test_select`` lets every run but one test a single macro, mostly the
+       5,120-cycle candidate SRAM. Runs are merged where a slot is needed,
+       and the lockstep compares each run up to its first test start.
+     - the bench's run times and the CI time in r16 and r17; ``make
+       lockstep``
+     - passes (r16): twelve runs, 20.0 s in the sign-off, 39.4 s one after another; the lockstep compares every run up to its first test
+   * - B3
+     - The frame store's write data loads only through ``u_write_gate`` on a
+       tower word, the result store's write data through gates on its own
+       writes, and the bank addresses only on a function access. With the
+       datapath held, a fault-free chip would read 0 against all ones in
+       element 2 and set ``test_fail[0]``. The readout's ``take_select``
+       stays on bank 0, and the jet and candidate words never pass it.
+     - high
+     - The test's accesses join the gate enables and load conditions, the
+       test has its own select of the twelve capture outputs, and these
+       registers stay on the core reset alone.
+     - the whole test on fault-free models, with ``test_fail`` 0
+     - passes (r16): the whole test ends with ``test_fail`` 0 on the RTL and both netlists
+   * - B4
+     - A project script that computed the test's power from the netlist and
+       parasitics would copy the sign-off's power check.
+     - low
+     - The specification bounds the test by one SRAM access a cycle, and the
+       sign-off's own power check measures it with the whole-test run as its
+       workload.
+     - the power check on the final layout of ``trigger_summary`` with the
+       whole-test run, in r16
+     - passes (r16): 33.64 mW over the whole test against 82.53 mW at the peak workload
+   * - B5
+     - A whole test has at most 58,880 failing reads, under the 16-bit
+       count's 65,535, so a saturation branch would be dead and could be
+       neither covered nor mutated.
+     - low
+     - The count has no saturation.
+     - the coverage of ``memory_test``
+     - passes (r16): every line and branch of ``memory_test`` covered
+   * - B6
+     - Found at the compact layout's first global route, not in the reading
+       of the plan. A select of the test's own among the twelve capture
+       outputs takes all 640 bits of the frame banks' capture registers to a
+       second place, so the capture bus crosses the column gaps twice. The
+       compact layout's stitch stage left 1,023 gcell edges short of tracks,
+       877 of them on Metal4 in the column gap, against 1 in release 2.1.
+     - high
+     - The test's bank select steers the frame store's merge in place of the
+       held ``take_select``, through a two-input select on the ten select
+       lines, and only the merged word, the jet word and the candidate word
+       reach the test, which registers the chosen word before the compare.
+     - the stitch stage's global route of both levels in r16, and the whole
+       test on fault-free models
+     - passes (r16): 52 and 0 edges short at the stitch stage, 38 and 3 at the route stage, 0 router violations

@@ -4,10 +4,53 @@ Integration notes
 These notes are for you if you place ``trigger_summary`` in the trigger
 summary ASIC. The block is flat, with no level below it, so its timing views
 are those of one level and no flat timing across a hierarchy applies. Figures
-named r13 come from release 2.0's release run, r11 from release 1.1's and r09
-from release 1.0's, and r14 from the derivative's closing run, all recorded
-with the project's runs. The sections after
-those on the derivative and the releases give release 2.0.
+named r16 come from release 3.0's first full pass, r13 from release 2.0's
+release run, r11 from release 1.1's and r09 from release 1.0's, and r14 from
+the derivative's closing run, all recorded with the project's runs. Release
+3.0 has not had its release run yet. The sections after those on the releases
+give release 2.0 where they name no other.
+
+Release 3.0
+-----------
+
+Release 3.0 adds a built-in test of the twelve SRAMs, which you start and
+read over the register ring (SRAM test, below). With ``test_run`` at 0 the
+block behaves as release 2.0 in every cycle at every port but ``ring_dout``,
+which now brings the test's status out first after each update. No port, pin,
+outline or supply tap changed on either level, so the LEF and the pin table
+of each level equal release 2.1's. The layout inside each outline is new.
+
+What changes for you:
+
+* the ring software: the image is 381 bits, release 2.0's fields move up by
+  140 bits, and ``test_run`` must stay 0 during data taking (Ring software,
+  below);
+* every view but the LEF, the pin table and the SDC: redo chip-level timing,
+  LVS, DRC and the density check with the 3.0 views;
+* production test: run the SRAM test on both chips together, outside data
+  taking, as the SRAM test section describes.
+
+================================ ==================== ====================
+Figure (run r16)                 trigger_summary      compact
+================================ ==================== ====================
+power at the peak workload       82.53 mW             83.34 mW
+power over a whole SRAM test     33.64 mW             not run
+static drop VDD, VSS at peak     11.74, 12.56 mV      12.61, 13.29 mV
+same at 1.25 times peak          14.68, 15.70 mV      15.76, 16.62 mV
+setup slack, slow corner         +0.619 ns            +0.532 ns
+hold slack, fast corner          +0.074 ns            +0.085 ns
+clk mean arrival at the ports    1.938 ns             2.413 ns
+================================ ==================== ====================
+
+``make handoff`` compares each level's views with release 2.1's of the same
+level, kept in ``releases/2.1``, and fails if the LEF or the pin table
+differ. For ``trigger_summary`` in r16 the LEF and the pin table were
+identical, and the Liberty models changed in 744 arcs at each mode and
+corner, with 298 to 304 pins of other attributes, because the clock tree,
+the port buffers and the wiring behind every port are new.
+The compact layout's LEF and pin table were identical to release 2.1's too,
+and its Liberty models changed in 744 arcs, with 356 to 359 pins of other
+attributes. Use each level's own 3.0 views.
 
 Compact derivative
 ------------------
@@ -317,26 +360,26 @@ Static IR drop
 The block's target is a static drop of at most 24 mV (2% of 1.2 V) on each
 rail at 1.25 times peak power, with an ideal supply at the twelve taps. Static
 drop is linear in current, so the same bar is 19.2 mV (1.6%) at peak power,
-and sign-off holds each rail to 1.6% at the workload's power. The worst drop
-of VSS lies near the middle of the logic band under the north edge, and that
-of VDD in the channel between the upper SRAM rows, both far from the east
-and west taps.
+and sign-off holds each rail to 1.6% at the workload's power. In release 3.0
+the worst drop of both rails lies in channel 1 of the SRAM field, near the
+middle of the die, far from the east and west taps.
 
 ====== ================== ============= ======= =====================================
-Rail   At peak (r13)      At 1.25 times Target  Worst cell pin (x, y in um, layer)
+Rail   At peak (r16)      At 1.25 times Target  Worst cell pin (x, y in um)
 ====== ================== ============= ======= =====================================
-VDD    12.05 mV (1.00%)   15.06 mV      24 mV   (1088.7, 578.6), Metal1
-VSS    12.62 mV (1.05%)   15.77 mV      24 mV   (1488.5, 1731.5), Metal1
+VDD    11.74 mV (0.98%)   14.67 mV      24 mV   (1382.0, 503.0)
+VSS    12.56 mV (1.05%)   15.70 mV      24 mV   (1408.3, 506.7)
 ====== ================== ============= ======= =====================================
 
 Any drop in your grid between the pads and the taps adds to these figures.
-At 1.25 times peak power the block leaves 8.9 mV of the 24 mV on VDD and
-8.2 mV on VSS.
+At 1.25 times peak power the block leaves 9.3 mV of the 24 mV on VDD and
+8.3 mV on VSS. Release 2.0 (r13) had 12.05 and 12.62 mV at peak. The compact
+layout has 12.61 and 13.29 mV (r16).
 
 .. figure:: images/ir_drop.png
    :width: 100%
 
-   Static drop of r13 at the workload's power, drawn by ``make
+   Static drop of r16 at the workload's power, drawn by ``make
    handoff-reports`` from the sign-off run's IR results. VDD is on the left
    and the rise of VSS on the right. Each point shows the worst cell pin
    within 7.56 um, on a scale from 0 (dark blue) to 13 mV (red) with a tick
@@ -387,28 +430,40 @@ reset, because that core reset reloads the core from the holding register.
 Register ring
 -------------
 
-The configuration is one image of 241 bits, written over ``ring_din`` on
+The configuration is one image of 381 bits, written over ``ring_din`` on
 ``ring_clk``. Its fields are in the Register ring map of
 :doc:`Interface <interface>`. Write it as follows:
 
-#. Hold ``ring_update`` low and shift the 241 bits in on ``ring_din``, bit 0
+#. Hold ``ring_update`` low and shift the 381 bits in on ``ring_din``, bit 0
    of the map first, one bit at each rising edge of ``ring_clk``.
-#. Hold ``ring_update`` high for exactly one ``ring_clk`` cycle. The shift
-   register holds at that edge and the capture register takes the image.
+#. Hold ``ring_update`` high for exactly one ``ring_clk`` cycle. The control
+   bits (380:111) hold at that edge and the capture register takes them, and
+   the status bits (110:0) load the memory test's status.
 #. Wait about 1 us. The image moves to the holding register as soon as no
    transfer is open and is copied into the core through a two-flop
    synchronizer. The core keeps the copy only if the ring side stays out of
    reset for three ``clk`` cycles after it.
 #. The new configuration applies to every event whose ``tow_sof`` comes after
    the copy. An event that has started keeps the configuration it started
-   with.
+   with. The memory test's control fields act at the copy.
 
-At 20 MHz one image takes 242 cycles, about 12.1 us. An update while a
+At 20 MHz one image takes 382 cycles, about 19.1 us. An update while a
 transfer is open waits in the capture register, and a second one in that time
 replaces it, so you never need to poll. ``ring_dout`` shows bit 0 of the shift
-register, and an update does not clear it, so while you shift the next image
-in the previous one comes out, bit 0 first. Shift the same image twice to
-read it back.
+register. While you shift the next image in, the status of the last update
+comes out first (bits 110:0), followed by the control bits of the image
+before. Shift the same image twice to read the control bits back.
+
+Ring software
+~~~~~~~~~~~~~
+
+Release 3.0 changes the ring software in three places. The image is 381 bits
+in place of 241, and release 2.0's fields sit 140 bits higher, in bits
+380:140. Bits 110:0 of what comes out of ``ring_dout`` after an update are the
+memory test's status, not the previous image. Every image that you write
+during data taking must keep ``test_run`` (bit 111) at 0, because a 1 holds
+the datapath and drops every event in flight. The ring's reset values leave
+``test_run`` at 0 and ``test_select`` at all ones.
 
 After a ring reset the capture and holding registers hold safe values: the
 trigger enable at 0, the chip a count follower, busy level 2, partner wait
@@ -497,23 +552,59 @@ was simulated, and the fault coverage is not known.
 SRAM test
 ---------
 
-The twelve SRAMs have no test in the block. Their wrappers tie the macros'
-BIST pins inactive, so no pin of the block reaches the BIST port and no
-controller drives it. Scan tests the logic up to the macro pins, not through
-them. Production test therefore leaves untested the bit cells, decoders, sense
-amplifiers and write drivers of all twelve macros (368,640 bits), the wires
-between the macro pins and their flops, and the macros' read timing.
+Release 3.0 tests the twelve SRAMs with a built-in March C- test, which you
+start and read over the register ring. It writes and reads every word and bit
+of every macro through the same interface registers, macro pins and capture
+flops as the function, at the functional clock. Releases 2.0 and 2.1 have no
+such test, and their SRAMs stay untested in production.
 
-A functional test can reach most of the frame store from the ports. Frames
-that you send on ``tow_data`` are stored and, when accepted, read back on
-``ro_data`` as they were sent. Eight frames that take all eight slots at
-once (decide none of them before the eighth has arrived), then accepted, write
-and read every bit of frame banks 4 to 9 and words 0 to 47 of each slot in
-banks 0 to 3 with the patterns you choose. The result SRAMs hold computed
-sums, which you control only through the tower data. Words 48 to 63 of each slot in frame banks 0 to 3,
-words 56 to 63 of each slot in the jet SRAM, the top ten bits of its sum
-words and the top six bits of every candidate word are never written in
-operation, so no test through the ports can reach them.
+Run a test as follows, on both chips of a pair together and outside data
+taking, because a chip in test sends no partner frames and its partner would
+flag every event with ``trg_error``:
+
+#. Write an image with ``test_run`` 1, ``test_select`` naming the macros to
+   test (all ones for every macro) and ``test_skip`` 0. The rest of the image
+   is your normal configuration. The datapath is held from the copy on:
+   events in flight are dropped, ``trg_busy`` is 1, and nothing leaves on
+   ``trg_``, ``ptx_`` or ``ro_``.
+#. Wait. A test of all twelve macros takes 117,760 ``clk`` cycles, 0.979 ms
+   at 120.24 MHz. The candidate SRAM alone takes 5,120 cycles and any other
+   macro 10,240.
+#. Write the same image again, then shift any image in and read bits 110:0
+   as they come out. ``test_done`` 1 means the test ran to its end. A test is
+   passed when ``test_done`` is 1 and ``test_fail`` is 0. While
+   ``test_done`` is 0 the test is still running, so repeat this step.
+#. Write an image with ``test_run`` 0. The datapath starts as after a core
+   reset, and ``trg_busy`` falls. Frames are taken from the next edge on.
+
+The status keeps its values until the next test starts or a core reset, so
+you can read it again after step 4.
+
+``test_fail`` names each failing macro, and ``test_fail_count`` counts the
+failing reads. The record gives one failing read: its macro, address, March
+element with the background in bit 3 (0 solid, 1 checkerboard) and the bits
+that differed. To map every failing read of a macro, for a bit map or a
+repair decision, repeat the test with that macro alone in ``test_select`` and
+``test_skip`` 0, 1, 2 and so on. Each test records the failing read whose
+number equals ``test_skip``. Stop when ``test_record_valid`` is 0. A cell
+stuck at 0 or 1 gives four to six failing reads, a stuck bit line four or
+five for every word, and an address fault several for every word it touches,
+so a bit map of a macro with a stuck bit line takes thousands of tests of
+85 us or less each.
+
+A core reset during a test stops it and clears its status, and the core then
+asks the ring side for its holding register, so a test starts again if the
+last image had ``test_run`` 1. A ring reset leaves the test running, and the
+status reads 0 until the core renews the ring side's copy, within 12
+``ring_clk`` cycles.
+
+The test does not cover data retention (it has no pause), linked or
+neighbourhood pattern sensitive coupling faults, most coupling between bits of
+one word beyond the two backgrounds, the bit mask, ``A_DLY`` and the BIST
+pins, which stay tied, or delay faults beyond the functional clock. Scan covers
+the function's logic ahead of the test's select and behind the capture flops.
+The What it detects section of :doc:`Trigger summary processor
+<specification>` gives the list.
 
 Reports
 -------

@@ -31,6 +31,10 @@ r14, compact, first pass               sign-off        +0.606    0         +0.10
 r14, compact, recorded pass            SIGNOFF PASS    +0.668    0         +0.103   1, 24          0                             1,383,266
 r15, release 2.1, trigger_summary      SIGNOFF PASS    +0.364    0         +0.067   136            0                             1,371,062
 r15, release 2.1, compact              SIGNOFF PASS    +0.668    0         +0.103   1, 24          0                             1,383,266
+r16, first netlist, trigger_summary    scan stitched   --        --        --       341            --                            --
+r16, first netlist, compact            scan stitched   +0.586    0         --       1,023          --                            --
+r16, 3.0, trigger_summary              SIGNOFF PASS    +0.619    0         +0.074   52, 38         0                             1,455,664
+r16, 3.0, compact                      SIGNOFF PASS    +0.532    0         +0.085   0, 3           0                             1,477,221
 ====================================== =============== ========= ========= ======== ============== ============================= ================
 
 The synthesis slacks of r01 come from the synthesis tool's ideal-clock report,
@@ -62,3 +66,10 @@ ran the whole sign-off, the latter with ``--record``. r15 is the release run
 of 2.1: ``make signoff`` with the release bars over both levels and ``make
 handoff`` on a clean clone, whose layouts equal r13's and r14's byte for
 byte.
+r16 is the first full pass of release 3.0's memory test: the first netlist
+reached the stitch stage on both levels, where its second read bus
+overflowed the column gaps, and the netlist with the shared merge ran
+through the whole sign-off on both levels with ``--record``; its overflow
+gives the stitch stage's, then the route stage's gcell edges short of
+tracks.
+

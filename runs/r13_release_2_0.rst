@@ -172,11 +172,12 @@ Release 2.0).
 Pictures
 --------
 
-The drop map ``doc/images/ir_drop.png`` was drawn by r13's ``make
-handoff``. The placed and routed pictures (``doc/images/placed.png`` and
+The drop map ``doc/images/r13/ir_drop.png`` was drawn by r13's ``make
+handoff``. The placed and routed pictures (``doc/images/r13/placed.png`` and
 ``routed.png``) were drawn by ``make picture doc/images/placed.png
 picture-routed`` from run H's stitched and final DEF, whose sha256 equal
-r13's.
+r13's, and kept under ``doc/images/r13`` when release 3.0's layout took the
+pictures' own names.
 
 Not run
 -------

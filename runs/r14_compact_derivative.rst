@@ -342,10 +342,10 @@ regions had to be widened for the derivative's east VSS taps, where a mesh
 segment stepped over the first region's edge, and the report now widens them
 in steps until the taps' sum meets the rail current.
 
-.. image:: ../doc/images/trigger_summary_compact_placed.png
+.. image:: ../doc/images/r14/trigger_summary_compact_placed.png
    :alt: Placed layout of trigger_summary_compact
 
-.. image:: ../doc/images/trigger_summary_compact_ir_drop.png
+.. image:: ../doc/images/r14/trigger_summary_compact_ir_drop.png
    :alt: Static drop of VDD (left) and VSS (right) at peak power, 0 to 14 mV
 
 The drop is worst north of the field's west column, farthest from the taps,

@@ -1,14 +1,15 @@
 # trigger_summary
 
 `trigger_summary` is the core of the barrel calorimeter trigger summary ASIC:
-one flat IHP SG13G2 block at 120.24 MHz with 40,661 synthesized standard cells
+one flat IHP SG13G2 block at 120.24 MHz with 44,333 synthesized standard cells
 and 12 SRAM macros. For every level-0-accepted event it takes its
 calorimeter's 48 x 64 grid of tower sums, forms gamma and jet patches,
 exchanges subregion sums with the partner chip across the barrel, subtracts
 the partner side's median jet energy as the pileup density, and gives four
 trigger bits within 80 cycles. On a level-1 accept it reads the frame, the jet
 sums and the gamma candidates out on a 64-bit link, with a header that names
-the sending chip. The specification is in
+the sending chip. A built-in March C- test of the twelve SRAMs is started and
+read over the register ring. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review of the plan in
 [doc/design_review.rst](doc/design_review.rst) and the notes for chip
@@ -26,24 +27,21 @@ build folder, built by the same flow (`make ... LEVEL=trigger_summary_compact`).
 
 ![Routed layout of trigger_summary_compact](doc/images/trigger_summary_compact_routed.png)
 
-This is release 2.1, commit 2654083, built and signed off by the release run
-r15: `make signoff SIGNOFF_FLAGS=--release` and then `make handoff` on a
-clean clone of that commit with an empty build folder, over both levels.
-`trigger_summary` rebuilt to release 2.0's GDS byte for byte, and
-`trigger_summary_compact` ended, like it, in SIGNOFF PASS under the release
-bars with its goals met and every one of the project's own checks passed;
-the hand-off views of both were built, checked and compared, 2.0's with
-release 1.1's and the derivative's with 2.0's (`make signoff` exit 0 after
-8,340 s, then `make handoff` exit 0 after 809 s). CI passed in 1,271 s on a
-clean clone of commit 06dad58, whose sources differ from the release
-commit's only in the IR report's tap regions, one of its broken inputs and
-the records, and in 1,251 s on a clean clone of commit 2c433f3, which adds
-r15's record. Nothing is open in [signoff/pending](signoff/pending); the
-known weaknesses are listed under State. The commits after 2654083 keep the
-metal-only tools' work in each level's build folder and add the records and
-documents of r15, and a shared-lines count and an antenna probe after it
-([runs/r15_release_2_1.rst](runs/r15_release_2_1.rst), After the release);
-none changes the RTL, the flow's stages or a layout.
+Release 3.0, the memory test, is built and has had its first full pass, run
+r16 ([runs/r16_memory_test.rst](runs/r16_memory_test.rst)), but not its
+release run, so it is not released. In r16 both levels ended in SIGNOFF PASS
+with every own check passed, `trigger_summary` after one own check was
+corrected: power 82.53 and 83.34 mW at the peak workload, setup +0.619 and
++0.532 ns, hold +0.074 and +0.085 ns. The hand-off views of both levels were
+built from r16's layouts and compared with release 2.1's, whose LEF and pin
+table they equal. The RTL is frozen for 3.0 at commit ca24092, on which the
+bench, coverage and mutants passed. The release run r17 (`make signoff
+SIGNOFF_FLAGS=--release` and `make handoff` on a clean clone) is open.
+CI passed in 1,446 s on a clean clone of commit e0de25d, whose sources
+differ from the commit that records r16 only in the documents, records and
+pictures. Nothing is open in
+[signoff/pending](signoff/pending); the known weaknesses are listed under
+State. Releases 2.0 and 2.1 are unchanged and stay as released.
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
@@ -51,20 +49,57 @@ none changes the RTL, the flow's stages or a layout.
 | 1.1 | ca96839 | r11 | 1.0 with header word 0 bit 20 set on the leader chip, a metal-only ECO on spare gates; GDS sha256 `f040cc1c...fa11f1627` |
 | 2.0 | 5390088 | r13 | a low-power respin of 1.1, with the same function in every cycle, pins, outline and supply taps; GDS sha256 `38dd8a01...54590942f` |
 | 2.1 | 2654083 | r15 | release 2.0 unchanged, and `trigger_summary_compact`, the same netlist in at most 4.30 mm2 of die; its GDS sha256 `e6320dbc...aec46115` |
+| 3.0 | not released | r16 (first full pass); r17 open | the SRAM test through the register ring on both levels, with release 2.0's function when it is off; outlines, pins, pin order and taps of 2.0 and 2.1 |
 
 A tag may name a release too, but the commit and the run above are what
 identify it.
 
-Releases 1.0 and 1.1 are rebuilt from release 1.1's commit:
-`make release-rebuild` checks commit ca96839 out into a worktree under
-`build/releases/`, runs its own `make signoff` there, which builds release
-1.0 with the fill fix and then the header ECO on its database, and fails
-unless both GDS files equal the sha256 above. Release 1.0 is rebuilt through
-1.1's commit because 1.0's own commit lacks that fix. The worktree has no
-lock folder beside it, so its lock check reads N/A. `RELEASE_GOAL="gds
-eco-gds"` builds the two GDS files alone. Run that way beside run H of r12,
-it gave both GDS files byte for byte (1.0 and 1.1 PASS). The whole goal,
-`make signoff` at ca96839, is what release run r11 ran. It was not run again.
+Releases 2.0 and 2.1 are rebuilt from release 2.1's commit: `make
+release-rebuild` checks commit 2654083 out into a worktree under
+`build/releases/`, runs its own goal there and fails unless both GDS files
+equal the sha256 above. Run once with `RELEASE_GOAL=gds` (1,642 s at 8
+threads, beside the 3.0 work), it gave both GDS files byte for byte:
+
+    release-rebuild: 2.0 trigger_summary PASS, sha256 38dd8a01610d87b9c44ef99f296dcc304e49ce88499ecd8276c9e2254590942f
+    release-rebuild: 2.1 trigger_summary_compact PASS, sha256 e6320dbc37adc6be2990e3c6653b8de2a830fe349c6aec4bd22f9c84aec46115
+
+The default goal, that commit's whole `make signoff`, is what release run r15
+ran; it was not run again. Releases 1.0 and 1.1 are rebuilt from commit
+ca96839 by that commit's own `make release-rebuild`.
+
+## Release 3.0
+
+Release 3.0 adds `memory_test`, a March C- test with a solid and a
+checkerboard background over the SRAMs that `test_select` names: 20
+operations a word, 117,760 cycles (0.98 ms) for all twelve. It reaches the
+macros through two-input selects ahead of the existing interface registers,
+reads through the function's capture registers and, for the frame banks,
+through the frame store's merge, and records the failing read that
+`test_skip` names. Its control and status take the low 140 bits of a 381-bit
+ring image, above which release 2.0's 241 bits sit unchanged. While
+`test_run` is 1 the datapath is held in reset and `trg_busy` is high. With
+`test_run` at 0 the RTL gives release 2.0's value at every port but
+`ring_dout` in every cycle of every bench run up to its first test start
+(`make lockstep`, against commit 798c367).
+
+The bench programs the 381-bit image in every run and reads the status back
+over the ring at every update. It runs one whole test of all twelve SRAMs on
+fault-free models, four faults (a cell stuck at 0 and at 1, a bit line, an
+address that reaches another word) and a `test_skip` walk, and each mode case
+of the interface's table in mid-traffic with an access at the first edge
+after each release. The faults live in the project's own models of the two
+SRAM macros ([tb/macros](tb/macros/README.rst)), which the sign-off uses in
+place of the kit's and `make sram-models` holds to the kit's model.
+
+Both levels keep their outlines, ports, pin order and taps and were laid out
+afresh; their figures are under Targets below, from run r16. A second 640-bit
+read bus for the test's own select overflowed the compact layout's column gap
+at the first global route, so the frame banks share the function's merge
+([runs/r16_memory_test.rst](runs/r16_memory_test.rst)). The fill now works
+on the density check's 20 um step. The test draws 33.64 mW over a whole test
+on `trigger_summary`'s final layout, measured by the sign-off's power check
+with the whole-test run as its workload, against 82.53 mW at the peak
+workload.
 
 ## Release 2.0
 
@@ -96,55 +131,141 @@ The RTL was frozen for 2.0 at commit 798c367.
 
 ## Targets
 
-Figures for 2.0 come from run r13 on commit 5390088, those for the compact
-derivative from the recorded pass of run r14 (layout at commit f1012be, own
-density check at 06dad58), which the release run r15 repeated on the same
-GDS, and those for 1.1 from run r11 on commit ca96839.
-The sign-off figures are in `runs/signoff.csv`.
+Figures for 3.0 come from run r16 (layouts at commit ca24092, sign-off of
+`trigger_summary` at ca24092 and of the derivative at 2f40494), those for 2.0
+from run r13 on commit 5390088, and those for the 2.1 derivative from the
+recorded pass of run r14, which release run r15 repeated on the same GDS.
+Release 1.1's are in run r11. The sign-off figures are in `runs/signoff.csv`.
 
-| Target | Limit | 2.0 (r13) | compact (r14) | 1.1 (r11) |
-|---|---|---|---|---|
-| power at the peak workload (one accept in four, over the frames) | at most 87.8 mW (goal) | 82.78 mW (65.47 internal, 17.24 switching, 0.07 leakage), 19.9% below 1.1 | 82.03 mW (65.41 internal, 16.58 switching, 0.03 leakage) | 103.30 mW (83.57 internal, 19.66 switching, 0.07 leakage) |
-| outputs against release 1.1's RTL, every port and cycle, twelve bench runs | equal | equal, 0 mismatches (`make lockstep`) | the same RTL and synthesized netlist as 2.0 | |
-| pins, pin order, outline against 1.1 (sign-off's frozen check); supply taps (own check) | the same | the same: 0 changes; 12 taps equal | ports and pin order the same (frozen check); pins and outline its own; 12 taps equal to its own abstract | |
-| setup at 120.24 MHz (8.316 ns), slow corner, 5% OCV, 0.25 ns uncertainty | slack >= 0 | +0.364 ns | +0.668 ns | +0.349 ns |
-| hold at every corner, 0.05 ns uncertainty | slack >= 0 | +0.067 ns (fast) | +0.103 ns (fast) | +0.073 ns (fast) |
-| scan shift at 25 MHz | slack >= 0 | setup +27.43 ns, hold +0.067 ns | setup +27.48 ns, hold +0.103 ns | setup +27.15 ns, hold +0.073 ns |
-| level-1 latency, each path against its own figure | at most 80 cycles | 79, 63, 48, 20 | 79, 63, 48, 20 | 79 (partner given up at the wait), 63 (frame closed short), 48 (partner last), 20 (own side last) |
-| frame throughput | at most 192 cycles | 192 | 192 | 192 |
-| static IR drop at peak power, six taps a rail | at most 1.6% (19.2 mV), the 24 mV (2%) target at 1.25 times peak power | VSS 12.62 mV (1.05%), VDD 12.05 mV (1.00%); at 1.25 times 15.77 and 15.06 mV against 24 mV | VSS 13.24 mV (1.10%), VDD 12.76 mV (1.06%); at 1.25 times 16.56 and 15.95 mV against 24 mV | VSS 16.07 mV (1.34%), VDD 15.26 mV (1.27%); at 1.25 times 20.09 and 19.08 mV |
-| antenna, DRC, LVS on the filled GDS | clean | clean: 0 DRC markers, 0 router violations, LVS clean | clean: 0 DRC markers, 0 router violations, LVS clean | clean: 0 DRC markers, 0 router violations, LVS clean |
-| density step between adjacent 100 um windows, Metal1 to Metal5 | at most 25 points | 17.2 points (Metal5) | 23.1 points (Metal5), on a 20 um step with the column gap judged | 18.4 points (Metal5) |
-| decap | at least 5% of cell area, in every 100 um window | 61.7%, every window | 13.45%, every window | 63.0%, every window |
-| spares | at least 1% of instances, within 150 um | 3.51% free, 131.5 um | 3.01% free, 132.2 um | 3.63% free (5 taken), 131.5 um |
-| cells | at most 62,000 | 40,661 synthesized, 61,388 placed with buffers, tree, spares and decap | 40,661 synthesized, 63,160 placed | 38,157 synthesized, 59,185 placed |
-| die area (2.0: outline frozen; compact: its own goal) | 5,585,000 to 5,586,000 um2; compact at most 4,300,000 um2 | 5,585,482 um2 | 4,292,391 um2, against at most 4,300,000 um2 (goal) | 5,585,482 um2 |
-| scan | nine chains | 9 chains of 14,358 flops, 256 bits through every one | 9 chains of 14,358 flops, 256 bits through every one | 9 chains of 14,309 flops, 256 bits through every one |
-| no unknown control output after reset (four-state) | none | none | none | none |
-| final netlist against the RTL, proved | exit 0 | exit 0 | exit 0 | exit 0 (patched RTL) |
-| coverage, lines and branches | at least 90% | 98.5%, 98.3% | 98.5%, 98.3% | 98.3%, 98.0% |
-| mutants, all and control | 85%, 70% | 93.3% (28 of 30), 90.0% (18 of 20) | 93.3% (28 of 30), 90.0% (18 of 20) | 96.7% (29 of 30), 80.0% (16 of 20) in r11; 96.7%, 90.0% with commit 46d8f44 |
-| clock skew of clk at the slow corner, extracted (project's bar) | at most 0.300 ns | 0.252 ns | 0.227 ns | 0.191 ns |
-| port registers' clock arrival (sign-off's clocks check) | within 2% of the period or 300 ps of the mean | port skew 0.063 ns, clock skew figure 0.255 ns | port skew 0.057 ns, clock skew figure 0.279 ns | port skew 0.069 ns, clock skew figure 0.262 ns |
+| Target | Limit | 3.0 (r16) | compact 3.0 (r16) | 2.0 (r13) | compact 2.1 (r14) |
+|---|---|---|---|---|---|
+| power at the peak workload (one accept in four, over the frames) | at most 87.8 mW (goal) | 82.53 mW (65.42 internal, 17.04 switching, 0.07 leakage) | 83.34 mW (66.13 internal, 17.18 switching, 0.03 leakage) | 82.78 mW | 82.03 mW |
+| power over a whole memory test of the twelve SRAMs | below the peak workload's | 33.64 mW (11.19 in the SRAMs) | not run | no test | no test |
+| outputs against release 2.0's RTL, every port but `ring_dout`, every cycle up to each run's first test start, twelve bench runs | equal | equal, 0 mismatches (`make lockstep`) | the same RTL and netlist | equal to 1.1's at every port | the same RTL as 2.0 |
+| pins, pin order, outline (sign-off's frozen check); supply taps (own check) | the same | the same as 1.1's: 0 changes; 12 taps equal | ports and pin order as 2.1's: 0 changes; 12 taps equal to its abstract | the same as 1.1's; 12 taps equal | ports and order as 2.0's; 12 taps equal to its abstract |
+| setup at 120.24 MHz (8.316 ns), slow corner, 5% OCV, 0.25 ns uncertainty | slack >= 0 | +0.619 ns | +0.532 ns | +0.364 ns | +0.668 ns |
+| hold at every corner, 0.05 ns uncertainty | slack >= 0 | +0.074 ns (fast) | +0.085 ns (fast) | +0.067 ns | +0.103 ns |
+| scan shift at 25 MHz | slack >= 0 | setup +25.08 ns, hold +0.074 ns | setup +23.90 ns, hold +0.085 ns | setup +27.43 ns, hold +0.067 ns | setup +27.48 ns, hold +0.103 ns |
+| level-1 latency, each path against its own figure | at most 80 cycles | 79, 63, 48, 20 | 79, 63, 48, 20 | 79, 63, 48, 20 | 79, 63, 48, 20 |
+| frame throughput | at most 192 cycles | 192 | 192 | 192 | 192 |
+| static IR drop at peak power, six taps a rail | at most 1.6% (19.2 mV), the 24 mV (2%) target at 1.25 times peak power | VSS 12.56 mV (1.05%), VDD 11.74 mV (0.98%); at 1.25 times 15.70 and 14.68 mV against 24 mV | VSS 13.29 mV (1.11%), VDD 12.61 mV (1.05%); at 1.25 times 16.62 and 15.76 mV against 24 mV | VSS 12.62 mV, VDD 12.05 mV | VSS 13.24 mV, VDD 12.76 mV |
+| antenna, DRC, LVS on the filled GDS | clean | clean: 0 DRC markers, 0 router violations, LVS clean | clean: 0 DRC markers, 0 router violations, LVS clean | clean | clean |
+| density step between adjacent 100 um windows, Metal1 to Metal5, on a 20 um step with the gaps at every offset | at most 25 points | 18.7 points (Metal3) | 15.8 points (Metal5) | 33.6 points (Metal3) on this check; 17.2 on its 100 um grid | 23.1 points (Metal5) |
+| decap | at least 5% of cell area, in every 100 um window | 53.0%, every window | 9.24%, every window | 61.7% | 13.45% |
+| spares | at least 1% of instances, within 150 um | 3.29% of the final instances, 131.5 um | 2.81% of the final instances, 132.2 um | 3.51%, 131.5 um | 3.01%, 132.2 um |
+| cells | at most 62,000 | 44,333 synthesized, 65,557 placed with buffers, tree, spares and decap | 44,333 synthesized, 67,798 placed | 40,661 synthesized | 40,661 synthesized |
+| die area (outlines frozen) | 5,585,000 to 5,586,000 um2; compact at most 4,300,000 um2 | 5,585,482 um2 | 4,292,391 um2 | 5,585,482 um2 | 4,292,391 um2 |
+| scan | nine chains | 9 chains of 15,237 flops, 256 bits through every one | 9 chains of 15,237 flops, 256 bits through every one | 9 chains of 14,358 flops | 9 chains of 14,358 flops |
+| no unknown control output after reset (four-state) | none | none | none | none | none |
+| final netlist against the RTL, proved | exit 0 | exit 0 | exit 0 | exit 0 | exit 0 |
+| coverage, lines and branches | at least 90% | 98.6%, 98.4% | 98.6%, 98.4% | 98.5%, 98.3% | 98.5%, 98.3% |
+| mutants, all and control | 85%, 70% | 90.0% (27 of 30), 95.0% (19 of 20) | 93.3% (28 of 30), 95.0% (19 of 20) | 93.3%, 90.0% | 93.3%, 90.0% |
+| clock skew of clk at the slow corner, extracted (project's bar) | at most 0.300 ns | 0.257 ns | 0.240 ns | 0.252 ns | 0.227 ns |
+| port registers' clock arrival (sign-off's clocks check) | within 2% of the period or 300 ps of the mean | port skew 0.068 ns, clock skew figure 0.220 ns | port skew 0.157 ns, clock skew figure 0.344 ns | port skew 0.063 ns | port skew 0.057 ns |
 
 Power at the peak workload by part, from `make power-breakdown` on each
 run's power check, with the clock pin of a flop priced at release 1.1's
-5.037 uW (for the derivative, `LEVEL=trigger_summary_compact` on run r14's
-recorded pass):
+5.037 uW:
 
-| Part | 2.0 (r13) | compact (r14) | 1.1 (r11) |
-|---|---|---|---|
-| SRAM macros: 3.45 writes and 0.85 reads a cycle | 35.94 mW | 35.94 mW | 35.94 mW |
-| registers (clock pins and data) | 22.09 mW | 22.22 mW | 37.43 mW |
-| clock tree buffers | 10.36 mW | 10.36 mW | 13.57 mW |
-| clock gates | 1.22 mW (464) | 1.23 mW (464) | 0.73 mW (279) |
-| spare flops and their clock gates | 0.35 mW | 0.31 mW | 1.98 mW |
-| synthesized logic | 3.66 mW | 4.12 mW | 3.98 mW |
-| buffers added by the layout (rebuffering, slew, hold, ports) | 9.11 mW | 7.84 mW | 9.62 mW |
-| fill, decap, ties | 0.05 mW | 0.01 mW | 0.05 mW |
-| total | 82.78 mW | 82.03 mW | 103.30 mW |
+| Part | 3.0 (r16) | 3.0 memory test (r16) | 2.0 (r13) | compact 2.1 (r14) |
+|---|---|---|---|---|
+| SRAM macros | 35.95 mW (3.45 writes and 0.85 reads a cycle) | 11.19 mW (one access a cycle) | 35.94 mW | 35.94 mW |
+| registers (clock pins and data) | 22.58 mW | 8.90 mW | 22.09 mW | 22.22 mW |
+| clock tree buffers | 9.72 mW | 7.77 mW | 10.36 mW | 10.36 mW |
+| clock gates | 1.22 mW (513) | 0.95 mW | 1.22 mW (464) | 1.23 mW (464) |
+| spare flops and their clock gates | 0.35 mW | 0.35 mW | 0.35 mW | 0.31 mW |
+| synthesized logic | 4.18 mW | 0.59 mW | 3.66 mW | 4.12 mW |
+| buffers added by the layout (rebuffering, slew, hold, ports) | 8.48 mW | 3.83 mW | 9.11 mW | 7.84 mW |
+| fill, decap, ties | 0.05 mW | 0.05 mW | 0.05 mW | 0.01 mW |
+| total | 82.53 mW | 33.64 mW | 82.78 mW | 82.03 mW |
 
 ## State
+
+Release 3.0 is open. Done, on both levels unless named:
+
+- the specification of the memory test, its ring map and its mode cases
+  ([doc/specification.rst](doc/specification.rst), Memory test;
+  [doc/interface.rst](doc/interface.rst)), and the model's prediction of
+  every status field;
+- the RTL (`memory_test`, `datapath_reset`, the selects in both stores, the
+  381-bit ring with the status crossing), frozen at commit ca24092, and the
+  sign-off's crossings entries for the status path;
+- the project's SRAM models with faults, held to the kit's model by `make
+  sram-models`, and the bench's new runs and checks within twelve runs;
+- `make lockstep` against release 2.0's RTL up to each run's first test start,
+  with its broken copies;
+- both layouts from the new netlist, keeping outlines, pins, pin order and
+  taps; the fill on the density check's 20 um step, which removes release
+  2.0's Metal3 step where channel 1 crosses the column gaps at its cause (33.6
+  points on 2.0's GDS, 18.7 on 3.0's); one density check for both levels with
+  the gaps judged at every offset;
+- run r16, both levels SIGNOFF PASS with every own check passed, and the
+  test's power on the final layout of `trigger_summary` (33.64 mW over the
+  whole test, against 82.53 mW at the peak workload);
+- the hand-off views of both levels, built from r16's layouts with `make
+  handoff-level` and compared with release 2.1's: LEF and pin table
+  identical on both, 744 Liberty arcs changed at each mode and corner;
+- `make release-rebuild` of releases 2.0 and 2.1 from commit 2654083, run
+  once with both GDS files equal to their sha256; release 2.1's hand-off views
+  kept in [releases/2.1](releases/2.1/README.rst) as the base of 3.0's
+  comparison.
+
+Open in 3.0:
+
+- the release run r17 on a clean clone, with the release bars, `make
+  handoff` and the comparison of both levels' views with release 2.1's, and
+  the CI time of the release commit;
+- the README's and the integration notes' release figures, which name r16
+  until r17 repeats them.
+
+Known weaknesses of 3.0, each with its reason:
+
+- three mutants of r16's draw survive, none of them visible at a port, for
+  the reasons below. A fourth, a wrong bit 35 in the compare's reduction,
+  survived on `trigger_summary` and is caught since commit 2f40494 by the
+  slots run's stuck cell in bit 35 of an unused jet word, as the
+  derivative's mutant run at that commit and a copy of the RTL with the
+  mutant show.
+  - the request synchronizer's first stage without reset: at edge 0 after a
+    core reset `request_synced` rises one edge early, or pulses once if the
+    ring side dropped its request during the reset, and the core copies the
+    same holding register at edge 1 to 3 instead of after its resend, at
+    about edge 15 to 25. The specification gives no earliest edge for that
+    transfer, so both timings are correct at the ports.
+  - `u_frame_store.active` held at 1 in `read_valid`: `bank_ready` is 0
+    whenever `active` is 0, since a read is issued only while active, the last
+    take clears the last ready bit at the edge that clears `active`, and a
+    reset clears both. The RTL asserts this in every cycle, so `read_valid`
+    is the same in every cycle.
+  - `u_median_unit.last_step` without reset: its input is 0 while `busy` is
+    in reset, and every reset spans a clock edge (the synchronizer releases
+    two edges after `rst_n`, a test hold from edge C + 1 to C' + 1), so that
+    edge clears it before `result_valid` leaves reset.
+  - `u_patch_engine.run_phi` without reset: it is read only for a pending
+    region, and the first merged step of a region after reset loads it, at
+    the latest on the completing step itself, so its reset value is never
+    read, as release 1.1's proof showed.
+- a copy of the RTL whose test does not clear `issuing` on a stop passes the
+  bench: the compare pipeline and `test_active` clear anyway, so no port
+  shows it.
+- the status reads 0 after a ring reset until the core renews the ring
+  side's copy, within 12 `ring_clk` cycles, but the bench cannot read it in
+  that time without also transferring the reset control bits, so only the
+  renewal is tested.
+- the bench's twelve runs take 39.4 s one after another in Verilator, against
+  the 40 s that all runs together should stay under, so a new case needs a
+  merge.
+- the test's SRAM power is 11.19 mW over the whole test (r16), above the
+  plan's estimate of under 10 mW for one access a cycle; the test's total
+  stays far below the peak workload's, so the IR sign-off at that workload
+  still bounds it. The IR drop during a test is not run on its own.
+- the test's word register takes the frame store's merged word, whose
+  buffers switch with every readout word, so the held unit still adds
+  buffer power at the peak workload (0.70 mW on buffers counted to
+  `u_memory_test` in r16's breakdown).
+- CI took 1,446 s on commit e0de25d against its 20-minute aim (1,251 s for
+  release 2.1). The bench, mutants and coverage took 992 s of it, beside the
+  derivative's layout steps, since every bench pass now takes about 40 s.
 
 Release 2.0 is closed: it is specified, built from the RTL to its filled
 GDS, signed off under the release bars with the power goal met, and its
@@ -207,10 +328,14 @@ Known weaknesses, each listed with its reason:
 - release 2.0's level keeps the density check's 100 um grid, on which it was
   released. On the derivative's 20 um step, 2.0's GDS has 13 pairs of
   windows over 25 points on Metal3 (up to 33.6, where channel 1 crosses the
-  column gaps) and one on Metal2 (26.2); its layout stays as released.
+  column gaps) and one on Metal2 (26.2); its layout stays as released. In
+  3.0 the check judges both levels on the 20 um step, with the gaps at every
+  offset (28 pairs over 25 on 2.0's GDS), and the fill's cause is removed.
 - the derivative's density check aligns the column gap's own windows with
   its west edge only, and compares them only with windows one whole window
   along or across the gap, not with the grid windows offset beside them.
+  Closed in 3.0: each gap and channel has a grid of its own at every offset
+  of the step, with a broken input that only those offsets catch.
 - the sign-off's extraction gives much more resistance than the flow's on
   clock nets with many vias (177.6 ps of slew against the flow's 96.5 ps on
   one pin of run r14's first pass), so the flow's clock slew figures only
@@ -308,8 +433,9 @@ their versions and the step that each runs are listed in
 | `make power-breakdown-fail` | shows that the breakdown fails on broken copies of the sign-off folder |
 | `make abstract ABSTRACT_DEF=...` | rewrites [signoff/release_1.1_abstract.def](signoff/release_1.1_abstract.def) from release 1.1's final DEF, with the outline, rows and pins that the sign-off's frozen check holds 2.0 to |
 | `make check-taps` | compares the twelve supply taps of the final layout with that abstract, which the frozen check does not (part of `make checks`) |
+| `make bank-register-slack` | the worst setup slack at placement into each group of SRAM interface registers, the readout's frame word and the memory test's word, on placement estimates at the slow corner |
 | `make worst-paths` | the five worst setup paths at the slow corner and hold paths at the fast corner, on the sign-off's parasitics |
-| `make handoff` | for each level in turn, the hand-off views and reports of [doc/integration.rst](doc/integration.rst), each checked against its layout, and their changes: `trigger_summary`'s from release 1.1's views in [releases/1.1](releases/1.1), which its LEF and pin table must equal, and the derivative's from `trigger_summary`'s; `make handoff-level LEVEL=...` builds one level; the IR and density reports name in their headers the run of `HANDOFF_REPORTS_RUN`, by default r13 and r14, whose layouts the releases keep |
+| `make handoff` | for each level in turn, the hand-off views and reports of [doc/integration.rst](doc/integration.rst), each checked against its layout, and their changes: each level's from release 2.1's views of the same level in [releases/2.1](releases/2.1/README.rst), whose LEF and pin table it must equal; `make handoff-level LEVEL=...` builds one level; the IR and density reports name in their headers the run of `HANDOFF_REPORTS_RUN`, by default r17, the release run of 3.0 |
 | `make handoff-check-fail`, `make handoff-compare-fail` | show that the hand-off checks and the comparison fail on broken copies |
 | `make spare-search`, `make spare-search-fail` | the nearest free spare group of each kind for named registers or points, on the final database, for a metal-only change; and its broken copies |
 | `make refill`, `make refill-fail` | the fill of a metal-only change, taken off and put back only near changed wires; and its broken inputs |
