@@ -298,6 +298,29 @@ functional constraints, so its +0.028 ns on ``tow_data[108]`` stands beside
 the sign-off's +0.074 ns. The compact layout's worst hold paths are scan
 links into the SRAM interface registers.
 
+Release bars on trigger_summary
+-------------------------------
+
+After the record commit, ``signoff run signoff/trigger_summary.toml --release
+--out build/signoff/release_probe_main -j 12`` ran on the same layout of
+``trigger_summary`` with the bench of commit 2f40494. It is not the release
+run: the layout was not rebuilt on a clean clone, and the derivative was not
+run this way.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2464 s
+           note: survivor 0 (all): rtl/patch_engine.sv:902: u_patch_engine.run_phi is never reset
+           note: survivor 15 (all): rtl/synchronizer.sv:14: u_config_ring.u_request_sync.first_stage is never reset
+           note: survivor 99 (control): rtl/frame_store.sv:239: u_frame_store.active stuck at 1 in 'active & |(bank_ready & take_select)', in the logic of u_frame_store.read_valid
+   PASS  drc          3 of 3 items passed, 3037 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS trigger_summary: 31 passed; not applicable: rebuilt, levels, faults
+
+Survivor 7 is caught here too (28 of 30), and the figures lie within 2% of
+the ones that r16 recorded.
+
 Pictures
 --------
 

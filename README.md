@@ -34,7 +34,10 @@ with every own check passed, `trigger_summary` after one own check was
 corrected: power 82.53 and 83.34 mW at the peak workload, setup +0.619 and
 +0.532 ns, hold +0.074 and +0.085 ns. The hand-off views of both levels were
 built from r16's layouts and compared with release 2.1's, whose LEF and pin
-table they equal. The RTL is frozen for 3.0 at commit ca24092, on which the
+table they equal. A sign-off of `trigger_summary` under the release bars on
+r16's layout, after the record, also ended in SIGNOFF PASS, with its figures
+within 2% of r16's; it is not the release run. The RTL is frozen for 3.0 at
+commit ca24092, on which the
 bench, coverage and mutants passed. The release run r17 (`make signoff
 SIGNOFF_FLAGS=--release` and `make handoff` on a clean clone) is open.
 CI passed in 1,446 s on a clean clone of commit e0de25d, whose sources
@@ -224,8 +227,8 @@ Known weaknesses of 3.0, each with its reason:
   the reasons below. A fourth, a wrong bit 35 in the compare's reduction,
   survived on `trigger_summary` and is caught since commit 2f40494 by the
   slots run's stuck cell in bit 35 of an unused jet word, as the
-  derivative's mutant run at that commit and a copy of the RTL with the
-  mutant show.
+  derivative's mutant run at that commit, `trigger_summary`'s sign-off under
+  the release bars after r16, and a copy of the RTL with the mutant show.
   - the request synchronizer's first stage without reset: at edge 0 after a
     core reset `request_synced` rises one edge early, or pulses once if the
     ring side dropped its request during the reset, and the core copies the
