@@ -124,8 +124,9 @@ Findings
        that arrives during the follower's previous frame is taken as that
        frame's, so every event realigns and then times out.
      - high
-     - A header pairs with the own frame start nearest in time within 96
-       cycles, and is held for a frame that has not started yet.
+     - A header pairs with the latest own frame start at most 96 cycles before
+       it that has no partner yet, else with the first one at most 96 cycles
+       after it, and is held until then.
      - bench run ``test=pairing``: partner 40 cycles ahead and 40 behind; every
        event keeps its median.
      - passes
@@ -169,8 +170,10 @@ Findings
      - An early ``tow_sof`` while a complete event waits for its partner puts a
        third event in flight, and its configuration overwrites another's.
      - medium
-     - Short events wait in a queue of eight without configuration; overflow
-       takes a count, gives no ``trg_valid`` and flags the next event.
+     - Short events hand their configuration entry back when they close, and
+       wait in a queue of eight with only their counts, flags and trigger
+       enable. An overflow takes a count, gives no ``trg_valid`` and flags the
+       next event.
      - bench runs ``test=ring`` (three events in flight, each with its own
        configuration) and ``test=frames`` (ten cut frames while one waits for
        its partner, with the queue overflow).

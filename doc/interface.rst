@@ -92,15 +92,19 @@ Partner link
 ~~~~~~~~~~~~
 
 A partner frame is one header word and 96 sum words, each with ``valid`` high.
-The header has ``sof`` high and carries the sender's pairing count in bits 15:0
-and the constant 0xA55A in bits 31:16. Sum word w carries subregion 2w in bits
-15:0 and subregion 2w + 1 in bits 31:16. The block sends the header within
-twelve cycles after the frame's ``tow_sof`` and the six words of each subregion
-row within 12 cycles after the row's last tower word, so a partner frame ends
-about 10 cycles after the own frame. A received header with another constant is
-ignored with its frame. A received frame that has fewer than 96 sum words when
-the next header arrives is cut short; sum words beyond 96, and words before the
-first header after a reset, are dropped.
+The header has ``sof`` high and carries the constant 0xA55A in bits 31:16. In
+bits 15:0 it carries the pairing count that the event had at its ``tow_sof``,
+before any alignment by the header paired with it. Sum word w carries
+subregion 2w in bits 15:0 and subregion 2w + 1 in bits 31:16. The block sends
+the header within twelve cycles after the frame's ``tow_sof``, and each sum
+word as soon as its 32 towers are in, at the latest 12 cycles after the row's
+last tower word, so a partner frame ends about 10 cycles after the own frame.
+A frame that closes short sends only sum words whose 32 towers are in, and any
+of them may be dropped once it has closed. A received header with another
+constant still cuts short a frame in progress and drops a held header, and is
+then ignored with its frame. A received frame that has fewer than 96 sum words when the next header
+arrives is cut short; sum words beyond 96, and words before the first header
+after a reset, are dropped.
 
 A partner sends at the pace of its own tower stream, six sum words for every 12
 tower words. A faster partner cannot corrupt the block. While a median search
@@ -130,9 +134,12 @@ Header word 0:
 Bits    Field
 ======= ===================================================================
 63:48   local count
-47:32   pairing count after alignment
+47:32   pairing count after alignment, for a short event the count at its
+        ``tow_sof``
 31:24   flags, bit 24 upward: stored, short, long, partner missing, partner
-        late, count mismatch, trigger enable, queue overflow
+        late, count mismatch, trigger enable, queue overflow. The trigger
+        enable is that of the copy the event took at its ``tow_sof``, also for
+        a short event.
 23:21   0
 20      ``count_leader`` of the core's configuration when the word enters the
         output stage, so 1 on the leader chip (release 1.0 sends 0)
@@ -175,9 +182,12 @@ Trigger and level-1
 ``tow_sof``; ``trg_event``, the four trigger bits and ``trg_error`` are valid
 with it and 0 otherwise. A decision is a one-cycle ``l1_valid`` pulse with
 ``l1_accept`` and ``l1_event``. It applies to the oldest waiting event whose
-tag is ``l1_event``. Waiting events older than that one are retired as missing
-decisions, and their slots freed. An accept puts the event into the readout
-queue; a reject frees its slot.
+tag is ``l1_event``. An event enters the waiting list at the edge that launches
+its ``trg_valid``. A decision sampled at that edge or later can find it, and
+one sampled earlier acts before it enters. Waiting events older than the one
+that a decision applies to are retired as missing decisions, and their slots
+freed. An accept puts the event into the readout queue; a reject frees its
+slot.
 
 Register ring map
 -----------------
@@ -229,9 +239,11 @@ in its register.
 Errors
 ------
 
-``trg_error`` is set for an event that is short, follows stray words, has a
-missing, late or mismatched partner frame, or follows a short event that got no
-``trg_valid`` because the short queue was full.
+``trg_error`` is set for an event that is short, follows stray words, or has a
+missing, late or mismatched partner frame. When a short event gets no
+``trg_valid`` because the short queue is full, ``trg_error`` and the
+queue-overflow flag are set for the next event in ``tow_sof`` order that gives
+a ``trg_valid``.
 
 Where requests meet
 -------------------
@@ -249,8 +261,14 @@ a decision whose tag matches no waiting event   counted in header word 0 bits 7:
 a decision while the tag matches two waiting    the older takes it
 events
 a ninth event while eight await decisions       the oldest waiting event is retired as a missing decision
-an accept while the readout queue (16) is full  the event is dropped, its slot freed, and the loss counted
-                                                in the next header
+an accept while the readout queue (16) is full  the event is dropped, its slot freed, and the loss
+                                                counted in the next header. The queue holds 16 accepted
+                                                events besides the one being read out, which leaves it
+                                                once the last word of the event before has entered the
+                                                output stage (output or skid register)
+a decision-counter increment at the edge where  it goes into that header or the next, never both
+a header takes the counters (header word 0
+bits 15:0, word 1 bits 49:42)
 ``ring_update`` while a request is open         the image waits in the capture register and is
                                                 transferred after the open request; a second update in
                                                 that time replaces it
@@ -270,7 +288,12 @@ mismatched
 a partner sum word while the 34 places behind   the word is dropped and its frame counts as missing; the
 a median search are taken                       next partner frame pairs and is searched normally
 a partner header 96 cycles or less from two     it pairs with the earlier frame if that one has no
-own frame starts                                partner yet
+own frame starts                                partner yet, and otherwise waits for the later. A
+                                                ``tow_sof`` at the header's edge counts as before it, so
+                                                a header at the later frame's edge pairs with that
+                                                frame. A header that arrives while another waits
+                                                replaces it, at the later frame's edge too, and the held
+                                                one is dropped with its frame
 an early ``tow_sof`` while a complete event     the cut frame waits as a short event in a queue of
 waits for its partner                           eight and triggers after it
 ``test_run`` set in mid-traffic                 as a core reset of the datapath in mid-frame, from edge

@@ -84,14 +84,22 @@ header of the partner frame that is paired with an own frame carries a count
 other than the own pairing count, the event is mismatched. The leader keeps its
 counts. The follower takes the partner's count as the pairing count of this
 event, and counts on from it, so a reset or a lost frame on one chip costs one
-event and not every later one. Both counts appear in the readout header.
+event and not every later one. Both counts appear in the readout header. A
+short event's readout header carries the pairing count it had at its
+``tow_sof``. A mismatched header paired with it at its ``tow_sof`` or while
+its frame is open still aligns a follower's later counts. A header that comes
+after a short frame has closed is dropped with its frame and aligns nothing.
 
-A partner header is paired with an own frame by time, measured at the ports.
-It pairs with the latest own ``tow_sof`` at most 96 cycles before it, if that
-own frame has no partner yet. Otherwise it pairs with the first own ``tow_sof``
-at most 96 cycles after it, and is held until then. A header that pairs with no
-own frame is dropped with its frame. A follower whose stream runs up to 96
-cycles behind or ahead of the leader therefore pairs the right frames.
+A partner header is paired with an own frame by time, measured at the ports. A
+``tow_sof`` at the same edge as the header counts as before it. The header
+pairs with the latest own ``tow_sof`` at most 96 cycles before it, if that own
+frame has no partner yet. Otherwise it pairs with the first own ``tow_sof`` at
+most 96 cycles after it, and is held until then. A header that arrives while
+another is held replaces it, and the held one is dropped with its frame. This
+holds at the edge of the own ``tow_sof`` that the held one waits for too, so the
+new header pairs with that frame. A header that pairs with no own frame is
+dropped with its frame. A follower whose stream runs up to 96 cycles behind or
+ahead of the leader therefore pairs the right frames.
 
 A complete own frame whose last word arrives at port cycle L waits for its
 paired partner frame until cycle L + W, where W is the event's partner wait
@@ -126,11 +134,14 @@ Trigger output order
 ``trg_valid`` pulses once for every event, in the order of the events'
 ``tow_sof``. At most two complete events are in flight between ``tow_sof`` and
 ``trg_valid``, because a complete frame takes 192 cycles and its trigger leaves
-at most 80 cycles after its last word. Short events carry no configuration and
-no partner state, and wait in a queue of eight behind the complete event ahead
-of them. When that queue is full, a further short event still takes a local
-count, gives no ``trg_valid``, and sets ``trg_error`` on the next ``trg_valid``;
-the level-1 system sees the gap in ``trg_event``.
+at most 80 cycles after its last word. A short event hands its configuration
+entry back when it closes and keeps only its counts, its flags and the trigger
+enable of the copy it took at its ``tow_sof``. Short events wait in a queue of
+eight behind the complete event ahead of them. When that queue is full, a
+further short event still takes a local count but gives no ``trg_valid``. It
+sets ``trg_error`` and the queue-overflow flag of the next event in ``tow_sof``
+order that gives a ``trg_valid``, and the level-1 system sees the gap in
+``trg_event``.
 
 Configuration
 -------------
@@ -315,7 +326,10 @@ filling. While a search runs, the receiver passes the next frame's first
 subregion row, which only fills its row buffer, and holds the later words in 34
 places: the 32-word queue, its head register and the vertical sum register. A
 search starts 4 cycles after a frame's last sum word is at the port when no
-word waits ahead of it, and runs 37 cycles. A partner at its pace starts each
+word waits ahead of it, and runs 37 cycles. No search runs for a frame whose
+event no longer waits for it (given up, closed short, mismatched or never
+paired). For a frame whose event gives it up within two cycles of its last sum
+word, the search may run or not. A partner at its pace starts each
 frame about 20 cycles after the last sum of the previous one, so part of the
 next frame's second row waits, but the queue is empty again long before that
 frame ends. One frame at the full link rate after a search that started on
@@ -376,11 +390,13 @@ data leaves the macro 6.4 to 6.6 ns after the clock at the slow corner, so
 every ``A_DOUT`` bit is captured by a flop next to the macro, with no logic
 between.
 
-A slot is taken by each new frame at its ``tow_sof``, held until a reject, a
-missing decision or the end of its readout, and freed then. A short frame frees
-its slot when it closes. When no slot is free the frame is still triggered but
-not stored. ``trg_busy`` is high while the free slots are at or below the
-ring's busy level.
+A slot is taken by each new frame at its ``tow_sof`` and held until a reject,
+a missing decision or the end of its readout frees it. A read-out event frees
+its slot at the edge after its last word enters the output stage, and
+``trg_busy`` shows a change of the free slots one edge after it. A short frame
+frees its slot when it closes. When no slot is free the frame is still
+triggered but not stored. ``trg_busy`` is high while the free slots are at or
+below the ring's busy level.
 
 Memory test
 -----------
