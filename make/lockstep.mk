@@ -1,12 +1,17 @@
 # Lockstep of the current RTL with release 2.0
 
 # Release 2.0's RTL, exactly as released (commit 798c367); the memory test's RTL must match it at every output but
-# ring_dout, whose image now starts with the test's status, in every cycle of each run up to its first test start
+# ring_dout, whose image now starts with the test's status, in every cycle of each run up to its first test start.
+# One exception: release 2.0 lets a partner frame whose event has ended act on a later event, so the pairing run
+# compares only up to its last two cases, which show that fault. The bench raises ended_event_cases at their start.
 LOCKSTEP_REFERENCE := 798c36732ae162e2101e1a3cd342872be0bdcd55
 LOCKSTEP_EXCLUDE := ring_dout
 
 # Core-side pending copy of test_run, below the top; its first rise closes the window, and none compares to the end
 LOCKSTEP_START ?= u_config_ring.test_run
+
+# Bench flag whose first rise also closes the window, whichever comes first; none leaves only LOCKSTEP_START
+LOCKSTEP_BENCH_START ?= trigger_summary_tb.ended_event_cases
 
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_PERIOD_NS ?= 8.316
@@ -35,7 +40,7 @@ LOCKSTEP_DELAYED_START = $(if $(filter none,$(LOCKSTEP_START)),none,u_undelayed.
 # Run every bench run on both copies side by side, and fail on any compared output that differs in the window
 lockstep: checks-force
 	@rm -rf $(LOCKSTEP_DIR)/sources
-	$(LOCKSTEP_SOURCES) --start $(LOCKSTEP_START) --out $(LOCKSTEP_DIR)/sources
+	$(LOCKSTEP_SOURCES) --start $(LOCKSTEP_START) --start $(LOCKSTEP_BENCH_START) --out $(LOCKSTEP_DIR)/sources
 	$(LOCKSTEP_RUNS) --sources $(LOCKSTEP_DIR)/sources/design.f --work $(LOCKSTEP_DIR)/runs
 
 # Show that the check fails on copies of the RTL with one output delayed by a cycle, and names that output
@@ -49,7 +54,8 @@ lockstep-fail: checks-force
 	    echo "lockstep-fail: $$output delayed, in $$folder, log in $$folder.log"; \
 	    rm -rf $$folder/rtl $$folder/sources; \
 	    ( $(PYTHON) tests/lockstep/delay_output.py --output "$$output" --out $$folder/rtl && \
-	      $(LOCKSTEP_SOURCES) --start $(LOCKSTEP_DELAYED_START) --current $$folder/rtl --out $$folder/sources && \
+	      $(LOCKSTEP_SOURCES) --start $(LOCKSTEP_DELAYED_START) --start $(LOCKSTEP_BENCH_START) --current $$folder/rtl \
+	          --out $$folder/sources && \
 	      $(LOCKSTEP_RUNS) --sources $$folder/sources/design.f --work $$folder/runs --expect-mismatch "$$output" \
 	    ) > $$folder.log 2>&1 & pids="$$pids $$!"; \
 	done; \
@@ -58,7 +64,8 @@ lockstep-fail: checks-force
 	rm -rf $$folder/rtl $$folder/sources; \
 	( $(PYTHON) tests/lockstep/late_release.py --net $(LOCKSTEP_DATAPATH_RESET) --core-reset $(LOCKSTEP_CORE_RESET) \
 	      $(addprefix --keep ,$(LOCKSTEP_RESET_KEEP)) --out $$folder/rtl && \
-	  $(LOCKSTEP_SOURCES) --start $(LOCKSTEP_START) --current $$folder/rtl --out $$folder/sources && \
+	  $(LOCKSTEP_SOURCES) --start $(LOCKSTEP_START) --start $(LOCKSTEP_BENCH_START) --current $$folder/rtl \
+	      --out $$folder/sources && \
 	  $(LOCKSTEP_RUNS) --sources $$folder/sources/design.f --work $$folder/runs --expect-mismatch any \
 	) > $$folder.log 2>&1 & pids="$$pids $$!"; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \

@@ -267,6 +267,10 @@ module partner_rx (
   logic        result_valid;
   logic        result_entry;
   logic        result_generation;
+  logic        done_alive;
+  logic        search_named;
+  logic        search_alive;
+  logic        result_alive;
 
   // Resolve the head event
   logic       head_live;
@@ -278,7 +282,7 @@ module partner_rx (
   assign head_live   = event_live[head_entry] & event_complete[head_entry];
   assign head_result = (result_valid & (result_entry == head_entry)
                         & (result_generation == event_generation[head_entry]))
-                     | (median_valid & (search_entry == head_entry)
+                     | (median_valid & search_named & (search_entry == head_entry)
                         & (search_generation == event_generation[head_entry]));
 
   always_comb begin
@@ -547,6 +551,14 @@ module partner_rx (
     end else begin
       if (sum_word) begin
         receive_count <= receive_count + 7'd1;
+      end
+
+      // Drop the owner once its event has ended
+      // An entry's generation has one bit, so after two more starts the old
+      // name would fit an unrelated event. A name is cleared in the cycle
+      // after its event ends, before a second start can reuse it.
+      if (receive_paired && !owner_alive) begin
+        receive_paired <= 1'b0;
       end
       if (queue_overflow) begin
         receive_corrupt <= 1'b1;
@@ -840,7 +852,13 @@ module partner_rx (
   assign patch_write  = vertical_advance & (vertical_row != 4'd0);
   assign patch_row    = vertical_row - 4'd1;
   assign patch_last   = patch_write & (vertical_row == 4'd15) & (vertical_slot == 3'd5);
-  assign search_start = patch_last & done_valid;
+  assign search_start = patch_last & done_valid & done_alive;
+
+  // Check that a tagged event still waits
+  assign done_alive   = event_live[done_entry] & (event_generation[done_entry] == done_generation);
+  assign search_alive = search_named & event_live[search_entry]
+                      & (event_generation[search_entry] == search_generation);
+  assign result_alive = event_live[result_entry] & (event_generation[result_entry] == result_generation);
 
   // Note the owner of a frame whose last word was queued
   // The owner is read a cycle after the last word, once a pairing made in
@@ -857,7 +875,7 @@ module partner_rx (
         done_valid      <= owner_alive & ~receive_corrupt & ~event_mismatch[receive_owner];
         done_entry      <= receive_owner;
         done_generation <= receive_generation;
-      end else if (patch_last) begin
+      end else if (patch_last || !done_alive) begin
         done_valid <= 1'b0;
       end
     end
@@ -866,11 +884,15 @@ module partner_rx (
   // Remember whose search runs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      search_named      <= 1'b0;
       search_entry      <= 1'b0;
       search_generation <= 1'b0;
     end else if (search_start) begin
+      search_named      <= 1'b1;
       search_entry      <= done_entry;
       search_generation <= done_generation;
+    end else if (!search_alive) begin
+      search_named <= 1'b0;
     end
   end
 
@@ -897,11 +919,6 @@ module partner_rx (
   );
 
   // Hold the last search result for its event
-  logic search_alive;
-
-  assign search_alive = event_live[search_entry]
-                      & (event_generation[search_entry] == search_generation);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid      <= 1'b0;
@@ -911,7 +928,7 @@ module partner_rx (
       result_valid      <= search_alive & ~(resolve & (head_entry == search_entry));
       result_entry      <= search_entry;
       result_generation <= search_generation;
-    end else if (!live_next[result_entry] || (resolve && head_entry == result_entry)) begin
+    end else if (!live_next[result_entry] || !result_alive || (resolve && head_entry == result_entry)) begin
       result_valid <= 1'b0;
     end
   end

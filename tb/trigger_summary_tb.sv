@@ -349,13 +349,21 @@ module trigger_summary_tb;
     decisions.insert(position, item);
   endtask
 
-  // Policies: 0 every fourth, 1 all, 2 none, 3 random half, 4 alternate
+  // Triggers that policy 5 accepts, numbered as l1_seen counts them
+  int l1_accept_list[$];
+
+  // Policies: 0 every fourth, 1 all, 2 none, 3 random half, 4 alternate, 5 the listed triggers
   function automatic bit policy_accept(int count);
     case (l1_policy)
       0: return (count % 4) == 3;
       1: return 1;
       2: return 0;
       3: return (rand_next() % 2) == 0;
+      5: begin
+        foreach (l1_accept_list[i])
+          if (l1_accept_list[i] == count) return 1;
+        return 0;
+      end
       default: return (count % 2) == 0;
     endcase
   endfunction
@@ -729,6 +737,28 @@ module trigger_summary_tb;
 
   ptx_word_t ptx_expected[$];
 
+  // Outcome of one event that a case states, checked at its trigger and, when accepted, in its header
+  typedef struct {
+    int sof_cycle;
+    int trg_cycle;
+    bit error;
+    bit header;
+    bit [7:0] flags;
+    int median;
+    int npatches;
+    bit trg_seen;
+    bit flags_seen;
+    bit median_seen;
+  } outcome_t;
+
+  outcome_t outcomes[$];
+
+  // Rises at the first case in which release 2.0's outputs differ, where the lockstep check stops comparing
+  bit ended_event_cases = 0;
+
+  // Set when a ring write in the background has ended
+  bit ring_written = 0;
+
   // ---------------------------------------------------------------------------------------------
   // Scoreboard functions
   // ---------------------------------------------------------------------------------------------
@@ -773,6 +803,67 @@ module trigger_summary_tb;
         end
       list.delete(pick);
     end
+  endfunction
+
+  // Note an outcome that a case states
+  function automatic void expect_outcome(int sof_cycle, int trg_cycle, bit error, bit header = 0, bit [7:0] flags = 0,
+                                         int median = 0, int npatches = 0);
+    outcome_t item;
+    item = '{default: 0};
+    item.sof_cycle = sof_cycle;
+    item.trg_cycle = trg_cycle;
+    item.error = error;
+    item.header = header;
+    item.flags = flags;
+    item.median = median;
+    item.npatches = npatches;
+    outcomes.push_back(item);
+  endfunction
+
+  // Check the trigger edge and trg_error of an event with a stated outcome
+  function automatic void check_outcome_trigger(event_c e, int at);
+    foreach (outcomes[i]) begin
+      if (outcomes[i].sof_cycle != e.sof_cycle) continue;
+      outcomes[i].trg_seen = 1;
+      if (at != outcomes[i].trg_cycle || trg_error !== outcomes[i].error)
+        fail($sformatf("event %0d: trg_valid at edge %0d with trg_error %b, expected at edge %0d with trg_error %b",
+                       e.local_count, at, trg_error, outcomes[i].trg_cycle, outcomes[i].error));
+    end
+  endfunction
+
+  // Check the header flags, median and patch count of an event with a stated outcome
+  function automatic void check_outcome_header(event_c e, int index);
+    foreach (outcomes[i]) begin
+      if (outcomes[i].sof_cycle != e.sof_cycle || !outcomes[i].header) continue;
+      if (index == 0) begin
+        outcomes[i].flags_seen = 1;
+        if (ro_data[31:24] !== outcomes[i].flags)
+          fail($sformatf("event %0d: header word 0 flags %h, expected %h", e.local_count, ro_data[31:24],
+                         outcomes[i].flags));
+      end
+      if (index == 1) begin
+        outcomes[i].median_seen = 1;
+        if (ro_data[17:0] !== outcomes[i].median[17:0] || ro_data[25:18] !== outcomes[i].npatches[7:0])
+          fail($sformatf("event %0d: header word 1 median %0d with N %0d, expected %0d with N %0d", e.local_count,
+                         ro_data[17:0], ro_data[25:18], outcomes[i].median, outcomes[i].npatches));
+      end
+    end
+  endfunction
+
+  // Fail an outcome that the ports never showed, then forget them all
+  function automatic void check_outcomes_seen();
+    int headers;
+    headers = 0;
+    foreach (outcomes[i]) begin
+      if (outcomes[i].header) headers++;
+      if (!outcomes[i].trg_seen)
+        fail($sformatf("no trg_valid for the event started at edge %0d", outcomes[i].sof_cycle));
+      else if (outcomes[i].header && !(outcomes[i].flags_seen && outcomes[i].median_seen))
+        fail($sformatf("no readout header for the event started at edge %0d", outcomes[i].sof_cycle));
+    end
+    $display("[%0d] outcomes: %0d events checked at their trigger, %0d of them in their header", cyc, outcomes.size(),
+             headers);
+    outcomes = {};
   endfunction
 
   // Configuration that a frame starting at edge start takes
@@ -1345,6 +1436,7 @@ module trigger_summary_tb;
     e.evaluate();
     e.triggered = 1;
     e.trg_cycle = at;
+    check_outcome_trigger(e, at);
 
     // Compare with the expected event
     if (trg_event !== e.local_count[3:0] || got_bits !== e.bits || trg_error !== e.error)
@@ -1625,6 +1717,7 @@ module trigger_summary_tb;
         fail($sformatf("event %0d readout word %0d: expected %h, got %h", e.local_count, ro_index, expected & mask,
                        ro_data & mask));
       if (e.reference_index >= 0) check_reference_word(e, ro_index);
+      if (ro_index <= 1) check_outcome_header(e, ro_index);
       if (ro_last !== (ro_index == e.length() - 1))
         fail($sformatf("event %0d readout word %0d: ro_last %b", e.local_count, ro_index, ro_last));
     end
@@ -2737,6 +2830,86 @@ module trigger_summary_tb;
     wait_until(next_at);
     drain();
     quiet_after = -1;
+
+    // Keep last: release 2.0 fails these, and the lockstep comparison with it ends at their start
+    partner_frames_after_their_event();
+  endtask
+
+  // Partner frames that outlive their own event. Only the events whose headers are checked are accepted.
+  task automatic partner_frames_after_their_event();
+    tower_plan plan;
+    frame_data partner;
+    int base;
+    int count;
+    int last;
+    int median;
+    int npatches;
+    int edge0;
+
+    // Follower at wait 70
+    ended_event_cases = 1'b1;
+    l1_policy = 5;
+    partner_follower = 0;
+    ring_write(standard_image(0, 70));
+    wait_cycles(CFG_WINDOW + 10);
+
+    // Partner reset after 20 sums of event n, no partner frames for n + 1 to n + 3, then n + 4's on time
+    $display("[%0d] pairing: partner reset after 20 sums of a frame, three frames without one, then one on time", cyc);
+    base = cyc + 10;
+    count = pair_next;
+    for (int i = 0; i < 5; i++) begin
+      plan = plan_frame(base + 192 * i, 1460 + i, KIND_CENTRAL);
+      if (i == 0) plan_partner_follow(plan, 6, 1470, KIND_CENTRAL, 20, count);
+      if (i == 4) plan_partner_follow(plan, 6, 1474, KIND_CENTRAL, 96, count + 4);
+    end
+    partner = partner_frame(1474, KIND_CENTRAL);
+    partner.compute_jets();
+    pileup_median(partner, '1, median, npatches);
+    l1_accept_list = {l1_seen + 4};
+
+    // Expect n late 79 cycles after its last word, and n + 4 on time 48 cycles after its partner's last sum at 972
+    expect_outcome(base, base + 270, 1);
+    expect_outcome(base + 768, base + 1020, 0, 1, 8'h41, median, 165);
+
+    // Write wait 20 for the next case once the last frame has started
+    ring_written = 0;
+    fork
+      begin
+        wait_until(base + 800);
+        ring_write(standard_image(0, 20));
+        ring_written = 1;
+      end
+    join_none
+    wait_until(base + 960);
+    drain();
+    check_outcomes_seen();
+    wait (ring_written);
+    wait_cycles(CFG_WINDOW + 10);
+
+    // Core reset, then a one-word event closed by the timeout
+    $display("[%0d] pairing: core reset, a late partner frame that ends after three one-word frames, then another", cyc);
+    core_reset(cyc + 10, 3, edge0);
+    wait_until(edge0 + CFG_WINDOW + 10);
+    base = cyc + 10;
+    count = pair_next;
+    void'(plan_frame(base, 1480, KIND_CENTRAL, 1));
+
+    // Event A, late by 30 cycles, three one-word frames, and event B, also late
+    base += 80;
+    plan = plan_frame(base, 1481, KIND_CENTRAL);
+    last = last_time(plan);
+    plan_partner_at(base + 40, last + 50, 1482, KIND_CENTRAL, 96, count + 1);
+    for (int i = 0; i < 3; i++) void'(plan_frame(last + 24 + 3 * i, 1483 + i, KIND_CENTRAL, 1));
+    plan = plan_frame(last + 33, 1486, KIND_CENTRAL);
+    plan_partner_at(last + 54, last_time(plan) + 30, 1487, KIND_CENTRAL, 96, count + 5);
+    l1_accept_list = {l1_seen + 5};
+
+    // Expect A and B late, each 29 cycles after its last word with wait 20
+    expect_outcome(base, last + 29, 1);
+    expect_outcome(last + 33, last_time(plan) + 29, 1, 1, 8'h51, 0, 0);
+    wait_until(last_time(plan) + 30);
+    drain();
+    check_outcomes_seen();
   endtask
 
   task automatic test_powerup();

@@ -13,7 +13,7 @@ import sys
 import time
 
 SUMMARY = re.compile(r"^lockstep: (\d+) outputs compared at (\d+) (\w+) edges and (\d+) (\w+) edges, "
-                     r"(up to the first test start at \w+ edge \d+ \([\d.]+ ns\)|to the end of the run(?: \(no start signal\))?), "
+                     r"(up to the first rise of \S+ at \w+ edge \d+ \([\d.]+ ns\)|to the end of the run(?: \(no start signal\))?), "
                      r"(\d+) edges with an unknown reference bit, (\d+) mismatches$")
 MISMATCH = re.compile(r"lockstep: (\w+) differs at ([\d.]+) ns, (\w+) edge (\d+): current (\S+), reference (\S+)")
 
