@@ -609,8 +609,9 @@ core, flush with the east and west core edges, in R0 or MX only. A macro is
 about 294 um, for the write bus, the read buses, repeaters and bank registers.
 Back-to-back rows stand one cell row (3.78 um) apart, because abutted macros
 break the kit's Metal2 and NWell spacing rules across their shared edge, and
-facing rows share a channel of at least 80 um (a whole number of rows). The
-gamma SRAM sits 1 um off the bank below it, because the Metal4 supply pins of
+facing rows share a channel of at least 80 um (a whole number of rows).
+Placement lets logic take at most a fifth of a channel, so that the pins of
+both rows keep its tracks. The gamma SRAM sits 1 um off the bank below it, because the Metal4 supply pins of
 the two macro sizes do not line up.
 
 The 329 north ports sit at about 8.9 um pitch on Metal2 in the link block's
