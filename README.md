@@ -46,6 +46,15 @@ pictures. Nothing is open in
 [signoff/pending](signoff/pending); the known weaknesses are listed under
 State. Releases 2.0 and 2.1 are unchanged and stay as released.
 
+Releases 1.0 to 2.1 keep their GDS and carry a fault of the partner receiver
+that 3.0 mends: a partner frame whose event has ended can act on a later
+event on the same configuration entry. An on-time event is then marked
+missing (flags 0x49, median 0), or a late event takes another frame's median
+without `trg_error` (flags 0x41). The pairing run's last two cases show both
+outcomes, and 3.0's RTL passes them. Release 3.0's layouts were rebuilt from
+the mended netlist, and their sign-off figures in `runs/signoff.csv` were
+renewed from those layouts, but the release run r17 has not been made.
+
 | Release | Commit | Run | What it is |
 |---|---|---|---|
 | 1.0 | cbb53b6 (built from bcaa036) | r09 | the first release; GDS sha256 `30bea6fe...7df514a45` |
@@ -83,7 +92,8 @@ ring image, above which release 2.0's 241 bits sit unchanged. While
 `test_run` is 1 the datapath is held in reset and `trg_busy` is high. With
 `test_run` at 0 the RTL gives release 2.0's value at every port but
 `ring_dout` in every cycle of every bench run up to its first test start
-(`make lockstep`, against commit 798c367).
+(`make lockstep`, against commit 798c367), except for the pairing run's last
+two cases, which release 2.0 fails.
 
 The bench programs the 381-bit image in every run and reads the status back
 over the ring at every update. It runs one whole test of all twelve SRAMs on
@@ -214,6 +224,11 @@ Release 3.0 is open. Done, on both levels unless named:
   comparison.
 
 Open in 3.0:
+
+- the mended partner receiver (commit 75ccc81) on both levels: layouts
+  rebuilt, with logic kept to a fifth of each SRAM channel on
+  `trigger_summary` so that the middle column's channel routes, and figures
+  recorded, but no whole sign-off run yet;
 
 - the release run r17 on a clean clone, with the release bars, `make
   handoff` and the comparison of both levels' views with release 2.1's, and
@@ -457,7 +472,13 @@ but `ring_dout`, whose image now starts with the memory test's status, with an
 unknown bit taken as a value of its own, and the first difference is an error
 that names the port, the time and the edge. The comparison stops at the `clk`
 edge where the current copy's pending `test_run` first rises, since the
-datapath is held from the next edge on. Each run reports how many edges it
+datapath is held from the next edge on, or at the first rise of the bench's
+flag `ended_event_cases`, whichever comes first. The bench raises that flag
+where the pairing run's last two cases begin: a partner frame whose event
+has ended must not act on a later event there, and release 2.0's receiver
+lets it, so the outputs differ from that point on by design. The pairing run
+is compared over all its earlier edges (30,389 `clk` edges), and no other run
+has the flag. Each run reports how many edges it
 compared and where it stopped, and a run that compares none fails. A run
 passes when the bench passes, the simulator exits 0 and the wrapper's closing
 line counts no mismatch.
