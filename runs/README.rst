@@ -35,6 +35,9 @@ r16, first netlist, trigger_summary    scan stitched   --        --        --   
 r16, first netlist, compact            scan stitched   +0.586    0         --       1,023          --                            --
 r16, 3.0, trigger_summary              SIGNOFF PASS    +0.619    0         +0.074   52, 38         0                             1,455,664
 r16, 3.0, compact                      SIGNOFF PASS    +0.532    0         +0.085   0, 3           0                             1,477,221
+r17, mended receiver, trigger_summary  route (failed)  --        --        --       352, 314       --                            --
+r17, release 3.0, trigger_summary      SIGNOFF PASS    +0.508    0         +0.043   59, 0          0                             1,456,050
+r17, release 3.0, compact              SIGNOFF PASS    +0.700    0         +0.062   3, 0           0                             1,459,940
 ====================================== =============== ========= ========= ======== ============== ============================= ================
 
 The synthesis slacks of r01 come from the synthesis tool's ideal-clock report,
@@ -73,3 +76,8 @@ through the whole sign-off on both levels with ``--record``; its overflow
 gives the stitch stage's, then the route stage's gcell edges short of
 tracks.
 
+r17 mends the partner receiver and is the release run of 3.0: the first
+layout of the mended netlist stopped at the route stage's global route, the
+channel density of ``trigger_summary`` was lowered, the figures were renewed
+with ``--record`` on the new layouts, and ``make signoff`` with the release
+bars and ``make handoff`` ran on a clean clone of commit c1a38c7.
