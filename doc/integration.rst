@@ -4,10 +4,9 @@ Integration notes
 These notes are for you if you place ``trigger_summary`` in the trigger
 summary ASIC. The block is flat, with no level below it, so its timing views
 are those of one level and no flat timing across a hierarchy applies. Figures
-named r16 come from release 3.0's first full pass, r13 from release 2.0's
+named r17 come from release 3.0's release run, r16 from its first full pass, r13 from release 2.0's
 release run, r11 from release 1.1's and r09 from release 1.0's, and r14 from
-the derivative's closing run, all recorded with the project's runs. Release
-3.0 has not had its release run yet. The sections after those on the releases
+the derivative's closing run, all recorded with the project's runs. The sections after those on the releases
 give release 2.0 where they name no other.
 
 Release 3.0
@@ -31,22 +30,22 @@ What changes for you:
   taking, as the SRAM test section describes.
 
 ================================ ==================== ====================
-Figure (run r16)                 trigger_summary      compact
+Figure (run r17)                 trigger_summary      compact
 ================================ ==================== ====================
-power at the peak workload       82.53 mW             83.34 mW
-power over a whole SRAM test     33.64 mW             not run
-static drop VDD, VSS at peak     11.74, 12.56 mV      12.61, 13.29 mV
-same at 1.25 times peak          14.68, 15.70 mV      15.76, 16.62 mV
-setup slack, slow corner         +0.619 ns            +0.532 ns
-hold slack, fast corner          +0.074 ns            +0.085 ns
-clk mean arrival at the ports    1.938 ns             2.413 ns
+power at the peak workload       82.60 mW             83.48 mW
+power over a whole SRAM test     33.36 mW             not run
+static drop VDD, VSS at peak     11.78, 12.60 mV      12.77, 13.24 mV
+same at 1.25 times peak          14.73, 15.75 mV      15.97, 16.55 mV
+setup slack, slow corner         +0.508 ns            +0.700 ns
+hold slack, fast corner          +0.043 ns            +0.062 ns
+clk arrival (sign-off, slow)     2.150 ns             1.947 ns
 ================================ ==================== ====================
 
 ``make handoff`` compares each level's views with release 2.1's of the same
 level, kept in ``releases/2.1``, and fails if the LEF or the pin table
-differ. For ``trigger_summary`` in r16 the LEF and the pin table were
+differ. For ``trigger_summary`` in r17 the LEF and the pin table were
 identical, and the Liberty models changed in 744 arcs at each mode and
-corner, with 298 to 304 pins of other attributes, because the clock tree,
+corner, with 309 pins of other attributes (368 to 370 on the compact level), because the clock tree,
 the port buffers and the wiring behind every port are new.
 The compact layout's LEF and pin table were identical to release 2.1's too,
 and its Liberty models changed in 744 arcs, with 356 to 359 pins of other
@@ -361,25 +360,26 @@ The block's target is a static drop of at most 24 mV (2% of 1.2 V) on each
 rail at 1.25 times peak power, with an ideal supply at the twelve taps. Static
 drop is linear in current, so the same bar is 19.2 mV (1.6%) at peak power,
 and sign-off holds each rail to 1.6% at the workload's power. In release 3.0
-the worst drop of both rails lies in channel 1 of the SRAM field, near the
-middle of the die, far from the east and west taps.
+the worst drop of both rails lies in the logic band near the north edge, in
+the middle of the die (x about 1,330 to 1,380 um), far from the east and west
+taps.
 
 ====== ================== ============= ======= =====================================
-Rail   At peak (r16)      At 1.25 times Target  Worst cell pin (x, y in um)
+Rail   At peak (r17)      At 1.25 times Target  Worst cell pin (x, y in um)
 ====== ================== ============= ======= =====================================
-VDD    11.74 mV (0.98%)   14.67 mV      24 mV   (1382.0, 503.0)
-VSS    12.56 mV (1.05%)   15.70 mV      24 mV   (1408.3, 506.7)
+VDD    11.78 mV (0.98%)   14.73 mV      24 mV   (1381.6, 1659.8)
+VSS    12.60 mV (1.05%)   15.75 mV      24 mV   (1325.5, 1662.9)
 ====== ================== ============= ======= =====================================
 
 Any drop in your grid between the pads and the taps adds to these figures.
 At 1.25 times peak power the block leaves 9.3 mV of the 24 mV on VDD and
 8.3 mV on VSS. Release 2.0 (r13) had 12.05 and 12.62 mV at peak. The compact
-layout has 12.61 and 13.29 mV (r16).
+layout has 12.77 and 13.24 mV (r17).
 
 .. figure:: images/ir_drop.png
    :width: 100%
 
-   Static drop of r16 at the workload's power, drawn by ``make
+   Static drop of r17 at the workload's power, drawn by ``make
    handoff-reports`` from the sign-off run's IR results. VDD is on the left
    and the rise of VSS on the right. Each point shows the worst cell pin
    within 7.56 um, on a scale from 0 (dark blue) to 13 mV (red) with a tick
