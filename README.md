@@ -166,21 +166,21 @@ Release 1.1's are in run r11. The sign-off figures are in `runs/signoff.csv`.
 | clock skew of clk at the slow corner, extracted (project's bar) | at most 0.300 ns | 0.279 ns | 0.250 ns | 0.252 ns | 0.227 ns |
 | port registers' clock arrival (sign-off's clocks check) | within 2% of the period or 300 ps of the mean | port skew 0.102 ns, clock skew figure 0.268 ns | port skew 0.102 ns, clock skew figure 0.274 ns | port skew 0.063 ns | port skew 0.057 ns |
 
-Power at the peak workload by part, from `make power-breakdown` on each
-run's power check, with the clock pin of a flop priced at release 1.1's
-5.037 uW:
+Power by part at the peak workload and in the memory test, from `make
+power-breakdown` on each run's power check, with the clock pin of a flop
+priced at release 1.1's 5.037 uW:
 
-| Part | 3.0 (r17) | 3.0 memory test (r17's layout) | 2.0 (r13) | compact 2.1 (r14) |
+| Part | 3.0, peak workload (r17) | 3.0, memory test (r17's layout) | 2.0, peak workload (r13) | compact 2.1, peak workload (r14) |
 |---|---|---|---|---|
-| SRAM macros | 35.95 mW (3.45 writes and 0.85 reads a cycle) | 35.94 mW | 11.18 mW (one access a cycle) | 35.94 mW |
-| registers (clock pins and data) | 22.58 mW | 22.57 mW | 8.92 mW | 22.22 mW |
-| clock tree buffers | 9.72 mW | 9.66 mW | 7.39 mW | 10.36 mW |
-| clock gates | 1.22 mW (513) | 1.22 mW (513) | 0.95 mW | 1.23 mW (464) |
+| SRAM macros | 35.94 mW (3.45 writes and 0.85 reads a cycle) | 11.18 mW (one access a cycle) | 35.94 mW | 35.94 mW |
+| registers (clock pins and data) | 22.57 mW | 8.92 mW | 22.09 mW | 22.22 mW |
+| clock tree buffers | 9.66 mW | 7.39 mW | 10.36 mW | 10.36 mW |
+| clock gates | 1.22 mW (513) | 0.95 mW (513) | 1.22 mW (464) | 1.23 mW (464) |
 | spare flops and their clock gates | 0.35 mW | 0.35 mW | 0.35 mW | 0.31 mW |
-| synthesized logic | 4.18 mW | 4.12 mW | 0.61 mW | 4.12 mW |
-| buffers added by the layout (rebuffering, slew, hold, ports) | 8.48 mW | 8.69 mW | 3.91 mW | 7.84 mW |
+| synthesized logic | 4.12 mW | 0.61 mW | 3.66 mW | 4.12 mW |
+| buffers added by the layout (rebuffering, slew, hold, ports) | 8.69 mW | 3.91 mW | 9.11 mW | 7.84 mW |
 | fill, decap, ties | 0.05 mW | 0.05 mW | 0.05 mW | 0.01 mW |
-| total | 82.53 mW | 82.60 mW | 33.36 mW | 82.03 mW |
+| total | 82.60 mW | 33.36 mW | 82.78 mW | 82.03 mW |
 
 ## State
 
@@ -261,11 +261,6 @@ Known weaknesses of 3.0, each with its reason:
 - the expected median of the first new pairing case comes from the bench's
   own median model, and the events are matched to the ports through the
   scoreboard's event list by their start edge.
-- the specification's rule that a mismatched header paired with a short
-  event aligns a follower's later counts holds for a header at the event's
-  `tow_sof` or while its frame is open; one after the frame has closed is
-  dropped and aligns nothing, as the specification says. A received header
-  with another constant also drops a held header.
 - the test's SRAM power is 11.18 mW over the whole test (r17's layout), above the
   plan's estimate of under 10 mW for one access a cycle; the test's total
   stays far below the peak workload's, so the IR sign-off at that workload
