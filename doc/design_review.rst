@@ -568,7 +568,10 @@ that judged it.
        and the lockstep compares each run up to its first test start.
      - the bench's run times and the CI time in r16 and r17; ``make
        lockstep``
-     - passes (r16): twelve runs, 20.0 s in the sign-off, 39.4 s one after another; the lockstep compares every run up to its first test
+     - passes (r17): twelve runs, 11.9 s in the sign-off and 9.4 s one
+       after another on the same RTL and bench, CI 840 s; the lockstep
+       compares every run up to its first test start, and the pairing run
+       up to its ended-event cases
    * - B3
      - The frame store's write data loads only through ``u_write_gate`` on a
        tower word, the result store's write data through gates on its own
@@ -590,8 +593,9 @@ that judged it.
        sign-off's own power check measures it with the whole-test run as its
        workload.
      - the power check on the final layout of ``trigger_summary`` with the
-       whole-test run, in r16
-     - passes (r16): 33.64 mW over the whole test against 82.53 mW at the peak workload
+       whole-test run, in r16 and on r17's layout
+     - passes (r17's layout): 33.36 mW over the whole test against 82.60 mW
+       at the peak workload
    * - B5
      - A whole test has at most 58,880 failing reads, under the 16-bit
        count's 65,535, so a saturation branch would be dead and could be

@@ -307,9 +307,9 @@ units (38,244 at RTL freeze). The difference from the plan lies outside the
 engine: the median unit's 165-entry array is 2,970 flops with their shift
 multiplexers, the partner receiver queues 32 words, and the event manager
 keeps 24 header records in flops. The limits' ceiling of 62,000 cells still
-holds. Release 3.0's memory test adds about 3,700 cells (44,333 synthesized,
-against 40,661 for release 2.0), most of them in its status crossing, the
-wider ring and the test unit's pipeline.
+holds. Release 3.0, which adds the memory test with its status crossing, the
+wider ring and the test unit's pipeline, has 43,411 synthesized cells, against
+40,661 for release 2.0.
 
 A row buffer keeps the previous phi row. Vertical pair sums of 13 bits form
 the gamma patches, whose maxima are kept per region row with their anchor. A

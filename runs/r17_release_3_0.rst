@@ -220,3 +220,41 @@ one after another. The sign-off's own bench figure is 11.9 s, against 20.0 s
 in r16 on the machine of that run, and the pairing run's instruction count
 (callgrind) rose by 20.5% with the two cases, so the bench stays within its
 40 s on r16's measure only by estimate (about 39.7 s).
+
+After the run
+-------------
+
+CI on the landing of commit de7e396, this record, passed in 840 s.
+
+The layout of ``trigger_summary`` was rebuilt on commit 66bd912 (``make
+layout``, 43,411 synthesized cells) and the sign-off's power check repeated
+on it with both workloads, each followed by ``make power-breakdown``. The
+peak workload gave 82.599 mW and the whole memory test 33.359 mW, as in this
+run, and the breakdowns by part are the README's columns for this run.
+
+The twelve bench runs were then timed one after another on commit 66bd912,
+whose RTL and bench equal this run's. A bench-only sign-off run (``signoff
+run signoff/trigger_summary.toml --only bench``, 16 of 16 items passed, its
+own figure 10.3 s) built the bench, and each run's command file was repeated
+in turn, with a layout run beside it on the same machine. Every run ended in
+BENCH PASS, and together they took 9.4 s:
+
+============================================= ======
+Run                                           s
+============================================= ======
+workload                                      0.90
+backpressure                                  0.25
+gaps                                          0.32
+frames, stuck at 1 in the candidates          0.42
+partner                                       0.60
+slots, address fault in the jet SRAM          0.38
+level1, bit line at 1 in the candidates       0.43
+ring                                          2.76
+resets, stuck at 0 in the candidates          0.79
+pairing                                       0.48
+powerup                                       0.50
+memory                                        1.59
+============================================= ======
+
+The 39.4 s in r16 came from another build of the bench whose options are not
+on record (its ring run took 13.2 s), so the two measures are not compared.

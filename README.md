@@ -1,7 +1,7 @@
 # trigger_summary
 
 `trigger_summary` is the core of the barrel calorimeter trigger summary ASIC:
-one flat IHP SG13G2 block at 120.24 MHz with 44,333 synthesized standard cells
+one flat IHP SG13G2 block at 120.24 MHz with 43,411 synthesized standard cells
 and 12 SRAM macros. For every level-0-accepted event it takes its
 calorimeter's 48 x 64 grid of tower sums, forms gamma and jet patches,
 exchanges subregion sums with the partner chip across the barrel, subtracts
@@ -212,6 +212,12 @@ Release 3.0 is closed. Done, on both levels unless named:
 - the hand-off views of both levels, built in r17 and compared with release
   2.1's: LEF and pin table identical on both, 744 Liberty arcs changed at each
   mode and corner;
+- the bench's twelve runs one after another in 9.4 s, against the 40 s that
+  they must stay under, each repeated from its command file of a bench-only
+  sign-off run on commit 66bd912, whose RTL and bench equal r17's (the
+  sign-off's own figure in that run was 10.3 s);
+- CI on the landing of commit de7e396, r17's record, passed in 840 s against
+  its aim of 20 minutes;
 - `make release-rebuild` of releases 2.0 and 2.1 from commit 2654083, run
   once with both GDS files equal to their sha256; release 2.1's hand-off views
   kept in [releases/2.1](releases/2.1/README.rst) as the base of 3.0's
@@ -253,11 +259,6 @@ Known weaknesses of 3.0, each with its reason:
   side's copy, within 12 `ring_clk` cycles, but the bench cannot read it in
   that time without also transferring the reset control bits, so only the
   renewal is tested.
-- the bench's twelve runs took 39.4 s one after another in Verilator before
-  the pairing run's two new cases, against the 40 s that all runs together
-  should stay under. The new cases add 20.5% to the pairing run's
-  instructions, about 0.3 s on that measure (about 39.7 s), which was
-  estimated, not timed. The sign-off's own figure is 11.9 s in r17.
 - the expected median of the first new pairing case comes from the bench's
   own median model, and the events are matched to the ports through the
   scoreboard's event list by their start edge.
@@ -269,9 +270,6 @@ Known weaknesses of 3.0, each with its reason:
   buffers switch with every readout word, so the held unit still adds
   buffer power at the peak workload (0.80 mW on buffers counted to
   `u_memory_test` in r17's breakdown).
-- CI took 1,446 s on commit e0de25d against its 20-minute aim (1,251 s for
-  release 2.1). The bench, mutants and coverage took 992 s of it, beside the
-  derivative's layout steps, since every bench pass now takes about 40 s.
 
 Release 2.0 is closed: it is specified, built from the RTL to its filled
 GDS, signed off under the release bars with the power goal met, and its
