@@ -207,6 +207,9 @@ include make/checks.mk
 # Lockstep of the current RTL with release 2.0
 include make/lockstep.mk
 
+# Bench at the other engine width
+include make/columns.mk
+
 # SRAM models against the kit's
 include make/sram_models.mk
 

@@ -8,11 +8,11 @@ CI_PLACED_NETLIST ?= $(FLOW_DIR)/stitched.v
 CI_DERIVATIVE ?= trigger_summary_compact
 CI_DERIVATIVE_LOG ?= build/ci_$(CI_DERIVATIVE).log
 
-.PHONY: ci ci-pending ci-function ci-lockstep ci-sram-models ci-model ci-flow ci-equivalence ci-early ci-checks ci-level ci-function-derivative
+.PHONY: ci ci-pending ci-function ci-lockstep ci-columns ci-sram-models ci-model ci-flow ci-equivalence ci-early ci-checks ci-level ci-function-derivative
 
 # The derivative's layout steps run beside the function checks, and release 2.0's level after them
 .NOTPARALLEL: ci
-ci: ci-pending ci-function-derivative ci-lockstep ci-sram-models ci-model ci-flow ci-equivalence ci-early ci-checks
+ci: ci-pending ci-function-derivative ci-lockstep ci-columns ci-sram-models ci-model ci-flow ci-equivalence ci-early ci-checks
 	@echo "ci: all steps passed"
 
 # Function checks, with the derivative's placement, proof, early sign-off and floorplan checks in the background
@@ -48,6 +48,11 @@ ci-function:
 ci-lockstep:
 	@echo "ci: lockstep with release 2.0"
 	$(MAKE) lockstep lockstep-fail
+
+# Bench at 24 columns, and the check's bad inputs
+ci-columns:
+	@echo "ci: bench at the other engine width"
+	$(MAKE) check-columns check-columns-fail
 
 # SRAM models against the kit's, and the check's changed copies
 ci-sram-models:
