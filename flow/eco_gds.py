@@ -125,7 +125,8 @@ def main():
     inner = db.Region(top.bbox()).sized(-round(gds.PIECE_KEEP / dbu))
     keep = round(gds.PIECE_KEEP / dbu)
     space = round(gds.PIECE_SPACE / dbu)
-    half = round(gds.PIECE_NARROWEST / 2 / dbu) - 5
+    half = round(gds.PIECE_NARROWEST / 2 / dbu)
+    rule_space = round(gds.PIECE_RULE_SPACE / dbu)
     pitch = gds.PIECE_LARGEST + gds.PIECE_SPACE
     size = round(gds.PIECE_LARGEST / dbu)
     step = round(pitch / dbu)
@@ -170,6 +171,10 @@ def main():
                 room -= srams.sized(keep)
             pieces = (room & grid).sized(-half).sized(half)
             pieces = pieces.inside(zone)
+
+            # Drop pieces that a narrow neck of the room split closer than the fill space rule
+            close = pieces.space_check(rule_space).polygons(1) + pieces.width_check(2 * half).polygons(1)
+            pieces -= pieces.interacting(close)
             fill_shapes.insert(pieces)
             line = (f"{name}: {removed.count()} fill pieces taken off ({removed.area() * dbu * dbu:.1f} um2), "
                     f"{pieces.count()} put back ({pieces.area() * dbu * dbu:.1f} um2)")

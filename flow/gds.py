@@ -23,8 +23,9 @@ ACTIV = 1
 
 # Shaped fill for Metal1 to Metal5: name, drawing layer, whether fill may cover an SRAM.
 # The room clear of drawn metal is cut into pieces of the kit's largest fill size (MFil.a2, 5 um), pieces
-# narrower than the kit's smallest fill square (1 um) are dropped, pieces stand MFil.b apart and MFil.c off
-# drawn metal. So fill reaches the narrow gaps between routed wires that a fixed box grid misses.
+# no wider than the kit's smallest fill width (MFil.a1, 1 um) are dropped, and pieces stand apart and off drawn
+# metal by more than MFil.b and MFil.c. So fill reaches the narrow gaps between routed wires that a fixed box grid
+# misses.
 SHAPED_LAYERS = [
     ("Metal1", 8, False),
     ("Metal2", 10, False),
@@ -36,6 +37,7 @@ PIECE_LARGEST = 5.0
 PIECE_NARROWEST = 1.0
 PIECE_SPACE = 0.6
 PIECE_KEEP = 0.45
+PIECE_RULE_SPACE = 0.42
 
 # Density steps between neighbouring windows, as the density check reads them, kept under its 25 points with
 # some room; large steps give dishing and erosion in polishing ("Entwicklung einer Methode zur Untersuchung der
@@ -217,6 +219,7 @@ def shaped_fill(layout, top, name, number, core, blocked, skip_cells, sram_outli
     # Lay the grid of largest pieces over the die, from the core's corner
     pitch = PIECE_LARGEST + PIECE_SPACE
     grid = db.Region()
+    centres = db.Region()
     size = round(PIECE_LARGEST / dbu)
     step = round(pitch / dbu)
     x_start = round(core.left / dbu) - step * int((core.left - die.left) // pitch + 1)
@@ -224,10 +227,11 @@ def shaped_fill(layout, top, name, number, core, blocked, skip_cells, sram_outli
     for y in range(y_start, round(die.top / dbu), step):
         for x in range(x_start, round(die.right / dbu), step):
             grid.insert(db.Box(x, y, x + size, y + size))
+            centres.insert(db.Box(x + size // 2, y + size // 2, x + size // 2 + 2, y + size // 2 + 2))
 
     # Find in each window the room clear of drawn metal, cut into pieces, and the drawn area in the core
     processor = db.TilingProcessor()
-    held = [grid]
+    held = [grid, centres]
     names = metal_inputs(processor, layout, top, number, skip_cells, held)
     if not names:
         names.append("extra")
@@ -239,10 +243,12 @@ def shaped_fill(layout, top, name, number, core, blocked, skip_cells, sram_outli
     processor.input("inner", inner)
     processor.input("core", core_region)
     processor.input("grid", grid)
+    processor.input("centres", centres)
     processor.tile_size(FILL_TILE, FILL_TILE)
     processor.tile_origin(origin_x, origin_y)
     processor.tiles(columns, rows)
-    processor.tile_border(PIECE_KEEP + 1.0, PIECE_KEEP + 1.0)
+    border = PIECE_LARGEST + PIECE_KEEP + 1.0
+    processor.tile_border(border, border)
     processor.dbu = dbu
     processor.threads = arguments.threads
     pieces = {}
@@ -252,12 +258,20 @@ def shaped_fill(layout, top, name, number, core, blocked, skip_cells, sram_outli
     processor.output("pieces", receivers[0])
     processor.output("drawn", receivers[1])
     processor.output("window", receivers[2])
+    # Give each grid square whole to the tile that holds its centre
+    # A square cut at tile lines gives parts that meet at a corner, or stand a few nm apart, when only some of
+    # them are kept. Opening the room also splits it at narrow necks, into pieces that can stand closer than
+    # MFil.b, so pieces that break it are dropped.
     keep = round(PIECE_KEEP / dbu)
-    half = round(PIECE_NARROWEST / 2 / dbu) - 5
+    half = round(PIECE_NARROWEST / 2 / dbu)
+    space = round(PIECE_RULE_SPACE / dbu)
     processor.queue(f"""
         var metal = {" + ".join(names)};
-        var room = (_tile & inner) - metal.sized({keep}) - extra.sized({keep});
-        var cut = (room & grid).sized(-{half}).sized({half});
+        var room = (_tile.sized({round(border / dbu)}) & inner) - metal.sized({keep}) - extra.sized({keep});
+        var squares = grid.interacting(centres & _tile);
+        var opened = (room & squares).sized(-{half}).sized({half});
+        var close = opened.space_check({space}).polygons(1) + opened.width_check({2 * half}).polygons(1);
+        var cut = opened - opened.interacting(close);
         _output(pieces, cut);
         _output(drawn, (metal & _tile & core).area);
         _output(window, ((_tile & core) - extra).area);

@@ -36,7 +36,7 @@ CHECKS_KIT_MODELS := \
 .PHONY: checks check-netlist check-scan check-xprop check-xprop-netlist check-density check-decap check-spares check-clocks \
     check-equivalence checks-fail checks-force
 
-checks: check-scan check-xprop check-density check-decap check-spares check-clocks check-equivalence check-taps
+checks: check-scan check-xprop check-density check-fill-rules check-decap check-spares check-clocks check-equivalence check-taps
 
 # Write the final netlist from the final DEF
 # The DEF is not a prerequisite, so that a check never starts a flow stage; the netlist is renewed when it is older.
@@ -79,6 +79,19 @@ check-density: checks-force
 	$(LAYOUT_PYTHON) scripts/density_gradient.py --gds $(CHECKS_GDS) --def $(CHECKS_DEF) \
 	    --layer-map $(CHECKS_LAYER_MAP) --step $(CHECKS_DENSITY_STEP) --threads $(CHECKS_THREADS) \
 	    --report $(CHECKS_DIR)/density/windows.csv
+
+# Fill width, space and TRANS rules of the kit's extra deck, which sign-off leaves out at a release of this size
+# The deck runs on the fill layers, TRANS and PWell:block cut out of the GDS, which is all that those rules read,
+# since the whole deck takes hours on this die.
+CHECKS_EXTRA_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
+.PHONY: check-fill-rules check-fill-rules-fail
+check-fill-rules: checks-force
+	$(LAYOUT_PYTHON) scripts/fill_rules.py --gds $(CHECKS_GDS) --top $(DESIGN) --deck $(CHECKS_EXTRA_DECK) \
+	    --out $(CHECKS_DIR)/fill_rules --threads $(CHECKS_THREADS)
+
+# Show that the fill rule check fails on planted narrow, close and corner-touching pieces on every metal
+check-fill-rules-fail: checks-force
+	$(LAYOUT_PYTHON) scripts/fill_rules_bad_inputs.py --deck $(CHECKS_EXTRA_DECK) --work $(CHECKS_DIR)/fill_rules_bad_inputs
 
 # Decap share and decap in every window of rows
 check-decap: checks-force

@@ -80,8 +80,9 @@ ci-early: ci-flow
 	@echo "ci: early sign-off on $(CI_PLACED_DEF)"
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) --out build/signoff/ci_early_$(LEVEL) -j $(CI_JOBS)
 
-# Floorplan, scan and spare targets, the checks' own failures, and four-state outputs
+# Floorplan, scan and spare targets, the checks' own failures, four-state outputs, and the fill rule check's planted faults
 ci-checks: ci-flow
 	@echo "ci: floorplan and scan checks"
 	$(MAKE) flow-checks flow-checks-fail
 	$(MAKE) check-xprop
+	$(MAKE) check-fill-rules-fail
