@@ -160,7 +160,7 @@ include make/handoff_reports.mk
 # Both levels keep their outline, pins and supply taps, so neither abstract may change.
 HANDOFF_BASE_DIR ?= releases/2.1/$(LEVEL)
 HANDOFF_BASE_NAME ?= 2.1
-HANDOFF_NAME ?= 3.0
+HANDOFF_NAME ?= 3.1
 HANDOFF_CHANGES ?= $(HANDOFF_DIR)/changes.txt
 HANDOFF_COMPARED ?= lef pins liberty
 HANDOFF_UNCHANGED ?= lef pins

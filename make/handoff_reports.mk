@@ -8,9 +8,9 @@ HANDOFF_REPORTS_SETTINGS ?= $(FLOW_SETTINGS)
 HANDOFF_REPORTS_CONFIG ?= $(SIGNOFF_CONFIG)
 HANDOFF_REPORTS_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
-# Sign-off run whose IR results are reported, and the name of that run: release 3.0's release run
+# Sign-off run whose IR results are reported, and the name of that run: release 3.1's release run
 HANDOFF_REPORTS_SIGNOFF ?= $(SIGNOFF_OUT)
-HANDOFF_REPORTS_RUN ?= r17
+HANDOFF_REPORTS_RUN ?= r18
 
 # Documents' copy of the drop map, left empty for a release that the documents do not show
 HANDOFF_REPORTS_DOC_PICTURE ?= doc/images/$(DOC_PREFIX)ir_drop.png
