@@ -4,10 +4,34 @@ Integration notes
 These notes are for you if you place ``trigger_summary`` in the trigger
 summary ASIC. The block is flat, with no level below it, so its timing views
 are those of one level and no flat timing across a hierarchy applies. Figures
-named r17 come from release 3.0's release run, r16 from its first full pass, r13 from release 2.0's
+named r18 come from release 3.1's release run, r17 from release 3.0's, r16 from its first full pass, r13 from release 2.0's
 release run, r11 from release 1.1's and r09 from release 1.0's, and r14 from
 the derivative's closing run, all recorded with the project's runs. The sections after those on the releases
 give release 2.0 where they name no other.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with its metal fill mended. The fill of release
+3.0 breaks the kit's fill width and space rules (MnFil.a1, 1.00 um, and
+MnFil.b, 0.42 um) on Metal1 to Metal5 of both levels. Those rules belong to
+the kit's extra deck, which the sign-off's DRC leaves out at a release of
+this size. In 3.1 each level's GDS differs from 3.0's only in the Metal1 to
+Metal5 fill layers (datatype 22), and the kit's extra deck finds no marker
+on its fill layers (r18). Replace the 3.0 GDS of your level with 3.1's, and
+run the kit's fill rules in your chip's DRC.
+
+======================= ==================================================================== ===============
+Level                   3.1 GDS sha256 (r18)                                                 Size (bytes)
+======================= ==================================================================== ===============
+trigger_summary         ``6ba566ead87a84a6d2a633f301d6cccd0bae5424007af50c36f058f1e9592522`` 126,916,646
+trigger_summary_compact ``16c36d3aadc42f842256722aa64829a20ae437570942a4dd29b89f377803bf51`` 114,692,924
+======================= ==================================================================== ===============
+
+The routing, the cells and every figure in the Release 3.0 section are
+unchanged. The other views of r18 were rebuilt by ``make handoff``, which
+found the LEF and the pin table equal to release 2.1's and the same number of
+changed Liberty arcs as in r17; take them with the 3.1 GDS.
 
 Release 3.0
 -----------

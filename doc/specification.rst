@@ -299,7 +299,9 @@ turns three tower words into two steps of one half row each; with 16 columns a
 step is one tower word. The frame rate stays at 192 cycles either way. The
 parameter was set after the first synthesis to whichever width brought the
 block nearer the planned 31,000 cells: 43,505 cells at 16 columns against
-46,214 at 24, so the engine runs at 16 columns.
+46,214 at 24, so the engine runs at 16 columns. At 24 columns the twelve
+bench runs pass but for the own side's latency, which is 21 cycles there, one
+above the 20 of the latency table, within the 80-cycle budget.
 
 Neither width came near the planned size, so the planned size is corrected to
 about 38,000 cells, the count after the timing and area work on the other

@@ -38,6 +38,8 @@ r16, 3.0, compact                      SIGNOFF PASS    +0.532    0         +0.08
 r17, mended receiver, trigger_summary  route (failed)  --        --        --       352, 314       --                            --
 r17, release 3.0, trigger_summary      SIGNOFF PASS    +0.508    0         +0.043   59, 0          0                             1,456,050
 r17, release 3.0, compact              SIGNOFF PASS    +0.700    0         +0.062   3, 0           0                             1,459,940
+r18, release 3.1, trigger_summary      SIGNOFF PASS    +0.508    0         +0.043   59, 0          0                             1,456,049
+r18, release 3.1, compact              SIGNOFF PASS    +0.700    0         +0.062   3, 0           0                             1,459,942
 ====================================== =============== ========= ========= ======== ============== ============================= ================
 
 The synthesis slacks of r01 come from the synthesis tool's ideal-clock report,
@@ -81,3 +83,9 @@ layout of the mended netlist stopped at the route stage's global route, the
 channel density of ``trigger_summary`` was lowered, the figures were renewed
 with ``--record`` on the new layouts, and ``make signoff`` with the release
 bars and ``make handoff`` ran on a clean clone of commit c1a38c7.
+
+r18 mends the metal fill, which broke the kit's fill width and space rules
+that the sign-off's DRC leaves out at a release, and is the release run of
+3.1: ``make signoff`` with the release bars and ``make handoff`` on a clean
+clone of commit a0b0f06. Its DRC column counts the sign-off's markers; the
+own fill rule check found none either.

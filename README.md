@@ -27,15 +27,29 @@ build folder, built by the same flow (`make ... LEVEL=trigger_summary_compact`).
 
 ![Routed layout of trigger_summary_compact](doc/images/trigger_summary_compact_routed.png)
 
+Release 3.1 is release 3.0 with its metal fill mended. Release 3.0's GDS
+breaks the kit's fill width and space rules (MnFil.a1, MnFil.b) on Metal1 to
+Metal5 of both levels, in 9,547 and 8,608 markers of the kit's extra deck on
+the GDS that its fill gives from the same final DEF. The sign-off's DRC
+leaves that deck out at a release of this size. Release run r18
+([runs/r18_fill_rules.rst](runs/r18_fill_rules.rst)), `make signoff
+SIGNOFF_FLAGS=--release` and `make handoff` on a clean clone of commit
+a0b0f06, gave SIGNOFF PASS on both levels with every own check passed,
+among them `make check-fill-rules` with no marker. Every layer but the
+Metal1 to Metal5 fill equals that GDS's, and every sign-off figure equals
+r17's, so the figures below stand for 3.1 too. Use the 3.1 GDS of each
+level in place of 3.0's.
+
 Release 3.0, the memory test with a mended partner receiver, is released:
 release run r17 ([runs/r17_release_3_0.rst](runs/r17_release_3_0.rst)), `make
 signoff SIGNOFF_FLAGS=--release` and `make handoff` on a clean clone of commit
 c1a38c7, gave SIGNOFF PASS on both levels with every own check passed: power
 82.60 and 83.48 mW at the peak workload, setup +0.508 and +0.700 ns, hold
 +0.043 and +0.062 ns. The hand-off views of both levels equal release 2.1's
-in LEF and pin table. The RTL is frozen for 3.0 at commit 75ccc81. Nothing
-is open in [signoff/pending](signoff/pending); the known weaknesses are
-listed under State. Releases 2.0 and 2.1 are unchanged and stay as released.
+in LEF and pin table. The RTL is frozen for 3.0 at commit 75ccc81. One
+item is open in [signoff/pending](signoff/pending), the kit's extra rules at
+a release; the known weaknesses are listed under State. Releases 2.0 and 2.1
+are unchanged and stay as released, with the fill fault of 3.0 (State).
 
 Releases 1.0 to 2.1 keep their GDS and carry a fault of the partner receiver
 that 3.0 mends: a partner frame whose event has ended can act on a later
@@ -48,9 +62,10 @@ outcomes, and 3.0's RTL passes them.
 |---|---|---|---|
 | 1.0 | cbb53b6 (built from bcaa036) | r09 | the first release; GDS sha256 `30bea6fe...7df514a45` |
 | 1.1 | ca96839 | r11 | 1.0 with header word 0 bit 20 set on the leader chip, a metal-only ECO on spare gates; GDS sha256 `f040cc1c...fa11f1627` |
-| 2.0 | 5390088 | r13 | a low-power respin of 1.1, with the same function in every cycle, pins, outline and supply taps; GDS sha256 `38dd8a01...54590942f` |
-| 2.1 | 2654083 | r15 | release 2.0 unchanged, and `trigger_summary_compact`, the same netlist in at most 4.30 mm2 of die; its GDS sha256 `e6320dbc...aec46115` |
-| 3.0 | c1a38c7 | r17 | the SRAM test through the register ring on both levels, with release 2.0's function when it is off; outlines, pins, pin order and taps of 2.0 and 2.1, and the partner receiver's fault of 1.0 to 2.1 mended |
+| 2.0 | 5390088 | r13 | a low-power respin of 1.1, with the same function in every cycle, pins, outline and supply taps; GDS sha256 `38dd8a01...54590942f`, which breaks the kit's fill rules |
+| 2.1 | 2654083 | r15 | release 2.0 unchanged, and `trigger_summary_compact`, the same netlist in at most 4.30 mm2 of die; its GDS sha256 `e6320dbc...aec46115`, which breaks the kit's fill rules |
+| 3.0 | c1a38c7 | r17 | the SRAM test through the register ring on both levels, with release 2.0's function when it is off; outlines, pins, pin order and taps of 2.0 and 2.1, and the partner receiver's fault of 1.0 to 2.1 mended; its GDS breaks the kit's fill rules |
+| 3.1 | a0b0f06 | r18 | release 3.0 with the metal fill mended to the kit's fill width and space rules, every other layer unchanged; GDS sha256 `6ba566ea...f9592522` (`trigger_summary`) and `16c36d3a...7803bf51` (compact) |
 
 A tag may name a release too, but the commit and the run above are what
 identify it.
@@ -135,7 +150,9 @@ The RTL was frozen for 2.0 at commit 798c367.
 
 ## Targets
 
-Figures for 3.0 come from release run r17 on commit c1a38c7, those for 2.0
+Figures for 3.0 come from release run r17 on commit c1a38c7, and release run
+r18 of 3.1 on commit a0b0f06 gave the same on both levels but for the fill
+rows below. Those for 2.0
 from run r13 on commit 5390088, and those for the 2.1 derivative from the
 recorded pass of run r14, which release run r15 repeated on the same GDS.
 Release 1.1's are in run r11. The sign-off figures are in `runs/signoff.csv`.
@@ -153,7 +170,8 @@ Release 1.1's are in run r11. The sign-off figures are in `runs/signoff.csv`.
 | frame throughput | at most 192 cycles | 192 | 192 | 192 | 192 |
 | static IR drop at peak power, six taps a rail | at most 1.6% (19.2 mV), the 24 mV (2%) target at 1.25 times peak power | VSS 12.60 mV (1.05%), VDD 11.78 mV (0.98%); at 1.25 times 15.75 and 14.73 mV against 24 mV | VSS 13.24 mV (1.10%), VDD 12.77 mV (1.06%); at 1.25 times 16.55 and 15.97 mV against 24 mV | VSS 12.62 mV, VDD 12.05 mV | VSS 13.24 mV, VDD 12.76 mV |
 | antenna, DRC, LVS on the filled GDS | clean | clean: 0 DRC markers, 0 router violations, LVS clean | clean: 0 DRC markers, 0 router violations, LVS clean | clean | clean |
-| density step between adjacent 100 um windows, Metal1 to Metal5, on a 20 um step with the gaps at every offset | at most 25 points | 19.4 points (Metal4) | 14.3 points (Metal2) | 33.6 points (Metal3) on this check; 17.2 on its 100 um grid | 23.1 points (Metal5) |
+| density step between adjacent 100 um windows, Metal1 to Metal5, on a 20 um step with the gaps at every offset | at most 25 points | 19.4 points (Metal4); 3.1: 19.7 (Metal5, r18) | 14.3 points (Metal2); 3.1: 15.1 (Metal5, r18) | 33.6 points (Metal3) on this check; 17.2 on its 100 um grid | 23.1 points (Metal5) |
+| fill rules of the kit's extra deck (MnFil.a1 width, MnFil.b space and the other fill rules) on the fill layers (own check) | no marker | 3.0: 9,547 markers on Metal1 to Metal5; 3.1: none (r18) | 3.0: 8,608 markers; 3.1: none (r18) | 7,770 markers | 7,540 markers |
 | decap | at least 5% of cell area, in every 100 um window | 51.29%, every window | 10.49%, every window | 61.7% | 13.45% |
 | spares | at least 1% of instances, within 150 um | 4.34% of instances (own check), 131.5 um | 3.84% of instances (own check), 132.2 um | 3.51%, 131.5 um | 3.01%, 132.2 um |
 | cells | at most 62,000 | 43,411 synthesized, 65,446 placed with buffers, tree, spares and decap | 43,411 synthesized, 64,854 placed | 40,661 synthesized | 40,661 synthesized |
@@ -183,6 +201,52 @@ priced at release 1.1's 5.037 uW:
 | total | 82.60 mW | 33.36 mW | 82.78 mW | 82.03 mW |
 
 ## State
+
+Release 3.1 is closed. Done, on both levels:
+
+- the fill gives each square of its grid whole to the tile that holds the
+  square's centre, keeps only pieces wider than 1 um, and drops pieces that
+  stand closer than 0.42 um, in the first fill and in the refill of a
+  metal-only change;
+- `make check-fill-rules`, part of `make checks`, runs the kit's extra deck
+  on the fill layers, TRANS and PWell:block cut out of the final GDS, which
+  are all that its fill rules read, and fails on any marker. It found 9,547
+  and 8,608 markers on release 3.0's fill and none on 3.1's, and
+  `make check-fill-rules-fail`, in `make ci`, shows it failing on planted
+  narrow, close and corner-touching pieces on every metal;
+- release run r18 on a clean clone of commit a0b0f06: both levels SIGNOFF
+  PASS under the release bars with every own check passed, every figure of
+  r17 repeated, and only the Metal1 to Metal5 fill layers different from the
+  GDS that the flow builds at release 3.0's commit;
+- `make check-columns`, in `make ci`, runs the twelve bench runs on a copy of
+  the RTL at 24 columns, which no other run reaches, and `make
+  check-columns-fail` shows it failing on a lost reset of the gearbox's
+  previous word, on an empty list of misses and on a listed miss that no run
+  shows.
+
+Open in 3.1, in [signoff/pending](signoff/pending): a release of over 10,000
+cells runs the sign-off's DRC without the kit's extra rules. `make
+check-fill-rules` stands in for their fill rules; the deck's other extra
+rules are not run on the whole die, since a 500 um square of it alone took
+676 s on two threads.
+
+Known weaknesses of 3.1, each with its reason:
+
+- at 24 columns the own side's latency is 21 cycles, one above the
+  specification's 20, so seven of the twelve runs fail on it at that width
+  (listed in [tests/columns/listed_misses.txt](tests/columns/listed_misses.txt)).
+  The release runs at 16 columns, where it is 20. Its cause was not looked
+  into, and the RTL is not changed for it.
+- the GDS of releases 2.0 and 2.1, filled by the same method as 3.0's,
+  break the same rules: `make check-fill-rules` found 7,770 and 7,540
+  markers on them, rebuilt byte for byte by `make release-rebuild
+  RELEASE_GOAL=gds`. They stay as released and are not refilled; a chip
+  that takes either must have it refilled, or take 3.1 with its 381-bit ring
+  image. The check was not run on the
+  GDS of releases 1.0 and 1.1.
+- the fill drops a piece that breaks the fill rules rather than reshaping it,
+  and its density estimate counts a square's area to the tile that holds its
+  centre; the density check on the GDS passed on both levels (r18).
 
 Release 3.0 is closed. Done, on both levels unless named:
 
@@ -223,7 +287,8 @@ Release 3.0 is closed. Done, on both levels unless named:
   kept in [releases/2.1](releases/2.1/README.rst) as the base of 3.0's
   comparison.
 
-Nothing is open in 3.0.
+Open in 3.0: its GDS breaks the kit's fill width and space rules on Metal1
+to Metal5 of both levels, which release 3.1 mends.
 
 Known weaknesses of 3.0, each with its reason:
 
@@ -299,7 +364,8 @@ Closed in 2.0:
   46d8f44), which the locked bench keeps, so the control mutants that release
   1.1's run r11 let survive are caught again.
 
-Open: nothing in [signoff/pending](signoff/pending).
+Open in 2.0: its GDS breaks the kit's fill width and space rules, as
+release 3.0's does (see the known weaknesses of 3.1).
 
 Release 2.1 is closed: the derivative `trigger_summary_compact` was laid out
 and closed by run r14
@@ -419,7 +485,7 @@ their versions and the step that each runs are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the pending-list rule, sign-off's lock, design, bench, mutants and coverage checks with the derivative's placement, placed-netlist proof, early sign-off and floorplan checks beside them, the lockstep check with release 2.0, the SRAM models against the kit's, the model's tests, and for `trigger_summary` synthesis and placement, equivalence of the placed netlist, early sign-off, the floorplan checks and the four-state check |
+| `make ci` | the test command: the pending-list rule, sign-off's lock, design, bench, mutants and coverage checks with the derivative's placement, placed-netlist proof, early sign-off and floorplan checks beside them, the lockstep check with release 2.0, the bench at 24 columns, the SRAM models against the kit's, the model's tests, and for `trigger_summary` synthesis and placement, equivalence of the placed netlist, early sign-off, the floorplan checks, the four-state check and the fill rule check's planted faults |
 | `make synth` | synthesis at the slow corner, with inferred clock gates; `SYNTH_GATE_BITS=off` synthesizes without them, as releases 1.0 and 1.1 were |
 | `make stitched` | floorplan, grid, spares, placement and scan stitching |
 | `make layout` | clock tree, routing, the timing ECO (`make timing-eco`), fill and the GDS |
@@ -429,6 +495,8 @@ their versions and the step that each runs are listed in
 | `make checks` | the project's own checks of what sign-off does not measure, on the final layout |
 | any of the above with `LEVEL=trigger_summary_compact` | the same step on the derivative, in `build/trigger_summary_compact/`; `FLOW_FIELD=three` builds the three-column candidate of run r14 |
 | `make checks-fail`, `make check-taps-fail` | show that the own checks fail on broken inputs |
+| `make check-fill-rules`, `make check-fill-rules-fail` | the fill rules of the kit's extra deck on the fill layers, TRANS and PWell:block of the final GDS (part of `make checks`); and the check failing on planted narrow, close and corner-touching pieces on every metal |
+| `make check-columns`, `make check-columns-fail` | the twelve bench runs on a copy of the RTL at 24 columns, passing when every error is a listed miss of [tests/columns/listed_misses.txt](tests/columns/listed_misses.txt) and every listed miss is seen; and the check failing on a lost reset of the gearbox's previous word, an empty list and a listed miss that no run shows |
 | `make lockstep` | every bench run on release 2.0's RTL and the current RTL side by side; fails unless every output but `ring_dout` matches at every rising clock edge up to the run's first test start |
 | `make lockstep-fail` | shows that the lockstep check fails on copies of the RTL with `trg_valid`, `ro_data` bit 17, `trg_busy` or `ptx_valid` delayed by one cycle, and on a copy that releases the datapath a cycle late after a core reset |
 | `make sram-models`, `make sram-models-fail` | holds the project's SRAM models ([tb/macros](tb/macros/README.rst)), which the sign-off uses in place of the kit's, to the kit's model at every output and edge over random operations, and shows the check failing on changed copies |
@@ -439,7 +507,7 @@ their versions and the step that each runs are listed in
 | `make check-taps` | compares the twelve supply taps of the final layout with that abstract, which the frozen check does not (part of `make checks`) |
 | `make bank-register-slack` | the worst setup slack at placement into each group of SRAM interface registers, the readout's frame word and the memory test's word, on placement estimates at the slow corner |
 | `make worst-paths` | the five worst setup paths at the slow corner and hold paths at the fast corner, on the sign-off's parasitics |
-| `make handoff` | for each level in turn, the hand-off views and reports of [doc/integration.rst](doc/integration.rst), each checked against its layout, and their changes: each level's from release 2.1's views of the same level in [releases/2.1](releases/2.1/README.rst), whose LEF and pin table it must equal; `make handoff-level LEVEL=...` builds one level; the IR and density reports name in their headers the run of `HANDOFF_REPORTS_RUN`, by default r17, the release run of 3.0 |
+| `make handoff` | for each level in turn, the hand-off views and reports of [doc/integration.rst](doc/integration.rst), each checked against its layout, and their changes: each level's from release 2.1's views of the same level in [releases/2.1](releases/2.1/README.rst), whose LEF and pin table it must equal; `make handoff-level LEVEL=...` builds one level; the IR and density reports name in their headers the run of `HANDOFF_REPORTS_RUN`, by default r18, the release run of 3.1 |
 | `make handoff-check-fail`, `make handoff-compare-fail` | show that the hand-off checks and the comparison fail on broken copies |
 | `make spare-search`, `make spare-search-fail` | the nearest free spare group of each kind for named registers or points, on the final database, for a metal-only change; and its broken copies |
 | `make refill`, `make refill-fail` | the fill of a metal-only change, taken off and put back only near changed wires; and its broken inputs |
