@@ -161,6 +161,9 @@ each mode and corner with 309 pins of other attributes (368 to 370 on the
 compact level), the same counts as r17. Its comparison names the views
 "release 3.0", since the default name was changed to 3.1 only after the run.
 
-Not run: the kit's whole extra deck on either die; the fill rule check on
-the GDS of releases 1.0 and 1.1; CI on this record's commit, which the
-README gives once it has run.
+CI (``.ci/run`` with an empty home folder) passed on a clean clone of commit
+cd06f2f, this record, in 894 s, ``make ci`` in 889 s of them, with the bench
+at 24 columns, its three bad inputs and the fill rule check's planted faults.
+
+Not run: the kit's whole extra deck on either die, and the fill rule check
+on the GDS of releases 1.0 and 1.1.

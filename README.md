@@ -218,6 +218,7 @@ Release 3.1 is closed. Done, on both levels:
   PASS under the release bars with every own check passed, every figure of
   r17 repeated, and only the Metal1 to Metal5 fill layers different from the
   GDS that the flow builds at release 3.0's commit;
+- CI on a clean clone of commit cd06f2f, r18's record, passed in 894 s;
 - `make check-columns`, in `make ci`, runs the twelve bench runs on a copy of
   the RTL at 24 columns, which no other run reaches, and `make
   check-columns-fail` shows it failing on a lost reset of the gearbox's
